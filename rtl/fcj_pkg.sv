@@ -61,7 +61,7 @@ package fcj_pkg;
 
   // rule control word
   typedef struct packed {
-    logic [15:0] reserved;
+    logic [14:0] reserved;
     logic [7:0]  param;
     logic [2:0]  rewrite_word;
     logic [1:0]  condition;
