@@ -11,6 +11,9 @@
     "rtl/fcj_regfile_32x46.sv",
     "rtl/fcj_secded_encode.sv",
     "rtl/fcj_secded_decode.sv",
+    "rtl/fcj_elastic_reset.sv",
+    "rtl/fcj_word_class.sv",
+    "rtl/fcj_event_pick.sv",
     "rtl/fcj_rx_elastic.sv",
     "rtl/fcj_tx_elastic.sv",
     "rtl/fcj_parser.sv",
@@ -24,19 +27,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rxa_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "rxb_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "tx_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rxa_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "rxb_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": false},
-    {"port": "rst_rxa_n", "active": "low", "sync": false},
-    {"port": "rst_rxb_n", "active": "low", "sync": false},
-    {"port": "rst_tx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxa_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxb_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcj_tb",
@@ -50,13 +97,30 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/fcj_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

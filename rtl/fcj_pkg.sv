@@ -133,6 +133,7 @@ package fcj_pkg;
   localparam logic [7:0] EV_ECC_CORRECTED   = 8'h10;
   localparam logic [7:0] EV_ECC_UNCORRECTED = 8'h11;
   localparam logic [7:0] EV_OVERFLOW        = 8'h12;
+  localparam logic [7:0] EV_CODE_ERROR      = 8'h13;
   localparam logic [7:0] EV_LOST            = 8'h20;
 
   // CRC-32 of IEEE 802.3 over one word, bits 31:24 first, each byte LSB first
