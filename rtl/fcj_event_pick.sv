@@ -1,11 +1,11 @@
 // Event pacing for one event source
 
 module fcj_event_pick #(
-  parameter int                      KINDS = 2,
-  parameter logic [KINDS*8-1:0]      CODES = '0
+  parameter int KINDS = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic [KINDS-1:0][7:0]   codes,
   input  logic [KINDS-1:0]        pulse,
   input  logic [KINDS-1:0][39:0]  detail,
   output logic                    ev_valid,
@@ -61,7 +61,7 @@ module fcj_event_pick #(
       ev_valid <= |grant;
       for (int k = 0; k < KINDS; k++) begin
         if (grant[k]) begin
-          ev_code <= CODES[k*8 +: 8];
+          ev_code <= codes[k];
           ev_data <= {count[k], latest[k]};
         end
       end

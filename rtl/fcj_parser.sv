@@ -471,11 +471,11 @@ module fcj_parser
   end
 
   fcj_event_pick #(
-    .KINDS (3),
-    .CODES ({EV_CODE_ERROR, EV_FRAME_CUT, EV_CRC_ERROR})
+    .KINDS (3)
   ) u_events (
     .clk      (clk),
     .rst_n    (rst_n),
+    .codes    ({fcj_pkg::EV_CODE_ERROR, fcj_pkg::EV_FRAME_CUT, fcj_pkg::EV_CRC_ERROR}),
     .pulse    (event_pulse),
     .detail   (event_detail),
     .ev_valid (ev_valid),

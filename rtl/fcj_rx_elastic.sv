@@ -469,11 +469,11 @@ module fcj_rx_elastic
   end
 
   fcj_event_pick #(
-    .KINDS (3),
-    .CODES ({EV_OVERFLOW, EV_ECC_UNCORRECTED, EV_ECC_CORRECTED})
+    .KINDS (3)
   ) u_events (
     .clk      (rd_clk),
     .rst_n    (rd_rst_n),
+    .codes    ({fcj_pkg::EV_OVERFLOW, fcj_pkg::EV_ECC_UNCORRECTED, fcj_pkg::EV_ECC_CORRECTED}),
     .pulse    (event_pulse),
     .detail   (event_detail),
     .ev_valid (ev_valid),

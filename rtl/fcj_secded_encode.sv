@@ -5,43 +5,24 @@ module fcj_secded_encode (
   output logic [45:0] code
 );
 
-  // Odd-weight columns: all weight-3 values in increasing order, then the lowest weight-5 values
-  function automatic logic [39*7-1:0] make_columns();
-    int found;
-    found = 0;
-    make_columns = '0;
-    for (int weight = 3; weight <= 5; weight += 2) begin
-      for (int value = 1; value < 128; value++) begin
-        if ($countones(value[6:0]) == weight && found < 39) begin
-          make_columns[found*7 +: 7] = value[6:0];
-          found++;
-        end
-      end
-    end
-  endfunction
+  // Hsiao (46,39) rows: columns are every weight-3 value in increasing order, then 1F, 2F, 37 and 3B
+  localparam logic [38:0] ROW0 = 39'h7844B12CB7;
+  localparam logic [38:0] ROW1 = 39'h788952555B;
+  localparam logic [38:0] ROW2 = 39'h3912649A6D;
+  localparam logic [38:0] ROW3 = 39'h5A2388E38E;
+  localparam logic [38:0] ROW4 = 39'h6C3C0F03F0;
+  localparam logic [38:0] ROW5 = 39'h77C00FFC00;
+  localparam logic [38:0] ROW6 = 39'h07FFF00000;
 
-  localparam logic [39*7-1:0] COLUMNS = make_columns();
-
-  // Regroup the columns into one mask per check bit
-  function automatic logic [7*39-1:0] make_rows();
-    for (int row = 0; row < 7; row++) begin
-      for (int i = 0; i < 39; i++) begin
-        make_rows[row*39 + i] = COLUMNS[i*7 + row];
-      end
-    end
-  endfunction
-
-  localparam logic [7*39-1:0] ROWS = make_rows();
-
-  logic [6:0] check;
-
-  // Form each check bit over its row
-  always_comb begin
-    for (int row = 0; row < 7; row++) begin
-      check[row] = ^(info & ROWS[row*39 +: 39]);
-    end
-  end
-
-  assign code = {check, info};
+  assign code = {
+    ^(info & ROW6),
+    ^(info & ROW5),
+    ^(info & ROW4),
+    ^(info & ROW3),
+    ^(info & ROW2),
+    ^(info & ROW1),
+    ^(info & ROW0),
+    info
+  };
 
 endmodule

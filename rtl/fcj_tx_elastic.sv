@@ -693,11 +693,11 @@ module fcj_tx_elastic
   assign event_detail[2] = 40'd1;
 
   fcj_event_pick #(
-    .KINDS (3),
-    .CODES ({EV_FRAME_CUT, EV_ECC_UNCORRECTED, EV_ECC_CORRECTED})
+    .KINDS (3)
   ) u_events (
     .clk      (wr_clk),
     .rst_n    (wr_rst_n),
+    .codes    ({fcj_pkg::EV_FRAME_CUT, fcj_pkg::EV_ECC_UNCORRECTED, fcj_pkg::EV_ECC_CORRECTED}),
     .pulse    (event_pulse),
     .detail   (event_detail),
     .ev_valid (ev_valid),
