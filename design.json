@@ -91,14 +91,29 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_32x46.sv",
+      "tb/fcj_tb_pkg.sv",
+      "tb/fcj_link_partner.sv",
+      "tb/fcj_scoreboard.sv",
+      "tb/fcj_ref_model.sv",
       "tb/fcj_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short_frames",
+      "+test=rules",
+      "+test=injection",
+      "+test=table",
+      "+test=counters",
+      "+test=ecc",
+      "+test=sequences",
+      "+test=events",
+      "+test=resets",
+      "+test=reset_lengths +seed=3",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

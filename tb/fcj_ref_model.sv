@@ -1,0 +1,576 @@
+// Thionville-FCJ reference model
+
+package fcj_ref_model_pkg;
+
+  import fcj_pkg::*;
+  import fcj_tb_pkg::*;
+  import fcj_scoreboard_pkg::*;
+
+  localparam int MODEL_RULES = 8;
+
+  // configuration opcodes and response status
+  localparam bit [7:0] OP_REG_WRITE          = 8'h01;
+  localparam bit [7:0] OP_REG_READ           = 8'h02;
+  localparam bit [7:0] OP_RULE_WRITE         = 8'h03;
+  localparam bit [7:0] OP_TABLE_READ         = 8'h04;
+  localparam bit [7:0] OP_TABLE_WRITE        = 8'h05;
+  localparam bit [7:0] OP_COUNTER_READ       = 8'h06;
+  localparam bit [7:0] OP_COUNTER_READ_CLEAR = 8'h07;
+  localparam bit [7:0] OP_TABLE_CLEAR        = 8'h08;
+  localparam bit [7:0] OP_INJECT_ERROR       = 8'h09;
+
+  localparam bit [7:0] STATUS_OK         = 8'h00;
+  localparam bit [7:0] STATUS_LENGTH     = 8'h01;
+  localparam bit [7:0] STATUS_OPCODE     = 8'h02;
+  localparam bit [7:0] STATUS_ADDRESS    = 8'h03;
+  localparam bit [7:0] STATUS_CORE_RESET = 8'h04;
+
+  // registers
+  localparam bit [15:0] REG_ID            = 16'h0000;
+  localparam bit [15:0] REG_STATUS        = 16'h0001;
+  localparam bit [15:0] REG_EVENT_LOST    = 16'h0002;
+  localparam bit [15:0] REG_PACKET_ERRORS = 16'h0003;
+  localparam bit [15:0] REG_LINK_CONTROL  = 16'h0010;
+  localparam bit [15:0] REG_CREDIT        = 16'h0012;
+  localparam bit [15:0] REG_HIT_COUNT     = 16'h0100;
+
+  // event sources
+  localparam int SOURCE_PARSER  = 0;
+  localparam int SOURCE_JAM     = 2;
+  localparam int SOURCE_EDITOR  = 4;
+  localparam int SOURCE_CONTEXT = 6;
+  localparam int SOURCE_RX      = 7;
+  localparam int SOURCE_TX      = 9;
+  localparam int SOURCE_LOST    = 15;
+
+  // how the event checker treats a code that the model did not predict
+  typedef enum int {POLICY_EXACT, POLICY_ALLOW, POLICY_FORBID} event_policy_t;
+
+  // how a response's data beats are judged
+  typedef enum int {DATA_EXACT, DATA_ANY, DATA_COUNTER, DATA_RANGE} data_check_t;
+
+  class tb_response;
+    bit [7:0]    opcode;
+    bit [7:0]    tag;
+    bit [7:0]    status;
+    bit          status_may_reset;
+    bit [15:0]   address;
+    data_check_t check;
+    bit [63:0]   data[$];
+    bit [63:0]   low;
+    bit [63:0]   high;
+    int unsigned counter_index;
+    bit          counter_clear;
+    bit [63:0]   received[$];
+    bit          done;
+    bit [7:0]    received_status;
+  endclass
+
+  class tb_event;
+    bit [7:0]    code;
+    bit [15:0]   sources;
+    bit [47:0]   data;
+    bit [47:0]   data_mask;
+    bit          optional;
+    int unsigned tag;
+  endclass
+
+  class fcj_ref_model;
+    tb_random rng;
+
+    // configuration as written through the configuration port
+    bit [191:0]    rule_value[2][MODEL_RULES];
+    bit [191:0]    rule_mask[2][MODEL_RULES];
+    rule_control_t rule_control[2][MODEL_RULES];
+    bit [63:0]     rule_rewrite[2][MODEL_RULES];
+    link_control_t link_control[2];
+    int unsigned   hit_count[2][MODEL_RULES];
+    int unsigned   packet_errors;
+
+    // per-originator counts since the last clear
+    longint unsigned frame_count[256];
+    longint unsigned jam_count[256];
+    bit              counts_exact;
+
+    // exchange state by key
+    bit              known[bit [39:0]];
+    bit              aborting[bit [39:0]];
+    bit              table_cleared;
+    bit              clearing;
+
+    // responses and events
+    tb_response    responses[$];
+    tb_event       events_expected[16][$];
+    event_policy_t policy[256];
+    int unsigned   events_seen[256];
+    int unsigned   events_matched;
+    int unsigned   events_extra;
+    bit [31:0]     last_timestamp[16];
+    bit            timestamp_seen[16];
+    bit            timestamp_restart[16];
+    int unsigned   responses_seen;
+    tb_response    last_response;
+
+    // frames entering in this window may pass unedited because of a table clear
+    realtime       unedited_from;
+    realtime       unedited_to;
+    bit            abts_optional;
+
+    int unsigned   current_tag;
+
+    // the two output streams, index by direction
+    tb_stream_check streams[2];
+
+    // actions predicted for the streams
+    int unsigned   rrdy_drops[2];
+    int unsigned   abts_injected[2];
+    int unsigned   frames_counted[2];
+
+    function new(bit [63:0] seed);
+      rng = new(seed);
+      foreach (rule_value[d, s]) begin
+        rule_value[d][s] = '0;
+        rule_mask[d][s] = '0;
+        rule_control[d][s] = '0;
+        rule_rewrite[d][s] = '0;
+        hit_count[d][s] = 0;
+      end
+      foreach (link_control[d]) begin
+        link_control[d] = '0;
+        rrdy_drops[d] = 0;
+        abts_injected[d] = 0;
+        frames_counted[d] = 0;
+      end
+      foreach (frame_count[i]) begin
+        frame_count[i] = 0;
+        jam_count[i] = 0;
+      end
+      foreach (policy[i]) begin
+        policy[i] = POLICY_FORBID;
+        events_seen[i] = 0;
+      end
+      policy[EV_CRC_ERROR] = POLICY_EXACT;
+      policy[EV_RULE_ACTION] = POLICY_EXACT;
+      policy[EV_ECC_CORRECTED] = POLICY_EXACT;
+      policy[EV_ECC_UNCORRECTED] = POLICY_EXACT;
+      foreach (last_timestamp[i]) begin
+        last_timestamp[i] = 0;
+        timestamp_seen[i] = 0;
+        timestamp_restart[i] = 0;
+      end
+      counts_exact = 1;
+      unedited_from = -1.0;
+      unedited_to = -1.0;
+      abts_optional = 0;
+      packet_errors = 0;
+      events_matched = 0;
+      events_extra = 0;
+      responses_seen = 0;
+      table_cleared = 1;
+      clearing = 0;
+      last_response = null;
+    endfunction
+
+    // an item that a link partner sent into the block
+    function void enter(int direction, tb_item item, tb_stream_check check);
+      tb_item out;
+      if (item.kind == ITEM_FRAME) begin
+        predict_frame(direction, item, check);
+        return;
+      end
+      out = new(item.kind, item.word, null, item.time_ns);
+      out.may_lose = item.may_lose;
+      check.expect_item(out);
+    endfunction
+
+    // first enabled slot whose masked value equals the masked header
+    function int match_rule(int direction, tb_frame frame);
+      bit [191:0] header;
+      for (int i = 0; i < 6; i++)
+        header[32*i +: 32] = frame.header[i];
+      for (int s = 0; s < MODEL_RULES; s++)
+        if (rule_control[direction][s].enable && ((header ^ rule_value[direction][s]) & rule_mask[direction][s]) == '0)
+          return s;
+      return -1;
+    endfunction
+
+    function void expect_event(bit [7:0] code, int source, bit [47:0] data = '0, bit [47:0] data_mask = '0,
+                               bit optional = 0);
+      tb_event item;
+      item = new();
+      item.code = code;
+      item.sources = 16'(1) << source;
+      item.data = data;
+      item.data_mask = data_mask;
+      item.optional = optional;
+      item.tag = current_tag;
+      events_expected[source].push_back(item);
+    endfunction
+
+    // the frame's way through the block: lookup, rule, action, counters and events
+    function void predict_frame(int direction, tb_item item, tb_stream_check check);
+      tb_item out;
+      tb_frame frame;
+      tb_frame input_frame;
+      int slot;
+      bit looked_up;
+      bit act;
+      bit is_new;
+      bit [2:0] action;
+      bit [7:0] index;
+      input_frame = item.frame;
+      current_tag = input_frame.tag;
+      frame = input_frame.copy();
+      out = new(ITEM_FRAME, 32'h0, frame, item.time_ns);
+      out.may_lose = item.may_lose;
+      out.may_cut = item.may_cut;
+      out.exempt = item.exempt;
+      out.original = input_frame;
+      if (check.in_window(input_frame.in_time))
+        out.either_edit = 1;
+      if (input_frame.in_time >= unedited_from && input_frame.in_time <= unedited_to) begin
+        out.either_edit = 1;
+        counts_exact = 0;
+      end
+
+      if (!input_frame.crc_ok() && !item.may_lose)
+        expect_event(EV_CRC_ERROR, SOURCE_PARSER + direction, '0, '0, item.may_cut || input_frame.truncated);
+
+      // a frame needs a header and one more word before the EOF to be looked up
+      looked_up = input_frame.payload.size() > 0 || !input_frame.truncated;
+      looked_up = looked_up && link_control[direction].track_enable && !clearing && !item.untimed;
+      act = 0;
+      slot = -1;
+      if (looked_up) begin
+        is_new = !known.exists(input_frame.key());
+        slot = match_rule(direction, input_frame);
+        if (slot >= 0 && out.either_edit && rule_control[direction][slot].action == ACT_REWRITE) begin
+          bit [2:0] word;
+          word = rule_control[direction][slot].rewrite_word;
+          out.alternate = input_frame.copy();
+          if (word < 6) begin
+            out.alternate.header[word] = (input_frame.header[word] & ~rule_rewrite[direction][slot][63:32]) |
+                                         (rule_rewrite[direction][slot][31:0] & rule_rewrite[direction][slot][63:32]);
+            out.alternate.crc = out.alternate.good_crc() ^ (input_frame.crc ^ input_frame.good_crc());
+          end
+        end
+        if (slot >= 0) begin
+          hit_count[direction][slot]++;
+          action = rule_control[direction][slot].action;
+          case (rule_control[direction][slot].condition)
+            COND_ANY:      act = 1;
+            COND_NEW:      act = is_new;
+            COND_KNOWN:    act = !is_new;
+            COND_ABORTING: act = aborting.exists(input_frame.key());
+          endcase
+          if (act)
+            apply_action(direction, slot, action, input_frame, out, check);
+        end
+        known[input_frame.key()] = 1;
+        index = input_frame.originator()[7:0];
+        frame_count[index]++;
+        if (act)
+          jam_count[index]++;
+        frames_counted[direction]++;
+      end
+      if (out != null)
+        check.expect_item(out);
+    endfunction
+
+    function void apply_action(int direction, int slot, bit [2:0] action, tb_frame input_frame, ref tb_item out,
+                               input tb_stream_check check);
+      rule_control_t control;
+      bit [31:0] mask;
+      bit [31:0] value;
+      int word;
+      control = rule_control[direction][slot];
+      expect_event(EV_RULE_ACTION, SOURCE_JAM + direction, '0, '0,
+                   out.either_edit || (abts_optional && action == ACT_ABTS));
+      case (action)
+        ACT_REWRITE: begin
+          word = control.rewrite_word;
+          mask = rule_rewrite[direction][slot][63:32];
+          value = rule_rewrite[direction][slot][31:0];
+          if (word < 6) begin
+            out.frame.header[word] = (out.frame.header[word] & ~mask) | (value & mask);
+            out.frame.crc = out.frame.good_crc() ^ (input_frame.crc ^ input_frame.good_crc());
+            out.crc_any_bad = !input_frame.crc_ok();
+          end
+        end
+        ACT_CREDIT: begin
+          rrdy_drops[direction]++;
+          streams[1 - direction].rrdy_drops_expected++;
+        end
+        ACT_REORDER: begin
+          out.floating = 1;
+          out.exempt = 1;
+        end
+        ACT_ABTS: begin
+          tb_item abts;
+          tb_frame header;
+          aborting[input_frame.key()] = 1;
+          abts_injected[direction]++;
+          header = input_frame.copy();
+          header.header[0][31:24] = RCTL_ABTS;
+          header.payload.delete();
+          abts = new(ITEM_FRAME, 32'h0, header, out.time_ns);
+          abts.floating = 1;
+          abts.loose = 1;
+          abts.exempt = 1;
+          abts.may_lose = abts_optional || out.either_edit;
+          streams[direction].expect_item(abts);
+          if (!abts_optional)
+            streams[1 - direction].rrdy_drops_expected++;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // expected answer to a configuration packet
+    function tb_response expect_response(bit [7:0] opcode, bit [7:0] tag, bit [15:0] address, bit [7:0] status);
+      tb_response item;
+      item = new();
+      item.opcode = opcode;
+      item.tag = tag;
+      item.address = address;
+      item.status = status;
+      item.status_may_reset = 0;
+      item.check = DATA_EXACT;
+      item.done = 0;
+      responses.push_back(item);
+      return item;
+    endfunction
+
+    // a whole packet taken from the event stream
+    function void event_packet(bit [63:0] beats[$], bit [7:0] keeps[$]);
+      foreach (keeps[i])
+        if (keeps[i] != 8'hFF)
+          fail($sformatf("event stream: evt_tkeep %02h", keeps[i]));
+      if (beats.size() == 0)
+        return;
+      case (beats[0][63:56])
+        8'h01: take_response(beats);
+        8'h02: take_event(beats);
+        default: fail($sformatf("event stream: packet of type %02h, header %016h", beats[0][63:56], beats[0]));
+      endcase
+    endfunction
+
+    function void take_response(bit [63:0] beats[$]);
+      tb_response want;
+      bit [7:0] status;
+      int unsigned length;
+      responses_seen++;
+      status = beats[0][39:32];
+      if (responses.size() == 0) begin
+        fail($sformatf("event stream: response %016h with no request outstanding", beats[0]));
+        return;
+      end
+      // a response that skips requests leaves them unanswered
+      for (int i = 1; i < responses.size(); i++)
+        if (beats[0][55:48] == responses[i].opcode && beats[0][47:40] == responses[i].tag &&
+            !(beats[0][55:48] == responses[0].opcode && beats[0][47:40] == responses[0].tag)) begin
+          for (int k = 0; k < i; k++)
+            fail($sformatf("no response to opcode %02h tag %02h address %04h before the response to tag %02h",
+                           responses[0].opcode, responses[0].tag, responses[0].address, beats[0][47:40]));
+          for (int k = 0; k < i; k++)
+            void'(responses.pop_front());
+          break;
+        end
+      want = responses.pop_front();
+      want.done = 1;
+      want.received_status = status;
+      want.received = beats;
+      last_response = want;
+      if (beats[0][55:48] != want.opcode || beats[0][47:40] != want.tag || beats[0][15:0] != want.address ||
+          beats[0][31:16] != 16'h0)
+        fail($sformatf("response %016h: expected opcode %02h tag %02h address %04h", beats[0], want.opcode, want.tag,
+                       want.address));
+      if (!(status == want.status || (want.status_may_reset && status == STATUS_CORE_RESET))) begin
+        fail($sformatf("response to opcode %02h tag %02h: status %02h, expected %02h", want.opcode, want.tag, status,
+                       want.status));
+        return;
+      end
+      length = 1;
+      if (status == STATUS_OK)
+        case (want.opcode)
+          OP_REG_READ, OP_COUNTER_READ, OP_COUNTER_READ_CLEAR: length = 2;
+          OP_TABLE_READ: length = 3;
+          default: length = 1;
+        endcase
+      if (beats.size() != length) begin
+        fail($sformatf("response to opcode %02h tag %02h: %0d beats, expected %0d", want.opcode, want.tag, beats.size(),
+                       length));
+        return;
+      end
+      if (status != STATUS_OK || length == 1)
+        return;
+      case (want.check)
+        DATA_EXACT:
+          for (int i = 1; i < length; i++)
+            if (i - 1 < want.data.size() && beats[i] != want.data[i - 1])
+              fail($sformatf("response to opcode %02h address %04h: beat %0d %016h, expected %016h", want.opcode,
+                             want.address, i, beats[i], want.data[i - 1]));
+        DATA_RANGE:
+          if (beats[1] < want.low || beats[1] > want.high)
+            fail($sformatf("response to opcode %02h address %04h: %0d, expected %0d to %0d", want.opcode, want.address,
+                           beats[1], want.low, want.high));
+        DATA_COUNTER: check_counter(want, beats[1]);
+        default: ;
+      endcase
+    endfunction
+
+    // A counter read during traffic returns at least what was counted when it was sent and at most what is
+    // counted now. A clear leaves exactly the updates made after it.
+    function void check_counter(tb_response want, bit [63:0] value);
+      longint unsigned frames_now;
+      longint unsigned jams_now;
+      int unsigned index;
+      index = want.counter_index;
+      frames_now = frame_count[index];
+      jams_now = jam_count[index];
+      if (value[31:0] < want.low[31:0] || value[31:0] > frames_now)
+        fail($sformatf("counter %0d: frame count %0d, expected %0d to %0d", index, value[31:0], want.low[31:0],
+                       frames_now));
+      if (value[63:32] < want.low[63:32] || value[63:32] > jams_now)
+        fail($sformatf("counter %0d: jam count %0d, expected %0d to %0d", index, value[63:32], want.low[63:32], jams_now));
+      if (want.counter_clear) begin
+        frame_count[index] = frames_now >= value[31:0] ? frames_now - value[31:0] : 0;
+        jam_count[index] = jams_now >= value[63:32] ? jams_now - value[63:32] : 0;
+      end
+    endfunction
+
+    function void take_event(bit [63:0] beats[$]);
+      bit [7:0] code;
+      int source;
+      int found;
+      tb_event want;
+      if (beats.size() != 2) begin
+        fail($sformatf("event packet of %0d beats, header %016h", beats.size(), beats[0]));
+        return;
+      end
+      code = beats[0][55:48];
+      source = beats[0][43:40];
+      events_seen[code]++;
+      if (beats[0][47:44] != 0 || beats[0][39:32] != 0 || beats[1][63:48] != 0)
+        fail($sformatf("event packet %016h %016h: reserved bits set", beats[0], beats[1]));
+      if (timestamp_seen[source] && beats[0][31:0] - last_timestamp[source] > 32'h8000_0000) begin
+        if (timestamp_restart[source])
+          timestamp_restart[source] = 0;
+        else
+          fail($sformatf("event from source %0d: timestamp %0d after %0d", source, beats[0][31:0],
+                         last_timestamp[source]));
+      end
+      timestamp_seen[source] = 1;
+      last_timestamp[source] = beats[0][31:0];
+      if (code == EV_LOST) begin
+        if (source != SOURCE_LOST)
+          fail($sformatf("EV_LOST from source %0d", source));
+        if (policy[EV_LOST] == POLICY_FORBID)
+          fail($sformatf("events were lost: %0d, sources %b", beats[1][31:0], beats[1][42:32]));
+        return;
+      end
+
+      // the first waiting event of this source with this code that must come, else one that may
+      found = -1;
+      foreach (events_expected[source][i]) begin
+        want = events_expected[source][i];
+        if (want.code == code && !want.optional && ((beats[1][47:0] ^ want.data) & want.data_mask) == 0) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0)
+        foreach (events_expected[source][i]) begin
+          want = events_expected[source][i];
+          if (want.code == code && ((beats[1][47:0] ^ want.data) & want.data_mask) == 0) begin
+            found = i;
+            break;
+          end
+        end
+      if (found >= 0) begin
+        for (int i = 0; i < found; i++)
+          if (events_expected[source][i].code == code && !events_expected[source][i].optional)
+            fail($sformatf("event %02h from source %0d out of order", code, source));
+        events_expected[source].delete(found);
+        events_matched++;
+
+        return;
+      end
+      events_extra++;
+      if (policy[code] != POLICY_ALLOW)
+        fail($sformatf("event %02h from source %0d, data %012h, was not expected", code, source, beats[1][47:0]));
+    endfunction
+
+    // a core reset clears the table, the hit counts and possibly the counters
+    function void table_reset();
+      foreach (timestamp_restart[i])
+        timestamp_restart[i] = 1;
+      known.delete();
+      aborting.delete();
+      foreach (hit_count[d, s])
+        hit_count[d][s] = 0;
+      counts_exact = 0;
+    endfunction
+
+    // a fabric reset returns every configuration register to 0 and loses waiting responses
+    function void fab_reset();
+      foreach (rule_value[d, s]) begin
+        rule_value[d][s] = '0;
+        rule_mask[d][s] = '0;
+        rule_control[d][s] = '0;
+        rule_rewrite[d][s] = '0;
+      end
+      foreach (link_control[d])
+        link_control[d] = '0;
+      packet_errors = 0;
+      responses.delete();
+      forget_events();
+    endfunction
+
+    // frames entering from start_ns to end_ns may meet the table clear
+    function void unedited_window(realtime start_ns, realtime end_ns);
+      unedited_from = start_ns;
+      unedited_to = end_ns;
+      foreach (streams[d])
+        foreach (streams[d].expected[i])
+          if (streams[d].expected[i].kind == ITEM_FRAME && streams[d].expected[i].frame.in_time >= start_ns)
+            streams[d].expected[i].either_edit = 1;
+    endfunction
+
+    // drop what a reset discards
+    function void forget_events();
+      foreach (events_expected[s])
+        foreach (events_expected[s][i])
+          events_expected[s][i].optional = 1;
+    endfunction
+
+    function int unsigned events_outstanding();
+      int unsigned count;
+      count = 0;
+      foreach (events_expected[s])
+        foreach (events_expected[s][i])
+          count += !events_expected[s][i].optional;
+      return count;
+    endfunction
+
+    // checks at the end of a run
+    function void finish();
+      int unsigned missing;
+      missing = 0;
+      foreach (events_expected[s])
+        foreach (events_expected[s][i])
+          if (!events_expected[s][i].optional) begin
+            missing++;
+            if (missing <= 5)
+              fail($sformatf("event %02h from source %0d never came (frame tag %0d)", events_expected[s][i].code, s,
+                             events_expected[s][i].tag));
+          end
+      foreach (responses[i])
+        if (i < 5)
+          fail($sformatf("no response to opcode %02h tag %02h", responses[i].opcode, responses[i].tag));
+      note($sformatf("events: %0d matched, %0d allowed extras; %0d responses", events_matched, events_extra,
+                     responses_seen));
+    endfunction
+  endclass
+
+endpackage

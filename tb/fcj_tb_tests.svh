@@ -1,0 +1,1178 @@
+// Thionville-FCJ bench tests
+
+  int unsigned next_tag = 1;
+
+  // configuration commands, each answered in order on the event stream
+  bit [7:0] cfg_tag = 8'h00;
+
+  task automatic cfg_command(input bit [7:0] opcode, input bit [15:0] address, input bit [31:0] data,
+                             input bit [63:0] extra[$], input bit [7:0] status, output tb_response response);
+    bit [63:0] beats[$];
+    cfg_tag++;
+    beats.push_back({opcode, cfg_tag, address, data});
+    foreach (extra[i])
+      beats.push_back(extra[i]);
+    response = model.expect_response(opcode, cfg_tag, address, status);
+    cfg_send(beats, 8'hFF);
+  endtask
+
+  // wait for every outstanding response
+  task automatic wait_responses(int unsigned limit_cycles = 3000);
+    int unsigned waited;
+    waited = 0;
+    while (model.responses.size() > 0 && waited < limit_cycles) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (model.responses.size() > 0)
+      fail($sformatf("%0d configuration responses missing after %0d fab_clk cycles", model.responses.size(), waited));
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] value, bit [7:0] status = STATUS_OK);
+    tb_response response;
+    bit [63:0] none[$];
+    cfg_command(OP_REG_WRITE, address, value, none, status, response);
+  endtask
+
+  task automatic reg_read(bit [15:0] address, bit [31:0] value, data_check_t check = DATA_EXACT,
+                          bit [31:0] high = 32'h0);
+    tb_response response;
+    bit [63:0] none[$];
+    cfg_command(OP_REG_READ, address, 32'h0, none, STATUS_OK, response);
+    response.check = check;
+    response.data.push_back({32'h0, value});
+    response.low = {32'h0, value};
+    response.high = {32'h0, high};
+  endtask
+
+  task automatic rule_write(int direction, int slot, rule_control_t control, bit [191:0] value, bit [191:0] mask,
+                            bit [63:0] rewrite = 64'h0);
+    tb_response response;
+    bit [63:0] beats[$];
+    for (int i = 0; i < 3; i++)
+      beats.push_back(value[64*i +: 64]);
+    for (int i = 0; i < 3; i++)
+      beats.push_back(mask[64*i +: 64]);
+    beats.push_back(rewrite);
+    cfg_command(OP_RULE_WRITE, 16'({direction[0], slot[3:0]}), 32'(control), beats,
+                slot < MODEL_RULES ? STATUS_OK : STATUS_ADDRESS, response);
+    if (slot < MODEL_RULES) begin
+      model.rule_control[direction][slot] = control;
+      model.rule_value[direction][slot] = value;
+      model.rule_mask[direction][slot] = mask;
+      model.rule_rewrite[direction][slot] = rewrite;
+    end
+  endtask
+
+  task automatic counter_read(int unsigned index, bit clear);
+    tb_response response;
+    bit [63:0] none[$];
+    cfg_command(clear ? OP_COUNTER_READ_CLEAR : OP_COUNTER_READ, 16'(index), 32'h0, none, STATUS_OK, response);
+    response.check = DATA_COUNTER;
+    response.counter_index = index;
+    response.counter_clear = clear;
+    response.low = {32'(model.jam_count[index]), 32'(model.frame_count[index])};
+  endtask
+
+  task automatic inject_error(int unsigned buffer, bit double_bit);
+    tb_response response;
+    bit [63:0] none[$];
+    cfg_command(OP_INJECT_ERROR, 16'(buffer), 32'(double_bit), none, STATUS_OK, response);
+  endtask
+
+  // link control of both directions
+  task automatic configure_links(bit [7:0] credit, bit track, bit fill_two);
+    link_control_t control;
+    control = '0;
+    control.bb_credit = credit;
+    control.track_enable = track;
+    control.fill_two = fill_two;
+    for (int d = 0; d < 2; d++) begin
+      model.link_control[d] = control;
+      reg_write(REG_LINK_CONTROL + 16'(d), 32'(control));
+    end
+    for (int d = 0; d < 2; d++)
+      reg_read(REG_LINK_CONTROL + 16'(d), 32'(control));
+    wait_responses();
+  endtask
+
+  // resets: each held for at least the specification's minimum, counted in cycles of its own clock
+  int unsigned reset_core_cycles = 4;
+  int unsigned reset_fab_cycles = 4;
+  int unsigned reset_phy_cycles = 2;
+  int unsigned clear_cycles = 256;
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_rxa_n = 1'b0;
+    rst_rxb_n = 1'b0;
+    rst_tx_n = 1'b0;
+  end
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_rxa_n = 1'b0;
+    rst_rxb_n = 1'b0;
+    rst_tx_n = 1'b0;
+    repeat (reset_core_cycles + 20) @(posedge core_clk);
+    repeat (reset_phy_cycles + 10) @(posedge rxa_clk);
+    #(rng.below(1000) * 0.001);
+    rst_rxa_n = 1'b1;
+    #(rng.below(1000) * 0.001);
+    rst_rxb_n = 1'b1;
+    #(rng.below(1000) * 0.001);
+    rst_tx_n = 1'b1;
+    @(posedge fab_clk);
+    #(0.1);
+    rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+  endtask
+
+  // wait until the configuration port takes beats and the table clear has ended
+  task automatic wait_ready();
+    int unsigned waited;
+    waited = 0;
+    while (cfg_tready !== 1'b1 && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (cfg_tready !== 1'b1)
+      fail("cfg_tready stayed low after reset");
+    repeat (clear_cycles + 16) @(posedge core_clk);
+  endtask
+
+  // link partner settings for a credit loop: each partner's buffers are the other's credit
+  task automatic set_credit(int unsigned buffers_a, int unsigned buffers_b);
+    port_a.buffers = buffers_a;
+    port_b.buffers = buffers_b;
+    port_a.credit_on = 1;
+    port_a.credit = buffers_b;
+    port_b.credit_on = 1;
+    port_b.credit = buffers_a;
+  endtask
+
+  // wait until both partners have sent everything and both streams have delivered it
+  task automatic drain(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while ($realtime - start < limit_ns &&
+           (!port_a.idle() || !port_b.idle() || stream[DIR_AB].pending_frames() > 0 || stream[DIR_BA].pending_frames() > 0))
+      @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  // verdict of the run
+  task automatic finish_run();
+    wait_responses();
+    for (int i = 0; i < 1000 && model.events_outstanding() > 0; i++)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    stream[DIR_AB].finish(1);
+    stream[DIR_BA].finish(1);
+    model.finish();
+    if (port_a.overruns + port_b.overruns > 0)
+      fail($sformatf("receive buffer overruns: port A %0d, port B %0d", port_a.overruns, port_b.overruns));
+    note($sformatf("core cycles %0d, port A sent %0d frames and %0d R_RDYs, port B sent %0d frames and %0d R_RDYs",
+                   core_cycles, port_a.frames_sent, port_a.rrdy_sent, port_b.frames_sent, port_b.rrdy_sent));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Port-to-port bound of a minimum-size frame, from the receive port's sampling edge to the edge that
+  // puts its SOF on the transmit port:
+  //   receive buffer: the specification's L_rx of 4 x 1.177 + 3 x 1.0 + 5 x 1.0 = 12.7 ns
+  //   core: the specification's 24 cycles
+  //   transmit buffer: the rest of the frame (4 more pairs) written at the receive rate, the EOF count's
+  //     crossing (1.0 ns, two stages and one more read cycle), three entries fetched, the output register
+  //   six fill words already started: 3 tx cycles
+  // Longer frames add up to 3 pairs, because the transmit side starts on 8 buffered entries.
+  real slow_ns = 1.177;
+
+  function automatic real latency_bound();
+    real rx_buffer;
+    real tx_buffer;
+    rx_buffer = 4.0 * slow_ns + 3.0 * 1.0 + 5.0 * 1.0;
+    tx_buffer = 4.0 * slow_ns + 1.0 + 3.0 * slow_ns + 3.0 * slow_ns + slow_ns;
+    return rx_buffer + 24.0 * 1.0 + tx_buffer + 3.0 * slow_ns;
+  endfunction
+
+  // start of every run: reset, configuration, partners on
+  task automatic bring_up(bit track = 1, bit [7:0] credit = 8'd32);
+    reset_all();
+    wait_ready();
+    drive_on = 1;
+    monitor_on = 1;
+    evt_check_on = 1;
+    stream[DIR_AB].latency_bound_ns = latency_bound() * period_ns;
+    stream[DIR_BA].latency_bound_ns = latency_bound() * period_ns;
+    reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+    reg_read(REG_STATUS, 32'h0);
+    configure_links(credit, track, 1'b0);
+  endtask
+
+  // an exchange identity for generated traffic: node picks the N_Port on each side
+  function automatic bit [23:0] node_id(int side, int node);
+    return side == 0 ? (24'h01_0A_10 + 24'(node)) : (24'h02_0B_20 + 24'(node));
+  endfunction
+
+  // a frame of an exchange; side 0 is port A's device, side 1 port B's
+  function automatic tb_frame exchange_frame(int direction, int originator_side, int node, bit [15:0] ox_id,
+                                             int unsigned payload_words, bit [7:0] r_ctl = 8'h06,
+                                             bit bad_crc = 0);
+    tb_frame frame;
+    bit responder;
+    frame = new();
+    responder = (direction == DIR_AB) != (originator_side == 0);
+    frame.tag = next_tag++;
+    frame.sof = OS_SOFN3;
+    frame.eof = OS_EOFN;
+    frame.header[0] = {r_ctl, node_id(direction == DIR_AB ? 1 : 0, node)};
+    frame.header[1] = {8'h00, node_id(direction == DIR_AB ? 0 : 1, node)};
+    frame.header[2] = {8'h08, 24'h09_0000};
+    frame.header[2][FCTL_EXCHANGE_CONTEXT] = responder;
+    frame.header[3] = {8'(ox_id), 8'h00, 16'(frame.tag)};
+    frame.header[4] = {ox_id, responder ? 16'(ox_id ^ 16'h5A5A) : 16'hFFFF};
+    frame.header[5] = {8'(direction + 1), 24'(frame.tag)};
+    for (int i = 0; i < payload_words; i++)
+      frame.payload.push_back(rng.next());
+    frame.crc_bad = bad_crc;
+    frame.seal();
+    return frame;
+  endfunction
+
+  // a frame that ends after its header, so it carries no CRC and asks for no lookup
+  function automatic tb_frame short_frame(int direction, int node, bit [15:0] ox_id);
+    tb_frame frame;
+    frame = exchange_frame(direction, direction == DIR_AB ? 0 : 1, node, ox_id, 0);
+    frame.truncated = 1;
+    frame.crc = 32'h0;
+    return frame;
+  endfunction
+
+  // random traffic of both directions: exchanges of a few nodes, sizes up to the given payload
+  task automatic queue_traffic(int unsigned count, int unsigned payload_max, int unsigned bad_crc_percent = 0);
+    for (int i = 0; i < count; i++) begin
+      int node;
+      int side;
+      bit [15:0] ox_id;
+      node = rng.below(4);
+      side = rng.below(2);
+      ox_id = 16'(rng.below(32));
+      port_a.send(exchange_frame(DIR_AB, side, node, ox_id, rng.chance(70) ? 0 : rng.below(payload_max + 1), 8'h06,
+                                 rng.chance(bad_crc_percent)));
+      side = rng.below(2);
+      ox_id = 16'(rng.below(32));
+      port_b.send(exchange_frame(DIR_BA, side, node, ox_id, rng.chance(70) ? 0 : rng.below(payload_max + 1), 8'h06,
+                                 rng.chance(bad_crc_percent)));
+    end
+  endtask
+
+  // a rule slot that matches header words under a mask
+  function automatic rule_control_t rule(bit [2:0] action, bit [1:0] condition = COND_ANY, bit [2:0] rewrite_word = 0,
+                                         bit [7:0] param = 0);
+    rule_control_t control;
+    control = '0;
+    control.enable = 1;
+    control.action = action;
+    control.condition = condition;
+    control.rewrite_word = rewrite_word;
+    control.param = param;
+    return control;
+  endfunction
+
+  // read back every hit count and both link controls once traffic has stopped
+  task automatic check_registers();
+    for (int d = 0; d < 2; d++)
+      for (int s = 0; s < MODEL_RULES; s++)
+        reg_read(REG_HIT_COUNT + 16'(16 * d + s), model.hit_count[d][s]);
+    wait_responses();
+  endtask
+
+  // read every counter that traffic touched and compare exactly
+  task automatic check_counters();
+    if (!model.counts_exact) begin
+      note("counters: not compared, because a reset or a clear made the counts uncertain");
+      return;
+    end
+    for (int index = 0; index < 256; index++)
+      if (model.frame_count[index] != 0 || index == 8'h10 || index == 8'h20)
+        counter_read(index, 0);
+    wait_responses();
+  endtask
+
+  // sustained minimum-size frames in both directions
+  task automatic test_workload();
+    int unsigned frames;
+    real slot_ns;
+    int unsigned offered;
+    int unsigned delivered;
+    bit [191:0] value;
+    bit [191:0] mask;
+    frames = 300;
+    watchdog_ns = 12000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+
+    // rewrite CS_CTL of every fourth frame in both directions
+    value = '0;
+    mask = '0;
+    mask[32 * 5 +: 2] = 2'b11;
+    rule_write(DIR_AB, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), value, mask, {32'hFF00_0000, 32'h5A00_0000});
+    rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), value, mask, {32'hFF00_0000, 32'hA500_0000});
+    wait_responses();
+
+    set_credit(32, 32);
+    port_a.release_min = 20.0;
+    port_a.release_max = 40.0;
+    port_b.release_min = 20.0;
+    port_b.release_max = 40.0;
+    for (int i = 0; i < frames; i++) begin
+      port_a.send(exchange_frame(DIR_AB, i % 3 == 2, i % 4, 16'(i % 64), 0));
+      port_b.send(exchange_frame(DIR_BA, i % 3 != 2, i % 4, 16'(i % 64), 0));
+    end
+    note($sformatf("workload: %0d minimum-size frames each way with six fill words", frames));
+    drain(6000.0);
+
+    // one frame slot at line rate: 15 words at two words a receive cycle
+    slot_ns = 7.5 * rx_period_nominal;
+    offered = 0;
+    // a frame that came out in its place counts as delivered; its content is judged separately
+    delivered = stream[DIR_AB].frames_matched + stream[DIR_BA].frames_matched + stream[DIR_AB].frames_wrong +
+                stream[DIR_BA].frames_wrong;
+    offered += int'((port_a.last_sof_time - port_a.first_sof_time) / slot_ns + 0.5) + 1;
+    offered += int'((port_b.last_sof_time - port_b.first_sof_time) / slot_ns + 0.5) + 1;
+    if (offered < 2 * frames)
+      offered = 2 * frames;
+    $display("FIGURE line_rate_pct %.2f", 100.0 * delivered / offered);
+    $display("FIGURE cycles %0d", core_cycles);
+    check_registers();
+    check_counters();
+    finish_run();
+  endtask
+
+  // back-to-back 8-word and minimum-size frames with two fill words
+  task automatic test_short_frames();
+    watchdog_ns = 10000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+    configure_links(8'd32, 1'b1, 1'b1);
+    port_a.gap_min = 2;
+    port_a.gap_max = 2;
+    port_b.gap_min = 2;
+    port_b.gap_max = 2;
+    port_a.gap_target = 2;
+    port_b.gap_target = 2;
+    for (int i = 0; i < 160; i++) begin
+      if ((i / 8) % 2 == 0) begin
+        port_a.send(short_frame(DIR_AB, i % 4, 16'(i)));
+        port_b.send(short_frame(DIR_BA, i % 4, 16'(i)));
+      end else begin
+        port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(i), 0));
+        port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(i), 0));
+      end
+    end
+    note("short frames: 160 each way, 8-word and 9-word frames in runs of 8, two fill words");
+    drain(5000.0);
+    check_counters();
+    finish_run();
+  endtask
+
+  // each action of a rule slot, on directed frames of node 7 that background traffic never uses
+  task automatic test_rules();
+    bit [191:0] value;
+    bit [191:0] mask;
+    tb_frame frame;
+    tb_response response;
+    bit [63:0] beats[$];
+    watchdog_ns = 20000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+    set_credit(32, 32);
+
+    for (int d = 0; d < 2; d++) begin
+      int sender_side;
+      sender_side = d == DIR_AB ? 0 : 1;
+
+      // match on R_CTL: slot 0 counts 0x07, slot 1 rewrites 0x0B, slot 2 withholds credit on 0x08,
+      // slot 3 holds 0x09, slot 4 aborts a new exchange on 0x0A
+      value = '0;
+      mask = '0;
+      mask[31:24] = 8'hFF;
+      value[31:24] = 8'h07;
+      rule_write(d, 0, rule(ACT_COUNT), value, mask);
+      value[31:24] = 8'h0B;
+      rule_write(d, 1, rule(ACT_REWRITE, COND_ANY, 3'd3), value, mask, {32'hFF00_00FF, 32'hEE00_0042});
+      value[31:24] = 8'h08;
+      rule_write(d, 2, rule(ACT_CREDIT), value, mask);
+      value[31:24] = 8'h09;
+      rule_write(d, 3, rule(ACT_REORDER), value, mask);
+      value[31:24] = 8'h0A;
+      rule_write(d, 4, rule(ACT_ABTS, COND_NEW), value, mask);
+      wait_responses();
+      note($sformatf("rules: direction %0d, slots 0 to 4 written", d));
+
+      // count only, and rewrite with the CRC regenerated or left bad
+      for (int i = 0; i < 4; i++) begin
+        queue_directed(d, exchange_frame(d, sender_side, 7, 16'(16'h700 + i), i, 8'h07));
+        queue_directed(d, exchange_frame(d, sender_side, 7, 16'(16'h710 + i), i * 3, 8'h0B, i == 2));
+      end
+      drain(2000.0);
+
+      // credit loss: each hit takes one R_RDY from the receiver's stream for good
+      for (int i = 0; i < 3; i++)
+        queue_directed(d, exchange_frame(d, sender_side, 7, 16'(16'h720 + i), 0, 8'h08));
+      drain(2000.0);
+
+      // hold one frame while later ones overtake it
+      queue_directed(d, exchange_frame(d, sender_side, 7, 16'h730, 20, 8'h09));
+      for (int i = 0; i < 12; i++)
+        queue_directed(d, exchange_frame(d, sender_side, 6, 16'(16'h740 + i), 0));
+      drain(3000.0);
+
+      // an ABTS for a new exchange, and the receiver's BA_ACC finds the abort outstanding
+      model.policy[EV_UNEXPECTED] = POLICY_FORBID;
+      port_a.reply_abts = 1;
+      port_b.reply_abts = 1;
+      value = '0;
+      mask = '0;
+      mask[31:24] = 8'hFF;
+      value[31:24] = RCTL_BA_ACC;
+      rule_write(1 - d, 5, rule(ACT_COUNT, COND_ABORTING), value, mask);
+      wait_responses();
+      queue_directed(d, exchange_frame(d, sender_side, 7, 16'h750, 0, 8'h0A));
+      drain(3000.0);
+      model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+      port_a.reply_abts = 0;
+      port_b.reply_abts = 0;
+      if ((d == DIR_AB ? port_b.abts_received : port_a.abts_received) != 1)
+        fail($sformatf("rules: direction %0d, %0d ABTS frames reached the receiver, expected 1", d,
+                       d == DIR_AB ? port_b.abts_received : port_a.abts_received));
+      check_registers();
+    end
+
+    // packets that the configuration refuses
+    rule_write(DIR_AB, MODEL_RULES, rule(ACT_COUNT), '0, '0);
+    reg_write(REG_ID, 32'h0, STATUS_ADDRESS);
+    reg_write(16'h0777, 32'h0, STATUS_ADDRESS);
+    beats.delete();
+    cfg_tag++;
+    response = model.expect_response(8'h33, cfg_tag, 16'h0001, STATUS_OPCODE);
+    beats.push_back({8'h33, cfg_tag, 16'h0001, 32'h0});
+    cfg_send(beats, 8'hFF);
+    beats.delete();
+    cfg_tag++;
+    response = model.expect_response(OP_REG_READ, cfg_tag, REG_ID, STATUS_LENGTH);
+    beats.push_back({OP_REG_READ, cfg_tag, REG_ID, 32'h0});
+    beats.push_back(64'h0);
+    cfg_send(beats, 8'hFF);
+    beats.delete();
+    cfg_tag++;
+    response = model.expect_response(OP_REG_READ, cfg_tag, REG_ID, STATUS_LENGTH);
+    beats.push_back({OP_REG_READ, cfg_tag, REG_ID, 32'h0});
+    cfg_send(beats, 8'h0F);
+    reg_read(REG_PACKET_ERRORS, 32'd6);
+    wait_responses();
+    check_counters();
+    finish_run();
+  endtask
+
+  // directed frames go behind everything queued so far
+  task automatic queue_directed(int direction, tb_frame frame);
+    if (direction == DIR_AB)
+      port_a.send(frame);
+    else
+      port_b.send(frame);
+  endtask
+
+  // line-rate injection: an ABTS asked for on every frame, and a largest frame held and released
+  task automatic test_injection();
+    bit [191:0] value;
+    bit [191:0] mask;
+    int unsigned frames;
+    int unsigned abts_seen;
+    int unsigned limit;
+    watchdog_ns = 20000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    model.policy[EV_ABTS_DROP] = POLICY_ALLOW;
+    model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
+    bring_up(1, 8'd32);
+    set_credit(32, 32);
+    port_a.release_min = 20.0;
+    port_a.release_max = 30.0;
+    port_b.release_min = 20.0;
+    port_b.release_max = 30.0;
+    port_b.reply_abts = 1;
+
+    // an ABTS asked for on every command frame toward port B; the model cannot say which are admitted
+    value = '0;
+    mask = '0;
+    mask[32 * 2 + 23] = 1'b1;
+    rule_write(DIR_AB, 0, rule(ACT_ABTS), value, mask);
+    wait_responses();
+    model.abts_optional = 1;
+    frames = 88;
+    for (int i = 0; i < frames; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h100 + i), 0));
+    note($sformatf("injection: ABTS asked for on each of %0d frames at line rate", frames));
+    drain(4000.0);
+    abts_seen = port_b.abts_received;
+    limit = (frames * 4 + 10) / 11 + 8;
+    note($sformatf("injection: %0d ABTS frames reached port B; line rate sustains %0d, with the queue %0d",
+                   abts_seen, (frames * 4 + 10) / 11, limit));
+    if (abts_seen == 0 || abts_seen > limit)
+      fail($sformatf("injection: %0d ABTS frames sent for %0d frames at line rate", abts_seen, frames));
+    if (port_a.last_sof_time - port_a.first_sof_time > (frames - 1) * 7.5 * rx_period_nominal + 1.0)
+      fail("injection: port A was held back by credit, so the frames were not at line rate");
+
+    // the same with BB_Credit 8, so that every ABTS must take its credit first
+    configure_links(8'd8, 1'b1, 1'b0);
+    set_credit(8, 8);
+    port_a.release_min = 25.0;
+    port_a.release_max = 35.0;
+    port_b.release_min = 25.0;
+    port_b.release_max = 35.0;
+    for (int i = 0; i < 40; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h200 + i), 0));
+    for (int i = 0; i < 20; i++)
+      port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(16'h300 + i), 0));
+    note("injection: ABTS asked for on each of 40 frames with BB_Credit 8 and a receiver that fails on overrun");
+    drain(4000.0);
+    abts_seen = port_b.abts_received;
+    stream[DIR_BA].rrdy_drops_expected = abts_seen;
+    stream[DIR_AB].drop_floating();
+    if (port_a.credit != 8)
+      fail($sformatf("injection: port A holds %0d credits after the traffic, expected 8", port_a.credit));
+    model.abts_optional = 0;
+    model.counts_exact = 0;
+
+    // hold a largest frame and release it while minimum-size frames run at line rate both ways
+    rule_write(DIR_AB, 0, rule_control_t'(0), '0, '0);
+    value = '0;
+    mask = '0;
+    mask[31:24] = 8'hFF;
+    value[31:24] = 8'h09;
+    rule_write(DIR_AB, 1, rule(ACT_REORDER), value, mask);
+    wait_responses();
+    set_credit(64, 64);
+    configure_links(8'd64, 1'b1, 1'b0);
+    port_b.reply_abts = 0;
+    port_a.send(exchange_frame(DIR_AB, 0, 5, 16'h500, 528, 8'h09));
+    for (int i = 0; i < 120; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h600 + i), 0));
+      port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(16'h600 + i), 0));
+    end
+    note("injection: a 537-word frame held, 120 minimum-size frames each way behind it");
+    drain(8000.0);
+    finish_run();
+  endtask
+
+  // counter reads and clears while both directions carry frames of one originator
+  task automatic test_counters();
+    bit [191:0] value;
+    bit [191:0] mask;
+    watchdog_ns = 12000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+    set_credit(32, 32);
+
+    // jam counts come from a rewrite of every third frame by parameter
+    value = '0;
+    mask = '0;
+    mask[32 * 5 +: 2] = 2'b11;
+    rule_write(DIR_AB, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), value, mask, {32'h0000_0000, 32'h0});
+    rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), value, mask, {32'h0000_0000, 32'h0});
+    wait_responses();
+
+    // port A's node 0 originates every exchange, so both directions update counter 8'h10
+    for (int i = 0; i < 240; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, 0, 16'(i % 16), 0));
+      port_b.send(exchange_frame(DIR_BA, 0, 0, 16'(i % 16), i % 5 == 0 ? 4 : 0));
+    end
+    note("counters: 240 frames each way of originator index 10, reads and clears during traffic");
+    for (int i = 0; i < 24; i++) begin
+      repeat (rng.range(20, 80)) @(posedge fab_clk);
+      counter_read(8'h10, rng.chance(50));
+      if (rng.chance(30))
+        counter_read(8'h20, 1);
+    end
+    drain(6000.0);
+    check_counters();
+    counter_read(8'h10, 1);
+    counter_read(8'h10, 0);
+    wait_responses();
+    finish_run();
+  endtask
+
+  // SECDED: one flipped bit is corrected, two are detected, on each of the four buffers
+  task automatic test_ecc();
+    int unsigned sources[4];
+    int direction_of[4];
+    watchdog_ns = 12000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+    sources = '{SOURCE_RX + 0, SOURCE_RX + 1, SOURCE_TX + 1, SOURCE_TX + 0};
+    direction_of = '{DIR_AB, DIR_BA, DIR_BA, DIR_AB};
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      for (int double_bit = 0; double_bit < 2; double_bit++) begin
+        tb_frame frame;
+        tb_link_partner receiver;
+        int d;
+        d = direction_of[buffer];
+        receiver = d == DIR_AB ? port_b : port_a;
+
+        // quiet link, so that the next word written is the SOF of the probe frame
+        drain(1000.0);
+        inject_error(buffer, double_bit[0]);
+        wait_responses();
+        repeat (20) @(posedge core_clk);
+        model.expect_event(double_bit ? EV_ECC_UNCORRECTED : EV_ECC_CORRECTED, sources[buffer]);
+        frame = exchange_frame(d, d, 3, 16'(16'h900 + 2 * buffer + double_bit), 4);
+        if (double_bit) begin
+          model.policy[8'h13] = POLICY_ALLOW;
+          model.policy[EV_CRC_ERROR] = POLICY_ALLOW;
+          model.policy[EV_FRAME_CUT] = POLICY_ALLOW;
+          receiver.protocol_errors_allowed = 1;
+          stream[d].next_may_corrupt = 1;
+        end
+        queue_directed(d, frame);
+        repeat (300) @(posedge core_clk);
+        receiver.protocol_errors_allowed = 0;
+        queue_directed(d, exchange_frame(d, d, 3, 16'(16'h920 + buffer), 2));
+        drain(1000.0);
+        note($sformatf("ecc: buffer %0d, %s error", buffer, double_bit ? "double-bit" : "single-bit"));
+        model.policy[8'h13] = POLICY_FORBID;
+        model.policy[EV_CRC_ERROR] = POLICY_EXACT;
+        model.policy[EV_FRAME_CUT] = POLICY_FORBID;
+      end
+    end
+    model.counts_exact = 0;
+    finish_run();
+  endtask
+
+  // primitive sequences: link initialization through the block, and sequences across clock slip
+  task automatic test_sequences();
+    realtime run_end;
+    bit [31:0] words[3];
+    watchdog_ns = 16000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+
+    // port A starts a link reset; port B must see IDLE after its LRR is answered
+    port_a.role = LINK_INITIATOR;
+    port_b.role = LINK_RESPONDER;
+    port_a.state = LINK_SEND_LR;
+    note("sequences: port A sends LR, port B answers LRR, both must become active");
+    for (int i = 0; i < 2000 && !(port_a.state == LINK_ACTIVE && port_b.state == LINK_ACTIVE); i++)
+      @(posedge core_clk);
+    if (port_a.state != LINK_ACTIVE || port_b.state != LINK_ACTIVE)
+      fail($sformatf("sequences: link initialization did not complete, port A state %s, port B state %s",
+                     port_a.state.name(), port_b.state.name()));
+    else
+      note($sformatf("sequences: both ports active at %.1f ns", port_b.active_time > port_a.active_time ?
+                     port_b.active_time : port_a.active_time));
+    port_a.role = LINK_PASSIVE;
+    port_b.role = LINK_PASSIVE;
+    port_a.state = LINK_ACTIVE;
+    port_b.state = LINK_ACTIVE;
+    for (int i = 0; i < 4; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, 1, 16'(16'hA00 + i), 0));
+      port_b.send(exchange_frame(DIR_BA, 1, 1, 16'(16'hA00 + i), 0));
+    end
+    drain(2000.0);
+
+    // LR, LRR and OLS runs with the transmit clock 1% slow, then the receive clock 1% slow
+    words = '{OS_LR, OS_LRR, OS_OLS};
+    for (int sign = 0; sign < 2; sign++) begin
+      tx_ppm = sign == 0 ? 10000.0 : 0.0;
+      rxa_ppm = sign == 0 ? 0.0 : 10000.0;
+      port_a.rx_period = rx_period_nominal * (1.0 + rxa_ppm * 1.0e-6);
+      port_b.tx_period = rx_period_nominal * (1.0 + tx_ppm * 1.0e-6);
+      for (int w = 0; w < 3; w++) begin
+        int unsigned fills_before;
+        fills_before = port_b.fill_after_sequence_count;
+        port_a.sequence_word = words[w];
+        port_a.sequence_on = 1;
+        repeat (500) @(posedge core_clk);
+        run_end = $realtime;
+        port_a.sequence_on = 0;
+        repeat (200) @(posedge core_clk);
+        if (port_b.fill_after_sequence_count != fills_before + 1)
+          fail($sformatf("sequences: %s run showed %0d ends on link B, expected 1", word_name(words[w]),
+                         port_b.fill_after_sequence_count - fills_before));
+        else if (port_b.fill_after_sequence_time < run_end)
+          fail($sformatf("sequences: fill word inside the %s run at %.1f ns, the run ended at %.1f ns",
+                         word_name(words[w]), port_b.fill_after_sequence_time, run_end));
+        note($sformatf("sequences: %s run with %s clock slow", word_name(words[w]), sign == 0 ? "transmit" : "receive"));
+        port_a.send(exchange_frame(DIR_AB, 0, 1, 16'(16'hB00 + 3 * sign + w), 0));
+        drain(1000.0);
+      end
+    end
+    tx_ppm = 0.0;
+    rxa_ppm = 0.0;
+    port_a.rx_period = rx_period_nominal;
+    port_b.tx_period = rx_period_nominal;
+    finish_run();
+  endtask
+
+  // pulse one reset port low for the given time, starting now
+  task automatic pulse_reset(string which, real length_ns);
+    case (which)
+      "rxa":  rst_rxa_n = 1'b0;
+      "rxb":  rst_rxb_n = 1'b0;
+      "tx":   rst_tx_n = 1'b0;
+      "core": rst_core_n = 1'b0;
+      "fab":  rst_fab_n = 1'b0;
+      default: fail($sformatf("no reset %s", which));
+    endcase
+    #(length_ns);
+    case (which)
+      "rxa":  rst_rxa_n = 1'b1;
+      "rxb":  rst_rxb_n = 1'b1;
+      "tx":   rst_tx_n = 1'b1;
+      "core": rst_core_n = 1'b1;
+      "fab":  rst_fab_n = 1'b1;
+      default: ;
+    endcase
+  endtask
+
+  // the specification's minimum length of each reset, in ns, at the slowest clock of its domain
+  function automatic real minimum_reset_ns(string which);
+    case (which)
+      "rxa":  return reset_phy_cycles * rx_period_nominal * (1.0 + rxa_ppm * 1.0e-6) + 0.01;
+      "rxb":  return reset_phy_cycles * rx_period_nominal * (1.0 + rxb_ppm * 1.0e-6) + 0.01;
+      "tx":   return reset_phy_cycles * rx_period_nominal * (1.0 + tx_ppm * 1.0e-6) + 0.01;
+      "core": return reset_core_cycles * period_ns + 0.01;
+      "fab":  return reset_fab_cycles * 2.0 * period_ns + 0.01;
+      default: return 20.0;
+    endcase
+  endfunction
+
+  // what a reset can cut: items that entered from a frame time before it to a settling time after it
+  task automatic mark_reset(string which, realtime start_ns, realtime end_ns);
+    realtime from_ns;
+    realtime to_ns;
+    from_ns = start_ns - latency_bound() - 20.0;
+    to_ns = end_ns + 40.0;
+    model.forget_events();
+    if (which == "rxa" || which == "tx" || which == "core")
+      stream[DIR_AB].mark_window(from_ns, to_ns);
+    if (which == "rxb" || which == "tx" || which == "core")
+      stream[DIR_BA].mark_window(from_ns, to_ns);
+    if (which == "core") begin
+      model.table_reset();
+      model.forget_events();
+      model.unedited_window(from_ns, end_ns + clear_cycles * period_ns + 60.0);
+    end
+    if (which == "fab")
+      model.fab_reset();
+  endtask
+
+  // events that a reset may raise or cut short
+  task automatic allow_reset_events();
+    model.policy[EV_FRAME_CUT] = POLICY_ALLOW;
+    model.policy[EV_CRC_ERROR] = POLICY_ALLOW;
+    model.policy[EV_CLEAR_PASS] = POLICY_ALLOW;
+    model.policy[EV_UNTRACKED] = POLICY_ALLOW;
+    model.policy[EV_RESTORE] = POLICY_ALLOW;
+    model.policy[EV_HIT_BAD_CRC] = POLICY_ALLOW;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
+  endtask
+
+  // traffic that keeps both directions busy for the given number of frames
+  task automatic steady_traffic(int unsigned count);
+    for (int i = 0; i < count; i++) begin
+      port_a.send(exchange_frame(DIR_AB, rng.below(2), rng.below(4), 16'(rng.below(64)), rng.chance(80) ? 0 : rng.below(12)));
+      port_b.send(exchange_frame(DIR_BA, rng.below(2), rng.below(4), 16'(rng.below(64)), rng.chance(80) ? 0 : rng.below(12)));
+    end
+  endtask
+
+  // a rewrite on every frame, so that a frame passed unedited during a clear shows
+  task automatic rewrite_everything();
+    rule_write(DIR_AB, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), '0, '0, {32'hFF00_0000, 32'h3300_0000});
+    rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), '0, '0, {32'hFF00_0000, 32'hCC00_0000});
+    wait_responses();
+  endtask
+
+  // each reset alone in mid-traffic, then an access in the first cycle after it ends
+  task automatic test_resets();
+    string order[5];
+    watchdog_ns = 20000.0;
+    allow_reset_events();
+    model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
+    bring_up();
+    rewrite_everything();
+    order = '{"rxa", "rxb", "tx", "core", "fab"};
+    for (int r = 0; r < 5; r++) begin
+      realtime start_ns;
+      real length_ns;
+      steady_traffic(40);
+      repeat (rng.range(150, 300)) @(posedge core_clk);
+      #(rng.below(1000) * 0.001);
+      start_ns = $realtime;
+      length_ns = minimum_reset_ns(order[r]) + rng.below(500) * 0.001;
+      note($sformatf("resets: %s alone for %.3f ns in mid-traffic", order[r], length_ns));
+      mark_reset(order[r], start_ns, start_ns + length_ns);
+      port_a.paused = 1;
+      port_b.paused = 1;
+      pulse_reset(order[r], length_ns);
+
+      // first cycle after the release: a frame on both links and a configuration packet
+      port_a.paused = 0;
+      port_b.paused = 0;
+      port_a.gap_count = port_a.gap_target;
+      port_b.gap_count = port_b.gap_target;
+      if (order[r] == "fab" || order[r] == "core") begin
+        @(posedge fab_clk);
+        reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+        if (order[r] == "fab") begin
+          rewrite_everything();
+          configure_links(8'd32, 1'b1, 1'b0);
+        end else begin
+          table_read_any(0, 9'(rng.below(512)));
+        end
+      end
+      drain(3000.0);
+      model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
+    end
+    steady_traffic(30);
+    drain(3000.0);
+    finish_run();
+  endtask
+
+  // resets at their minimum length, alone and together, from a random state
+  task automatic test_reset_lengths();
+    string names[5];
+    real offset[5];
+    watchdog_ns = 20000.0;
+    allow_reset_events();
+    bring_up();
+    rewrite_everything();
+    names = '{"rxa", "rxb", "tx", "core", "fab"};
+    for (int round = 0; round < 8; round++) begin
+      bit [4:0] chosen;
+      realtime start_ns;
+      realtime end_ns;
+      steady_traffic(rng.range(5, 25));
+      repeat (rng.range(50, 400)) @(posedge core_clk);
+      chosen = round < 5 ? 5'(1 << round) : 5'(rng.range(1, 31));
+      if (round == 5)
+        chosen = 5'b11111;
+      start_ns = $realtime;
+      end_ns = start_ns;
+      note($sformatf("reset lengths: round %0d, resets %b at their minimum", round, chosen));
+      for (int r = 0; r < 5; r++) begin
+        offset[r] = rng.below(3000) * 0.001;
+        if (chosen[r])
+          mark_reset(names[r], start_ns + offset[r], start_ns + offset[r] + minimum_reset_ns(names[r]));
+      end
+      fork
+        if (chosen[0]) begin #(offset[0]); pulse_reset(names[0], minimum_reset_ns(names[0])); end
+        if (chosen[1]) begin #(offset[1]); pulse_reset(names[1], minimum_reset_ns(names[1])); end
+        if (chosen[2]) begin #(offset[2]); pulse_reset(names[2], minimum_reset_ns(names[2])); end
+        if (chosen[3]) begin #(offset[3]); pulse_reset(names[3], minimum_reset_ns(names[3])); end
+        if (chosen[4]) begin #(offset[4]); pulse_reset(names[4], minimum_reset_ns(names[4])); end
+      join
+      repeat (2) @(posedge fab_clk);
+      if (chosen[4]) begin
+        rewrite_everything();
+        configure_links(8'd32, 1'b1, 1'b0);
+      end
+      reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+      if (chosen[3])
+        table_read_any(0, 9'(rng.below(512)));
+      drain(3000.0);
+    end
+    steady_traffic(20);
+    drain(3000.0);
+    finish_run();
+  endtask
+
+  // the reset edge swept across the cycles in which a frame's pointer crosses between clocks
+  task automatic test_reset_sweep();
+    string names[3];
+    watchdog_ns = 24000.0;
+    allow_reset_events();
+    bring_up();
+    rewrite_everything();
+    names = '{"rxa", "core", "tx"};
+    for (int r = 0; r < 3; r++) begin
+      for (int step = 0; step < 12; step++) begin
+        realtime sof_ns;
+        realtime start_ns;
+        real length_ns;
+        tb_frame frame;
+        frame = exchange_frame(DIR_AB, 0, 2, 16'(16'hC00 + 16 * r + step), 0);
+        port_a.send(frame);
+        while (port_a.tx_frames.size() > 0)
+          @(posedge rxa_clk);
+        sof_ns = frame.in_time;
+
+        // from the SOF's write to the pointer's arrival at the far side, in steps of 0.45 ns
+        #(sof_ns + 0.45 * step + 0.05 - $realtime);
+        start_ns = $realtime;
+        length_ns = minimum_reset_ns(names[r]);
+        mark_reset(names[r], start_ns, start_ns + length_ns);
+        pulse_reset(names[r], length_ns);
+
+        // a frame right after the release may be refused; one sent after the buffer is usable must pass
+        port_a.send(exchange_frame(DIR_AB, 0, 2, 16'(16'hE00 + 16 * r + step), 0));
+        #(60.0);
+        port_a.send(exchange_frame(DIR_AB, 0, 2, 16'(16'hD00 + 16 * r + step), 0));
+        port_b.send(exchange_frame(DIR_BA, 1, 2, 16'(16'hD00 + 16 * r + step), 0));
+        drain(1500.0);
+        note($sformatf("reset sweep: %s, reset %.2f ns after the SOF, pending %0d and %0d frames", names[r],
+                       start_ns - sof_ns, stream[DIR_AB].pending_frames(), stream[DIR_BA].pending_frames()));
+      end
+      note($sformatf("reset sweep: %s, 12 edge positions", names[r]));
+    end
+    finish_run();
+  endtask
+
+  // a table read whose content the bench does not predict
+  task automatic table_read_any(int way, bit [8:0] set);
+    tb_response response;
+    bit [63:0] none[$];
+    cfg_command(OP_TABLE_READ, 16'({way[1:0], set}), 32'h0, none, STATUS_OK, response);
+    response.check = DATA_ANY;
+    response.status_may_reset = 1;
+  endtask
+
+  // the event stream under stalls and core and fabric resets
+  task automatic test_events();
+    int unsigned waited;
+    tb_response response;
+    bit [63:0] none[$];
+    bit [191:0] value;
+    bit [191:0] mask;
+    watchdog_ns = 16000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+
+    // stall the stream while both parsers report bad CRCs, so the queue fills and events are lost
+    model.policy[EV_LOST] = POLICY_ALLOW;
+    model.policy[EV_CRC_ERROR] = POLICY_ALLOW;
+    evt_ready_percent = 0;
+    for (int i = 0; i < 40; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, 1, 16'(i), 0, 8'h06, 1'b1));
+      port_b.send(exchange_frame(DIR_BA, 1, 1, 16'(i), 0, 8'h06, 1'b1));
+    end
+    note("events: 80 bad-CRC frames with evt_tready low");
+    drain(2000.0);
+    model.forget_events();
+    waited = 0;
+    while (evt_tvalid !== 1'b1 && waited < 100) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (evt_tvalid !== 1'b1)
+      fail("events: no event offered while the stream was stalled");
+
+    // a core reset while a beat waits must not withdraw it, and the packet must end with tlast
+    note("events: core reset alone while an event beat waits for evt_tready");
+    mark_reset("core", $realtime, $realtime + minimum_reset_ns("core"));
+    pulse_reset("core", minimum_reset_ns("core"));
+    repeat (10) @(posedge fab_clk);
+    evt_ready_percent = 40;
+    repeat (400) @(posedge fab_clk);
+    evt_ready_percent = 100;
+    repeat (400) @(posedge fab_clk);
+    reg_read(REG_EVENT_LOST, 32'h0);
+    wait_responses();
+    model.policy[EV_LOST] = POLICY_FORBID;
+    model.policy[EV_CRC_ERROR] = POLICY_EXACT;
+    model.policy[EV_CLEAR_PASS] = POLICY_ALLOW;
+
+    // a core reset in the middle of a rule write: the packet resumes and the slot is written whole
+    note("events: core reset alone inside a RULE_WRITE packet");
+    value = '0;
+    mask = '0;
+    mask[31:24] = 8'hFF;
+    value[31:24] = 8'h0B;
+    cfg_gap_percent = 70;
+    fork
+      rule_write(DIR_AB, 2, rule(ACT_REWRITE, COND_ANY, 3'd3), value, mask, {32'hFF00_0000, 32'h4400_0000});
+      begin
+        repeat (3) @(posedge fab_clk);
+        mark_reset("core", $realtime, $realtime + minimum_reset_ns("core"));
+        pulse_reset("core", minimum_reset_ns("core"));
+      end
+    join
+    cfg_gap_percent = 0;
+    wait_responses();
+    repeat (clear_cycles + 40) @(posedge core_clk);
+    model.clearing = 0;
+    port_a.send(exchange_frame(DIR_AB, 0, 1, 16'h0E0, 2, 8'h0B));
+    drain(1000.0);
+
+    // a core reset right after a table read and a counter read are accepted
+    note("events: core reset alone during a table and a counter command");
+    cfg_command(OP_TABLE_READ, 16'h0123, 32'h0, none, STATUS_OK, response);
+    response.check = DATA_ANY;
+    response.status_may_reset = 1;
+    cfg_command(OP_COUNTER_READ, 16'h0010, 32'h0, none, STATUS_OK, response);
+    response.check = DATA_ANY;
+    response.status_may_reset = 1;
+    mark_reset("core", $realtime, $realtime + minimum_reset_ns("core"));
+    pulse_reset("core", minimum_reset_ns("core"));
+    wait_responses();
+
+    // a fabric reset while an event beat waits: the packet is cut and the registers return to 0
+    note("events: fabric reset alone while an event beat waits");
+    evt_ready_percent = 0;
+    port_a.send(exchange_frame(DIR_AB, 0, 1, 16'h0F0, 0, 8'h06, 1'b1));
+    drain(500.0);
+    waited = 0;
+    while (evt_tvalid !== 1'b1 && waited < 200) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    mark_reset("fab", $realtime, $realtime + minimum_reset_ns("fab"));
+    fork
+      pulse_reset("fab", minimum_reset_ns("fab"));
+      begin
+        // the domain is in reset from the second fab_clk edge after the port falls
+        repeat (3) @(posedge fab_clk);
+        if (evt_tvalid_seen !== 1'b0 || cfg_tready_seen !== 1'b0)
+          fail($sformatf("events: in the first cycle of the fabric reset evt_tvalid is %b and cfg_tready %b",
+                         evt_tvalid_seen, cfg_tready_seen));
+      end
+    join
+    evt_ready_percent = 100;
+    repeat (4) @(posedge fab_clk);
+    reg_read(REG_LINK_CONTROL, 32'h0);
+    reg_read(REG_PACKET_ERRORS, 32'h0);
+    wait_responses();
+    configure_links(8'd32, 1'b1, 1'b0);
+    steady_traffic(10);
+    drain(2000.0);
+    finish_run();
+  endtask
+
+
+  // debug access to the exchange table against lookups, and the table clear
+  task automatic test_table();
+    bit [191:0] value;
+    bit [191:0] mask;
+    tb_response response;
+    bit [63:0] beats[$];
+    bit [63:0] none[$];
+    bit [127:0] entry;
+    bit [10:0] place;
+    watchdog_ns = 16000.0;
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+    bring_up();
+    set_credit(32, 32);
+
+    // write and read back entries while nothing is looked up
+    for (int i = 0; i < 6; i++) begin
+      place = 11'(rng.next());
+      entry = {rng.next(), rng.next(), rng.next(), rng.next()};
+      beats.delete();
+      beats.push_back(entry[63:0]);
+      beats.push_back(entry[127:64]);
+      cfg_command(OP_TABLE_WRITE, 16'(place), 32'h0, beats, STATUS_OK, response);
+      cfg_command(OP_TABLE_READ, 16'(place), 32'h0, none, STATUS_OK, response);
+      response.data.push_back(entry[63:0]);
+      response.data.push_back(entry[127:64]);
+    end
+    wait_responses();
+
+    // a clear leaves every entry empty
+    cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
+    for (int i = 0; i < 4; i++) begin
+      cfg_command(OP_TABLE_READ, 16'(rng.next()), 32'h0, none, STATUS_OK, response);
+      response.data.push_back(64'h0);
+      response.data.push_back(64'h0);
+    end
+    reg_read(REG_STATUS, 32'h0);
+    wait_responses();
+    model.known.delete();
+    model.aborting.delete();
+    note("table: write, read back and clear done");
+
+    // a new exchange's first frame is rewritten one way, a known exchange's frames another way
+    value = '0;
+    mask = '0;
+    rule_write(DIR_AB, 0, rule(ACT_REWRITE, COND_NEW, 3'd1), value, mask, {32'hFF00_0000, 32'h1100_0000});
+    rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_KNOWN, 3'd1), value, mask, {32'hFF00_0000, 32'h2200_0000});
+    wait_responses();
+    // port A's commands first, then port B's replies and port A's next commands, so that the order of
+    // lookups between the directions is fixed by the traffic
+    for (int i = 0; i < 40; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, i % 3, 16'(i % 20), 0));
+
+    // debug reads in every slot of the round while lookups run
+    note("table: reads of random entries while frames of 20 exchanges are looked up");
+    for (int i = 0; i < 20; i++) begin
+      repeat (rng.range(3, 12)) @(posedge fab_clk);
+      table_read_any(rng.below(4), 9'(rng.next()));
+    end
+    drain(3000.0);
+    for (int i = 0; i < 40; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, i % 3, 16'(i % 20), 0));
+      port_b.send(exchange_frame(DIR_BA, 0, i % 3, 16'(i % 20), 0));
+    end
+    for (int i = 0; i < 20; i++) begin
+      repeat (rng.range(3, 12)) @(posedge fab_clk);
+      table_read_any(rng.below(4), 9'(rng.next()));
+    end
+    drain(4000.0);
+    wait_responses();
+
+    // after a clear in a quiet moment every exchange is new again
+    cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
+    wait_responses();
+    model.known.delete();
+    model.aborting.delete();
+    for (int i = 0; i < 20; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, i % 3, 16'(i % 20), 0));
+    drain(2000.0);
+    for (int i = 0; i < 20; i++)
+      port_b.send(exchange_frame(DIR_BA, 0, i % 3, 16'(i % 20), 0));
+    drain(2000.0);
+
+    // a clear asked for during traffic: frames meet it at a time the bench cannot place
+    steady_traffic(30);
+    repeat (40) @(posedge core_clk);
+    model.unedited_window($realtime - 100.0, $realtime + clear_cycles * period_ns + 200.0);
+    model.policy[EV_CLEAR_PASS] = POLICY_ALLOW;
+    model.counts_exact = 0;
+    cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
+
+    // commands run in order, so the status read comes after the clear has finished
+    reg_read(REG_STATUS, 32'h0);
+    drain(3000.0);
+    wait_responses();
+    finish_run();
+  endtask
+
+  // run selection
+  initial begin
+    #(0.01);
+    note($sformatf("run %s, seed %0d, core period %.3f ns", test_name, seed, period_ns));
+    case (test_name)
+      "workload":     test_workload();
+      "short_frames": test_short_frames();
+      "rules":        test_rules();
+      "table":        test_table();
+      "injection":    test_injection();
+      "counters":     test_counters();
+      "ecc":          test_ecc();
+      "sequences":    test_sequences();
+      "events":       test_events();
+      "resets":       test_resets();
+      "reset_lengths": test_reset_lengths();
+      "reset_sweep":  test_reset_sweep();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
