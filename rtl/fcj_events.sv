@@ -287,7 +287,7 @@ module fcj_events
   assign event_beat1 = {16'd0, head_q.data};
 
   // A new packet starts only between packets and with both domains running.
-  assign free          = (!out_valid_q || (m_tready && out_last_q)) && core_rst_n;
+  assign free          = (!out_valid_q || (m_tready && out_last_q)) && core_rst_n && fab_rst_n;
   assign pick_response = free && rsp_valid && (!head_valid_q || !last_was_response_q);
   assign pick_event    = free && head_valid_q && (!rsp_valid || last_was_response_q);
   assign rsp_ready     = pick_response;
@@ -323,6 +323,8 @@ module fcj_events
   assign m_tdata  = out_q[0];
   assign m_tkeep  = 8'hFF;
   assign m_tlast  = out_last_q;
-  assign m_tvalid = out_valid_q;
+
+  // Gate the valid flop with the reset, which clears it only at the end of the first reset cycle
+  assign m_tvalid = out_valid_q & fab_rst_n;
 
 endmodule

@@ -3,6 +3,9 @@ include = "signoff/fcj.limits.toml"
 design = "design.json"
 patience = 4
 
+# fab_clk is core_clk divided by two from the same PLL, rising edges aligned
+related_clocks = [["core_clk", "fab_clk"]]
+
 [files]
 synth = "build/fcj/1_synth.v"
 odb = "build/fcj/6_final.odb"
@@ -41,4 +44,10 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_mode and scan_en at 0"
+reason = "scan flops, chains, lockup latches and the scan_out gates are inserted after synthesis; functional mode holds scan_mode and scan_en at 0"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next; each is open while its launching clock is low"
