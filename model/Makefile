@@ -48,7 +48,7 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
 # A run passes only if the verifier exits with 0, says so, and ends within the limit.
-run-%: $(BUILD)/%.bin
+$(RUNS:%=run-%): run-%: $(BUILD)/%.bin
 	@echo "model $*: checking (log in $(BUILD)/$*.log)"
 	@status=0; timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
 	grep -E 'states, .* rules fired' $(BUILD)/$*.log | tail -n 1; \

@@ -6,7 +6,7 @@ const
   SEQUENCES_PER_EXCHANGE: 2;
   EXCHANGES: 2;
 
-  -- Setting a switch to false reproduces an earlier counterexample.
+  -- Flipping a switch brings back an earlier counterexample.
   RECORD_INJECTED_ABORT: true;
   COUNT_OUTSTANDING_ABORTS: true;
   KEEP_ORPHAN_ENTRY: false;
@@ -65,7 +65,6 @@ type
     count: Count;
     aborts: AbortCount;
     own_abort: boolean;
-    block_abort: boolean;
     responder_ended: boolean;
     orphan: boolean;
   end;
@@ -86,12 +85,7 @@ var
   tracker_lost: array [Instance] of boolean;
   record_lost: boolean;
 
--- queue helpers
-
-procedure clear_frame(var f: Frame);
-begin
-  undefine f;
-end;
+-- queue operations
 
 procedure push(var l: Link; f: Frame);
 begin
@@ -173,7 +167,6 @@ begin
   e.partial := false;
   e.aborts := 0;
   e.own_abort := false;
-  e.block_abort := false;
   e.responder_ended := false;
   e.orphan := false;
 end;
@@ -247,7 +240,6 @@ begin
 
   if act & RECORD_INJECTED_ABORT then
     entry.aborts := entry.aborts + 1;
-    entry.block_abort := true;
   end;
 
   if ending & entry.aborts = 0 then
@@ -294,10 +286,8 @@ begin
       -- the originator never asked, so its frames keep coming
       entry.orphan := true;
       entry.own_abort := false;
-      entry.block_abort := false;
     else
       entry.own_abort := false;
-      entry.block_abort := false;
     end;
   end;
 end;

@@ -11,7 +11,7 @@ const
   -- The two units share only the round, so a run steps one of them.
   STEP_COUNTERS: false;
 
-  -- Setting a switch to false reproduces an earlier counterexample.
+  -- Flipping a switch brings back an earlier counterexample.
   SEARCH_KEPT_VICTIMS: true;
   HOLD_LOOKUP_FOR_RESTORE: true;
   BYPASS_SLOT2_WRITE: true;
@@ -264,7 +264,7 @@ begin
   s.lru := other_way(w);
 end;
 
--- bad verdict, plan: the victim goes back into its own way
+-- bad verdict without the victim search: the victim goes back into its own way
 procedure restore_in_place(var s: Set; var kp: KeptPair; d: Direction);
 begin
   s.ways[kp[d].way] := kp[d].victim;
@@ -445,7 +445,7 @@ begin
     slot2.kind := RESTORE_READ;
     slot2.direction := restore_direction(kept);
   elsif restore_wanted(kept) & !SEARCH_KEPT_VICTIMS & !debug_first then
-    -- plan: the victim is written straight back into its way
+    -- without the victim search the victim is written straight back into its way
     slot2.kind := RESTORE_WRITE;
     slot2.direction := restore_direction(kept);
     slot2.data := table;
