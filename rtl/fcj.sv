@@ -3,7 +3,7 @@
 module fcj
   import fcj_pkg::*;
 #(
-  parameter int RULES = 8
+  parameter int RULES = 4
 ) (
   // clocks
   input  logic        core_clk,
@@ -121,6 +121,7 @@ module fcj
   logic                         cfg_rsp_ready;
   logic [1:0]                   cfg_rsp_beats;
   logic [2:0][63:0]             cfg_rsp_data;
+  logic [31:0]                  ev_lost_count;
 
   // receive buffers to parsers, index 0 is direction AB
   logic [1:0]        rx_valid;
@@ -257,7 +258,6 @@ module fcj
   logic [1:0]             abts_valid;
   logic [1:0][5:0][31:0]  abts_header;
   logic [1:0]             abts_ready;
-  logic [1:0][1:0]        abts_queue_free;
   logic [1:0]             hold_room;
   logic [1:0]             frame_sent;
   logic [1:0]             rrdy_drop_req;
@@ -305,7 +305,6 @@ module fcj
     .abts_valid        (abts_valid[DIR_AB]),
     .abts_header       (abts_header[DIR_AB]),
     .abts_ready        (abts_ready[DIR_AB]),
-    .abts_queue_free   (abts_queue_free[DIR_AB]),
     .hold_room         (hold_room[DIR_AB]),
     .ev_valid          (ev_valid[EV_SRC_JAM + 0]),
     .ev_code           (ev_code[EV_SRC_JAM + 0]),
@@ -353,7 +352,6 @@ module fcj
     .abts_valid        (abts_valid[DIR_BA]),
     .abts_header       (abts_header[DIR_BA]),
     .abts_ready        (abts_ready[DIR_BA]),
-    .abts_queue_free   (abts_queue_free[DIR_BA]),
     .hold_room         (hold_room[DIR_BA]),
     .ev_valid          (ev_valid[EV_SRC_JAM + 1]),
     .ev_code           (ev_code[EV_SRC_JAM + 1]),
@@ -415,10 +413,6 @@ module fcj
     .in_eof           (pw_eof[DIR_AB]),
     .in_rrdy          (pw_rrdy[DIR_AB]),
     .in_frame_id      (pw_frame_id[DIR_AB]),
-    .eof_valid        (eof_valid[DIR_AB]),
-    .eof_frame_id     (eof_frame_id[DIR_AB]),
-    .eof_crc_ok       (eof_crc_ok[DIR_AB]),
-    .eof_cut          (eof_cut[DIR_AB]),
     .dec_valid        (dec_valid[DIR_AB]),
     .dec_frame_id     (dec_frame_id[DIR_AB]),
     .dec_action       (dec_action[DIR_AB]),
@@ -428,7 +422,6 @@ module fcj
     .abts_valid       (abts_valid[DIR_AB]),
     .abts_header      (abts_header[DIR_AB]),
     .abts_ready       (abts_ready[DIR_AB]),
-    .abts_queue_free  (abts_queue_free[DIR_AB]),
     .hold_room        (hold_room[DIR_AB]),
     .rrdy_drop_req    (rrdy_drop_req[DIR_BA]),
     .rrdy_dropped     (rrdy_dropped[DIR_BA]),
@@ -454,10 +447,6 @@ module fcj
     .in_eof           (pw_eof[DIR_BA]),
     .in_rrdy          (pw_rrdy[DIR_BA]),
     .in_frame_id      (pw_frame_id[DIR_BA]),
-    .eof_valid        (eof_valid[DIR_BA]),
-    .eof_frame_id     (eof_frame_id[DIR_BA]),
-    .eof_crc_ok       (eof_crc_ok[DIR_BA]),
-    .eof_cut          (eof_cut[DIR_BA]),
     .dec_valid        (dec_valid[DIR_BA]),
     .dec_frame_id     (dec_frame_id[DIR_BA]),
     .dec_action       (dec_action[DIR_BA]),
@@ -467,7 +456,6 @@ module fcj
     .abts_valid       (abts_valid[DIR_BA]),
     .abts_header      (abts_header[DIR_BA]),
     .abts_ready       (abts_ready[DIR_BA]),
-    .abts_queue_free  (abts_queue_free[DIR_BA]),
     .hold_room        (hold_room[DIR_BA]),
     .rrdy_drop_req    (rrdy_drop_req[DIR_AB]),
     .rrdy_dropped     (rrdy_dropped[DIR_AB]),
@@ -560,6 +548,7 @@ module fcj
     .cnt_rdata          (cnt_rdata),
     .hit_count          (hit_count),
     .credit_outstanding (credit_outstanding),
+    .ev_lost_count      (ev_lost_count),
     .rsp_valid          (cfg_rsp_valid),
     .rsp_ready          (cfg_rsp_ready),
     .rsp_beats          (cfg_rsp_beats),
@@ -575,6 +564,7 @@ module fcj
     .ev_valid   (ev_valid),
     .ev_code    (ev_code),
     .ev_data    (ev_data),
+    .lost_count (ev_lost_count),
     .rsp_valid  (cfg_rsp_valid),
     .rsp_ready  (cfg_rsp_ready),
     .rsp_beats  (cfg_rsp_beats),
