@@ -2,35 +2,38 @@
 
 SHELL      := /bin/bash
 CONFIG     := signoff/fcj.toml
-BUILD      := build/fcj
 SIGNOFF_J  ?= 8
 
-.PHONY: all test ci early checks model signoff clean
+.PHONY: all test ci early model signoff own-checks clean
 
 all: place
+
+include flow/flow.mk
+-include flow/backend.mk
 
 # function checks: lock, design description and testbench
 test:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/test
 
-# continuous integration: function checks, flow through global placement, early sign-off, floorplan targets
-ci: test early checks
+# continuous integration: function checks, the flow through global placement with its checks, early sign-off
+ci: test flow-ci early
 
-early: $(BUILD)/3_3_place_gp.odb
-	signoff run $(CONFIG) --early $(BUILD)/3_3_place_gp.odb -j $(SIGNOFF_J) --out build/signoff/early
-
-checks: $(BUILD)/3_3_place_gp.odb
-	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+early: $(FLOW_BUILD)/4_1_global.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_1_global.odb -j $(SIGNOFF_J) --out build/signoff/early
 
 # Murphi models, run outside CI
 model:
 	$(MAKE) -C model
 
-# full sign-off from a clean checkout
-signoff: place
-	signoff run $(CONFIG) -j $(SIGNOFF_J)
+# own short checks of what signoff does not measure
+own-checks: backend-checks
+	scripts/xcheck.sh
+	scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json
 
-clean:
-	rm -rf $(BUILD) build/signoff
+# full sign-off from a clean checkout, ECO and views included
+signoff: eco views
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --out build/signoff/fcj
+	$(MAKE) own-checks
 
--include flow/flow.mk
+clean: clean-flow
+	rm -rf build/signoff build/model

@@ -51,3 +51,14 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are inserted
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next; each is open while its launching clock is low"
+
+# scan shift: every port is timed against scan_clk with 4,000 ps of the 10,000 ps period outside
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode", "rxa_*", "rxb_*", "cfg_t*", "evt_tready", "rst_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*", "txa_*", "txb_*", "cfg_tready", "evt_t*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]

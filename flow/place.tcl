@@ -1,0 +1,126 @@
+# Placement
+
+source flow/libraries.tcl
+read_db $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
+file mkdir $report_dir
+
+# read the functional constraints; a name that matches nothing stops the run
+tee -quiet -file $report_dir/place_sdc.log {read_sdc constraints/func.sdc}
+set sdc_log [read [open $report_dir/place_sdc.log]]
+if {[regexp -line {^.*(Warning|Error|not found).*$} $sdc_log line]} {
+  error "constraints/func.sdc: $line"
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# check the macros: inside the core, on the grid, R0 or MY, no overlap with each other or the keep-out
+set core [$block getCoreArea]
+set keepout_dbu [expr {round($keepout_size * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_errors 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "Macro $name lies outside the core"
+    incr macro_errors
+  }
+  if {[$box xMin] % [[ord::get_db_tech] getManufacturingGrid] || [$box yMin] % [[ord::get_db_tech] getManufacturingGrid]} {
+    puts "Macro $name is off the manufacturing grid"
+    incr macro_errors
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    puts "Macro $name has orientation [$inst getOrient]"
+    incr macro_errors
+  }
+  if {![$inst isFixed]} {
+    puts "Macro $name is not fixed"
+    incr macro_errors
+  }
+  if {[$box xMin] < $keepout_dbu && [$box yMin] < $keepout_dbu} {
+    puts "Macro $name overlaps the keep-out"
+    incr macro_errors
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      puts "Macro $name overlaps [$other getName]"
+      incr macro_errors
+    }
+  }
+}
+if {$macro_errors} {
+  error "$macro_errors macro placement errors"
+}
+puts "Macros: [llength $macros] legal"
+
+# check the supplies: every supply pin on its net, and each net's grid connected
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are not on a supply net"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# check that every endpoint is constrained
+tee -quiet -file $report_dir/place_check_setup.log {check_setup -verbose}
+if {[file size $report_dir/place_check_setup.log] > 0} {
+  puts [read [open $report_dir/place_check_setup.log]]
+  error "check_setup found unconstrained or unclocked logic"
+}
+
+# Free scan_en for repair, so that it gets a buffer tree and the scan inputs stay timed. Its own paths are cut in
+# this session only: referred to core_clk it would reach the asynchronous domains' flops at a false relation.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# cells that repair may not choose
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
+
+# global placement, timing-driven
+set_placement_padding -global -left 0 -right 0
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+write_db $build_dir/4_1_global.odb
+if {$stop_after eq "global"} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  exit
+}
+
+# electrical repair and setup repair at the slow and fast corners together
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 2000
+
+# legalize
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_db $build_dir/4_place.odb
