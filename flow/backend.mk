@@ -1,0 +1,88 @@
+# Thionville-FCJ back end: clock trees, routing, views, ECO and own checks
+
+BACKEND_CPUS ?= 7-14
+BACKEND_OPENROAD := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads 8
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/backend_libraries.tcl $(CONSTRAINTS)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := ss tt ff
+CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
+
+.PHONY: cts route gds views eco backend-checks
+
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef \
+  $(foreach mode,func shift,$(VIEWS)/fcj_$(mode)_$(corner).lib))
+eco: $(FLOW_BUILD)/7_eco.odb
+
+# clock trees, one per domain, with core_clk and fab_clk balanced together
+$(FLOW_BUILD)/.cts.md5: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/.cts.md5
+	$(call run_stage,5_1_cts,$(BACKEND_OPENROAD) flow/cts.tcl)
+
+# setup and hold repair at SS and FF, one session a mode: func, then shift on its result
+$(FLOW_BUILD)/.cts_repair.md5: $(FLOW_BUILD)/5_1_cts.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl flow/clock_tree.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/5_2_cts.odb: $(FLOW_BUILD)/.cts_repair.md5
+	$(call run_stage,5_2_cts_func,env REPAIR_MODE=func $(BACKEND_OPENROAD) flow/cts_repair.tcl)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_2_cts.odb
+	$(call run_stage,5_3_cts_shift,env REPAIR_MODE=shift $(BACKEND_OPENROAD) flow/cts_repair.tcl)
+
+# global route, antennas, detailed route and fill
+$(FLOW_BUILD)/.route.md5: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.route.md5
+	$(call run_stage,6_route,$(BACKEND_OPENROAD) flow/route.tcl)
+
+# GDS with the platform's layer map, cells kept as instances
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/.gds.md5: $(FLOW_BUILD)/6_final.def FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_final.def flow/stream_gds.py)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/.gds.md5
+	$(call run_stage,6_gds,taskset -c $(BACKEND_CPUS) klayout -zz -r flow/stream_gds.py \
+	  -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=fcj -rd allow_empty='fake.*')
+
+# SPEF and a Liberty model per mode at each corner, one corner and mode a session; with SS also the LEF,
+# the netlist and each mode's SDC. The functional session extracts the corner's SPEF.
+$(FLOW_BUILD)/.views.md5: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_final.odb flow/views.tcl $(BACKEND_COMMON))
+
+$(VIEWS)/fcj_%.spef $(VIEWS)/fcj_func_%.lib: $(FLOW_BUILD)/.views.md5
+	$(call run_stage,7_views_func_$*,env VIEW_CORNER=$* VIEW_MODE=func $(BACKEND_OPENROAD) flow/views.tcl)
+
+$(VIEWS)/fcj_shift_%.lib: $(VIEWS)/fcj_%.spef
+	$(call run_stage,7_views_shift_$*,env VIEW_CORNER=$* VIEW_MODE=shift $(BACKEND_OPENROAD) flow/views.tcl)
+
+# timing ECO on the routed database, func then shift, with its own checkpoints
+$(FLOW_BUILD)/.eco.md5: $(FLOW_BUILD)/6_final.odb $(VIEWS)/fcj_ss.spef $(VIEWS)/fcj_ff.spef FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_final.odb $(VIEWS)/fcj_ss.spef $(VIEWS)/fcj_ff.spef flow/eco.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/.eco.md5
+	$(call run_stage,8_eco_func,env ECO_MODE=func $(BACKEND_OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_1_eco.odb
+	$(call run_stage,8_eco_shift,env ECO_MODE=shift $(BACKEND_OPENROAD) flow/eco.tcl)
+
+# own checks of the targets that sign-off does not measure, on the final database with its parasitics
+backend-checks: views
+	@status=0; \
+	for run in check_clock_tree:func check_hold:func check_hold:shift check_slvt:func check_utilization:func; do \
+	  check=$${run%%:*}; mode=$${run##*:}; \
+	  CHECK_DB=$(CHECK_DB) CHECK_MODE=$$mode $(BACKEND_OPENROAD) scripts/$$check.tcl > $(FLOW_LOGS)/$${check}_$$mode.log 2>&1; \
+	  grep -E "^(check|\[ERROR|Error)" $(FLOW_LOGS)/$${check}_$$mode.log; \
+	  grep -q "^$$check: PASS" $(FLOW_LOGS)/$${check}_$$mode.log || status=1; \
+	done; \
+	exit $$status

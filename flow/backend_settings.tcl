@@ -1,0 +1,47 @@
+# Thionville-FCJ back-end settings
+
+# corners and modes
+set corner_tag(tt) TT
+set view_corners {ss tt ff}
+set flow_modes {func shift}
+set mode_sdc(func) constraints/func.sdc
+set mode_sdc(shift) constraints/shift.sdc
+
+# clock tree
+set clock_domains {
+  core_clk u_core_clock_mux
+  fab_clk u_fab_clock_mux
+  rxa_clk u_rxa_clock_mux
+  rxb_clk u_rxb_clock_mux
+  tx_clk u_tx_clock_mux
+}
+set balanced_clocks {core_clk fab_clk}
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 50
+set cts_cluster_diameter 100
+set cts_buffer_distance 100
+set balance_buffer BUFx4_ASAP7_75t_L
+set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_L AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_L}
+set balance_tolerance_ps 8
+set balance_step_ps 26
+set clock_wire_layer M5
+set trunk_layers {M6 M7}
+set macro_clock_pins {clk wclk rclk}
+set skew_limit_ps 80
+set insertion_limit_ps 350
+
+# repair after the tree
+set cts_setup_margin_ps 0
+set cts_hold_margin_ps 5
+set hold_buffer_share_limit 0.10
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
+
+# routing
+set route_signal_layers M2-M7
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# views
+set rcx_rules $platform_dir/rcx_patterns.rules

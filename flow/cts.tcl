@@ -1,0 +1,235 @@
+# Clock trees
+
+set session_corners {ss ff}
+source flow/backend_libraries.tcl
+source flow/clock_tree.tcl
+set input_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$build_dir/4_place.odb"}]
+read_db $input_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir/cts
+
+# functional constraints, ideal clocks
+read_mode_sdc func
+source $platform_dir/setRC.tcl
+
+# Estimate clock wires on M5: the platform's clock figure assumes 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macros' clock pins off their nets, so that the tree builder makes no macro tree of its own
+set root_clocks {}
+foreach {clock mux} $clock_domains {
+  dict set root_clocks [[mux_net $mux] getName] $clock
+}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks [list $iterm [dict get $root_clocks [[$iterm getNet] getName]]]
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# Give the clock muxes and clock gates LVT cells of more drive: the wrappers name the weakest RVT ones, and
+# the gate of the configuration registers drives some 7,700 of them
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[dict exists $clock_cell_swaps $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_cell_swaps $name]]
+  }
+}
+
+# Take out the buffers that placement repair put between a clock port and its mux
+foreach {clock mux} $clock_domains {
+  set port_net [[$block findBTerm $clock] getNet]
+  set select [[$block findInst $mux.u_cell] findITerm A1]
+  set net [$select getNet]
+  while {$net ne $port_net} {
+    set buffer [[$net getFirstOutput] getInst]
+    set net [[$buffer findITerm A] getNet]
+    set removed [[$buffer findITerm Y] getNet]
+    $select disconnect
+    $select connect $net
+    if {[llength [$removed getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $removed
+      puts "Removed $clock port buffer"
+    }
+  }
+}
+
+# Return the point of a row nearest to a point, in database units
+proc nearest_row_point {x y} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $::dbu)}]
+    set row_y [$box yMin]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Move each clock mux to the row nearest its clock port, so that the port drives no long wire and each tree
+# starts at the edge. core_clk and fab_clk enter in a pin channel without rows and start at its mouth.
+foreach {clock mux} $clock_domains {
+  lassign [box_center [[$block findBTerm $clock] getBBox]] port_x port_y
+  lassign [nearest_row_point $port_x $port_y] x y
+  foreach cell {u_cell u_select} {
+    set inst [$block findInst $mux.$cell]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "Clock mux %s placed %.1f um from its port" $mux [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}]]
+}
+detailed_placement -max_displacement {40 20}
+puts "Clock muxes moved to their ports"
+
+# build the trees from the clock muxes
+set_dont_use $repair_dont_use
+unset_dont_use $cts_buffers
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+
+# Drive each mux output from a large buffer beside the mux: the mux is an RVT AND-OR cell, and the tree's
+# root lies at the middle of its sinks. The tree builder skips a net that has a buffer already, so this
+# follows the tree.
+foreach {clock mux} $clock_domains {
+  lassign [[$block findInst $mux.u_cell] getLocation] x y
+  insert_buffer -buffer_cell $cts_root_buffer -net [[mux_net $mux] getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${clock}_root
+}
+
+# Clock each macro from its own buffer at the row nearest its clock pin, fed from the net that feeds the
+# nearest leaf buffer of its own tree ahead of any clock gate, so that the macro is clocked with the registers
+# around it. A table macro's clock pin lies at its north end, some 80 um from the nearest row, and a leaf net
+# of the tree would reach it with a slow edge.
+set leaf_drivers {}
+foreach {clock mux} $clock_domains {
+  lassign [tree_nets [mux_net $mux]] leaves gated trunks
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      dict lappend leaf_drivers $clock $driver
+    }
+  }
+}
+set index 0
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry iterm clock
+  lassign [box_center [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach driver [dict get $leaf_drivers $clock] {
+    lassign [box_center [[$driver getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set leaf [$best getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[nearest_row_point $pin_x $pin_y]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $iterm $clock]
+  incr index
+}
+detailed_placement
+
+# propagate the built trees
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# report the macro clock arrivals against the mean of their domains at SS
+set means {}
+foreach {clock mux} $clock_domains {
+  lassign [arrival_summary [clock_sink_arrivals $clock ss]] sinks low high mean skew
+  dict set means $clock $mean
+}
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm clock
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "Macro clock %s at %.1f ps, mean of %s %.1f ps" $pin_name \
+    [pin_clock_arrival [get_pins $pin_name] $clock ss] $clock [dict get $means $clock]]
+}
+report_trees $report_dir/cts/trees_initial.txt
+
+# Delay the root of the earlier of core_clk and fab_clk until their mean sink arrivals at SS agree. Each
+# buffer adds a step of some 10 to 25 ps, so stop at the step that leaves the smaller difference.
+proc balance_difference {} {
+  lassign $::balanced_clocks first second
+  set means {}
+  foreach clock $::balanced_clocks {
+    lassign [arrival_summary [clock_sink_arrivals $clock ss]] sinks low high mean skew
+    dict set means $clock $mean
+  }
+  puts [format "Mean arrival %s %.1f ps, %s %.1f ps" $first [dict get $means $first] $second [dict get $means $second]]
+  return [expr {[dict get $means $first] - [dict get $means $second]}]
+}
+proc remove_balance_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+set inserted {}
+set difference [balance_difference]
+set start_sign [expr {$difference < 0}]
+while {abs($difference) > $balance_tolerance_ps && [llength $inserted] < 40} {
+  set earlier [lindex $balanced_clocks [expr {$difference < 0 ? 0 : 1}]]
+  set mux [dict get $clock_domains $earlier]
+  lassign [box_center [[$block findInst $mux.u_cell] getBBox]] x y
+  set name ${earlier}_balance_[llength $inserted]
+  insert_buffer -buffer_cell $balance_buffer -net [[mux_net $mux] getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
+  foreach iterm [[mux_net $mux] getITerms] {
+    if {[$iterm isInputSignal] && [string match $name* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  lappend inserted $buffer
+  estimate_parasitics -placement
+  set previous $difference
+  set difference [balance_difference]
+  if {($difference < 0) != $start_sign} {
+    if {abs($previous) < abs($difference)} {
+      remove_balance_buffer [lindex $inserted end]
+      set inserted [lrange $inserted 0 end-1]
+      estimate_parasitics -placement
+      set difference [balance_difference]
+    }
+    break
+  }
+}
+puts "Balance buffers inserted: [llength $inserted]"
+
+# legalize the tree and write the checkpoint
+detailed_placement
+estimate_parasitics -placement
+write_db $build_dir/5_1_cts.odb
+report_trees $report_dir/cts/trees_built.txt
+set summary [open $report_dir/cts/trees_summary.txt w]
+puts $summary "balance_buffers [llength $inserted]"
+puts $summary "macro_clock_buffers [llength $macro_buffers]"
+close $summary

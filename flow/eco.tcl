@@ -1,0 +1,137 @@
+# Timing ECO on the routed database
+
+# One session a mode: func repairs setup and hold on 6_final.odb, then shift repairs hold on its result
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set session_corners {ss ff}
+source flow/backend_libraries.tcl
+set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_final.odb" : "$build_dir/7_1_eco.odb"}]
+set eco_output [expr {$eco_mode eq "func" ? "$build_dir/7_1_eco" : "$build_dir/7_eco"}]
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/views"}]
+read_db $eco_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir/eco
+
+# extracted parasitics of each corner, and the mode's constraints against the built trees; nets that an
+# earlier pass changed are estimated
+foreach corner $session_corners {
+  read_spef -corner $corner $spef_dir/${design_top}_$corner.spef
+}
+set ::clock_tree_built 1
+read_mode_sdc $eco_mode
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Report worst slack and failing endpoints at each corner
+proc report_corners {file_name} {
+  set report [open $file_name w]
+  puts $report [format "%-6s %10s %8s %10s %8s" corner setup_wns failing hold_wns failing]
+  foreach corner $::session_corners {
+    set values {}
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0]
+      set wns 0.0
+      foreach path_end $paths {
+        set wns [expr {min($wns, [get_property $path_end slack])}]
+      }
+      lappend values $wns [llength $paths]
+    }
+    puts $report [format "%-6s %10.1f %8d %10.1f %8d" $corner {*}$values]
+  }
+  close $report
+  puts [read [open $file_name]]
+}
+report_corners $report_dir/eco/slack_${eco_mode}_before.txt
+
+# Record every instance, its master and place, and every net's pins, to find what the repair touched
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# repair the remaining setup, then hold, misses on the extracted layout, on the routing's own layers
+remove_fillers
+set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set_dont_use $repair_dont_use
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+repair_timing -hold -hold_margin 0 -setup_margin 0
+
+# Let only new and resized cells move while the changes are legalized
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Rip up every net whose pins changed or whose cells moved, and route them again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set record [expr {[dict exists $before_insts [$inst getName]] ? [dict get $before_insts [$inst getName]] : {}}]
+      if {$record eq "" || [lindex $record 1] ne [$inst getLocation] || [lindex $record 0] ne [[$inst getMaster] getName]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
+detailed_route -output_drc $report_dir/eco/drc_$eco_mode.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+  -top_routing_layer [lindex [split $route_signal_layers -] 1] -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $report_dir/eco/drc_$eco_mode.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/eco/drc_$eco_mode.rpt]]]
+}
+
+# fill again and write the checkpoint
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $eco_output.odb
+write_def $eco_output.def
+set summary [open $report_dir/eco/summary_$eco_mode.txt w]
+puts $summary "nets_rerouted $changed"
+puts $summary "drc_violations $violations"
+close $summary
+if {$violations} {
+  error "ECO route left $violations violations"
+}

@@ -1,0 +1,87 @@
+# Routing
+
+set session_corners {ss ff}
+source flow/backend_libraries.tcl
+read_db $build_dir/5_cts.odb
+set block [ord::get_db_block]
+file mkdir $report_dir/route
+
+# functional constraints against the built trees
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Report worst and total slack at each corner
+proc report_corners {file_name} {
+  set report [open $file_name w]
+  puts $report [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $::session_corners {
+    set values {}
+    foreach side {max min} {
+      set wns 0.0
+      set tns 0.0
+      foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path_end slack]
+        set wns [expr {min($wns, $slack)}]
+        set tns [expr {$tns + $slack}]
+      }
+      lappend values $wns $tns
+    }
+    puts $report [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner {*}$values]
+  }
+  close $report
+  puts [read [open $file_name]]
+}
+
+# Route signals on M2 to M7 and the clock trunks on M6 and M7; M8 and M9 carry only the grid
+set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route, which stops on any overflow
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route/congestion.rpt -verbose
+write_db $build_dir/6_1_grt.odb
+estimate_parasitics -global_routing
+report_corners $report_dir/route/slack_grt.txt
+
+# detailed route
+proc route_details {} {
+  detailed_route -output_drc $::report_dir/route/drc.rpt -bottom_routing_layer [lindex [split $::route_signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::route_signal_layers -] 1] -droute_end_iter 64 -verbose 1
+}
+route_details
+
+# Check antennas on the routed wires, and repair and route again only where the check finds any: the kit's
+# technology LEF states no antenna rules. On global routes alone the check ran past five minutes.
+set antenna_nets [check_antennas -report_file $report_dir/route/antenna.rpt]
+if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
+  repair_antennas -iterations 5
+  route_details
+  check_antennas -report_file $report_dir/route/antenna.rpt
+}
+
+# count the router's remaining violations and save the routed database
+set violations 0
+if {[file exists $report_dir/route/drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/route/drc.rpt]]]
+}
+puts "Detailed route violations: $violations"
+write_db $build_dir/6_2_route.odb
+
+# fill every free site, keeping the taps
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# write the final database and DEF
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+set summary [open $report_dir/route/summary.txt w]
+puts $summary "drc_violations $violations"
+close $summary
+if {$violations} {
+  error "detailed route left $violations violations"
+}

@@ -1,0 +1,19 @@
+# Final layout with extracted parasitics
+
+# One mode a session, at SS, TT and FF
+set session_corners {ss tt ff}
+source flow/backend_libraries.tcl
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
+set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "$build_dir/views"}]
+puts "check: reading $check_db"
+read_db $check_db
+
+# each corner's SPEF, then the mode's constraints against the built trees
+foreach corner $session_corners {
+  puts "check: reading $spef_dir/${design_top}_$corner.spef"
+  read_spef -corner $corner $spef_dir/${design_top}_$corner.spef
+}
+set ::clock_tree_built 1
+puts "check: reading the $check_mode constraints"
+read_mode_sdc $check_mode
+set_propagated_clock [all_clocks]
