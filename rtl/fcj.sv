@@ -81,7 +81,7 @@ module fcj
   fcj_reset_sync u_rxb_reset  (.clk(clk_rxb),  .rst_in_n(rst_rxb_n),  .scan_mode(scan_mode), .rst_out_n(rxb_rst_n));
   fcj_reset_sync u_tx_reset   (.clk(clk_tx),   .rst_in_n(rst_tx_n),   .scan_mode(scan_mode), .rst_out_n(tx_rst_n));
 
-  // scan chains are stitched after placement
+  // scan chains are stitched after placement, which also reads scan_in
   assign scan_out = '0;
 
   // configuration, fab domain
@@ -181,7 +181,6 @@ module fcj
   logic [1:0]             eof_valid;
   logic [1:0][3:0]        eof_frame_id;
   logic [1:0]             eof_crc_ok;
-  logic [1:0]             eof_cut;
   logic [1:0][1:0]        rrdy_count;
 
   fcj_parser u_parser_ab (
@@ -203,7 +202,6 @@ module fcj
     .eof_valid    (eof_valid[DIR_AB]),
     .eof_frame_id (eof_frame_id[DIR_AB]),
     .eof_crc_ok   (eof_crc_ok[DIR_AB]),
-    .eof_cut      (eof_cut[DIR_AB]),
     .rrdy_count   (rrdy_count[DIR_AB]),
     .ev_valid     (ev_valid[EV_SRC_PARSER + 0]),
     .ev_code      (ev_code[EV_SRC_PARSER + 0]),
@@ -229,7 +227,6 @@ module fcj
     .eof_valid    (eof_valid[DIR_BA]),
     .eof_frame_id (eof_frame_id[DIR_BA]),
     .eof_crc_ok   (eof_crc_ok[DIR_BA]),
-    .eof_cut      (eof_cut[DIR_BA]),
     .rrdy_count   (rrdy_count[DIR_BA]),
     .ev_valid     (ev_valid[EV_SRC_PARSER + 1]),
     .ev_code      (ev_code[EV_SRC_PARSER + 1]),

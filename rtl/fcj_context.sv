@@ -75,19 +75,6 @@ module fcj_context
   localparam logic [1:0] ST_ORIGINATOR = 2'd2;
   localparam logic [1:0] ST_RESPONDER  = 2'd3;
 
-  // set index: CRC-32 state over the key, bit 39 first
-  function automatic logic [8:0] set_of(input logic [39:0] key);
-    logic [31:0] crc;
-    crc = 32'hFFFFFFFF;
-    for (int i = 39; i >= 0; i--) begin
-      if (crc[0] ^ key[i])
-        crc = (crc >> 1) ^ 32'hEDB88320;
-      else
-        crc = crc >> 1;
-    end
-    return crc[8:0];
-  endfunction
-
   // add one through a prefix AND of the lower bits, to keep the carry shallow
   function automatic logic [31:0] plus_one(input logic [31:0] value);
     logic [31:0] carry;
@@ -242,9 +229,8 @@ module fcj_context
     end
   end
 
-  // requests, registered with their set before the read slot
-  logic [1:0]      staged;
-  logic [1:0]      in_flight;
+  // Requests arrive from the jam engines' registers with their set index, which is
+  // read in the direction's slot. The request is copied at the acceptance.
   lookup_t         staged_req [2];
   logic [39:0]     staged_key [2];
   logic [8:0]      staged_set [2];
@@ -253,11 +239,9 @@ module fcj_context
   logic            form_ba;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage
-    logic    take;
     logic    basic_link;
     lookup_t incoming;
 
-    assign take       = req_valid[d] && !staged[d] && !in_flight[d];
     assign basic_link = req[d].type_code == 8'h00;
 
     always_comb begin
@@ -281,26 +265,10 @@ module fcj_context
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        staged[d]    <= 1'b0;
-        in_flight[d] <= 1'b0;
-      end else begin
-        if (accept[d]) begin
-          staged[d]    <= 1'b0;
-          in_flight[d] <= 1'b1;
-        end else if (take) begin
-          staged[d] <= 1'b1;
-        end
-        if ((d == 0) ? form_ab : form_ba)
-          in_flight[d] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (take) begin
+      if (accept[d]) begin
         staged_req[d] <= incoming;
         staged_key[d] <= req[d].key;
-        staged_set[d] <= set_of(req[d].key);
+        staged_set[d] <= req[d].set;
       end
     end
   end
@@ -353,6 +321,10 @@ module fcj_context
   logic             dbg_toggle_q;
   logic             dbg_seen;
   logic             dbg_pending;
+  logic             dbg_waited;
+  logic             debug_first;
+  logic [1:0]       failed_now;
+  logic [1:0]       restore_due;
   logic [1:0]       take_restore;
   logic             take_any_restore;
   logic             take_debug;
@@ -367,12 +339,25 @@ module fcj_context
 
   assign dbg_pending = dbg_toggle_q != dbg_seen;
 
-  assign take_restore[0]  = slot[4] && !clear_busy && victim_busy[0] && victim_restore[0];
-  assign take_restore[1]  = slot[4] && !clear_busy && victim_busy[1] && victim_restore[1] && !take_restore[0];
+  // A debug access that has waited through one round boundary goes before a write-back,
+  // so that restores in both directions one after another cannot hold it off for good
+  assign debug_first = dbg_pending && dbg_waited;
+
+  // A verdict that arrives in slot 4 itself is decided and taken at once, so that AB's
+  // next lookup, one cycle later, is not held for a round. No form stage runs in slot 4,
+  // so no lookup can use the victim in that cycle.
+  for (genvar d = 0; d < 2; d++) begin : g_due
+    assign failed_now[d]  = victim_failed[d] || (verdict_valid[d] && !verdict_ok[d]);
+    assign restore_due[d] = victim_busy[d] && (victim_restore[d] ||
+                            (verdict_valid[d] && (!verdict_ok[d] || (victim_used[d] && victim_live[d]))));
+  end
+
+  assign take_restore[0]  = slot[4] && !clear_busy && !debug_first && restore_due[0];
+  assign take_restore[1]  = slot[4] && !clear_busy && !debug_first && restore_due[1] && !take_restore[0];
   assign take_any_restore = take_restore != 2'b00;
   assign take_debug       = slot[4] && !clear_busy && dbg_pending && !take_any_restore;
 
-  assign restore_direction = !(victim_busy[0] && victim_restore[0]);
+  assign restore_direction = !restore_due[0];
 
   // The BA write of the round is presented in slot 4 itself. It is counted here
   // as the most recent use of its way, as the form stage counts the AB write.
@@ -393,7 +378,7 @@ module fcj_context
   end
 
   // A victim goes back into its own way only while its replacement there is untouched.
-  assign restore_own   = victim_failed[restore_direction] && !restore_touched;
+  assign restore_own   = failed_now[restore_direction] && !restore_touched;
   assign restore_way   = restore_own ? victim_way[restore_direction] : choose_way(restore_valid, restore_older);
   assign restore_write = restore_own || victim_live[restore_direction];
 
@@ -401,6 +386,7 @@ module fcj_context
     if (!rst_n) begin
       dbg_toggle_q     <= 1'b0;
       dbg_seen         <= 1'b0;
+      dbg_waited       <= 1'b0;
       s2_valid         <= 1'b0;
       s2_write         <= 1'b0;
       s2_debug         <= 1'b0;
@@ -409,11 +395,15 @@ module fcj_context
       dbg_toggle_q <= dbg_req_toggle;
       if (take_debug)
         dbg_seen <= dbg_toggle_q;
+      if (take_debug)
+        dbg_waited <= 1'b0;
+      else if (slot[4] && dbg_pending)
+        dbg_waited <= 1'b1;
       if (slot[4]) begin
         s2_valid         <= take_any_restore ? restore_write : take_debug;
         s2_write         <= take_any_restore || dbg_write;
         s2_debug         <= take_debug;
-        s2_restore_event <= take_any_restore && restore_write && victim_failed[restore_direction];
+        s2_restore_event <= take_any_restore && restore_write && failed_now[restore_direction];
       end
     end
   end
@@ -435,8 +425,8 @@ module fcj_context
   end
 
   // acceptance in the direction's read slot
-  assign accept[0] = slot[0] && staged[0] && !clear_busy && !verdict_pending[0] && !victim_busy[0];
-  assign accept[1] = slot[1] && staged[1] && !clear_busy && !verdict_pending[1] && !victim_busy[1];
+  assign accept[0] = slot[0] && req_valid[0] && !clear_busy && !verdict_pending[0] && !victim_busy[0];
+  assign accept[1] = slot[1] && req_valid[1] && !clear_busy && !verdict_pending[1] && !victim_busy[1];
   assign req_ready = accept;
 
   // macro access
@@ -454,7 +444,7 @@ module fcj_context
       mem_ce = '1;
     end else if (accept[0] || accept[1]) begin
       for (int w = 0; w < 4; w++)
-        mem_ce[{2'(w), accept[1] ? staged_set[1][8] : staged_set[0][8]}] = 1'b1;
+        mem_ce[{2'(w), accept[1] ? req[1].set[8] : req[0].set[8]}] = 1'b1;
     end else if (access_s2) begin
       mem_ce[{s2_way, s2_set[8]}] = 1'b1;
     end else if (write_valid) begin
@@ -466,9 +456,9 @@ module fcj_context
     if (clearing)
       mem_addr = clear_index;
     else if (slot[0])
-      mem_addr = staged_set[0][7:0];
+      mem_addr = req[0].set[7:0];
     else if (slot[1])
-      mem_addr = staged_set[1][7:0];
+      mem_addr = req[1].set[7:0];
     else if (slot[2])
       mem_addr = s2_set[7:0];
     else
@@ -513,14 +503,14 @@ module fcj_context
       compare_ba    <= accept[1];
       compare_debug <= access_s2 && !s2_write;
       if (slot[0])
-        compare_bank <= staged_set[0][8];
+        compare_bank <= req[0].set[8];
       else if (slot[1])
-        compare_bank <= staged_set[1][8];
+        compare_bank <= req[1].set[8];
       else
         compare_bank <= s2_set[8];
       for (int w = 0; w < 4; w++)
         s2_override[w] <= (slot[0] || slot[1]) && s2_valid && s2_write && (s2_way == 2'(w)) &&
-                          (s2_set == (slot[1] ? staged_set[1] : staged_set[0]));
+                          (s2_set == (slot[1] ? req[1].set : req[0].set));
     end
   end
 

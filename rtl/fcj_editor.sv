@@ -146,30 +146,25 @@ module fcj_editor
     return {word1[32], word0[32], word1[31:0], word0[31:0]};
   endfunction
 
+  // Restore one stored word as {valid, error, sof, eof, ctrl, data}
+  function automatic logic [39:0] load_word(input logic flag, input logic [31:0] word);
+    if (!flag)
+      return {4'b1000, 4'b0000, word};
+    else if (word[31:24] == STORED_EMPTY)
+      return {4'b0000, 4'b0000, 32'h0000_0000};
+    else if (word[31:24] == STORED_ERROR)
+      return {4'b1100, 4'b0000, word};
+    else
+      return {2'b10, word[31:24] == STORED_SOF, word[31:24] == STORED_EOF, CTRL_OS, K28_5, word[23:0]};
+  endfunction
+
   function automatic slip_t load_pair(input stored_t entry);
-    slip_t       result;
-    logic [31:0] word;
-    result = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      word = entry.data[32*lane +: 32];
-      if (!entry.flag[lane]) begin
-        result.pair.lane_valid[lane]    = 1'b1;
-        result.pair.data[32*lane +: 32] = word;
-      end else if (word[31:24] == STORED_EMPTY) begin
-        result.pair.lane_valid[lane] = 1'b0;
-      end else if (word[31:24] == STORED_ERROR) begin
-        result.pair.lane_valid[lane]    = 1'b1;
-        result.pair.error[lane]         = 1'b1;
-        result.pair.data[32*lane +: 32] = word;
-      end else begin
-        result.pair.lane_valid[lane]    = 1'b1;
-        result.pair.ctrl[4*lane +: 4]   = CTRL_OS;
-        result.pair.data[32*lane +: 32] = {K28_5, word[23:0]};
-        result.sof[lane]                = word[31:24] == STORED_SOF;
-        result.eof[lane]                = word[31:24] == STORED_EOF;
-      end
-    end
-    return result;
+    logic [39:0] word0;
+    logic [39:0] word1;
+    word0 = load_word(entry.flag[0], entry.data[31:0]);
+    word1 = load_word(entry.flag[1], entry.data[63:32]);
+    return {word1[39], word0[39], word1[38], word0[38], word1[35:32], word0[35:32], word1[31:0], word0[31:0],
+            word1[37], word0[37], word1[36], word0[36]};
   endfunction
 
   // R_RDY removal at the input
@@ -200,16 +195,23 @@ module fcj_editor
 
   // delay line
 
-  line_t entry_in;
-  logic  eof_lane0;
-  logic  eof_lane1;
-  logic  mark_back;
+  line_t      entry_in;
+  logic       eof_lane0;
+  logic       eof_lane1;
+  logic [1:0] data_lane;
+  logic       last_data;
+  logic       mark_back;
 
   assign eof_lane0 = kept[0] && in_eof[0];
   assign eof_lane1 = kept[1] && in_eof[1];
 
+  // Only a data word can be a CRC word. In a runt or cut frame the word before the EOF
+  // is the SOF, which must leave untouched.
+  assign data_lane[0] = kept[0] && in_pair.ctrl[3:0] == 4'b0000;
+  assign data_lane[1] = kept[1] && in_pair.ctrl[7:4] == 4'b0000;
+
   // The CRC word is the word before the EOF; when that word came in an earlier pair, mark it there
-  assign mark_back = eof_lane0 || (eof_lane1 && !kept[0]);
+  assign mark_back = last_data && (eof_lane0 || (eof_lane1 && !kept[0]));
 
   always_comb begin
     entry_in.valid           = |kept;
@@ -217,7 +219,7 @@ module fcj_editor
     entry_in.pair.lane_valid = kept;
     entry_in.sof             = kept & in_sof;
     entry_in.eof             = {eof_lane1, eof_lane0};
-    entry_in.crc             = {1'b0, eof_lane1 && kept[0]};
+    entry_in.crc             = {1'b0, eof_lane1 && data_lane[0]};
     entry_in.frame_id        = in_frame_id;
   end
 
@@ -228,9 +230,11 @@ module fcj_editor
     if (!rst_n) begin
       last_stage <= STAGE_BITS'(DELAY);
       last_lane  <= 1'b0;
+      last_data  <= 1'b0;
     end else if (entry_in.valid) begin
       last_stage <= '0;
       last_lane  <= kept[1];
+      last_data  <= kept[1] ? data_lane[1] : data_lane[0];
     end else if (last_stage != STAGE_BITS'(DELAY)) begin
       last_stage <= last_stage + STAGE_BITS'(1);
     end
@@ -252,18 +256,28 @@ module fcj_editor
     .gclk        (gclk_line)
   );
 
-  always_ff @(posedge gclk_line) begin
-    if (!rst_n) begin
-      for (int k = 0; k < DELAY; k++)
-        line[k].valid <= 1'b0;
-    end else begin
-      line[0] <= entry_in;
-      for (int k = 1; k < DELAY; k++) begin
-        line[k] <= line[k - 1];
+  // Shift the line; only the valid flags are reset
+  for (genvar k = 0; k < DELAY; k++) begin : g_line
+    line_t stage_next;
+
+    if (k == 0) begin : g_first
+      always_comb begin
+        stage_next = entry_in;
+        if (!rst_n)
+          stage_next.valid = 1'b0;
+      end
+    end else begin : g_next
+      always_comb begin
+        stage_next = line[k - 1];
         if (mark_back && last_stage == STAGE_BITS'(k - 1))
-          line[k].crc[last_lane] <= 1'b1;
+          stage_next.crc = stage_next.crc | {last_lane, !last_lane};
+        if (!rst_n)
+          stage_next.valid = 1'b0;
       end
     end
+
+    always_ff @(posedge gclk_line)
+      line[k] <= stage_next;
   end
 
   // decisions
@@ -344,30 +358,41 @@ module fcj_editor
   logic [31:0] use_mask;
   logic [31:0] use_value;
   pair_t       edited;
+  logic [1:0]  line_lanes;
+  logic [1:0]  line_sof;
+  logic [1:0]  line_eof;
+  logic [1:0]  line_crc;
+  logic [1:0][31:0] line_words;
+  logic [1:0][31:0] edited_words;
   logic [1:0][31:0] delta;
   logic [1:0]  covered;
   logic [1:0]  held;
 
   always_comb begin
-    next_active = frame_active;
-    next_word   = frame_word;
-    next_edit   = frame_edit;
-    next_hold   = frame_hold;
-    use_word    = edit_word;
-    use_mask    = edit_mask;
-    use_value   = edit_value;
-    edited      = out_line.pair;
-    delta       = '0;
-    covered     = '0;
-    held        = '0;
+    next_active  = frame_active;
+    next_word    = frame_word;
+    next_edit    = frame_edit;
+    next_hold    = frame_hold;
+    use_word     = edit_word;
+    use_mask     = edit_mask;
+    use_value    = edit_value;
+    line_lanes   = out_line.pair.lane_valid;
+    line_sof     = out_line.sof;
+    line_eof     = out_line.eof;
+    line_crc     = out_line.crc;
+    line_words   = out_line.pair.data;
+    edited_words = line_words;
+    delta        = '0;
+    covered      = '0;
+    held         = '0;
     if (sof_here) begin
       use_word  = decision.rewrite_word;
       use_mask  = decision.rewrite[63:32];
       use_value = decision.rewrite[31:0];
     end
     for (int lane = 0; lane < 2; lane++) begin
-      if (out_line.valid && out_line.pair.lane_valid[lane]) begin
-        if (out_line.sof[lane]) begin
+      if (out_line.valid && line_lanes[lane]) begin
+        if (line_sof[lane]) begin
           next_active = 1'b1;
           next_word   = 3'd0;
           next_edit   = start_edit;
@@ -377,20 +402,22 @@ module fcj_editor
         end
         if (next_active) begin
           held[lane]    = next_hold;
-          covered[lane] = !out_line.sof[lane] && !out_line.eof[lane] && !out_line.crc[lane];
+          covered[lane] = !line_sof[lane] && !line_eof[lane] && !line_crc[lane];
           // Header word i is frame word i + 1
           if (next_edit && next_word == use_word + 3'd1) begin
-            edited.data[32*lane +: 32] = (out_line.pair.data[32*lane +: 32] & ~use_mask) | (use_value & use_mask);
-            delta[lane] = out_line.pair.data[32*lane +: 32] ^ edited.data[32*lane +: 32];
+            edited_words[lane] = (line_words[lane] & ~use_mask) | (use_value & use_mask);
+            delta[lane]        = line_words[lane] ^ edited_words[lane];
           end
         end
-        if (out_line.eof[lane]) begin
+        if (line_eof[lane]) begin
           next_active = 1'b0;
           next_edit   = 1'b0;
           next_hold   = 1'b0;
         end
       end
     end
+    edited      = out_line.pair;
+    edited.data = edited_words;
   end
 
   always_ff @(posedge clk) begin
@@ -500,6 +527,9 @@ module fcj_editor
   logic [7:0]  route_count;
   logic [1:0]  to_fifo;
   logic [1:0]  to_direct;
+  logic [1:0]  e1_lanes;
+
+  assign e1_lanes = e1_pair.lane_valid;
 
   always_comb begin
     route_mode  = mode;
@@ -510,7 +540,7 @@ module fcj_editor
     for (int lane = 0; lane < 2; lane++) begin
       if (route_mode == MODE_HOLDING && route_done && route_count == hold_param)
         route_mode = MODE_FIFO;
-      if (e1_valid && e1_pair.lane_valid[lane]) begin
+      if (e1_valid && e1_lanes[lane]) begin
         if (e1_held[lane] && route_mode == MODE_DIRECT) begin
           route_mode  = MODE_HOLDING;
           route_done  = 1'b0;
@@ -928,6 +958,13 @@ module fcj_editor
   logic [1:0] write_lane;
   logic [1:0] sent_lane;
   logic       frame_cut;
+  logic [1:0] chosen_lanes;
+  logic [1:0] chosen_sof;
+  logic [1:0] chosen_eof;
+
+  assign chosen_lanes = chosen.pair.lane_valid;
+  assign chosen_sof   = chosen.sof;
+  assign chosen_eof   = chosen.eof;
 
   always_comb begin
     next_in_frame = out_in_frame;
@@ -936,8 +973,8 @@ module fcj_editor
     sent_lane     = '0;
     frame_cut     = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (source != SOURCE_NONE && chosen.pair.lane_valid[lane]) begin
-        if (chosen.sof[lane]) begin
+      if (source != SOURCE_NONE && chosen_lanes[lane]) begin
+        if (chosen_sof[lane]) begin
           next_in_frame = 1'b1;
           next_discard  = !tx_ready;
           frame_cut     = frame_cut || !tx_ready;
@@ -945,8 +982,8 @@ module fcj_editor
           next_discard = 1'b1;
         end
         write_lane[lane] = tx_ready && !(next_in_frame && next_discard);
-        sent_lane[lane]  = write_lane[lane] && chosen.sof[lane];
-        if (chosen.eof[lane]) begin
+        sent_lane[lane]  = write_lane[lane] && chosen_sof[lane];
+        if (chosen_eof[lane]) begin
           next_in_frame = 1'b0;
           next_discard  = 1'b0;
         end
@@ -993,7 +1030,10 @@ module fcj_editor
       release_count <= '0;
       tx_fill_two   <= 1'b0;
     end else begin
-      mode          <= fifo_empty ? MODE_DIRECT : route_mode;
+      if (fifo_empty)
+        mode <= MODE_DIRECT;
+      else
+        mode <= route_mode;
       held_done     <= route_done;
       release_count <= route_count;
       tx_fill_two   <= mode == MODE_FIFO || fill_two;

@@ -73,6 +73,7 @@ module fcj_jam
   localparam int ORDER_DEPTH = 4;
   localparam int ABTS_DEPTH  = 4;
   localparam int EVENT_DEPTH = 4;
+  localparam int WAIT_LIMIT  = 4;
 
   // frame fields kept from the header
   typedef struct packed {
@@ -137,31 +138,45 @@ module fcj_jam
   link_control_t link;
   assign link = link_control_t'(link_control);
 
-  // Decode the control words; the struct is one bit wider than the register
-  rule_control_t [RULES-1:0] control;
-  always_comb begin
-    for (int r = 0; r < RULES; r++)
-      control[r] = rule_control_t'({1'b0, rule_control[r]});
-  end
-
   function automatic logic [39:0] exchange_key(input logic responder, input logic [23:0] d_id,
                                                input logic [23:0] s_id, input logic [15:0] ox_id);
     return {responder ? d_id : s_id, ox_id};
+  endfunction
+
+  // set index: CRC-32 state over the key, bit 39 first
+  function automatic logic [8:0] set_of(input logic [39:0] key);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 39; i >= 0; i--) begin
+      if (crc[0] ^ key[i])
+        crc = (crc >> 1) ^ 32'hEDB88320;
+      else
+        crc = crc >> 1;
+    end
+    return crc[8:0];
   endfunction
 
   // stage 1: header capture and masked compare in 16-bit groups
 
   logic [191:0]                    header_flat;
   logic [RULES-1:0][GROUPS-1:0]    group_match;
+  rule_control_t [RULES-1:0]       control;
   header_fields_t                  header_now;
 
   assign header_flat = hdr_words;
 
-  always_comb begin
-    for (int r = 0; r < RULES; r++)
-      for (int g = 0; g < GROUPS; g++)
-        group_match[r][g] = ~|((header_flat[g*GROUP_BITS +: GROUP_BITS] ^ rule_value[r][g*GROUP_BITS +: GROUP_BITS])
-                               & rule_mask[r][g*GROUP_BITS +: GROUP_BITS]);
+  for (genvar r = 0; r < RULES; r++) begin : g_slot
+    logic [191:0] value;
+    logic [191:0] mask;
+
+    assign value      = rule_value[r];
+    assign mask       = rule_mask[r];
+    assign control[r] = rule_control_t'(rule_control[r]);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_match[r][g] = ~|((header_flat[g*GROUP_BITS +: GROUP_BITS] ^ value[g*GROUP_BITS +: GROUP_BITS])
+                                    & mask[g*GROUP_BITS +: GROUP_BITS]);
+    end
   end
 
   // Split the header into the fields the engine keeps
@@ -192,11 +207,13 @@ module fcj_jam
   logic [RULES-1:0][GROUPS-1:0] s1_group;
   header_fields_t               s1_header;
   logic [3:0]                   s1_frame_id;
+  logic [8:0]                   s1_set;
 
   always_ff @(posedge gclk_stage1) begin
     s1_group    <= group_match;
     s1_header   <= header_now;
     s1_frame_id <= hdr_frame_id;
+    s1_set      <= set_of(exchange_key(header_now.responder, header_now.d_id, header_now.s_id, header_now.ox_id));
   end
 
   logic s1_valid;
@@ -267,6 +284,7 @@ module fcj_jam
   end
 
   logic request_waiting;
+  logic withdraw;
   logic take_frame;
   logic event_clear_pass;
   logic event_untracked;
@@ -288,6 +306,7 @@ module fcj_jam
 
   always_comb begin
     request_next.key             = s1_key;
+    request_next.set             = s1_set;
     request_next.responder       = s1_header.responder;
     request_next.r_ctl           = s1_header.r_ctl;
     request_next.type_code       = s1_header.type_code;
@@ -346,6 +365,14 @@ module fcj_jam
       flight_info <= wait_info;
   end
 
+  // A request that is still waiting four cycles after it was raised can no longer be
+  // decided before its SOF reaches the editor's decision stage, so it is withdrawn and
+  // the frame passes untracked. The context engine samples the request only in the
+  // read slot, so a withdrawn request leaves no trace there.
+  logic [2:0] wait_age;
+
+  assign withdraw = request_waiting && wait_age == 3'(WAIT_LIMIT);
+
   function automatic logic eof_for(input logic valid, input logic [3:0] id, input logic [3:0] frame_id);
     return valid && id == frame_id;
   endfunction
@@ -371,6 +398,7 @@ module fcj_jam
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_req_valid     <= 1'b0;
+      wait_age          <= '0;
       wait_eof_seen     <= 1'b0;
       wait_eof_ok       <= 1'b0;
       flight_valid      <= 1'b0;
@@ -384,11 +412,14 @@ module fcj_jam
       // waiting request
       if (take_frame) begin
         ctx_req_valid <= 1'b1;
+        wait_age      <= '0;
         wait_eof_seen <= s1_eof_seen || s1_eof_now;
         wait_eof_ok   <= s1_eof_seen ? s1_eof_ok : eof_crc_ok;
       end else begin
-        if (accept)
+        if (accept || withdraw)
           ctx_req_valid <= 1'b0;
+        if (request_waiting)
+          wait_age <= wait_age + 3'd1;
         if (ctx_req_valid && wait_eof_now) begin
           wait_eof_seen <= 1'b1;
           wait_eof_ok   <= eof_crc_ok;
@@ -430,13 +461,17 @@ module fcj_jam
 
   // decisions in frame order
 
-  order_entry_t [ORDER_DEPTH-1:0] order;
+  logic [3:0]                     order_frame_id [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0]         order_tracked;
   logic [1:0]                     order_read;
   logic [1:0]                     order_write;
   logic [2:0]                     order_count;
-  order_entry_t                   order_head;
+  logic [1:0]                     waiting_slot;
+  logic [3:0]                     head_frame_id;
+  logic                           head_tracked;
 
-  assign order_head = order[order_read];
+  assign head_frame_id = order_frame_id[order_read];
+  assign head_tracked  = order_tracked[order_read];
 
   // response decided while an older frame still heads the queue
   logic        decided_valid;
@@ -466,7 +501,7 @@ module fcj_jam
     issue_tracked  = 1'b0;
     issue_from_rsp = 1'b0;
     if (order_count != 3'd0) begin
-      if (!order_head.tracked) begin
+      if (!head_tracked) begin
         issue = 1'b1;
       end else if (decided_valid) begin
         issue         = 1'b1;
@@ -484,14 +519,19 @@ module fcj_jam
       order_read    <= '0;
       order_write   <= '0;
       order_count   <= '0;
-      order         <= '0;
+      order_tracked <= '0;
+      waiting_slot    <= '0;
       decided_valid <= 1'b0;
     end else begin
+      // A withdrawn frame becomes untracked in place; it was queued before any frame now entering
+      if (withdraw)
+        order_tracked[waiting_slot] <= 1'b0;
       if (s1_valid) begin
-        order[order_write].frame_id <= s1_frame_id;
-        order[order_write].tracked  <= take_frame;
-        order_write                 <= order_write + 2'd1;
+        order_tracked[order_write] <= take_frame;
+        order_write                <= order_write + 2'd1;
       end
+      if (take_frame)
+        waiting_slot <= order_write;
       if (issue)
         order_read <= order_read + 2'd1;
       order_count <= order_count + 3'(s1_valid) - 3'(issue);
@@ -501,6 +541,11 @@ module fcj_jam
       else if (issue_tracked)
         decided_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid)
+      order_frame_id[order_write] <= s1_frame_id;
   end
 
   always_ff @(posedge clk) begin
@@ -547,7 +592,7 @@ module fcj_jam
         cnt_upd_index    <= decided_index;
         cnt_upd_jam      <= decided_act;
       end else if (issue) begin
-        dec_frame_id     <= order_head.frame_id;
+        dec_frame_id     <= head_frame_id;
         dec_action       <= ACT_COUNT;
         dec_param        <= '0;
         dec_rewrite_word <= '0;
@@ -561,16 +606,19 @@ module fcj_jam
   logic rsp_is_abts;
   logic rsp_is_credit;
   logic rsp_is_reorder;
+  logic withdraw_claim;
 
   assign rsp_is_abts    = ctx_rsp_valid && flight_info.hit && flight_info.admissible && flight_info.action == ACT_ABTS;
   assign rsp_is_credit  = ctx_rsp_valid && flight_info.hit && flight_info.admissible && flight_info.action == ACT_CREDIT;
   assign rsp_is_reorder = ctx_rsp_valid && flight_info.hit && flight_info.admissible && flight_info.action == ACT_REORDER;
+  assign withdraw_claim = withdraw && wait_info.hit && wait_info.admissible;
 
-  abts_entry_t [ABTS_DEPTH-1:0] abts_queue;
+  abts_entry_t                  abts_queue [ABTS_DEPTH];
   logic [1:0]                   abts_read;
   logic [1:0]                   abts_write;
   abts_state_t                  abts_state;
   abts_entry_t                  abts_head;
+  abts_entry_t                  abts_new;
   logic                         abts_push;
   logic                         abts_pop;
 
@@ -600,18 +648,21 @@ module fcj_jam
       drop_for_abts <= 1'b0;
       rrdy_drop_req <= 1'b0;
     end else begin
-      // Claim the resource when an admitted request is formed
+      // Claim the resource when an admitted request is formed, and free it at the
+      // response or when the request is withdrawn
       if (take_frame && admissible && winner_control.action == ACT_CREDIT)
         credit_claim <= 1'b1;
-      else if (rsp_is_credit)
+      else if (rsp_is_credit || (withdraw_claim && wait_info.action == ACT_CREDIT))
         credit_claim <= 1'b0;
 
       if (take_frame && admissible && winner_control.action == ACT_REORDER)
         hold_claim <= 1'b1;
-      else if ((rsp_is_reorder && !rsp_act) || (dec_valid && dec_action == ACT_REORDER))
+      else if ((rsp_is_reorder && !rsp_act) || (dec_valid && dec_action == ACT_REORDER)
+               || (withdraw_claim && wait_info.action == ACT_REORDER))
         hold_claim <= 1'b0;
 
-      abts_reserved <= abts_reserved + 3'(claim_abts) - 3'(rsp_is_abts);
+      abts_reserved <= abts_reserved + 3'(claim_abts) - 3'(rsp_is_abts)
+                       - 3'(withdraw_claim && wait_info.action == ACT_ABTS);
 
       // ABTS queue
       if (abts_push)
@@ -646,15 +697,18 @@ module fcj_jam
     end
   end
 
+  always_comb begin
+    abts_new.d_id      = flight_info.d_id;
+    abts_new.s_id      = flight_info.s_id;
+    abts_new.responder = flight_info.responder;
+    abts_new.seq_id    = flight_info.seq_id + 8'd1;
+    abts_new.ox_id     = flight_info.ox_id;
+    abts_new.rx_id     = flight_info.rx_id;
+  end
+
   always_ff @(posedge clk) begin
-    if (abts_push) begin
-      abts_queue[abts_write].d_id      <= flight_info.d_id;
-      abts_queue[abts_write].s_id      <= flight_info.s_id;
-      abts_queue[abts_write].responder <= flight_info.responder;
-      abts_queue[abts_write].seq_id    <= flight_info.seq_id + 8'd1;
-      abts_queue[abts_write].ox_id     <= flight_info.ox_id;
-      abts_queue[abts_write].rx_id     <= flight_info.rx_id;
-    end
+    if (abts_push)
+      abts_queue[abts_write] <= abts_new;
   end
 
   // Offer the ABTS once its credit is held and the count allows one more frame
@@ -685,17 +739,17 @@ module fcj_jam
       credit_outstanding <= credit_next[7:0];
   end
 
-  // hit counters
+  // hit counters, for frames whose lookup is accepted
 
   logic [RULES-1:0] hit_increment;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hit_increment <= '0;
-      hit_count     <= '0;
-    end else begin
-      for (int r = 0; r < RULES; r++) begin
-        hit_increment[r] <= take_frame && any_hit && winner == INDEX_BITS'(r);
+  for (genvar r = 0; r < RULES; r++) begin : g_hit_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hit_increment[r] <= 1'b0;
+        hit_count[r]     <= '0;
+      end else begin
+        hit_increment[r] <= accept && wait_info.hit && wait_info.rule_index == 4'(r);
         if (hit_increment[r])
           hit_count[r] <= hit_count[r] + 32'd1;
       end
@@ -706,10 +760,14 @@ module fcj_jam
 
   logic   frame_event;
   event_t frame_event_entry;
+  logic   withdraw_event;
+  event_t withdraw_event_entry;
   logic   action_event;
   event_t action_event_entry;
 
-  assign frame_event = event_clear_pass || event_untracked || event_refused_hold || event_refused_abts;
+  assign frame_event    = event_clear_pass || event_untracked || event_refused_hold || event_refused_abts;
+  assign withdraw_event = withdraw;
+  assign action_event   = ctx_rsp_valid && rsp_act;
 
   always_comb begin
     if (event_clear_pass)
@@ -722,18 +780,33 @@ module fcj_jam
       frame_event_entry.code = EV_ABTS_DROP;
     frame_event_entry.data = {winner_control.action, 4'(winner), any_hit, s1_key};
 
+    withdraw_event_entry.code = EV_UNTRACKED;
+    withdraw_event_entry.data = {wait_info.action, wait_info.rule_index, wait_info.hit,
+                                 exchange_key(wait_info.responder, wait_info.d_id, wait_info.s_id, wait_info.ox_id)};
+
     action_event_entry.code = EV_RULE_ACTION;
     action_event_entry.data = {flight_info.action, flight_info.rule_index, 1'b1,
                                exchange_key(flight_info.responder, flight_info.d_id, flight_info.s_id, flight_info.ox_id)};
   end
 
-  assign action_event = ctx_rsp_valid && rsp_act;
+  // Queue up to three events a cycle: the withdrawn frame first, as it is the older one
+  event_t     event_queue [EVENT_DEPTH];
+  event_t     event_head;
+  logic [2:0] event_count;
+  logic       event_pop;
+  logic [2:0] event_base;
+  logic [2:0] event_first;
+  logic [2:0] event_second;
+  logic [2:0] event_third;
+  logic       event_lost;
 
-  event_t [EVENT_DEPTH-1:0] event_queue;
-  logic [2:0]               event_count;
-  logic                     event_pop;
-
-  assign event_pop = event_count != 3'd0 && !ev_valid;
+  assign event_head   = event_queue[0];
+  assign event_pop    = event_count != 3'd0 && !ev_valid;
+  assign event_base   = event_count - 3'(event_pop);
+  assign event_first  = event_base;
+  assign event_second = event_first + 3'(withdraw_event);
+  assign event_third  = event_second + 3'(frame_event);
+  assign event_lost   = event_third + 3'(action_event) > 3'(EVENT_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -742,26 +815,45 @@ module fcj_jam
       ev_code     <= '0;
       ev_data     <= '0;
     end else begin
-      logic [2:0] fill;
-      fill = event_count;
-      if (event_pop) begin
-        ev_code <= event_queue[0].code;
-        ev_data <= event_queue[0].data;
-        for (int i = 0; i < EVENT_DEPTH - 1; i++)
-          event_queue[i] <= event_queue[i + 1];
-        fill = fill - 3'd1;
-      end
       ev_valid <= event_pop;
-      if (frame_event && fill < 3'(EVENT_DEPTH)) begin
-        event_queue[fill[1:0]] <= frame_event_entry;
-        fill = fill + 3'd1;
+      if (event_pop) begin
+        ev_code <= event_head.code;
+        ev_data <= event_head.data;
       end
-      if (action_event && fill < 3'(EVENT_DEPTH)) begin
-        event_queue[fill[1:0]] <= action_event_entry;
-        fill = fill + 3'd1;
-      end
-      event_count <= fill;
+      if (event_third + 3'(action_event) > 3'(EVENT_DEPTH))
+        event_count <= 3'(EVENT_DEPTH);
+      else
+        event_count <= event_third + 3'(action_event);
     end
+  end
+
+  // Shift the queue on a pop, then place the new events behind the ones kept
+  for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_event_place
+    event_t kept_entry;
+
+    if (i < EVENT_DEPTH - 1) begin : g_shift
+      assign kept_entry = event_pop ? event_queue[i + 1] : event_queue[i];
+    end else begin : g_last
+      assign kept_entry = event_queue[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (withdraw_event && event_first == 3'(i))
+        event_queue[i] <= withdraw_event_entry;
+      else if (frame_event && event_second == 3'(i))
+        event_queue[i] <= frame_event_entry;
+      else if (action_event && event_third == 3'(i))
+        event_queue[i] <= action_event_entry;
+      else
+        event_queue[i] <= kept_entry;
+    end
+  end
+
+  // The queue holds the worst case: each frame raises at most two events, and frames
+  // are at least five cycles apart
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!event_lost);
   end
 
   // Leave the fields that the engine does not read

@@ -21,7 +21,6 @@ module fcj_parser
   output logic             eof_valid,
   output logic [3:0]       eof_frame_id,
   output logic             eof_crc_ok,
-  output logic             eof_cut,
   output logic [1:0]       rrdy_count,
   output logic             ev_valid,
   output logic [7:0]       ev_code,
@@ -442,13 +441,11 @@ module fcj_parser
       eof_valid    <= 1'b0;
       eof_frame_id <= 4'd0;
       eof_crc_ok   <= 1'b0;
-      eof_cut      <= 1'b0;
     end else begin
       eof_valid <= d_end;
       if (d_end) begin
         eof_frame_id <= d_end_id;
         eof_crc_ok   <= crc_match && !d_end_error && !d_end_short && !d_end_missing && !d_end_cut;
-        eof_cut      <= d_end_cut;
       end
     end
   end

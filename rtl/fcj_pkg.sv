@@ -80,6 +80,7 @@ package fcj_pkg;
   // lookup request, jam engine to context engine
   typedef struct packed {
     logic [39:0] key;
+    logic [8:0]  set;
     logic        responder;
     logic [7:0]  r_ctl;
     logic [7:0]  type_code;
