@@ -71,7 +71,10 @@
     response.check = DATA_COUNTER;
     response.counter_index = index;
     response.counter_clear = clear;
-    response.low = {32'(model.jam_count[index]), 32'(model.frame_count[index])};
+    // A frame is counted after its jam decision, which precedes its SOF on the transmit port, and the update
+    // waits at most four updates of 5 cycles in the counters' queue, so a frame that entered more than the
+    // port-to-port bound plus 30 ns before the read must be in it. A later one may or may not be.
+    response.low = model.counted_before(index, $realtime - latency_bound() * period_ns - 30.0);
   endtask
 
   task automatic inject_error(int unsigned buffer, bit double_bit);
@@ -94,6 +97,7 @@
     for (int d = 0; d < 2; d++)
       reg_read(REG_LINK_CONTROL + 16'(d), 32'(control));
     wait_responses();
+    model.close_config_window($realtime);
   endtask
 
   // resets: each held for at least the specification's minimum, counted in cycles of its own clock
@@ -220,6 +224,9 @@
     return side == 0 ? (24'h01_0A_10 + 24'(node)) : (24'h02_0B_20 + 24'(node));
   endfunction
 
+  // next SEQ_CNT of each generated exchange
+  bit [15:0] sequence_counts[bit [39:0]];
+
   // a frame of an exchange; side 0 is port A's device, side 1 port B's
   function automatic tb_frame exchange_frame(int direction, int originator_side, int node, bit [15:0] ox_id,
                                              int unsigned payload_words, bit [7:0] r_ctl = 8'h06,
@@ -238,6 +245,12 @@
     frame.header[3] = {8'(ox_id), 8'h00, 16'(frame.tag)};
     frame.header[4] = {ox_id, responder ? 16'(ox_id ^ 16'h5A5A) : 16'hFFFF};
     frame.header[5] = {8'(direction + 1), 24'(frame.tag)};
+
+    // each frame ends its sequence, so the next one of the exchange is in sequence with the count that follows
+    if (!sequence_counts.exists(frame.key()))
+      sequence_counts[frame.key()] = 16'h0;
+    frame.header[3][15:0] = sequence_counts[frame.key()];
+    sequence_counts[frame.key()]++;
     for (int i = 0; i < payload_words; i++)
       frame.payload.push_back(rng.next());
     frame.crc_bad = bad_crc;
@@ -287,6 +300,10 @@
 
   // read back every hit count and both link controls once traffic has stopped
   task automatic check_registers();
+    if (!model.hits_exact) begin
+      note("hit counts: not compared, because a clear or a configuration change made them uncertain");
+      return;
+    end
     for (int d = 0; d < 2; d++)
       for (int s = 0; s < MODEL_RULES; s++)
         reg_read(REG_HIT_COUNT + 16'(16 * d + s), model.hit_count[d][s]);
@@ -398,8 +415,8 @@
       int sender_side;
       sender_side = d == DIR_AB ? 0 : 1;
 
-      // match on R_CTL: slot 0 counts 0x07, slot 1 rewrites 0x0B, slot 2 withholds credit on 0x08,
-      // slot 3 holds 0x09, slot 4 aborts a new exchange on 0x0A
+      // first phase, match on R_CTL: slot 0 counts 0x07, slot 1 rewrites 0x0B, slot 2 withholds credit on 0x08,
+      // slot 3 holds 0x09
       value = '0;
       mask = '0;
       mask[31:24] = 8'hFF;
@@ -411,10 +428,8 @@
       rule_write(d, 2, rule(ACT_CREDIT), value, mask);
       value[31:24] = 8'h09;
       rule_write(d, 3, rule(ACT_REORDER), value, mask);
-      value[31:24] = 8'h0A;
-      rule_write(d, 4, rule(ACT_ABTS, COND_NEW), value, mask);
       wait_responses();
-      note($sformatf("rules: direction %0d, slots 0 to 4 written", d));
+      note($sformatf("rules: direction %0d, slots 0 to 3 written for count, rewrite, credit and reorder", d));
 
       // count only, and rewrite with the CRC regenerated or left bad
       for (int i = 0; i < 4; i++) begin
@@ -423,10 +438,12 @@
       end
       drain(2000.0);
 
-      // credit loss: each hit takes one R_RDY from the receiver's stream for good
-      for (int i = 0; i < 3; i++)
+      // credit loss: each hit takes one R_RDY from the receiver's stream for good; one at a time, so that
+      // the previous removal has ended and the action is admissible
+      for (int i = 0; i < 3; i++) begin
         queue_directed(d, exchange_frame(d, sender_side, 7, 16'(16'h720 + i), 0, 8'h08));
-      drain(2000.0);
+        drain(2000.0);
+      end
 
       // hold one frame while later ones overtake it
       queue_directed(d, exchange_frame(d, sender_side, 7, 16'h730, 20, 8'h09));
@@ -434,16 +451,20 @@
         queue_directed(d, exchange_frame(d, sender_side, 6, 16'(16'h740 + i), 0));
       drain(3000.0);
 
-      // an ABTS for a new exchange, and the receiver's BA_ACC finds the abort outstanding
+      // second phase: slot 0 now aborts a new exchange on 0x0A, and slot 3 of the other direction counts
+      // the receiver's BA_ACC only while the abort is outstanding
       model.policy[EV_UNEXPECTED] = POLICY_FORBID;
       port_a.reply_abts = 1;
       port_b.reply_abts = 1;
       value = '0;
       mask = '0;
       mask[31:24] = 8'hFF;
+      value[31:24] = 8'h0A;
+      rule_write(d, 0, rule(ACT_ABTS, COND_NEW), value, mask);
       value[31:24] = RCTL_BA_ACC;
-      rule_write(1 - d, 5, rule(ACT_COUNT, COND_ABORTING), value, mask);
+      rule_write(1 - d, 3, rule(ACT_COUNT, COND_ABORTING), value, mask);
       wait_responses();
+      note($sformatf("rules: direction %0d, slot 0 rewritten for ABTS, slot 3 of the other direction for BA_ACC", d));
       queue_directed(d, exchange_frame(d, sender_side, 7, 16'h750, 0, 8'h0A));
       drain(3000.0);
       model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
@@ -455,8 +476,14 @@
       check_registers();
     end
 
-    // packets that the configuration refuses
+    // the exchange protocol's counterexamples, each as a directed case
+    exchange_cases();
+
+    // packets that the configuration refuses, a slot and a hit count at RULES included
     rule_write(DIR_AB, MODEL_RULES, rule(ACT_COUNT), '0, '0);
+    rule_write(DIR_BA, MODEL_RULES, rule(ACT_COUNT), '0, '0);
+    cfg_command(OP_REG_READ, REG_HIT_COUNT + 16'(MODEL_RULES), 32'h0, beats, STATUS_ADDRESS, response);
+    cfg_command(OP_REG_READ, REG_HIT_COUNT + 16'(16 + MODEL_RULES), 32'h0, beats, STATUS_ADDRESS, response);
     reg_write(REG_ID, 32'h0, STATUS_ADDRESS);
     reg_write(16'h0777, 32'h0, STATUS_ADDRESS);
     beats.delete();
@@ -475,10 +502,533 @@
     response = model.expect_response(OP_REG_READ, cfg_tag, REG_ID, STATUS_LENGTH);
     beats.push_back({OP_REG_READ, cfg_tag, REG_ID, 32'h0});
     cfg_send(beats, 8'h0F);
-    reg_read(REG_PACKET_ERRORS, 32'd6);
+    reg_read(REG_PACKET_ERRORS, 32'd9);
     wait_responses();
     check_counters();
     finish_run();
+  endtask
+
+  // directed exchanges: the originator sits on link A and the responder on link B
+  bit [23:0] case_originator = 24'h01_0A_3C;
+  bit [23:0] case_responder = 24'h02_0B_3C;
+  bit [31:0] case_trigger = 32'h7A1C_0001;
+  int unsigned case_errors;
+  string case_name;
+
+  function automatic tb_frame flow_frame(bit from_responder, bit [15:0] ox_id, bit [7:0] r_ctl, bit [7:0] type_code,
+                                         bit [7:0] seq_id, bit [15:0] seq_cnt, bit first, bit last, bit end_seq,
+                                         bit initiative, bit [31:0] param_word = 32'h0,
+                                         int unsigned payload_words = 0, bit bad_crc = 0);
+    tb_frame frame;
+    frame = new();
+    frame.tag = next_tag++;
+    frame.sof = OS_SOFN3;
+    frame.eof = OS_EOFN;
+    frame.header[0] = {r_ctl, from_responder ? case_originator : case_responder};
+    frame.header[1] = {8'h00, from_responder ? case_responder : case_originator};
+    frame.header[2] = {type_code, from_responder, 1'b0, first, last, end_seq, 2'b00, initiative, 16'h0000};
+    frame.header[3] = {seq_id, 8'h00, seq_cnt};
+    frame.header[4] = {ox_id, from_responder ? 16'(ox_id ^ 16'h3C3C) : 16'hFFFF};
+    frame.header[5] = param_word;
+    for (int i = 0; i < payload_words; i++)
+      frame.payload.push_back(rng.next());
+    frame.crc_bad = bad_crc;
+    frame.seal();
+    return frame;
+  endfunction
+
+  // a data frame of the case's exchange
+  function automatic tb_frame case_data(bit from_responder, bit [15:0] ox_id, bit [7:0] seq_id, bit [15:0] seq_cnt,
+                                        bit first, bit last, bit end_seq, bit initiative,
+                                        bit [31:0] param_word = 32'h0, int unsigned payload_words = 0,
+                                        bit bad_crc = 0);
+    return flow_frame(from_responder, ox_id, 8'h06, 8'h08, seq_id, seq_cnt, first, last, end_seq, initiative, param_word,
+                      payload_words, bad_crc);
+  endfunction
+
+  // an ABTS of the originator, or the responder's BA_ACC or BA_RJT
+  function automatic tb_frame case_abts(bit [15:0] ox_id, bit [7:0] seq_id);
+    return flow_frame(0, ox_id, RCTL_ABTS, 8'h00, seq_id, 16'h0, 0, 0, 1, 1);
+  endfunction
+
+  function automatic tb_frame case_answer(bit [15:0] ox_id, bit accept, bit [7:0] seq_id);
+    return flow_frame(1, ox_id, accept ? RCTL_BA_ACC : RCTL_BA_RJT, 8'h00, seq_id, 16'h0, 0, 1, 1, 0, 32'h0, 3);
+  endfunction
+
+  function automatic bit [39:0] case_key(bit [15:0] ox_id);
+    return {case_originator, ox_id};
+  endfunction
+
+  task automatic send_flow(tb_frame frame);
+    if (frame.responder())
+      port_b.send(frame);
+    else
+      port_a.send(frame);
+  endtask
+
+  // OX_IDs of the case's originator whose keys fall into the same set as the given key
+  function automatic void colliding(bit [39:0] key, int unsigned count, ref bit [15:0] list[$]);
+    list.delete();
+    for (int ox = 16'h1000; ox < 16'hFFFF && list.size() < count; ox++)
+      if (set_index({case_originator, 16'(ox)}) == set_index(key) && 16'(ox) != key[15:0])
+        list.push_back(16'(ox));
+  endfunction
+
+  // the four ways of a set, read through TABLE_READ
+  task automatic read_set(bit [8:0] set, output bit [127:0] ways[4]);
+    tb_response answers[4];
+    bit [63:0] none[$];
+    for (int w = 0; w < 4; w++) begin
+      cfg_command(OP_TABLE_READ, 16'({2'(w), set}), 32'h0, none, STATUS_OK, answers[w]);
+      answers[w].check = DATA_ANY;
+    end
+    wait_responses();
+    for (int w = 0; w < 4; w++)
+      ways[w] = answers[w].received.size() == 3 ? {answers[w].received[2], answers[w].received[1]} : 128'h0;
+  endtask
+
+  // the valid copies of a key in its set; more than one is always an error
+  task automatic entry_of(bit [39:0] key, output int unsigned count, output bit [127:0] entry);
+    bit [127:0] ways[4];
+    read_set(set_index(key), ways);
+    count = 0;
+    entry = '0;
+    for (int w = 0; w < 4; w++)
+      if (ways[w][127] && ways[w][126:87] == key) begin
+        count++;
+        entry = ways[w];
+      end
+    if (count > 1)
+      fail($sformatf("%s: exchange %010h is in set %0d %0d times", case_name, key, set_index(key), count));
+  endtask
+
+  // check that an exchange is in the table, with its aborts outstanding and its sequence state
+  task automatic expect_entry(bit [39:0] key, bit present, int aborts = -1, int state = -1, int seq_id = -1,
+                              int partial = -1);
+    int unsigned count;
+    bit [127:0] entry;
+    entry_of(key, count, entry);
+    if (!present) begin
+      if (count != 0)
+        fail($sformatf("%s: exchange %010h still in the table, entry %032h", case_name, key, entry));
+      return;
+    end
+    if (count == 0) begin
+      fail($sformatf("%s: exchange %010h is not in the table", case_name, key));
+      return;
+    end
+    if (aborts >= 0 && entry[68:67] != 2'(aborts))
+      fail($sformatf("%s: exchange %010h has %0d aborts outstanding, expected %0d", case_name, key, entry[68:67], aborts));
+    if (state >= 0 && entry[70:69] != 2'(state))
+      fail($sformatf("%s: exchange %010h in state %0d, expected %0d", case_name, key, entry[70:69], state));
+    if (seq_id >= 0 && entry[61:54] != 8'(seq_id))
+      fail($sformatf("%s: exchange %010h has SEQ_ID %02h, expected %02h", case_name, key, entry[61:54], seq_id));
+    if (partial >= 0 && entry[62] != 1'(partial))
+      fail($sformatf("%s: exchange %010h has partial %0d, expected %0d", case_name, key, entry[62], partial));
+  endtask
+
+  // each case starts from an empty table, with the model's table exact and its context events required
+  task automatic start_case(string name);
+    tb_response response;
+    bit [63:0] none[$];
+    case_name = name;
+    case_errors = errors;
+    note($sformatf("case %s", name));
+    cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
+    wait_responses();
+    model.clear_table();
+    model.table_exact = 1;
+    model.context_strict = 1;
+  endtask
+
+  task automatic end_case();
+    drain(3000.0);
+    model.context_strict = 0;
+    note($sformatf("case %s: %s", case_name, errors == case_errors ? "pass" : $sformatf("FAIL, %0d errors",
+                                                                                       errors - case_errors)));
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns * period_ns);
+  endtask
+
+  // wait until the receiver on link B has seen the given number of ABTS frames
+  task automatic wait_abts(int unsigned count, real limit_ns = 2000.0);
+    realtime start;
+    start = $realtime;
+    while (port_b.abts_seen < count && $realtime - start < limit_ns)
+      @(posedge core_clk);
+    if (port_b.abts_seen < count)
+      fail($sformatf("%s: %0d ABTS frames reached link B, expected %0d", case_name, port_b.abts_seen, count));
+  endtask
+
+  // fill a key's set with it and three colliding exchanges, the key least recently used
+  task automatic fill_set(bit [39:0] key, ref bit [15:0] others[$]);
+    colliding(key, 4, others);
+    send_flow(case_data(0, key[15:0], 8'h01, 16'h0, 1, 0, 1, 1));
+    wait_ns(60.0);
+    for (int i = 0; i < 3; i++) begin
+      send_flow(case_data(0, others[i], 8'h01, 16'h0, 1, 0, 1, 1));
+      wait_ns(60.0);
+    end
+    drain(1000.0);
+  endtask
+
+  // every exchange of the set once, and the key that failed its CRC nowhere
+  task automatic expect_set(bit [39:0] key, bit [15:0] others[$], int seq_id);
+    expect_entry(key, 1, 0, 1, seq_id, 0);
+    for (int i = 0; i < 3; i++)
+      expect_entry(case_key(others[i]), 1);
+    expect_entry(case_key(others[3]), 0);
+  endtask
+
+  // send two frames with the second one's SOF about offset_ns after the first one's, either order
+  task automatic race(tb_frame first, tb_frame second, real offset_ns);
+    @(posedge rxa_clk);
+    if (offset_ns < 0.0) begin
+      send_flow(second);
+      wait_ns(-offset_ns);
+      send_flow(first);
+    end else begin
+      send_flow(first);
+      wait_ns(offset_ns);
+      send_flow(second);
+    end
+  endtask
+
+  // Cases of the context pipeline model and of the review, through TABLE_READ and the context events. The
+  // rules of the table run stay: AB rewrites the frame of a new exchange, BA the frame of a known one.
+  task automatic context_cases();
+    bit [15:0] others[$];
+    bit [39:0] key;
+    tb_frame frame;
+    tb_response response;
+    bit [63:0] beats[$];
+    bit [63:0] none[$];
+    int unsigned count;
+    bit [127:0] entry;
+    bit [47:0] restore_any;
+    bit [47:0] restore_mask;
+    model.policy[EV_UNEXPECTED] = POLICY_FORBID;
+    restore_any = '0;
+    restore_mask = {1'b1, 47'h0};
+
+    // DR-8: a corrupted key misses in a full set, evicts E and fails its CRC; E comes back in its own way
+    // and its next frame is tracked as before (not new, so AB's rule leaves it alone)
+    start_case("DR-8 full set, corrupted key");
+    key = case_key(16'h0B01);
+    fill_set(key, others);
+    send_flow(case_data(0, others[3], 8'h01, 16'h0, 1, 0, 1, 1, 32'h0, 0, 1));
+    drain(1000.0);
+    expect_set(key, others, 8'h01);
+    send_flow(case_data(0, key[15:0], 8'h02, 16'h1, 0, 0, 1, 1));
+    drain(1000.0);
+    expect_entry(key, 1, 0, 1, 8'h02, 0);
+    end_case();
+
+    // second review, case 4: a 537-word AB frame with a corrupted key evicts E; a good BA frame of E looks
+    // up the set long before AB's verdict; E must keep BA's update, once, and nothing else may be lost
+    start_case("second review 4, long frame");
+    key = case_key(16'h0B02);
+    fill_set(key, others);
+    send_flow(case_data(0, others[3], 8'h01, 16'h0, 1, 0, 1, 1, 32'h0, 528, 1));
+    wait_ns(60.0);
+    send_flow(case_data(1, key[15:0], 8'h07, 16'h0, 0, 0, 1, 1));
+    drain(2000.0);
+    expect_set(key, others, 8'h07);
+    end_case();
+
+    // P1: the same with a minimum-size AB frame and the BA frame of E in each slot around it; which of E and
+    // the next way is restored depends on the order, so the restore is checked by direction only
+    for (int step = 0; step < 10; step++) begin
+      real offset;
+      offset = -3.0 + 0.6 * step;
+      start_case($sformatf("P1 victims searched, BA %.1f ns after AB", offset));
+      key = case_key(16'(16'h0C00 + step));
+      fill_set(key, others);
+      model.table_exact = 0;
+      model.expect_event(EV_RESTORE, SOURCE_CONTEXT, restore_any, restore_mask);
+      race(case_data(0, others[3], 8'h01, 16'h0, 1, 0, 1, 1, 32'h0, 0, 1),
+           case_data(1, key[15:0], 8'h07, 16'h0, 0, 0, 1, 1), offset);
+      drain(1000.0);
+      expect_set(key, others, 8'h07);
+      end_case();
+    end
+
+    // P2: the next AB frame right behind the evicting bad-CRC frame is held until the victim is back, so it
+    // finds E (not new, left unedited). The pair starts at eight phases of the round, and a frame of a new
+    // exchange follows each pair, so that a decision lost behind the held lookup shows on the next frame.
+    for (int step = 0; step < 8; step++) begin
+      start_case($sformatf("P2 lookup behind a restore, phase %.1f ns", 0.6 * step));
+      key = case_key(16'(16'h0B10 + step));
+      fill_set(key, others);
+      port_a.gap_min = 2;
+      port_a.gap_max = 2;
+      port_a.gap_target = 2;
+      @(posedge core_clk);
+      wait_ns(0.6 * step);
+      send_flow(case_data(0, others[3], 8'h01, 16'h0, 1, 0, 1, 1, 32'h0, 0, 1));
+      send_flow(case_data(0, key[15:0], 8'h02, 16'h1, 0, 0, 1, 1));
+      drain(1000.0);
+      port_a.gap_min = 6;
+      port_a.gap_max = 6;
+      port_a.gap_target = 6;
+      expect_set(key, others, 8'h02);
+      send_flow(case_data(0, 16'(16'h0B20 + step), 8'h01, 16'h0, 1, 0, 1, 1));
+      drain(1000.0);
+      end_case();
+    end
+
+    // P3: a debug invalidate of E's way against E's lookup. Either the write goes first (the lookup misses,
+    // allocates afresh with partial set, and AB's rule edits the frame) or the lookup does (E is gone).
+    // An AB update of the removed entry would leave E with partial clear and the frame unedited.
+    for (int step = 0; step < 8; step++) begin
+      start_case($sformatf("P3 debug invalidate %0d fab cycles after the frame", 2 + step));
+      key = case_key(16'(16'h0D00 + step));
+      send_flow(case_data(0, key[15:0], 8'h01, 16'h0, 1, 0, 1, 1));
+      drain(1000.0);
+      model.unedited_window($realtime, $realtime + 200.0);
+      model.expect_event(EV_RULE_ACTION, SOURCE_JAM + DIR_AB, '0, '0, 1);
+      frame = case_data(0, key[15:0], 8'h02, 16'h1, 0, 0, 1, 1);
+      send_flow(frame);
+      repeat (2 + step) @(posedge fab_clk);
+      beats.delete();
+      beats.push_back(64'h0);
+      beats.push_back(64'h0);
+      cfg_command(OP_TABLE_WRITE, 16'({2'd0, set_index(key)}), 32'h0, beats, STATUS_OK, response);
+      drain(1000.0);
+      if (stream[DIR_AB].last_tag != frame.tag)
+        fail($sformatf("%s: the probe frame was not the last one taken on link B", case_name));
+      entry_of(key, count, entry);
+      if (count == 1 && !(entry[62] && entry[61:54] == 8'h02 && stream[DIR_AB].last_frame.header[1] != frame.header[1]))
+        fail($sformatf("%s: E kept as %032h, with its frame %s", case_name, entry,
+                       stream[DIR_AB].last_frame.header[1] != frame.header[1] ? "edited" : "unedited"));
+      if (count == 0 && stream[DIR_AB].last_frame.header[1] != frame.header[1])
+        fail($sformatf("%s: E is gone although its frame was edited as a new exchange", case_name));
+      note($sformatf("%s: %s", case_name, count == 0 ? "the lookup went first" : "the write went first"));
+      end_case();
+    end
+
+    // P3: a debug read of E's way against E's lookup returns E before or after the update, never a mix
+    for (int step = 0; step < 8; step++) begin
+      start_case($sformatf("P3 debug read %0d fab cycles after the frame", 2 + step));
+      key = case_key(16'(16'h0D10 + step));
+      send_flow(case_data(0, key[15:0], 8'h01, 16'h0, 1, 0, 1, 1));
+      drain(1000.0);
+      send_flow(case_data(0, key[15:0], 8'h02, 16'h1, 0, 0, 1, 1));
+      repeat (2 + step) @(posedge fab_clk);
+      cfg_command(OP_TABLE_READ, 16'({2'd0, set_index(key)}), 32'h0, none, STATUS_OK, response);
+      response.check = DATA_ANY;
+      wait_responses();
+      entry = {response.received[2], response.received[1]};
+      if (!(entry[127] && entry[126:87] == key && entry[62] == 1'b0 &&
+            ((entry[61:54] == 8'h01 && entry[53:38] == 16'h1) || (entry[61:54] == 8'h02 && entry[53:38] == 16'h2))))
+        fail($sformatf("%s: read %032h, neither E before nor after its update", case_name, entry));
+      drain(1000.0);
+      end_case();
+    end
+
+    // P3: a debug read of the way that a BA lookup allocates returns it empty or whole
+    for (int step = 0; step < 8; step++) begin
+      start_case($sformatf("P3 debug read against a BA allocation, %0d fab cycles after the frame", 2 + step));
+      key = case_key(16'(16'h0D20 + step));
+      send_flow(case_data(1, key[15:0], 8'h05, 16'h0, 0, 0, 1, 0));
+      repeat (2 + step) @(posedge fab_clk);
+      cfg_command(OP_TABLE_READ, 16'({2'd0, set_index(key)}), 32'h0, none, STATUS_OK, response);
+      response.check = DATA_ANY;
+      wait_responses();
+      entry = {response.received[2], response.received[1]};
+      if (entry[127] && !(entry[126:87] == key && entry[62] == 1'b1 && entry[61:54] == 8'h05))
+        fail($sformatf("%s: read %032h, neither empty nor the new entry", case_name, entry));
+      drain(1000.0);
+      expect_entry(key, 1, 0, 1, 8'h05, 1);
+      end_case();
+    end
+
+    // P4: evicting bad-CRC frames at line rate both ways keep slot 2 busy with restores, and a debug read
+    // must still be answered within three rounds and the event stream's own delays. Events may be lost here.
+    start_case("P4 debug read among restores");
+    key = case_key(16'h0B04);
+    fill_set(key, others);
+    model.table_exact = 0;
+    model.counts_exact = 0;
+    model.policy[EV_LOST] = POLICY_ALLOW;
+    model.policy[EV_UNTRACKED] = POLICY_ALLOW;
+    model.policy[EV_RESTORE] = POLICY_ALLOW;
+    // two fill words in, so the transmit side must send two as well, or frames queue in its buffer
+    configure_links(8'd32, 1'b1, 1'b1);
+    port_a.gap_min = 2;
+    port_a.gap_max = 2;
+    port_a.gap_target = 2;
+    port_b.gap_min = 2;
+    port_b.gap_max = 2;
+    port_b.gap_target = 2;
+    // frames that find their direction's request still waiting pass untracked, so any frame may be unedited
+    model.unedited_window($realtime, $realtime + 1000.0);
+    colliding(key, 76, others);
+    for (int i = 0; i < 36; i++) begin
+      send_flow(case_data(0, others[4 + i], 8'h09, 16'h0, 1, 0, 1, 1, 32'h0, 0, 1));
+      send_flow(case_data(1, others[40 + i], 8'h09, 16'h0, 0, 0, 1, 0, 32'h0, 0, 1));
+    end
+    wait_ns(60.0);
+    for (int i = 0; i < 6; i++) begin
+      cfg_command(OP_TABLE_READ, 16'({2'(i), set_index(key)}), 32'h0, none, STATUS_OK, response);
+      response.check = DATA_ANY;
+      wait_responses();
+      if (response.done_time - response.sent_time > 100.0 * period_ns)
+        fail($sformatf("%s: TABLE_READ answered %.1f ns after it was sent", case_name,
+                       response.done_time - response.sent_time));
+    end
+    drain(2000.0);
+    configure_links(8'd32, 1'b1, 1'b0);
+    port_a.gap_min = 6;
+    port_a.gap_max = 6;
+    port_a.gap_target = 6;
+    port_b.gap_min = 6;
+    port_b.gap_max = 6;
+    port_b.gap_target = 6;
+    model.forget_events();
+    model.policy[EV_LOST] = POLICY_FORBID;
+    model.policy[EV_UNTRACKED] = POLICY_FORBID;
+    model.policy[EV_RESTORE] = POLICY_FORBID;
+    end_case();
+
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
+  endtask
+
+  // X1 to X5 of the exchange model; the responder answers by hand, so the answer's moment is the case's
+  task automatic exchange_cases();
+    bit [191:0] value;
+    bit [191:0] mask;
+    bit [15:0] others[$];
+    bit [39:0] key;
+    int unsigned abts_before;
+
+    // AB slot 0 aborts the frame that carries the trigger word, BA slot 0 counts an answer only while an abort
+    // is outstanding, so its EV_RULE_ACTION shows that the answer found the abort
+    value = '0;
+    mask = '0;
+    value[32 * 5 +: 32] = case_trigger;
+    mask[32 * 5 +: 32] = 32'hFFFF_FFFF;
+    rule_write(DIR_AB, 0, rule(ACT_ABTS), value, mask);
+    value = '0;
+    mask = '0;
+    value[31:24] = RCTL_BA_ACC;
+    mask[31:24] = 8'hFE;
+    rule_write(DIR_BA, 0, rule(ACT_COUNT, COND_ABORTING), value, mask);
+    for (int s = 1; s < MODEL_RULES; s++) begin
+      rule_write(DIR_AB, s, rule_control_t'(0), '0, '0);
+      rule_write(DIR_BA, s, rule_control_t'(0), '0, '0);
+    end
+    wait_responses();
+    model.policy[EV_UNEXPECTED] = POLICY_FORBID;
+    port_a.reply_abts = 0;
+    port_b.reply_abts = 0;
+
+    // X1: the injected abort is recorded until the BA_ACC answers it, then the entry is freed
+    start_case("X1 abort recorded");
+    key = case_key(16'h0A01);
+    abts_before = port_b.abts_seen;
+    port_b.credit_hold = 1;
+    send_flow(case_data(0, 16'h0A01, 8'h01, 16'h0, 1, 0, 0, 0, case_trigger));
+    wait_ns(300.0);
+    expect_entry(key, 1, 1, 2, 8'h01, 0);
+    port_b.credit_hold = 0;
+    wait_abts(abts_before + 1);
+    send_flow(case_answer(16'h0A01, 1, 8'h01));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
+    // X2: the originator's own ABTS while the injected one waits; both answers find an abort
+    start_case("X2 two aborts outstanding");
+    key = case_key(16'h0A02);
+    abts_before = port_b.abts_seen;
+    port_b.credit_hold = 1;
+    send_flow(case_data(0, 16'h0A02, 8'h01, 16'h0, 1, 1, 1, 1));
+    wait_ns(200.0);
+    send_flow(case_data(0, 16'h0A02, 8'h02, 16'h0, 1, 0, 0, 0, case_trigger));
+    wait_ns(200.0);
+    send_flow(case_abts(16'h0A02, 8'h03));
+    wait_abts(abts_before + 1);
+    wait_ns(100.0);
+    expect_entry(key, 1, 2);
+    send_flow(case_answer(16'h0A02, 0, 8'h03));
+    wait_ns(200.0);
+    expect_entry(key, 1, 1);
+    port_b.credit_hold = 0;
+    wait_abts(abts_before + 2);
+    send_flow(case_answer(16'h0A02, 1, 8'h02));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
+    // X3: the responder answers the frame that passed the initiative before the injected ABTS reaches it
+    start_case("X3 responder during an abort");
+    key = case_key(16'h0A03);
+    abts_before = port_b.abts_seen;
+    port_b.credit_hold = 1;
+    send_flow(case_data(0, 16'h0A03, 8'h01, 16'h0, 1, 0, 1, 1, case_trigger));
+    wait_ns(200.0);
+    send_flow(case_data(1, 16'h0A03, 8'h02, 16'h0, 0, 1, 1, 0));
+    wait_ns(200.0);
+    expect_entry(key, 1, 1, 1);
+    port_b.credit_hold = 0;
+    wait_abts(abts_before + 1);
+    send_flow(case_answer(16'h0A03, 1, 8'h01));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
+    // X4: the ABTS leaves after its exchange ended, the OX_ID is reused, the entry is evicted between, and the
+    // late BA_ACC of the old exchange meets the new exchange's abort
+    start_case("X4 late answer after reuse");
+    key = case_key(16'h0A04);
+    colliding(key, 4, others);
+    abts_before = port_b.abts_seen;
+    port_b.credit_hold = 1;
+    send_flow(case_data(0, 16'h0A04, 8'h01, 16'h0, 1, 0, 1, 1, case_trigger));
+    wait_ns(200.0);
+    send_flow(case_data(1, 16'h0A04, 8'h02, 16'h0, 0, 1, 1, 0));
+    wait_ns(200.0);
+    port_b.credit_hold = 0;
+    wait_abts(abts_before + 1);
+    foreach (others[i])
+      send_flow(case_data(0, others[i], 8'h05, 16'h0, 1, 0, 1, 1));
+    wait_ns(300.0);
+    expect_entry(key, 0);
+    send_flow(case_data(0, 16'h0A04, 8'h03, 16'h0, 1, 0, 1, 1, case_trigger));
+    wait_ns(200.0);
+    expect_entry(key, 1, 1, 1, 8'h03, 0);
+    send_flow(case_answer(16'h0A04, 1, 8'h01));
+    wait_ns(200.0);
+    expect_entry(key, 0);
+    send_flow(case_data(1, 16'h0A04, 8'h04, 16'h0, 0, 1, 1, 0));
+    wait_abts(abts_before + 2);
+    send_flow(case_answer(16'h0A04, 1, 8'h03));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
+    // X5: the originator's ABTS, an eviction, then the BA_RJT passes without allocation
+    start_case("X5 answer after eviction");
+    key = case_key(16'h0A05);
+    colliding(key, 4, others);
+    abts_before = port_b.abts_seen;
+    send_flow(case_abts(16'h0A05, 8'h01));
+    wait_abts(abts_before + 1);
+    wait_ns(100.0);
+    expect_entry(key, 1, 1);
+    foreach (others[i])
+      send_flow(case_data(0, others[i], 8'h05, 16'h0, 1, 0, 1, 1));
+    wait_ns(300.0);
+    expect_entry(key, 0);
+    send_flow(case_answer(16'h0A05, 0, 8'h01));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
+    model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
   endtask
 
   // directed frames go behind everything queued so far
@@ -588,7 +1138,26 @@
     rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_ANY, 3'd1), value, mask, {32'h0000_0000, 32'h0});
     wait_responses();
 
-    // port A's node 0 originates every exchange, so both directions update counter 8'h10
+    // P5: AB and BA frames of one originator side by side, so that both update its counter in one round;
+    // every update must count
+    case_name = "P5 one counter from both directions";
+    case_errors = errors;
+    note($sformatf("case %s", case_name));
+    for (int i = 0; i < 20; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, 1, 16'(16'h40 + i % 4), 0));
+      port_b.send(exchange_frame(DIR_BA, 0, 1, 16'(16'h40 + i % 4), 0));
+    end
+    drain(2000.0);
+    counter_read(8'h11, 0);
+    response_exact(8'h11);
+    wait_responses();
+    note($sformatf("case %s: %s", case_name, errors == case_errors ? "pass" : "FAIL"));
+
+    // P6 and DR-12: port A's node 0 originates every exchange, so both directions update counter 8'h10 while
+    // it is read and cleared; the clears and the final read must add up to every frame
+    case_name = "P6 clear against updates";
+    case_errors = errors;
+    note($sformatf("case %s", case_name));
     for (int i = 0; i < 240; i++) begin
       port_a.send(exchange_frame(DIR_AB, 0, 0, 16'(i % 16), 0));
       port_b.send(exchange_frame(DIR_BA, 0, 0, 16'(i % 16), i % 5 == 0 ? 4 : 0));
@@ -603,9 +1172,18 @@
     drain(6000.0);
     check_counters();
     counter_read(8'h10, 1);
+    response_exact(8'h10);
     counter_read(8'h10, 0);
     wait_responses();
+    note($sformatf("case %s: %s", case_name, errors == case_errors ? "pass" : "FAIL"));
     finish_run();
+  endtask
+
+  // the last counter read sent must return exactly the model's count, because traffic has stopped
+  task automatic response_exact(int unsigned index);
+    tb_response last;
+    last = model.responses[$];
+    last.low = {32'(model.jam_count[index]), 32'(model.frame_count[index])};
   endtask
 
   // SECDED: one flipped bit is corrected, two are detected, on each of the four buffers
@@ -768,8 +1346,10 @@
       model.forget_events();
       model.unedited_window(from_ns, end_ns + clear_cycles * period_ns + 60.0);
     end
-    if (which == "fab")
+    if (which == "fab") begin
       model.fab_reset();
+      model.open_config_window(from_ns);
+    end
   endtask
 
   // events that a reset may raise or cut short
@@ -1064,7 +1644,7 @@
     bit [63:0] none[$];
     bit [127:0] entry;
     bit [10:0] place;
-    watchdog_ns = 16000.0;
+    watchdog_ns = 90000.0;
     model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
     bring_up();
     set_credit(32, 32);
@@ -1092,8 +1672,7 @@
     end
     reg_read(REG_STATUS, 32'h0);
     wait_responses();
-    model.known.delete();
-    model.aborting.delete();
+    model.clear_table();
     note("table: write, read back and clear done");
 
     // a new exchange's first frame is rewritten one way, a known exchange's frames another way
@@ -1114,10 +1693,12 @@
       table_read_any(rng.below(4), 9'(rng.next()));
     end
     drain(3000.0);
-    for (int i = 0; i < 40; i++) begin
+    // port B starts half a frame later, so that each exchange's AB frame is looked up before its BA frame
+    for (int i = 0; i < 40; i++)
       port_a.send(exchange_frame(DIR_AB, 0, i % 3, 16'(i % 20), 0));
+    wait_ns(5.0);
+    for (int i = 0; i < 40; i++)
       port_b.send(exchange_frame(DIR_BA, 0, i % 3, 16'(i % 20), 0));
-    end
     for (int i = 0; i < 20; i++) begin
       repeat (rng.range(3, 12)) @(posedge fab_clk);
       table_read_any(rng.below(4), 9'(rng.next()));
@@ -1128,8 +1709,7 @@
     // after a clear in a quiet moment every exchange is new again
     cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
     wait_responses();
-    model.known.delete();
-    model.aborting.delete();
+    model.clear_table();
     for (int i = 0; i < 20; i++)
       port_a.send(exchange_frame(DIR_AB, 0, i % 3, 16'(i % 20), 0));
     drain(2000.0);
@@ -1137,12 +1717,19 @@
       port_b.send(exchange_frame(DIR_BA, 0, i % 3, 16'(i % 20), 0));
     drain(2000.0);
 
+    // the context pipeline's counterexamples and the victim cases, each as a directed case
+    context_cases();
+
     // a clear asked for during traffic: frames meet it at a time the bench cannot place
     steady_traffic(30);
     repeat (40) @(posedge core_clk);
     model.unedited_window($realtime - 100.0, $realtime + clear_cycles * period_ns + 200.0);
     model.policy[EV_CLEAR_PASS] = POLICY_ALLOW;
     model.counts_exact = 0;
+
+    // A request staged when the clear starts waits until the clear has ended, so a header that completes
+    // meanwhile may also pass untracked and be reported.
+    model.policy[EV_UNTRACKED] = POLICY_ALLOW;
     cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_OK, response);
 
     // commands run in order, so the status read comes after the clear has finished

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, newest last, with a record of its own.
+Figures are at SS with the flow's own parasitics estimate unless a record says otherwise. Placement
+runs use ideal clocks with OCV and uncertainty in. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Cells
+     - WNS core / fab (ps)
+     - TNS core (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `S1 <s1_first_synthesis.rst>`_
+     - commit 9848b6e working tree, RULES 8 then 4
+     - synthesis
+     - 107,295 / 98,057
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16,471 / 14,702
+   * - `P1 <p1_first_placement.rst>`_
+     - working tree of 10:50, RULES 4
+     - placement
+     - 109,564
+     - -706 / -353
+     - -2,155
+     - --
+     - 0 (estimate)
+     - --
+     - 17,962
+   * - `B1 <b1_first_clock_trees.rst>`_
+     - P1 database and an earlier 77,279-cell netlist
+     - clock trees, global route on the smaller netlist
+     - 109,564
+     - -1,011 after the trees
+     - -4,797
+     - -296 (SS), -210 (FF) before repair
+     - 9,188 (smaller netlist)
+     - --
+     - --
+   * - `P2 <p2_repair_fixed.rst>`_
+     - working tree of 11:38, RULES 4
+     - placement
+     - 107,793
+     - -338 / -264
+     - -537
+     - --
+     - 0 (estimate)
+     - --
+     - 17,543
