@@ -5,16 +5,26 @@ cd "$(dirname "$0")/.."
 out=${XCHECK_DIR:-build/xcheck}
 mkdir -p "$out"
 
+# the design's own file list, in its order (package first)
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
 # the three kit cells that the wrappers name, read in place from the platform
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+for cell in $kit; do
+  if [ ! -f "$cell" ]; then
+    echo "xcheck: FAIL (kit cell model $cell not found)"
+    exit 1
+  fi
+done
 
-# compile the RTL with the macro models, package first
-echo "xcheck: compiling with iverilog -g2012"
+# compile the whole design with the macro models
+echo "xcheck: compiling $(echo $files | wc -w) design files with iverilog -g2012"
 if ! iverilog -g2012 -o "$out/xcheck.vvp" -s fcj_xcheck_tb \
-    rtl/fcj_pkg.sv $(ls rtl/*.sv | grep -v '/fcj_pkg.sv$') tb/models/*.sv $kit tb/fcj_xcheck_tb.sv \
-    > "$out/compile.log" 2>&1; then
+    $files tb/models/*.sv $kit tb/fcj_xcheck_tb.sv > "$out/compile.log" 2>&1; then
   grep -v 'sorry: ifnone\|sorry: constant selects' "$out/compile.log" | head -20
+  echo "xcheck: files with errors:"
+  grep -o '^[^:]*\.sv:[0-9]*: error' "$out/compile.log" | cut -d: -f1 | sort | uniq -c
   echo "xcheck: FAIL (the design does not compile in Icarus)"
   exit 1
 fi

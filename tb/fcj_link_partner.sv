@@ -56,6 +56,9 @@ package fcj_link_partner_pkg;
     int unsigned  overruns;
     bit           reply_abts;
     int unsigned  abts_received;
+    int unsigned  abts_seen;
+    tb_frame      last_abts;
+    bit           credit_hold;
     realtime      fill_after_sequence_time;
     int unsigned  fill_after_sequence_count;
     bit           protocol_errors_allowed;
@@ -102,6 +105,9 @@ package fcj_link_partner_pkg;
       overruns = 0;
       reply_abts = 0;
       abts_received = 0;
+      abts_seen = 0;
+      last_abts = null;
+      credit_hold = 0;
       fill_after_sequence_time = 0;
       fill_after_sequence_count = 0;
       protocol_errors_allowed = 0;
@@ -218,6 +224,8 @@ package fcj_link_partner_pkg;
 
     // free one receive buffer per elapsed release time
     function void release_buffers(realtime now);
+      if (credit_hold)
+        return;
       while (release_at.size() > 0 && release_at[0] <= now) begin
         void'(release_at.pop_front());
         if (occupied > 0)
@@ -279,6 +287,10 @@ package fcj_link_partner_pkg;
       frames_received++;
       release_at.push_back(now + release_min + (release_max - release_min) * real'(rng.below(1001)) / 1000.0);
       deliver(ITEM_FRAME, 32'h0, frame, rx_sof_time + tx_period);
+      if (!frame.truncated && frame.r_ctl() == RCTL_ABTS && frame.crc_ok()) begin
+        abts_seen++;
+        last_abts = frame;
+      end
       if (reply_abts && !frame.truncated && frame.r_ctl() == RCTL_ABTS && frame.crc_ok())
         answer_abts(frame);
     endfunction

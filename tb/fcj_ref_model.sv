@@ -6,7 +6,7 @@ package fcj_ref_model_pkg;
   import fcj_tb_pkg::*;
   import fcj_scoreboard_pkg::*;
 
-  localparam int MODEL_RULES = 8;
+  localparam int MODEL_RULES = 4;
 
   // configuration opcodes and response status
   localparam bit [7:0] OP_REG_WRITE          = 8'h01;
@@ -64,7 +64,23 @@ package fcj_ref_model_pkg;
     bit [63:0]   received[$];
     bit          done;
     bit [7:0]    received_status;
+    realtime     sent_time;
+    realtime     done_time;
   endclass
+
+  // one exchange table entry as the model keeps it
+  typedef struct {
+    bit [1:0]  state;
+    bit [1:0]  aborts;
+    bit        own_abort;
+    bit        abort_responder;
+    bit        block_abort;
+    bit        answer_accepted;
+    bit        partial;
+    bit [7:0]  seq_id;
+    bit [15:0] seq_cnt;
+    bit [15:0] rx_id;
+  } model_entry_t;
 
   class tb_event;
     bit [7:0]    code;
@@ -85,18 +101,32 @@ package fcj_ref_model_pkg;
     bit [63:0]     rule_rewrite[2][MODEL_RULES];
     link_control_t link_control[2];
     int unsigned   hit_count[2][MODEL_RULES];
+
+    // the slots as they were before the last fabric reset
+    bit            saved_valid;
+    bit [191:0]    saved_value[2][MODEL_RULES];
+    bit [191:0]    saved_mask[2][MODEL_RULES];
+    rule_control_t saved_control[2][MODEL_RULES];
+    bit [63:0]     saved_rewrite[2][MODEL_RULES];
     int unsigned   packet_errors;
 
     // per-originator counts since the last clear
     longint unsigned frame_count[256];
     longint unsigned jam_count[256];
+    realtime         frame_times[256][$];
+    realtime         jam_times[256][$];
     bit              counts_exact;
+    bit              hits_exact;
 
-    // exchange state by key
-    bit              known[bit [39:0]];
-    bit              aborting[bit [39:0]];
-    bit              table_cleared;
+    // exchange table by key, and each set's keys from least to most recently used
+    model_entry_t    entries[bit [39:0]];
+    bit [39:0]       set_keys[bit [8:0]][$];
     bit              clearing;
+
+    // The table is predicted exactly only while no frame met a clear, a reset, a configuration change or an
+    // injection that the model cannot place; context events are then required, otherwise only allowed.
+    bit              table_exact;
+    bit              context_strict;
 
     // responses and events
     tb_response    responses[$];
@@ -111,10 +141,12 @@ package fcj_ref_model_pkg;
     int unsigned   responses_seen;
     tb_response    last_response;
 
-    // frames entering in this window may pass unedited because of a table clear
-    realtime       unedited_from;
-    realtime       unedited_to;
+    // frames entering in these windows may pass unedited because of a table clear or a configuration change
+    realtime       unedited_from[$];
+    realtime       unedited_to[$];
     bit            abts_optional;
+    bit            config_window_open;
+    int unsigned   config_window_index;
 
     int unsigned   current_tag;
 
@@ -159,14 +191,16 @@ package fcj_ref_model_pkg;
         timestamp_restart[i] = 0;
       end
       counts_exact = 1;
-      unedited_from = -1.0;
-      unedited_to = -1.0;
+      hits_exact = 1;
+      saved_valid = 0;
+      table_exact = 1;
+      context_strict = 0;
       abts_optional = 0;
+      config_window_open = 0;
       packet_errors = 0;
       events_matched = 0;
       events_extra = 0;
       responses_seen = 0;
-      table_cleared = 1;
       clearing = 0;
       last_response = null;
     endfunction
@@ -215,7 +249,8 @@ package fcj_ref_model_pkg;
       int slot;
       bit looked_up;
       bit act;
-      bit is_new;
+      bit found;
+      bit restart;
       bit [2:0] action;
       bit [7:0] index;
       input_frame = item.frame;
@@ -228,10 +263,13 @@ package fcj_ref_model_pkg;
       out.original = input_frame;
       if (check.in_window(input_frame.in_time))
         out.either_edit = 1;
-      if (input_frame.in_time >= unedited_from && input_frame.in_time <= unedited_to) begin
+      if (in_unedited_window(input_frame.in_time)) begin
         out.either_edit = 1;
         counts_exact = 0;
+        hits_exact = 0;
       end
+      if (out.either_edit || item.may_lose || item.may_cut)
+        table_exact = 0;
 
       if (!input_frame.crc_ok() && !item.may_lose)
         expect_event(EV_CRC_ERROR, SOURCE_PARSER + direction, '0, '0, item.may_cut || input_frame.truncated);
@@ -241,40 +279,234 @@ package fcj_ref_model_pkg;
       looked_up = looked_up && link_control[direction].track_enable && !clearing && !item.untimed;
       act = 0;
       slot = -1;
-      if (looked_up) begin
-        is_new = !known.exists(input_frame.key());
+
+      // near a clear or a configuration change the frame may also be edited by the slot that matches now,
+      // or by the one that matched before a fabric reset
+      if (out.either_edit && (input_frame.payload.size() > 0 || !input_frame.truncated)) begin
         slot = match_rule(direction, input_frame);
-        if (slot >= 0 && out.either_edit && rule_control[direction][slot].action == ACT_REWRITE) begin
-          bit [2:0] word;
-          word = rule_control[direction][slot].rewrite_word;
-          out.alternate = input_frame.copy();
-          if (word < 6) begin
-            out.alternate.header[word] = (input_frame.header[word] & ~rule_rewrite[direction][slot][63:32]) |
-                                         (rule_rewrite[direction][slot][31:0] & rule_rewrite[direction][slot][63:32]);
-            out.alternate.crc = out.alternate.good_crc() ^ (input_frame.crc ^ input_frame.good_crc());
-          end
-        end
+        if (slot >= 0)
+          out.alternate = rewritten(input_frame, rule_control[direction][slot], rule_rewrite[direction][slot]);
+        else if (saved_valid && match_saved(direction, input_frame) >= 0)
+          out.alternate = rewritten(input_frame, saved_control[direction][match_saved(direction, input_frame)],
+                                    saved_rewrite[direction][match_saved(direction, input_frame)]);
+        slot = -1;
+      end
+      if (looked_up) begin
+        found = entries.exists(input_frame.key());
+        restart = is_data(input_frame) && !input_frame.responder() && input_frame.first_sequence() &&
+                  input_frame.seq_cnt() == 0;
+        slot = match_rule(direction, input_frame);
         if (slot >= 0) begin
           hit_count[direction][slot]++;
           action = rule_control[direction][slot].action;
           case (rule_control[direction][slot].condition)
             COND_ANY:      act = 1;
-            COND_NEW:      act = is_new;
-            COND_KNOWN:    act = !is_new;
-            COND_ABORTING: act = aborting.exists(input_frame.key());
+            COND_NEW:      act = !found || restart;
+            COND_KNOWN:    act = found && !restart;
+            COND_ABORTING: act = found && entries[input_frame.key()].aborts > 0;
           endcase
           if (act)
             apply_action(direction, slot, action, input_frame, out, check);
         end
-        known[input_frame.key()] = 1;
+        track(direction, input_frame, act && action == ACT_ABTS);
         index = input_frame.originator()[7:0];
         frame_count[index]++;
-        if (act)
+        frame_times[index].push_back(input_frame.in_time);
+        if (act) begin
           jam_count[index]++;
+          jam_times[index].push_back(input_frame.in_time);
+        end
         frames_counted[direction]++;
       end
       if (out != null)
         check.expect_item(out);
+    endfunction
+
+    // the frame as a rewrite slot would leave it, or null for another action
+    function tb_frame rewritten(tb_frame frame, rule_control_t control, bit [63:0] rewrite);
+      tb_frame edited;
+      if (control.action != ACT_REWRITE || control.rewrite_word >= 6)
+        return null;
+      edited = frame.copy();
+      edited.header[control.rewrite_word] = (frame.header[control.rewrite_word] & ~rewrite[63:32]) |
+                                            (rewrite[31:0] & rewrite[63:32]);
+      edited.crc = edited.good_crc() ^ (frame.crc ^ frame.good_crc());
+      return edited;
+    endfunction
+
+    function int match_saved(int direction, tb_frame frame);
+      bit [191:0] header;
+      for (int i = 0; i < 6; i++)
+        header[32*i +: 32] = frame.header[i];
+      for (int s = 0; s < MODEL_RULES; s++)
+        if (saved_control[direction][s].enable && ((header ^ saved_value[direction][s]) & saved_mask[direction][s]) == '0)
+          return s;
+      return -1;
+    endfunction
+
+    function bit is_abts(tb_frame frame);
+      return frame.r_ctl() == RCTL_ABTS && frame.type_code() == 8'h00;
+    endfunction
+
+    function bit is_answer(tb_frame frame);
+      return (frame.r_ctl() == RCTL_BA_ACC || frame.r_ctl() == RCTL_BA_RJT) && frame.type_code() == 8'h00;
+    endfunction
+
+    function bit is_data(tb_frame frame);
+      return !is_abts(frame) && !is_answer(frame);
+    endfunction
+
+    // an event of the context engine, required only while the model places the table exactly
+    function void expect_context(bit [7:0] code, int direction, bit [39:0] key, bit valid_known = 0,
+                                 bit valid = 0);
+      bit [47:0] data;
+      bit [47:0] mask;
+      data = {1'(direction), 6'h0, valid, key};
+      mask = {1'b1, 6'h0, valid_known, 40'hFF_FFFF_FFFF};
+      expect_event(code, SOURCE_CONTEXT, data, mask, !(table_exact && context_strict));
+    endfunction
+
+    function void set_touch(bit [39:0] key);
+      bit [8:0] set;
+      set = set_index(key);
+      foreach (set_keys[set][i])
+        if (set_keys[set][i] == key) begin
+          set_keys[set].delete(i);
+          break;
+        end
+      set_keys[set].push_back(key);
+    endfunction
+
+    function void set_remove(bit [39:0] key);
+      bit [8:0] set;
+      set = set_index(key);
+      foreach (set_keys[set][i])
+        if (set_keys[set][i] == key) begin
+          set_keys[set].delete(i);
+          break;
+        end
+      entries.delete(key);
+    endfunction
+
+    // The exchange rules of the specification applied to the found or fresh entry, with the allocation,
+    // the eviction of the least recently used way and, for a bad CRC, the restore or the standing update.
+    function void track(int direction, tb_frame frame, bit abts_act);
+      model_entry_t entry;
+      model_entry_t victim_entry;
+      bit [39:0] key;
+      bit [39:0] victim;
+      bit [8:0] set;
+      bit found;
+      bit unexpected;
+      bit freed;
+      bit answered;
+      bit has_victim;
+      key = frame.key();
+      set = set_index(key);
+      found = entries.exists(key);
+      unexpected = 0;
+      freed = 0;
+      answered = 0;
+      if (found) begin
+        entry = entries[key];
+      end else begin
+        entry = '{default: '0};
+        entry.state = 2'd1;
+        entry.partial = 1;
+        entry.rx_id = frame.rx_id();
+      end
+
+      if (is_data(frame)) begin
+        if (!frame.responder() && frame.first_sequence() && frame.seq_cnt() == 0) begin
+          entry = '{default: '0};
+          entry.state = 2'd1;
+          entry.rx_id = frame.rx_id();
+        end else if (found) begin
+          bit [1:0] own_state;
+          own_state = frame.responder() ? 2'd3 : 2'd2;
+          if (!((entry.state == own_state && entry.seq_id == frame.seq_id() && frame.seq_cnt() == entry.seq_cnt) ||
+                (entry.state == 2'd1 && (frame.seq_cnt() == 0 || frame.seq_cnt() == entry.seq_cnt))))
+            unexpected = 1;
+          if (entry.aborts > 0 && entry.own_abort && entry.abort_responder == frame.responder() && !entry.partial)
+            unexpected = 1;
+        end
+        entry.seq_id = frame.seq_id();
+        entry.seq_cnt = frame.seq_cnt() + 16'd1;
+        entry.state = frame.end_sequence() ? 2'd1 : (frame.responder() ? 2'd3 : 2'd2);
+        if (frame.responder() && frame.rx_id() != 16'hFFFF)
+          entry.rx_id = frame.rx_id();
+      end else if (is_abts(frame)) begin
+        if (!entry.own_abort) begin
+          entry.aborts = entry.aborts == 2'd3 ? 2'd3 : entry.aborts + 2'd1;
+          entry.own_abort = 1;
+          entry.abort_responder = frame.responder();
+        end
+      end else if (found && entry.aborts > 0) begin
+        entry.aborts--;
+        if (frame.r_ctl() == RCTL_BA_ACC)
+          entry.answer_accepted = 1;
+        if (entry.aborts == 0) begin
+          entry.own_abort = 0;
+          entry.block_abort = 0;
+          answered = 1;
+        end
+      end
+      if (abts_act) begin
+        entry.aborts = entry.aborts == 2'd3 ? 2'd3 : entry.aborts + 2'd1;
+        entry.block_abort = 1;
+      end
+      if (is_data(frame) && frame.end_sequence() && frame.last_sequence() && entry.aborts == 0)
+        freed = 1;
+      if (answered && entry.answer_accepted)
+        freed = 1;
+
+      if (unexpected)
+        expect_context(EV_UNEXPECTED, direction, key);
+
+      // a hit's update stands whatever the CRC
+      if (found) begin
+        if (!frame.crc_ok() && !unexpected)
+          expect_context(EV_HIT_BAD_CRC, direction, key);
+        if (freed) begin
+          set_remove(key);
+        end else begin
+          entries[key] = entry;
+          set_touch(key);
+        end
+        return;
+      end
+
+      // a miss allocates only an entry that stays valid, and never for an answer
+      if (freed || is_answer(frame))
+        return;
+      has_victim = set_keys.exists(set) && set_keys[set].size() >= 4;
+      if (has_victim) begin
+        victim = set_keys[set][0];
+        victim_entry = entries[victim];
+      end
+
+      // a bad CRC undoes the allocation: the victim goes back, or the invalid way stays empty
+      if (!frame.crc_ok()) begin
+        expect_context(EV_RESTORE, direction, has_victim ? victim : key, 1, has_victim);
+        return;
+      end
+      if (has_victim)
+        set_remove(victim);
+      entries[key] = entry;
+      set_touch(key);
+    endfunction
+
+    function bit in_unedited_window(realtime entered);
+      foreach (unedited_from[i])
+        if (entered >= unedited_from[i] && entered <= unedited_to[i])
+          return 1;
+      return 0;
+    endfunction
+
+    // forget every exchange, as a table clear does
+    function void clear_table();
+      entries.delete();
+      set_keys.delete();
     endfunction
 
     function void apply_action(int direction, int slot, bit [2:0] action, tb_frame input_frame, ref tb_item out,
@@ -308,8 +540,9 @@ package fcj_ref_model_pkg;
         ACT_ABTS: begin
           tb_item abts;
           tb_frame header;
-          aborting[input_frame.key()] = 1;
           abts_injected[direction]++;
+          if (abts_optional)
+            table_exact = 0;
           header = input_frame.copy();
           header.header[0][31:24] = RCTL_ABTS;
           header.payload.delete();
@@ -337,6 +570,7 @@ package fcj_ref_model_pkg;
       item.status_may_reset = 0;
       item.check = DATA_EXACT;
       item.done = 0;
+      item.sent_time = $realtime;
       responses.push_back(item);
       return item;
     endfunction
@@ -378,6 +612,7 @@ package fcj_ref_model_pkg;
         end
       want = responses.pop_front();
       want.done = 1;
+      want.done_time = $realtime;
       want.received_status = status;
       want.received = beats;
       last_response = want;
@@ -419,6 +654,19 @@ package fcj_ref_model_pkg;
       endcase
     endfunction
 
+    // counts of the frames that entered the block before the given time
+    function bit [63:0] counted_before(int unsigned index, realtime limit);
+      bit [31:0] frames;
+      bit [31:0] jams;
+      frames = 0;
+      jams = 0;
+      foreach (frame_times[index][i])
+        frames += frame_times[index][i] <= limit;
+      foreach (jam_times[index][i])
+        jams += jam_times[index][i] <= limit;
+      return {jams, frames};
+    endfunction
+
     // A counter read during traffic returns at least what was counted when it was sent and at most what is
     // counted now. A clear leaves exactly the updates made after it.
     function void check_counter(tb_response want, bit [63:0] value);
@@ -436,6 +684,10 @@ package fcj_ref_model_pkg;
       if (want.counter_clear) begin
         frame_count[index] = frames_now >= value[31:0] ? frames_now - value[31:0] : 0;
         jam_count[index] = jams_now >= value[63:32] ? jams_now - value[63:32] : 0;
+        for (longint unsigned i = 0; i < value[31:0] && frame_times[index].size() > 0; i++)
+          void'(frame_times[index].pop_front());
+        for (longint unsigned i = 0; i < value[63:32] && jam_times[index].size() > 0; i++)
+          void'(jam_times[index].pop_front());
       end
     endfunction
 
@@ -505,8 +757,7 @@ package fcj_ref_model_pkg;
     function void table_reset();
       foreach (timestamp_restart[i])
         timestamp_restart[i] = 1;
-      known.delete();
-      aborting.delete();
+      clear_table();
       foreach (hit_count[d, s])
         hit_count[d][s] = 0;
       counts_exact = 0;
@@ -514,6 +765,11 @@ package fcj_ref_model_pkg;
 
     // a fabric reset returns every configuration register to 0 and loses waiting responses
     function void fab_reset();
+      saved_valid = 1;
+      saved_value = rule_value;
+      saved_mask = rule_mask;
+      saved_control = rule_control;
+      saved_rewrite = rule_rewrite;
       foreach (rule_value[d, s]) begin
         rule_value[d][s] = '0;
         rule_mask[d][s] = '0;
@@ -527,14 +783,39 @@ package fcj_ref_model_pkg;
       forget_events();
     endfunction
 
-    // frames entering from start_ns to end_ns may meet the table clear
+    // frames entering from start_ns to end_ns may meet a table clear or a configuration change
     function void unedited_window(realtime start_ns, realtime end_ns);
-      unedited_from = start_ns;
-      unedited_to = end_ns;
+      unedited_from.push_back(start_ns);
+      unedited_to.push_back(end_ns);
+      table_exact = 0;
+      hits_exact = 0;
       foreach (streams[d])
         foreach (streams[d].expected[i])
-          if (streams[d].expected[i].kind == ITEM_FRAME && streams[d].expected[i].frame.in_time >= start_ns)
+          if (streams[d].expected[i].kind == ITEM_FRAME && streams[d].expected[i].frame.in_time >= start_ns) begin
             streams[d].expected[i].either_edit = 1;
+            foreach (events_expected[s])
+              foreach (events_expected[s][k])
+                if (events_expected[s][k].tag == streams[d].expected[i].frame.tag)
+                  events_expected[s][k].optional = 1;
+          end
+    endfunction
+
+    // A fabric reset returns LINK_CONTROL and the rule slots to 0, and the bench writes them again. A frame
+    // whose header arrives before the new LINK_CONTROL's response may see either value (interface, requests
+    // that meet), so the window stays open until the bench has seen that response.
+    function void open_config_window(realtime start_ns);
+      if (config_window_open)
+        return;
+      unedited_window(start_ns, 1.0e15);
+      config_window_index = unedited_to.size() - 1;
+      config_window_open = 1;
+    endfunction
+
+    function void close_config_window(realtime end_ns);
+      if (!config_window_open)
+        return;
+      unedited_to[config_window_index] = end_ns;
+      config_window_open = 0;
     endfunction
 
     // drop what a reset discards

@@ -53,6 +53,10 @@ package fcj_scoreboard_pkg;
     realtime     rrdy_times[$];
     bit          next_may_corrupt;
 
+    // the last frame taken, for directed cases that judge its edit themselves
+    int unsigned last_tag;
+    tb_frame     last_frame;
+
     // forget injected frames that were allowed but never sent
     function void drop_floating();
       for (int i = 0; i < expected.size(); i++)
@@ -139,19 +143,20 @@ package fcj_scoreboard_pkg;
         return;
       end
 
-      // find the item: the first ordered one that may not be lost, or a floating one anywhere
+      // find the item: the first ordered one that may not be lost, else a floating one anywhere, so that a
+      // frame of the link that looks like an injected one is not taken for it
       found = -1;
       why = "";
       begin
         int ordered;
+        int floating_found;
         ordered = 0;
+        floating_found = -1;
         for (int i = 0; i < expected.size(); i++) begin
           string reason;
           if (expected[i].floating) begin
-            if (mismatch(expected[i], seen) == "") begin
-              found = i;
-              break;
-            end
+            if (floating_found < 0 && mismatch(expected[i], seen) == "")
+              floating_found = i;
             continue;
           end
           reason = mismatch(expected[i], seen);
@@ -165,6 +170,8 @@ package fcj_scoreboard_pkg;
           if (!expected[i].may_lose || ordered >= lookahead)
             break;
         end
+        if (found < 0)
+          found = floating_found;
       end
 
       if (found < 0) begin
@@ -198,6 +205,8 @@ package fcj_scoreboard_pkg;
       end
       check_timing(expected[found], seen);
       if (seen.kind == ITEM_FRAME) begin
+        last_tag = expected[found].frame.tag;
+        last_frame = seen.frame;
         frames_matched++;
         if (seen.frame.eof != expected[found].frame.eof && is_eofa(seen.frame.eof))
           frames_cut++;
@@ -217,6 +226,17 @@ package fcj_scoreboard_pkg;
       if (why.substr(0, 2) == "CRC" && want.crc_any_bad && !seen.frame.crc_ok())
         why = "";
       if (why != "" && want.may_cut && cut_prefix(want.frame, seen.frame))
+        return "";
+
+      // A frame cut before the word after its sixth header word asked for no lookup, so it leaves unedited.
+      // A cut on the transmit side can still show the edited header, which the check above accepts.
+      if (why != "" && want.may_cut && want.original != null && seen.frame.body_words < 7 &&
+          cut_prefix(want.original, seen.frame))
+        return "";
+      if (why != "" && want.may_cut && want.either_edit && want.original != null && cut_prefix(want.original, seen.frame))
+        return "";
+      if (why != "" && want.may_cut && want.either_edit && want.alternate != null &&
+          cut_prefix(want.alternate, seen.frame))
         return "";
       if (why != "" && want.may_corrupt && seen.frame.size() == want.frame.size())
         return "";

@@ -98,6 +98,15 @@ package fcj_tb_pkg;
     return is_eof(word) && word[7:0] == 8'hF5;
   endfunction
 
+  // set index of an exchange key in the exchange table: CRC-32 state after the 40 key bits, bit 39 first
+  function automatic bit [8:0] set_index(bit [39:0] key);
+    bit [31:0] state;
+    state = 32'hFFFF_FFFF;
+    for (int i = 39; i >= 0; i--)
+      state = (state[0] ^ key[i]) ? ((state >> 1) ^ 32'hEDB8_8320) : (state >> 1);
+    return state[8:0];
+  endfunction
+
   function automatic bit is_primitive_sequence(bit [31:0] word);
     return word == OS_NOS || word == OS_OLS || word == OS_LR || word == OS_LRR;
   endfunction
@@ -125,6 +134,7 @@ package fcj_tb_pkg;
     bit [31:0]   eof;
     bit          crc_bad;
     bit          truncated;
+    int unsigned body_words;
     realtime     in_time;
     realtime     out_time;
 
@@ -134,6 +144,7 @@ package fcj_tb_pkg;
       eof = OS_EOFT;
       crc_bad = 0;
       truncated = 0;
+      body_words = 0;
       in_time = 0;
       out_time = 0;
       foreach (header[i])
@@ -170,6 +181,7 @@ package fcj_tb_pkg;
       other.eof = eof;
       other.crc_bad = crc_bad;
       other.truncated = truncated;
+      other.body_words = body_words;
       other.in_time = in_time;
       other.out_time = out_time;
       return other;
@@ -197,6 +209,7 @@ package fcj_tb_pkg;
       count = list.size();
       payload.delete();
       truncated = count < 9;
+      body_words = count >= 2 ? count - 2 : 0;
       sof = list[0];
       eof = list[count - 1];
       for (int i = 0; i < 6; i++)
@@ -212,6 +225,12 @@ package fcj_tb_pkg;
     function bit [7:0]  r_ctl();     return header[0][31:24]; endfunction
     function bit [23:0] f_ctl();     return header[2][23:0];  endfunction
     function bit [15:0] ox_id();     return header[4][31:16]; endfunction
+    function bit [7:0]  type_code(); return header[2][31:24]; endfunction
+    function bit [7:0]  seq_id();    return header[3][31:24]; endfunction
+    function bit [15:0] seq_cnt();   return header[3][15:0];  endfunction
+    function bit        first_sequence(); return header[2][FCTL_FIRST_SEQUENCE]; endfunction
+    function bit        last_sequence();  return header[2][FCTL_LAST_SEQUENCE];  endfunction
+    function bit        end_sequence();   return header[2][FCTL_END_SEQUENCE];   endfunction
     function bit [15:0] rx_id();     return header[4][15:0];  endfunction
     function bit        responder(); return header[2][FCTL_EXCHANGE_CONTEXT]; endfunction
 
