@@ -93,6 +93,14 @@ module fcj_config
 
   state_t state_q;
 
+  // core reset as the fab side sees it
+  // Register the synchronized core reset once in the fab domain and use only this copy here, because the
+  // core's reset net is too heavily loaded to reach fab flops within a cycle.
+  logic core_running;
+
+  always_ff @(posedge clk)
+    core_running <= core_rst_n;
+
   // input register
   logic        accept;
   logic        beat_valid_q;
@@ -242,7 +250,7 @@ module fcj_config
     register_value    = 32'd0;
     case (address)
       16'h0000: register_value = {24'h46434A, RULES_COUNT};
-      16'h0001: register_value = {30'd0, ~core_rst_n, ctx_clear_busy};
+      16'h0001: register_value = {30'd0, ~core_running, ctx_clear_busy};
       16'h0002: register_value = ev_lost_count;
       16'h0003: register_value = packet_errors_q;
       16'h0010: begin
@@ -275,7 +283,7 @@ module fcj_config
         OP_REG_WRITE:  decode_status = (register_known && register_writable) ? ST_OK : ST_ADDRESS;
         OP_REG_READ:   decode_status = register_known ? ST_OK : ST_ADDRESS;
         OP_RULE_WRITE: decode_status = slot_ok ? ST_OK : ST_ADDRESS;
-        default:       decode_status = core_rst_n ? ST_OK : ST_CORE_RESET;
+        default:       decode_status = core_running ? ST_OK : ST_CORE_RESET;
       endcase
     end
   end
@@ -294,15 +302,15 @@ module fcj_config
   assign cnt_idle  = cnt_req_toggle == cnt_ack_toggle;
   assign decode_go = rst_n && (state_q == S_DECODE) && !rsp_valid && (decode_status == ST_OK);
 
-  assign dbg_fire    = rst_n && core_rst_n && (state_q == S_TABLE_WAIT) && !ctx_clear_busy && dbg_idle;
-  assign clear_fire  = rst_n && core_rst_n && (state_q == S_CLEAR_WAIT) && !ctx_clear_busy;
+  assign dbg_fire    = rst_n && core_running && (state_q == S_TABLE_WAIT) && !ctx_clear_busy && dbg_idle;
+  assign clear_fire  = rst_n && core_running && (state_q == S_CLEAR_WAIT) && !ctx_clear_busy;
   assign cnt_fire    = decode_go && ((opcode == OP_COUNTER_READ) || (opcode == OP_COUNTER_CLEAR));
   assign inject_set  = decode_go && (opcode == OP_INJECT);
-  assign inject_fire = rst_n && core_rst_n && (state_q == S_INJECT);
+  assign inject_fire = rst_n && core_running && (state_q == S_INJECT);
 
   // Request toggles follow only the core reset, so that a fab reset alone cannot look like a new request.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_running) begin
       dbg_req_toggle   <= 1'b0;
       cnt_req_toggle   <= 1'b0;
       ctx_clear_toggle <= 1'b0;
@@ -396,7 +404,7 @@ module fcj_config
         end
 
         S_TABLE_WAIT: begin
-          if (!core_rst_n) begin
+          if (!core_running) begin
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
             rsp_valid_q   <= 1'b1;
             state_q       <= S_RECEIVE;
@@ -405,7 +413,7 @@ module fcj_config
         end
 
         S_TABLE_ACK: begin
-          if (!core_rst_n) begin
+          if (!core_running) begin
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
             rsp_valid_q   <= 1'b1;
             state_q       <= S_RECEIVE;
@@ -419,7 +427,7 @@ module fcj_config
         end
 
         S_COUNT_ACK: begin
-          if (!core_rst_n) begin
+          if (!core_running) begin
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
             rsp_valid_q   <= 1'b1;
             state_q       <= S_RECEIVE;
@@ -433,7 +441,7 @@ module fcj_config
 
         // wait for the running clear, start one, see it begin and end
         S_CLEAR_WAIT, S_CLEAR_START, S_CLEAR_RUN: begin
-          if (!core_rst_n) begin
+          if (!core_running) begin
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
             rsp_valid_q   <= 1'b1;
             state_q       <= S_RECEIVE;
@@ -450,7 +458,7 @@ module fcj_config
         end
 
         default: begin
-          if (!core_rst_n)
+          if (!core_running)
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
           rsp_valid_q <= 1'b1;
           state_q     <= S_RECEIVE;
@@ -466,11 +474,11 @@ module fcj_config
     if (!rst_n)
       tready_q <= 1'b0;
     else
-      tready_q <= core_rst_n && dbg_idle && cnt_idle && !(accept && s_tlast) &&
+      tready_q <= core_running && dbg_idle && cnt_idle && !(accept && s_tlast) &&
                   (state_q == S_RECEIVE) && !(beat_valid_q && beat_last_q);
   end
 
-  assign s_tready = tready_q & rst_n;
+  assign s_tready = tready_q & core_running & rst_n;
 
   // link control outputs
   for (genvar d = 0; d < 2; d++) begin : g_link

@@ -329,9 +329,6 @@ module fcj_context
   logic             take_any_restore;
   logic             take_debug;
   logic             restore_direction;
-  logic [3:0]       ba_write_here;
-  logic [3:0]       restore_valid;
-  logic [15:0]      restore_older;
   logic             restore_touched;
   logic             restore_own;
   logic [1:0]       restore_way;
@@ -361,25 +358,39 @@ module fcj_context
 
   // The BA write of the round is presented in slot 4 itself. It is counted here
   // as the most recent use of its way, as the form stage counts the AB write.
-  always_comb begin
-    restore_older = older_from(halves_of(summary_stamp[restore_direction]));
-    for (int w = 0; w < 4; w++) begin
-      ba_write_here[w] = write_valid && (write_set == victim_set[restore_direction]) && (write_way == 2'(w));
-      restore_valid[w] = ba_write_here[w] ? write_entry.valid : summary_valid[restore_direction][w];
-      if (ba_write_here[w]) begin
-        for (int v = 0; v < 4; v++) begin
-          restore_older[4 * w + v] = 1'b0;
-          restore_older[4 * v + w] = v != w;
+  // Both directions' choices are made from registered state, and the verdict of
+  // the cycle only selects between them at the end.
+  logic [1:0]       other_way [2];
+  logic [1:0]       touched_now;
+
+  for (genvar d = 0; d < 2; d++) begin : g_restore
+    logic [3:0]  write_here_now;
+    logic [3:0]  valid_now;
+    logic [15:0] older_now;
+
+    always_comb begin
+      older_now = older_from(halves_of(summary_stamp[d]));
+      for (int w = 0; w < 4; w++) begin
+        write_here_now[w] = write_valid && (write_set == victim_set[d]) && (write_way == 2'(w));
+        valid_now[w]      = write_here_now[w] ? write_entry.valid : summary_valid[d][w];
+        if (write_here_now[w]) begin
+          for (int v = 0; v < 4; v++) begin
+            older_now[4 * w + v] = 1'b0;
+            older_now[4 * v + w] = v != w;
+          end
         end
       end
     end
-    restore_touched = victim_touched[restore_direction] ||
-                      (victim_armed[restore_direction] && ba_write_here[victim_way[restore_direction]]);
+
+    assign other_way[d]   = choose_way(valid_now, older_now);
+    assign touched_now[d] = victim_touched[d] || (victim_armed[d] && write_here_now[victim_way[d]]);
   end
+
+  assign restore_touched = touched_now[restore_direction];
 
   // A victim goes back into its own way only while its replacement there is untouched.
   assign restore_own   = failed_now[restore_direction] && !restore_touched;
-  assign restore_way   = restore_own ? victim_way[restore_direction] : choose_way(restore_valid, restore_older);
+  assign restore_way   = restore_own ? victim_way[restore_direction] : other_way[restore_direction];
   assign restore_write = restore_own || victim_live[restore_direction];
 
   always_ff @(posedge clk) begin

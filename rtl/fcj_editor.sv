@@ -107,12 +107,53 @@ module fcj_editor
   localparam logic [7:0] STORED_SOF   = 8'h02;
   localparam logic [7:0] STORED_EOF   = 8'h03;
 
-  function automatic logic [31:0] advance_word(input logic [31:0] state);
-    return crc32_word(state, 32'h0000_0000);
+  // CRC-32 over words as XOR matrices. Each output bit is one balanced XOR of the inputs that reach
+  // it; the bit-serial form synthesizes into XOR chains of about 30 levels.
+  function automatic logic [32*96-1:0] pair_rows();
+    logic [32*96-1:0] rows;
+    logic [95:0]       unit;
+    logic [31:0]       column;
+    for (int j = 0; j < 96; j++) begin
+      unit   = 96'd1 << j;
+      column = crc32_word(crc32_word(unit[31:0], unit[63:32]), unit[95:64]);
+      for (int i = 0; i < 32; i++)
+        rows[96*i + j] = column[i];
+    end
+    return rows;
   endfunction
 
-  function automatic logic [31:0] delta_word(input logic [31:0] delta);
-    return crc32_word(32'h0000_0000, delta);
+  localparam logic [32*96-1:0] PAIR_ROWS = pair_rows();
+
+  // crc32_word(crc32_word(state, first), second)
+  function automatic logic [31:0] crc_pair(input logic [31:0] state, input logic [31:0] first,
+                                           input logic [31:0] second);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^({second, first, state} & PAIR_ROWS[96*i +: 96]);
+    return result;
+  endfunction
+
+  function automatic logic [32*64-1:0] word_rows();
+    logic [32*64-1:0] rows;
+    logic [63:0]       unit;
+    logic [31:0]       column;
+    for (int j = 0; j < 64; j++) begin
+      unit   = 64'd1 << j;
+      column = crc32_word(unit[31:0], unit[63:32]);
+      for (int i = 0; i < 32; i++)
+        rows[64*i + j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [32*64-1:0] WORD_ROWS = word_rows();
+
+  // crc32_word(state, word)
+  function automatic logic [31:0] crc_one(input logic [31:0] state, input logic [31:0] word);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^({word, state} & WORD_ROWS[64*i +: 64]);
+    return result;
   endfunction
 
   function automatic logic [31:0] byte_swap(input logic [31:0] value);
@@ -491,14 +532,28 @@ module fcj_editor
   logic [31:0] crc_next;
   pair_t       fixed;
 
+  // Advance the state and the change apart, then select by lane; the CRC is linear
+  logic [31:0] state_one;
+  logic [31:0] state_two;
+  logic [31:0] delta_lane0;
+  logic [31:0] delta_lane1;
+  logic [31:0] delta_both;
+  logic [31:0] kept_state;
+
+  assign state_one   = crc_one(crc_state, 32'h0000_0000);
+  assign state_two   = crc_pair(crc_state, 32'h0000_0000, 32'h0000_0000);
+  assign delta_lane0 = crc_one(32'h0000_0000, e1_delta[0]);
+  assign delta_lane1 = crc_one(32'h0000_0000, e1_delta[1]);
+  assign delta_both  = crc_pair(32'h0000_0000, e1_delta[0], e1_delta[1]);
+  assign kept_state  = {32{!e1_sof[0]}};
+
   always_comb begin
-    crc_base   = e1_sof[0] ? 32'h0000_0000 : crc_state;
-    crc_after0 = e1_covered[0] ? advance_word(crc_base) ^ delta_word(e1_delta[0]) : crc_base;
+    crc_base   = crc_state & kept_state;
+    crc_after0 = e1_covered[0] ? (state_one & kept_state) ^ delta_lane0 : crc_base;
     case (e1_covered)
-      2'b11:   crc_next = advance_word(advance_word(crc_base)) ^ advance_word(delta_word(e1_delta[0]))
-                          ^ delta_word(e1_delta[1]);
-      2'b01:   crc_next = advance_word(crc_base) ^ delta_word(e1_delta[0]);
-      2'b10:   crc_next = advance_word(crc_base) ^ delta_word(e1_delta[1]);
+      2'b11:   crc_next = (state_two & kept_state) ^ delta_both;
+      2'b01:   crc_next = (state_one & kept_state) ^ delta_lane0;
+      2'b10:   crc_next = (state_one & kept_state) ^ delta_lane1;
       default: crc_next = crc_base;
     endcase
     if (e1_sof[1])
@@ -865,8 +920,8 @@ module fcj_editor
       abts_step     <= '0;
       abts_crc_done <= 1'b0;
     end else if (abts_valid && !abts_crc_done && abts_phase == 3'd0) begin
-      abts_crc  <= crc32_word(crc32_word(abts_step == 2'd0 ? 32'hFFFF_FFFF : abts_crc,
-                                         abts_header[2*abts_step]), abts_header[2*abts_step + 1]);
+      abts_crc  <= crc_pair(abts_step == 2'd0 ? 32'hFFFF_FFFF : abts_crc,
+                            abts_header[2*abts_step], abts_header[2*abts_step + 1]);
       abts_step <= abts_step + 2'd1;
       if (abts_step == 2'd2)
         abts_crc_done <= 1'b1;

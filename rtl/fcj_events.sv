@@ -106,9 +106,25 @@ module fcj_events
   logic                  lost_waiting_q;
   logic [31:0]           lost_total_q;
   logic [31:0]           pending_base;
-  logic [32:0]           pending_sum;
-  logic [32:0]           total_sum;
+  logic [31:0]           pending_sum;
+  logic [31:0]           total_sum;
   logic [3:0]            lost_ones;
+
+  // Add a loss number to a count, saturating at all ones. The upper 28 bits take a carry through a
+  // prefix AND instead of a ripple adder, which was too slow for one cycle.
+  function automatic logic [31:0] add_saturating(input logic [31:0] count, input logic [3:0] number);
+    logic [4:0]  low;
+    logic [27:0] high;
+    logic [27:0] ones_below;
+    low = {1'b0, count[3:0]} + {1'b0, number};
+    for (int i = 0; i < 28; i++) begin
+      ones_below[i] = &(count[31:4] | ~((28'd1 << i) - 28'd1));
+      high[i]       = count[4 + i] ^ (low[4] & ones_below[i]);
+    end
+    if (low[4] && (&count[31:4]))
+      return 32'hFFFF_FFFF;
+    return {high, low[3:0]};
+  endfunction
 
   always_comb begin
     lost_ones = 4'd0;
@@ -116,9 +132,10 @@ module fcj_events
       lost_ones = lost_ones + {3'd0, lost_q[i]};
   end
 
+  // Select after the sum, so the grant does not lead the carry
   assign pending_base = grant_q[LOST_SLOT] ? 32'd0 : lost_pending_q;
-  assign pending_sum  = {1'b0, pending_base} + {29'd0, lost_number_q};
-  assign total_sum    = {1'b0, lost_total_q} + {29'd0, lost_number_q};
+  assign pending_sum  = grant_q[LOST_SLOT] ? {28'd0, lost_number_q} : add_saturating(lost_pending_q, lost_number_q);
+  assign total_sum    = add_saturating(lost_total_q, lost_number_q);
 
   always_ff @(posedge core_clk) begin
     if (!path_ok) begin
@@ -133,10 +150,10 @@ module fcj_events
       lost_q         <= lost;
       lost_mask_q    <= lost_q;
       lost_number_q  <= lost_ones;
-      lost_pending_q <= pending_sum[32] ? 32'hFFFFFFFF : pending_sum[31:0];
+      lost_pending_q <= pending_sum;
       lost_sources_q <= (grant_q[LOST_SLOT] ? '0 : lost_sources_q) | lost_mask_q;
       lost_waiting_q <= (pending_base != 32'd0) || (lost_number_q != 4'd0);
-      lost_total_q   <= total_sum[32] ? 32'hFFFFFFFF : total_sum[31:0];
+      lost_total_q   <= total_sum;
     end
   end
 

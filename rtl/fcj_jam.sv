@@ -789,6 +789,22 @@ module fcj_jam
                                exchange_key(flight_info.responder, flight_info.d_id, flight_info.s_id, flight_info.ox_id)};
   end
 
+  // Register the frame's event before it is queued, so that the rule match and the
+  // admission do not lead the queue placement in the same cycle
+  logic   frame_event_q;
+  event_t frame_event_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame_event_q <= 1'b0;
+    else
+      frame_event_q <= frame_event;
+  end
+
+  always_ff @(posedge clk)
+    if (frame_event)
+      frame_event_entry_q <= frame_event_entry;
+
   // Queue up to three events a cycle: the withdrawn frame first, as it is the older one
   event_t     event_queue [EVENT_DEPTH];
   event_t     event_head;
@@ -805,7 +821,7 @@ module fcj_jam
   assign event_base   = event_count - 3'(event_pop);
   assign event_first  = event_base;
   assign event_second = event_first + 3'(withdraw_event);
-  assign event_third  = event_second + 3'(frame_event);
+  assign event_third  = event_second + 3'(frame_event_q);
   assign event_lost   = event_third + 3'(action_event) > 3'(EVENT_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -840,8 +856,8 @@ module fcj_jam
     always_ff @(posedge clk) begin
       if (withdraw_event && event_first == 3'(i))
         event_queue[i] <= withdraw_event_entry;
-      else if (frame_event && event_second == 3'(i))
-        event_queue[i] <= frame_event_entry;
+      else if (frame_event_q && event_second == 3'(i))
+        event_queue[i] <= frame_event_entry_q;
       else if (action_event && event_third == 3'(i))
         event_queue[i] <= action_event_entry;
       else
