@@ -33,7 +33,7 @@ A named run may still fail, and its result is in the run records.
        edge. The counters macro abuts its south edge. Each direction's hold
        macros form a facing pair (47.44 um) at the west or east edge. The clock
        pins sit in way 1's pin channel.
-     - ``make checks`` (floorplan check of macro places and orientations, pin
+     - ``make check-floorplan`` (floorplan check of macro places and orientations, pin
        sides, row cuts), a legal global placement in CI
    * - DR-2
      - High
@@ -108,8 +108,7 @@ A named run may still fail, and its result is in the run records.
        is allocated again in mid-sequence and reported as unexpected.
      - The direction keeps the evicted entry until the CRC verdict and writes it
        back in slot 2 through the bypass when the CRC failed.
-     - Murphi pipeline model with the restore. Open: a bench run with a full
-       set and a corrupted key
+     - Murphi pipeline model with the restore; ``test=table`` (case DR-8)
    * - DR-9
      - High
      - NOS, OLS, LR and LRR repeat with no fill word to drop. With the receive
@@ -191,8 +190,7 @@ A named run may still fail, and its result is in the run records.
        direction's own victim is gone before its next lookup) and updates a
        matching victim there. At the verdict a used victim is written back,
        into another way if the new entry stands.
-     - Murphi pipeline model with the victims (P1). Open: a bench run with a
-       kept victim looked up by the other direction
+     - Murphi pipeline model with the victims (P1); ``test=table`` (case SR-4)
    * - SR-5
      - Medium
      - An event packet has three beats. The second is offered with evt_tready
@@ -270,10 +268,8 @@ A named run may still fail, and its result is in the run records.
        without bound and cfg_tready stays low for the whole configuration
        stream meanwhile. Found by the pipeline model (P4).
      - A debug access that has waited one round boundary goes before a restore
-       read, never before a due restore write, as the pipeline model does. The
-       engine does not do this yet.
-     - Murphi pipeline model (P4). Open: the engine's slot-2 priority, and a
-       bench run with sustained evicting bad-CRC frames and a debug read
+       read, never before a due restore write, as the pipeline model does.
+     - Murphi pipeline model (P4); ``test=table`` (case P4)
    * - SPEC-6
      - Low
      - A rule acts on every frame in both directions at line rate. Its
@@ -293,9 +289,9 @@ A named run may still fail, and its result is in the run records.
        decision then comes after the frame's SOF has passed the editor's
        decision stage, so the frame leaves without its action, while the entry
        records the action as taken and the slot counts the hit.
-     - None in the design yet. A request that cannot be answered in time should
-       be withdrawn before the context engine accepts it, so that the frame
-       passes untracked (EV_UNTRACKED) and the table records nothing.
-     - Murphi pipeline model (wait bound). Open: a bench run with a bad-CRC
-       evicting frame followed by a matching frame of the same direction, and
-       one with TABLE_CLEAR during traffic with rule actions
+     - The jam engine withdraws a request still waiting six cycles after the
+       header, so the frame passes untracked (EV_UNTRACKED) and the table
+       records nothing. A restore is taken in the slot 4 in which its verdict
+       arrives.
+     - Murphi pipeline model (wait bound); ``test=table`` (case P2, eight
+       phases). Open: a directed case of TABLE_CLEAR during rule traffic

@@ -609,10 +609,12 @@ which is when the SOF reaches the decision stage, and that stage also takes
 ``dec_valid`` of the same cycle. A decision that arrives later is discarded, and
 the frame passes as it is.
 
-.. open: a lookup that waits more than 4 cycles for its read slot (behind a
-   restore, or when a table clear starts while it waits) gets its decision too
-   late, although the context engine has already recorded the action
-   (SPEC-7 of the design review).
+A request that is still waiting 6 cycles after ``hdr_valid`` (behind a restore,
+or when a table clear starts while it waits) is withdrawn before the context
+engine accepts it. The frame then gets a pass decision and EV_UNTRACKED, and the
+table, the hit count and the counters record nothing (SPEC-7 of the design
+review). A restore is taken in the slot 4 in which its verdict arrives, or else
+in the next slot 4.
 
 Credit and R_RDY removal
 ------------------------
@@ -969,9 +971,10 @@ read slot after it arrives, 10 cycles later than without restores.
 .. open: the model discards a used victim at a good verdict, and keeps no
    victim for a miss into an invalid way, while the engine writes a used victim
    back into another way and keeps an invalid way so that a bad CRC can undo
-   the allocation. The model lets a debug access that has waited one round go
-   before a restore read (counterexample P4), while the engine serves
-   write-backs first. Settle each and bring model and engine together.
+   the allocation. Settle each and bring model and engine together.
+
+A debug access that has waited one round boundary goes before a restore read,
+as the model requires (counterexample P4), and the engine does the same.
 
 The model's bound of 3 round boundaries lets a request wait 10 cycles more than
 the 4 that the delay line allows for (SPEC-7 of `design_review <design_review.rst>`_).
