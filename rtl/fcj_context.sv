@@ -601,19 +601,33 @@ module fcj_context
   assign ab_override = form_ba && write_valid && write_from_ab && same_set_q;
 
   always_comb begin
-    form_older = older_from(halves_q);
     for (int w = 0; w < 4; w++) begin
       write_here[w]     = ab_override && (write_way == 2'(w));
       way_hit[w]        = hit_q[w] && !write_here[w];
       form_valid_way[w] = write_here[w] ? write_entry.valid : way_valid_q[w];
     end
+  end
+
+  // The allocation way is chosen from registered state for the plain set and for
+  // AB's write in each way (valid as written, most recently used). The override
+  // only selects among them at the end, to keep the victim load shallow.
+  logic [1:0] plain_way;
+  logic [1:0] override_way [4];
+
+  always_comb begin
+    logic [15:0] older_way;
+    logic [3:0]  valid_way;
+    form_older = older_from(halves_q);
+    plain_way  = choose_way(way_valid_q, form_older);
     for (int w = 0; w < 4; w++) begin
-      if (write_here[w]) begin
-        for (int v = 0; v < 4; v++) begin
-          form_older[4 * w + v] = 1'b0;
-          form_older[4 * v + w] = v != w;
-        end
+      older_way    = form_older;
+      valid_way    = way_valid_q;
+      valid_way[w] = write_entry.valid;
+      for (int v = 0; v < 4; v++) begin
+        older_way[4 * w + v] = 1'b0;
+        older_way[4 * v + w] = v != w;
       end
+      override_way[w] = choose_way(valid_way, older_way);
     end
   end
 
@@ -794,19 +808,37 @@ module fcj_context
   logic       evict;
   logic [1:0] alloc_way;
   entry_t     kept_entry;
+  logic       miss_condition;
+  logic       miss_abort;
+  logic       keep_miss;
 
-  assign alloc_way = choose_way(form_valid_way, form_older);
-  assign allocate  = form_valid && !found && keep;
+  assign alloc_way = ab_override ? override_way[write_way] : plain_way;
+  assign allocate  = form_valid && !found && keep_miss;
   assign evict     = allocate && form_valid_way[alloc_way];
 
+  // A miss keeps its fresh entry unless it is an answer or a data frame that ends
+  // the exchange with no abort raised. This is the state machine's keep with no entry
+  // found, taken straight from the request so that the victim load does not wait for it.
+  assign miss_condition = (form_req.rule_condition == COND_ANY) || (form_req.rule_condition == COND_NEW);
+  assign miss_abort     = form_req.abts || (form_req.rule_go && miss_condition && (form_req.rule_action == ACT_ABTS));
+  assign keep_miss      = !form_req.answer && !(is_data && form_req.end_sequence && form_req.last_sequence && !miss_abort);
+
   // An invalid way is kept too, with the new key, so that a failed CRC can undo the allocation.
+  entry_t kept_choice [4];
+
   always_comb begin
-    kept_entry = write_here[alloc_way] ? write_entry : way_q[alloc_way];
-    if (!kept_entry.valid) begin
-      kept_entry     = '0;
-      kept_entry.key = form_key;
+    entry_t choice;
+    for (int w = 0; w < 4; w++) begin
+      choice = write_here[w] ? write_entry : way_q[w];
+      if (!choice.valid) begin
+        choice     = '0;
+        choice.key = form_key;
+      end
+      kept_choice[w] = choice;
     end
   end
+
+  assign kept_entry = kept_choice[alloc_way];
 
   // write-back register
   always_ff @(posedge clk) begin

@@ -586,27 +586,41 @@ module fcj_editor
 
   assign e1_lanes = e1_pair.lane_valid;
 
+  // The release compares of the two lanes use registered results (count equal to the
+  // parameter, count plus one equal to it), so that the lane routing and the output
+  // select do not wait for an 8-bit compare.
+  logic        release_equal;
+  logic        release_next_equal;
+  logic        route_equal;
+  logic [7:0]  hold_param_next;
+
+  assign hold_param_next = start_hold ? decision.param : hold_param;
+
   always_comb begin
     route_mode  = mode;
     route_done  = held_done;
     route_count = release_count;
+    route_equal = release_equal;
     to_fifo     = '0;
     to_direct   = '0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (route_mode == MODE_HOLDING && route_done && route_count == hold_param)
+      if (route_mode == MODE_HOLDING && route_done && route_equal)
         route_mode = MODE_FIFO;
       if (e1_valid && e1_lanes[lane]) begin
         if (e1_held[lane] && route_mode == MODE_DIRECT) begin
           route_mode  = MODE_HOLDING;
           route_done  = 1'b0;
           route_count = 8'd0;
+          route_equal = hold_param == 8'd0;
         end
         to_fifo[lane]   = e1_held[lane] || route_mode == MODE_FIFO;
         to_direct[lane] = !to_fifo[lane];
-        if (e1_held[lane] && e1_eof[lane])
+        if (e1_held[lane] && e1_eof[lane]) begin
           route_done = 1'b1;
-        else if (to_direct[lane] && e1_eof[lane] && route_mode == MODE_HOLDING && route_done)
+        end else if (to_direct[lane] && e1_eof[lane] && route_mode == MODE_HOLDING && route_done) begin
           route_count = route_count + 8'd1;
+          route_equal = release_next_equal;
+        end
       end
     end
     if (route_mode == MODE_HOLDING && route_done && route_count == hold_param)
@@ -1077,6 +1091,17 @@ module fcj_editor
   assign frame_sent = frame_sent_q && tx_ready;
 
   // hold state
+
+  // register the release compares for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_equal      <= hold_param_next == 8'd0;
+      release_next_equal <= hold_param_next == 8'd1;
+    end else begin
+      release_equal      <= route_count == hold_param_next;
+      release_next_equal <= route_count + 8'd1 == hold_param_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
