@@ -388,9 +388,9 @@ set loose {}
 set scan_count 0
 set scan_enable [$block findNet scan_en]
 
-# Follow a net back through buffers to its source net
+# Follow a net back through buffers to its source net; repair chains scan_en through about 70 buffers
 proc source_net {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 4096 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
