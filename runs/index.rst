@@ -58,3 +58,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0 (estimate)
      - --
      - 17,543
+   * - `P3 <p3_pipelined.rst>`_
+     - commit 4244313
+     - placement
+     - 105,684
+     - -277 / met
+     - -288
+     - --
+     - 0 (estimate)
+     - --
+     - 17,402
+   * - `P4 <p4_victim_way.rst>`_
+     - commit 1828f32
+     - placement
+     - 105,936
+     - -283 / met
+     - -78
+     - --
+     - 0 (estimate)
+     - --
+     - 17,434
