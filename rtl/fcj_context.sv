@@ -283,7 +283,9 @@ module fcj_context
   logic [8:0]            victim_set [2];
   logic [1:0]            victim_way [2];
   entry_t                victim_entry [2];
+  entry_t                victim_now [2];
   logic [1:0]            victim_live;
+  logic [1:0]            victim_pending;
   logic [3:0]            summary_valid [2];
   logic [63:0]           summary_stamp [2];
   logic [1:0]            verdict_pending;
@@ -425,7 +427,7 @@ module fcj_context
         s2_direction <= restore_direction;
         s2_set       <= victim_set[restore_direction];
         s2_way       <= restore_way;
-        s2_entry     <= victim_entry[restore_direction];
+        s2_entry     <= victim_now[restore_direction];
       end else begin
         s2_direction <= 1'b0;
         s2_set       <= dbg_set;
@@ -634,7 +636,10 @@ module fcj_context
   assign write_hit = ab_override && same_key_q && write_entry.valid;
 
   // The other direction's victim is compared here, where a victim that AB took
-  // in this round is already in its register.
+  // in this round is already in its register. The register is read without the
+  // pending update: AB's update of BA's victim is pending in slot 3, when only BA
+  // forms and compares AB's victim, and BA's update of AB's victim in slot 4, when
+  // nothing forms.
   entry_t other_victim;
 
   assign other_victim  = victim_entry[!form_dir];
@@ -865,6 +870,7 @@ module fcj_context
     logic   update;
     logic   used;
     entry_t entry;
+    entry_t current;
 
     assign load   = allocate && (form_dir == 1'(d));
     assign update = form_valid && from_victim && (form_dir != 1'(d));
@@ -875,6 +881,7 @@ module fcj_context
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        victim_pending[d]  <= 1'b0;
         victim_busy[d]     <= 1'b0;
         victim_restore[d]  <= 1'b0;
         victim_failed[d]   <= 1'b0;
@@ -893,6 +900,7 @@ module fcj_context
         if (victim_busy[d] && victim_armed[d] && seen_valid && (seen_set == victim_set[d]) && (seen_way == victim_way[d]))
           victim_touched[d] <= 1'b1;
 
+        victim_pending[d] <= update;
         if (update)
           victim_used[d] <= 1'b1;
 
@@ -900,7 +908,7 @@ module fcj_context
           if (!verdict_ok[d]) begin
             victim_restore[d] <= 1'b1;
             victim_failed[d]  <= 1'b1;
-          end else if (used && (update ? new_entry.valid : entry.valid)) begin
+          end else if (used && (update ? new_entry.valid : victim_live[d])) begin
             victim_restore[d] <= 1'b1;
           end else begin
             victim_busy[d] <= 1'b0;
@@ -934,17 +942,25 @@ module fcj_context
           summary_stamp[d][16 * w +: 16] <= (2'(w) == alloc_way) ? now : (write_here[w] ? write_entry.stamp : way_stamp_q[16 * w +: 16]);
         end
       end else begin
-        if (update)
-          entry <= new_entry;
-        if (victim_busy[d] && seen_valid && (seen_set == victim_set[d])) begin
-          summary_valid[d][seen_way]            <= seen_entry_valid;
-          summary_stamp[d][16 * seen_way +: 16] <= seen_stamp;
+        if (victim_pending[d])
+          entry <= write_entry;
+        // Write the seen way by a loop over constant offsets, because a variable
+        // part-select write comes back from Yosys as a negative shift that Verilator misreads.
+        for (int w = 0; w < 4; w++) begin
+          if (victim_busy[d] && seen_valid && (seen_set == victim_set[d]) && (2'(w) == seen_way)) begin
+            summary_valid[d][w]            <= seen_entry_valid;
+            summary_stamp[d][16 * w +: 16] <= seen_stamp;
+          end
         end
       end
     end
 
+    // The update by the other direction is loaded from the write-back register one
+    // cycle after its form stage. The restore and the verdict take it while it is pending.
+    assign current         = victim_pending[d] ? write_entry : entry;
     assign victim_entry[d] = entry;
-    assign victim_live[d]  = entry.valid;
+    assign victim_now[d]   = current;
+    assign victim_live[d]  = current.valid;
   end
 
   // response, and what the verdict and the events need

@@ -702,11 +702,11 @@ module fcj_editor
   logic [4:0]  read_row;
   logic [7:0]  rows_used;
   logic [2:0]  flags_block;
-  logic [63:0] write_flags_even;
-  logic [63:0] write_flags_odd;
+  logic [31:0][1:0] write_flags_even;
+  logic [31:0][1:0] write_flags_odd;
   logic        flag_pending;
-  logic [63:0] read_flags_even;
-  logic [63:0] read_flags_odd;
+  logic [31:0][1:0] read_flags_even;
+  logic [31:0][1:0] read_flags_odd;
   logic        read_flags_valid;
   logic [2:0]  read_flags_block;
   logic        data_in_flight;
@@ -891,8 +891,8 @@ module fcj_editor
     if (write_push && !write_overflow)
       write_queue[write_write] <= store_pair(fifo_slip.pair, fifo_slip.sof, fifo_slip.eof);
     if (do_data_write) begin
-      write_flags_even[2*write_row +: 2] <= write_first.flag;
-      write_flags_odd[2*write_row +: 2]  <= write_second.flag;
+      write_flags_even[write_row] <= write_first.flag;
+      write_flags_odd[write_row]  <= write_second.flag;
     end
     if (do_flag_write && read_block == flags_block) begin
       read_flags_even <= write_flags_even;
@@ -904,9 +904,9 @@ module fcj_editor
     end
     if (do_data_read) begin
       if (flags_from_read)
-        flight_flags <= {read_flags_odd[2*read_row +: 2], read_flags_even[2*read_row +: 2]};
+        flight_flags <= {read_flags_odd[read_row], read_flags_even[read_row]};
       else
-        flight_flags <= {write_flags_odd[2*read_row +: 2], write_flags_even[2*read_row +: 2]};
+        flight_flags <= {write_flags_odd[read_row], write_flags_even[read_row]};
     end
     if (data_in_flight) begin
       read_queue[read_write]        <= {flight_flags[1:0], even_rdata};
