@@ -11,9 +11,9 @@ all: place
 include flow/flow.mk
 -include flow/backend.mk
 
-# function checks: lock, design description, testbench and its coverage
+# function checks: lock, design description, testbench, coverage and mutants
 test:
-	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_J) --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/test
 
 # continuous integration: function checks, the flow through global placement with its checks, early sign-off
 ci: test flow-ci early

@@ -78,3 +78,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0 (estimate)
      - --
      - 17,434
+   * - `P5 <p5_victim_update.rst>`_
+     - commit f1e3997
+     - placement
+     - 105,579
+     - -166 / met
+     - -20
+     - --
+     - 0 (estimate)
+     - --
+     - 17,146

@@ -8,7 +8,7 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Placement](doc/images/place.png)
 
-*Placed design, run P4 (commit 1828f32). The exchange table's four macro pairs are flush with the north edge, the
+*Placed design, run P5 (commit f1e3997). The exchange table's four macro pairs are flush with the north edge, the
 hold pairs at the west and east edges, the regfile pairs over their ports in the south band, and the keep-out
 at the south-west corner.*
 
@@ -22,36 +22,37 @@ the ECO exist but have not yet carried the full design to GDS. What `signoff` ha
 |---|---|---|
 | lock, design | pass | `make test` |
 | bench (12 runs, RTL) | pass, `FIGURE line_rate_pct 100` | `make test` |
+| coverage | pass, 95.5% of lines and 95.1% of branches | `make test` |
 | early (lock, placement taps, sdc, constrained, exceptions) | pass, on the globally placed database | `make early` |
-| mutants | not run to the end: the RTL as Yosys reads it fails the `rules` run before any mutant is drawn | open |
+| mutants | fail: 21 of 30 caught (bar 26), 12 of 20 in control logic (bar 14), listed in signoff/pending | `make test` |
 | every other check (timing, layout, decks, power, IR) | not run: no routed database | open |
 
 Closed: the review's findings DR-1 to DR-12 and the second review's cases SR-1 to SR-6 each have a fix and a
 run that shows it (doc/design_review.rst); the floorplan, keep-out, pin sides, macro orientations, layers and
 scan swap pass the CI floorplan check; the bench passes at RULES = 4.
 
-Open, each with its figure in signoff/pending: placed timing on core_clk (-283 ps, run P4, against -50 ps for
-the trial netlist); the size, 105,936 placed cells against the specification's 48,000 at the smallest
+Open, each with its figure in signoff/pending: placed timing on core_clk (-166 ps, run P5, against -50 ps for
+the trial netlist); the size, 105,579 placed cells against the specification's 48,000 at the smallest
 accepted RULES; the clock trees (core and fab skew 276 ps and insertion 649 ps in run B1, against 80 and 350);
 global-route overflow over the exchange table (run B1); and everything after the clock trees.
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | placed WNS -283 ps, TNS -78 ns, 733 endpoints (ideal clocks) | P4, 1828f32 | no |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | placed WNS 0 | P4, 1828f32 | at placement |
+| Core clock at SS | 1.0 GHz, setup met | placed WNS -166 ps, TNS -20 ns, 517 endpoints (ideal clocks) | P5, f1e3997 | no |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | placed WNS 0 | P5, f1e3997 | at placement |
 | Hold, both modes, SS, TT, FF | met | not measured on the full design | -- | open |
 | Hold buffers | 10% of cell area | 3.45% on an earlier 77,279-cell netlist only | B1 | open |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; `signoff --early` sdc passes | CI early | yes |
 | PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | CI early | yes |
 | AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes | CI early | yes |
-| Utilization | 53% | 54.46% placed (band 53 +/- 2) | P4, 1828f32 | at placement |
+| Utilization | 53% | 53.99% placed (band 53 +/- 2) | P5, f1e3997 | at placement |
 | Clock skew per domain, core and fab together | 80 ps | core and fab 276 ps; rxa 8, rxb 16, tx 47 | B1 | no |
 | Insertion delay per domain | 350 ps | core and fab 649 ps; rxa 191, rxb 193, tx 279 | B1 | no |
-| SLVT share of cells | 28% | 0.17% placed | P4, 1828f32 | at placement |
+| SLVT share of cells | 28% | 0.30% placed | P5, f1e3997 | at placement |
 | Static IR drop per rail | 3% | not measured | -- | open |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 | 105,936 at RULES = 4 | P4, 1828f32 | no |
+| Placed cells | about 48,000 | 105,579 at RULES = 4 | P5, f1e3997 | no |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
 | DRC, LVS | clean | not run: no GDS | -- | open |
 
@@ -66,7 +67,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database | about 25 min |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database | about 35 min |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
 | `make signoff` | Every stage from a clean checkout to GDS, ECO and views, then `signoff run` and the project's own checks | hours |
