@@ -457,7 +457,10 @@ stamps of the four ways of the set. An invalid way is kept too, with the new
 key, so that a failed CRC can undo the allocation. While the victim is kept, the
 other direction's lookups compare with it and update it (it is then "used"),
 every write to its set updates the kept valid bits and stamps, and any later
-write to its way marks the new entry there as "touched". The decision is taken
+write to its way marks the new entry there as "touched". The other direction's
+update of a kept victim is loaded from the write-back register one cycle after
+its form stage, and a restore or a verdict in that cycle takes it from a bypass,
+so no lookup or restore sees a victim without that update. The decision is taken
 in the cycle of the verdict, which can come about 300 core cycles after the
 header for a frame of 537 words.
 
