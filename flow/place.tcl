@@ -104,6 +104,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 # global placement, timing-driven
 set_placement_padding -global -left 0 -right 0
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# legalize once, because global placement can leave a cell across the keep-out's edge
+detailed_placement
 write_db $build_dir/4_1_global.odb
 if {$stop_after eq "global"} {
   estimate_parasitics -placement

@@ -145,6 +145,7 @@ package fcj_ref_model_pkg;
     realtime       unedited_from[$];
     realtime       unedited_to[$];
     bit            abts_optional;
+    int unsigned   lost_total;
     bit            config_window_open;
     int unsigned   config_window_index;
 
@@ -719,6 +720,9 @@ package fcj_ref_model_pkg;
           fail($sformatf("EV_LOST from source %0d", source));
         if (policy[EV_LOST] == POLICY_FORBID)
           fail($sformatf("events were lost: %0d, sources %b", beats[1][31:0], beats[1][42:32]));
+        if (beats[1][31:0] == 0 || beats[1][42:32] == 0)
+          fail($sformatf("EV_LOST record %012h without a count or a source", beats[1][47:0]));
+        lost_total += beats[1][31:0];
         return;
       end
 

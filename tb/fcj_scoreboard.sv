@@ -255,6 +255,12 @@ package fcj_scoreboard_pkg;
         return $sformatf("R_CTL %02h", seen.r_ctl());
       if (seen.ox_id() != want.ox_id() || seen.key() != want.key())
         return $sformatf("exchange %010h", seen.key());
+      if (seen.header[4] != want.header[4])
+        return $sformatf("OX_ID and RX_ID %08h, expected %08h", seen.header[4], want.header[4]);
+      if (seen.header[3] != {8'(want.header[3][31:24] + 8'd1), 24'h0})
+        return $sformatf("SEQ_ID, DF_CTL and SEQ_CNT %08h", seen.header[3]);
+      if (seen.header[5] != 32'h0)
+        return $sformatf("parameter %08h", seen.header[5]);
       if (!seen.crc_ok())
         return "bad CRC";
       return "";

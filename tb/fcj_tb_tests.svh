@@ -438,6 +438,14 @@
       end
       drain(2000.0);
 
+      // move the rewrite to the parameter word, the highest word that a rule can edit
+      value[31:24] = 8'h0B;
+      rule_write(d, 1, rule(ACT_REWRITE, COND_ANY, 3'd5), value, mask, {32'h00FF_FF00, 32'h0012_3400});
+      wait_responses();
+      for (int i = 0; i < 2; i++)
+        queue_directed(d, exchange_frame(d, sender_side, 7, 16'(16'h718 + i), i, 8'h0B));
+      drain(2000.0);
+
       // credit loss: each hit takes one R_RDY from the receiver's stream for good; one at a time, so that
       // the previous removal has ended and the action is admissible
       for (int i = 0; i < 3; i++) begin
@@ -449,6 +457,12 @@
       queue_directed(d, exchange_frame(d, sender_side, 7, 16'h730, 20, 8'h09));
       for (int i = 0; i < 12; i++)
         queue_directed(d, exchange_frame(d, sender_side, 6, 16'(16'h740 + i), 0));
+      drain(3000.0);
+
+      // the hold buffer has drained, so a second, longer hold must be admitted as the first was
+      queue_directed(d, exchange_frame(d, sender_side, 7, 16'h731, 150, 8'h09));
+      for (int i = 0; i < 4; i++)
+        queue_directed(d, exchange_frame(d, sender_side, 6, 16'(16'h74C + i), 0));
       drain(3000.0);
 
       // second phase: slot 0 now aborts a new exchange on 0x0A, and slot 3 of the other direction counts
@@ -1631,6 +1645,29 @@
     configure_links(8'd32, 1'b1, 1'b0);
     steady_traffic(10);
     drain(2000.0);
+
+    // stall again with no reset after it: the EV_LOST records must add up to EVENT_LOST
+    note("events: event loss without a reset, EV_LOST records against EVENT_LOST");
+    model.policy[EV_LOST] = POLICY_ALLOW;
+    model.policy[EV_CRC_ERROR] = POLICY_ALLOW;
+    model.policy[EV_UNTRACKED] = POLICY_ALLOW;
+    model.lost_total = 0;
+    evt_ready_percent = 0;
+    for (int i = 0; i < 40; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, 2, 16'(16'h100 + i), 0, 8'h06, 1'b1));
+      port_b.send(exchange_frame(DIR_BA, 1, 2, 16'(16'h100 + i), 0, 8'h06, 1'b1));
+    end
+    drain(2000.0);
+    evt_ready_percent = 100;
+    repeat (400) @(posedge fab_clk);
+    if (model.lost_total == 0)
+      fail("events: no EV_LOST record after the stall");
+    reg_read(REG_EVENT_LOST, model.lost_total);
+    wait_responses();
+    model.forget_events();
+    model.policy[EV_LOST] = POLICY_FORBID;
+    model.policy[EV_CRC_ERROR] = POLICY_EXACT;
+    model.policy[EV_UNTRACKED] = POLICY_FORBID;
     finish_run();
   endtask
 
