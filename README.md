@@ -24,7 +24,7 @@ the ECO exist but have not yet carried the full design to GDS. What `signoff` ha
 | bench (12 runs, RTL) | pass, `FIGURE line_rate_pct 100` | `make test` |
 | coverage | pass, 95.5% of lines and 95.1% of branches | `make test` |
 | early (lock, placement taps, sdc, constrained, exceptions) | pass, on the globally placed database | `make early` |
-| mutants | fail: 21 of 30 caught (bar 26), 12 of 20 in control logic (bar 14), listed in signoff/pending | `make test` |
+| mutants | fail: 22 of 30 caught (bar 26), 13 of 20 in control logic (bar 14), listed in signoff/pending | `make test` on cc8be75 |
 | every other check (timing, layout, decks, power, IR) | not run: no routed database | open |
 
 Closed: the review's findings DR-1 to DR-12 and the second review's cases SR-1 to SR-6 each have a fix and a
