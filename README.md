@@ -28,13 +28,15 @@ the ECO exist but have not yet carried the full design to GDS. What `signoff` ha
 | every other check (timing, layout, decks, power, IR) | not run: no routed database | open |
 
 Closed: the review's findings DR-1 to DR-12 and the second review's cases SR-1 to SR-6 each have a fix and a
-run that shows it (doc/design_review.rst); the floorplan, keep-out, pin sides, macro orientations, layers and
+bench run, Murphi model or CI check that covers it, and doc/design_review.rst marks the parts of a row that are
+still open (SPEC-6, the event stream's capacity, has no fix yet); the floorplan, keep-out, pin sides, macro orientations, layers and
 scan swap pass the CI floorplan check; the bench passes at RULES = 4.
 
 Open, each with its figure in signoff/pending: placed timing on core_clk (-166 ps, run P5, against -50 ps for
 the trial netlist); the size, 105,579 placed cells against the specification's 48,000 at the smallest
 accepted RULES; the clock trees (core and fab skew 276 ps and insertion 649 ps in run B1, against 80 and 350);
-global-route overflow over the exchange table (run B1); and everything after the clock trees.
+global-route overflow over the exchange table (run B1); the mutant bars; and everything after the clock
+trees.
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
