@@ -8,9 +8,10 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := ss tt ff
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: cts route gds views eco backend-checks
+.PHONY: cts global-route route gds views eco backend-checks
 
 cts: $(FLOW_BUILD)/5_cts.odb
+global-route: $(FLOW_BUILD)/6_1_grt.odb
 route: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef \
@@ -34,9 +35,16 @@ $(FLOW_BUILD)/5_2_cts.odb: $(FLOW_BUILD)/.cts_repair.md5
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_2_cts.odb
 	$(call run_stage,5_3_cts_shift,env REPAIR_MODE=shift $(BACKEND_OPENROAD) flow/cts_repair.tcl)
 
-# global route, antennas, detailed route and fill
-$(FLOW_BUILD)/.route.md5: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call input_stamp,$(FLOW_BUILD)/5_cts.odb flow/route.tcl $(BACKEND_COMMON))
+# global route, with setup and hold repaired against its parasitics
+$(FLOW_BUILD)/.grt.md5: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/.grt.md5
+	$(call run_stage,6_1_grt,$(BACKEND_OPENROAD) flow/global_route.tcl)
+
+# antennas, detailed route and fill
+$(FLOW_BUILD)/.route.md5: $(FLOW_BUILD)/6_1_grt.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/route.tcl $(BACKEND_COMMON))
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.route.md5
 	$(call run_stage,6_route,$(BACKEND_OPENROAD) flow/route.tcl)

@@ -16,13 +16,13 @@ set clock_domains {
   tx_clk u_tx_clock_mux
 }
 set balanced_clocks {core_clk fab_clk}
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 50
 set cts_cluster_diameter 100
 set cts_buffer_distance 100
 set balance_buffer BUFx4_ASAP7_75t_L
-set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_L AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_L}
+set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL}
 set balance_tolerance_ps 8
 set balance_step_ps 26
 set clock_wire_layer M5

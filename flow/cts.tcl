@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 
-# Give the clock muxes and clock gates LVT cells of more drive: the wrappers name the weakest RVT ones, and
+# Give the clock muxes and clock gates SLVT cells of more drive: the wrappers name the weakest RVT ones, and
 # the gate of the configuration registers drives some 7,700 of them
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -168,6 +168,83 @@ foreach entry $macro_buffers {
     [pin_clock_arrival [get_pins $pin_name] $clock ss] $clock [dict get $means $clock]]
 }
 report_trees $report_dir/cts/trees_initial.txt
+
+# Move a late macro's feed up its tree, one buffer level at a time, while that brings its arrival nearer the
+# domain's mean: a table macro's clock pin lies 80 um from the nearest row, so its buffer can land far from
+# its leaf. The stage from feed to macro pin keeps its own delay, so the arrival moves with the feed's.
+proc feed_arrival {net clock} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_macro_* [[$iterm getInst] getName]] == 0} {
+      set time [pin_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock ss]
+      if {$time ne ""} {
+        return $time
+      }
+    }
+  }
+  return ""
+}
+set moved 0
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm clock
+  set input [$buffer findITerm A]
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set offset [expr {[pin_clock_arrival [get_pins $pin_name] $clock ss] - [feed_arrival [$input getNet] $clock]}]
+  set target [dict get $means $clock]
+  set best_net [$input getNet]
+  set best_error [expr {abs([feed_arrival $best_net $clock] + $offset - $target)}]
+  set net $best_net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set time [feed_arrival $net $clock]
+    if {$time eq ""} break
+    set error [expr {abs($time + $offset - $target)}]
+    if {$error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {$best_net ne [$input getNet]} {
+    $input disconnect
+    $input connect $best_net
+    incr moved
+  }
+}
+puts "Macro clock feeds moved up their trees: $moved"
+estimate_parasitics -placement
+
+# Pad an early macro's clock with buffers ahead of its own buffer, one a round, until it reaches its
+# domain's mean within the balance tolerance
+set padding 0
+for {set round 0} {$round < 12} {incr round} {
+  sta::worst_slack_cmd max
+  set added 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm clock
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set time [pin_clock_arrival [get_pins $pin_name] $clock ss]
+    if {[dict get $means $clock] - $time <= $balance_step_ps / 2} continue
+    lassign [box_center [$buffer getBBox]] x y
+    insert_buffer -buffer_cell $balance_buffer -net [[[$buffer findITerm A] getNet] getName] \
+      -load_pins [get_pins [$buffer getName]/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_clock_pad_$padding
+    incr padding
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "Macro clock padding buffers: $padding"
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm clock
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "Macro clock %s at %.1f ps after balance, mean of %s %.1f ps" $pin_name \
+    [pin_clock_arrival [get_pins $pin_name] $clock ss] $clock [dict get $means $clock]]
+}
 
 # Delay the root of the earlier of core_clk and fab_clk until their mean sink arrivals at SS agree. Each
 # buffer adds a step of some 10 to 25 ps, so stop at the step that leaves the smaller difference.

@@ -1,8 +1,8 @@
-# Routing
+# Detailed route and fill
 
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
-read_db $build_dir/5_cts.odb
+read_db $build_dir/6_1_grt.odb
 set block [ord::get_db_block]
 file mkdir $report_dir/route
 
@@ -41,16 +41,25 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# global route, which stops on any overflow
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route/congestion.rpt -verbose
-write_db $build_dir/6_1_grt.odb
+# global route of the repaired design
+file delete -force $report_dir/route/congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 report_corners $report_dir/route/slack_grt.txt
 
+# Stop where congestion remains: detailed routing starts only from a global route without overflow
+set congested 0
+if {[file exists $report_dir/route/congestion.rpt]} {
+  set congested [regexp -all -line {^violation type} [read [open $report_dir/route/congestion.rpt]]]
+}
+puts "Congested global-route cells: $congested"
+if {$congested} {
+  error "global route left $congested congested cells, see $report_dir/route/congestion.rpt"
+}
+
 # detailed route
 proc route_details {} {
-  detailed_route -output_drc $::report_dir/route/drc.rpt -bottom_routing_layer [lindex [split $::route_signal_layers -] 0] \
-    -top_routing_layer [lindex [split $::route_signal_layers -] 1] -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::report_dir/route/drc.rpt -droute_end_iter 64 -verbose 1
 }
 route_details
 

@@ -135,6 +135,7 @@ package fcj_ref_model_pkg;
     int unsigned   events_seen[256];
     int unsigned   events_matched;
     int unsigned   events_extra;
+    int unsigned   seen_from[16][256];
     bit [31:0]     last_timestamp[16];
     bit            timestamp_seen[16];
     bit            timestamp_restart[16];
@@ -146,6 +147,7 @@ package fcj_ref_model_pkg;
     realtime       unedited_to[$];
     bit            abts_optional;
     int unsigned   lost_total;
+    bit [10:0]     lost_sources;
     bit            config_window_open;
     int unsigned   config_window_index;
 
@@ -306,6 +308,12 @@ package fcj_ref_model_pkg;
             COND_KNOWN:    act = found && !restart;
             COND_ABORTING: act = found && entries[input_frame.key()].aborts > 0;
           endcase
+
+          // an ABTS is never admitted with BB_Credit 0, whatever the condition
+          if (action == ACT_ABTS && link_control[direction].bb_credit == 8'd0) begin
+            expect_event(EV_ABTS_DROP, SOURCE_JAM + direction, '0, '0, out.either_edit);
+            act = 0;
+          end
           if (act)
             apply_action(direction, slot, action, input_frame, out, check);
         end
@@ -370,7 +378,7 @@ package fcj_ref_model_pkg;
     function void set_touch(bit [39:0] key);
       bit [8:0] set;
       set = set_index(key);
-      foreach (set_keys[set][i])
+      for (int i = 0; i < set_keys[set].size(); i++)
         if (set_keys[set][i] == key) begin
           set_keys[set].delete(i);
           break;
@@ -381,7 +389,7 @@ package fcj_ref_model_pkg;
     function void set_remove(bit [39:0] key);
       bit [8:0] set;
       set = set_index(key);
-      foreach (set_keys[set][i])
+      for (int i = 0; i < set_keys[set].size(); i++)
         if (set_keys[set][i] == key) begin
           set_keys[set].delete(i);
           break;
@@ -704,6 +712,7 @@ package fcj_ref_model_pkg;
       code = beats[0][55:48];
       source = beats[0][43:40];
       events_seen[code]++;
+      seen_from[source][code]++;
       if (beats[0][47:44] != 0 || beats[0][39:32] != 0 || beats[1][63:48] != 0)
         fail($sformatf("event packet %016h %016h: reserved bits set", beats[0], beats[1]));
       if (timestamp_seen[source] && beats[0][31:0] - last_timestamp[source] > 32'h8000_0000) begin
@@ -723,6 +732,7 @@ package fcj_ref_model_pkg;
         if (beats[1][31:0] == 0 || beats[1][42:32] == 0)
           fail($sformatf("EV_LOST record %012h without a count or a source", beats[1][47:0]));
         lost_total += beats[1][31:0];
+        lost_sources |= beats[1][42:32];
         return;
       end
 

@@ -406,7 +406,7 @@
     tb_frame frame;
     tb_response response;
     bit [63:0] beats[$];
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
     bring_up();
     set_credit(32, 32);
@@ -492,6 +492,23 @@
 
     // the exchange protocol's counterexamples, each as a directed case
     exchange_cases();
+
+    // with BB_Credit 0 an ABTS rule is refused: one EV_ABTS_DROP for each frame that hits it, no ABTS
+    configure_links(8'd0, 1'b1, 1'b0);
+    value = '0;
+    mask = '0;
+    mask[31:24] = 8'hFF;
+    value[31:24] = 8'h0A;
+    for (int d = 0; d < 2; d++)
+      rule_write(d, 0, rule(ACT_ABTS), value, mask);
+    wait_responses();
+    note("rules: ABTS rules with BB_Credit 0");
+    for (int i = 0; i < 2; i++) begin
+      queue_directed(DIR_AB, exchange_frame(DIR_AB, 0, 7, 16'(16'h760 + i), 0, 8'h0A));
+      queue_directed(DIR_BA, exchange_frame(DIR_BA, 1, 7, 16'(16'h760 + i), 0, 8'h0A));
+      drain(1000.0);
+    end
+    configure_links(8'd32, 1'b1, 1'b0);
 
     // packets that the configuration refuses, a slot and a hit count at RULES included
     rule_write(DIR_AB, MODEL_RULES, rule(ACT_COUNT), '0, '0);
@@ -740,6 +757,21 @@
     expect_entry(key, 1, 0, 1, 8'h02, 0);
     end_case();
 
+    // An AB lookup of the exchange that a long BA frame has just allocated touches BA's kept victim. The
+    // next BA allocation starts untouched, so its failed CRC must undo it with EV_RESTORE.
+    start_case("BA victim touched, then a failed BA allocation");
+    key = case_key(16'h0E01);
+    send_flow(case_data(1, key[15:0], 8'h05, 16'h0, 0, 0, 1, 0, 32'h0, 200));
+    wait_ns(50.0);
+    send_flow(case_data(0, key[15:0], 8'h06, 16'h0, 1, 0, 1, 1));
+    drain(1000.0);
+    expect_entry(key, 1, 0, 1, 8'h06, 0);
+    key = case_key(16'h0E02);
+    send_flow(case_data(1, key[15:0], 8'h05, 16'h0, 0, 0, 1, 0, 32'h0, 0, 1));
+    drain(1000.0);
+    expect_entry(key, 0);
+    end_case();
+
     // second review, case 4: a 537-word AB frame with a corrupted key evicts E; a good BA frame of E looks
     // up the set long before AB's verdict; E must keep BA's update, once, and nothing else may be lost
     start_case("second review 4, long frame");
@@ -917,6 +949,7 @@
     bit [15:0] others[$];
     bit [39:0] key;
     int unsigned abts_before;
+    tb_frame frame;
 
     // AB slot 0 aborts the frame that carries the trigger word, BA slot 0 counts an answer only while an abort
     // is outstanding, so its EV_RULE_ACTION shows that the answer found the abort
@@ -1042,6 +1075,27 @@
     expect_entry(key, 0);
     end_case();
 
+    // X6: the abort of the originator's second sequence, whose frame carries the responder's RX_ID; the
+    // injected ABTS must carry that RX_ID
+    start_case("X6 abort with the responder's RX_ID");
+    key = case_key(16'h0A06);
+    abts_before = port_b.abts_seen;
+    send_flow(case_data(0, 16'h0A06, 8'h01, 16'h0, 1, 0, 1, 1));
+    wait_ns(200.0);
+    send_flow(case_data(1, 16'h0A06, 8'h02, 16'h0, 0, 0, 1, 1));
+    wait_ns(200.0);
+    frame = case_data(0, 16'h0A06, 8'h03, 16'h0, 0, 0, 0, 0, case_trigger);
+    frame.header[4][15:0] = 16'h0A06 ^ 16'h3C3C;
+    frame.seal();
+    send_flow(frame);
+    wait_abts(abts_before + 1);
+    wait_ns(100.0);
+    expect_entry(key, 1, 1, 2, 8'h03, 0);
+    send_flow(case_answer(16'h0A06, 1, 8'h03));
+    drain(2000.0);
+    expect_entry(key, 0);
+    end_case();
+
     model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
   endtask
 
@@ -1114,23 +1168,33 @@
     model.abts_optional = 0;
     model.counts_exact = 0;
 
-    // hold a largest frame and release it while minimum-size frames run at line rate both ways
+    // Hold a largest frame each way and release it while minimum-size frames run at line rate behind it.
+    // Link B sends with two fill words, so that its direction's hold buffer stays nearly full after the
+    // release and every block's flag row is read back from the memory.
     rule_write(DIR_AB, 0, rule_control_t'(0), '0, '0);
     value = '0;
     mask = '0;
     mask[31:24] = 8'hFF;
     value[31:24] = 8'h09;
     rule_write(DIR_AB, 1, rule(ACT_REORDER), value, mask);
+    rule_write(DIR_BA, 1, rule(ACT_REORDER), value, mask);
     wait_responses();
     set_credit(64, 64);
     configure_links(8'd64, 1'b1, 1'b0);
+    model.link_control[DIR_BA].fill_two = 1;
+    reg_write(REG_LINK_CONTROL + 16'(DIR_BA), 32'(model.link_control[DIR_BA]));
+    wait_responses();
+    port_b.gap_min = 2;
+    port_b.gap_max = 2;
+    port_b.gap_target = 2;
     port_b.reply_abts = 0;
     port_a.send(exchange_frame(DIR_AB, 0, 5, 16'h500, 528, 8'h09));
+    port_b.send(exchange_frame(DIR_BA, 1, 5, 16'h500, 528, 8'h09));
     for (int i = 0; i < 120; i++) begin
       port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h600 + i), 0));
       port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(16'h600 + i), 0));
     end
-    note("injection: a 537-word frame held, 120 minimum-size frames each way behind it");
+    note("injection: a 537-word frame held each way, 120 minimum-size frames behind each, link B at two fill words");
     drain(8000.0);
     finish_run();
   endtask
@@ -1222,7 +1286,9 @@
         inject_error(buffer, double_bit[0]);
         wait_responses();
         repeat (20) @(posedge core_clk);
-        model.expect_event(double_bit ? EV_ECC_UNCORRECTED : EV_ECC_CORRECTED, sources[buffer]);
+        // the buffers leave bits 39:24 of their ECC event data at 0
+        model.expect_event(double_bit ? EV_ECC_UNCORRECTED : EV_ECC_CORRECTED, sources[buffer], '0,
+                           48'h00_FFFF_00_0000);
         frame = exchange_frame(d, d, 3, 16'(16'h900 + 2 * buffer + double_bit), 4);
         if (double_bit) begin
           model.policy[8'h13] = POLICY_ALLOW;
@@ -1378,6 +1444,16 @@
     model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
   endtask
 
+  // the same number of fill words between frames on both links
+  task automatic set_gaps(int unsigned words);
+    port_a.gap_min = words;
+    port_a.gap_max = words;
+    port_a.gap_target = words;
+    port_b.gap_min = words;
+    port_b.gap_max = words;
+    port_b.gap_target = words;
+  endtask
+
   // traffic that keeps both directions busy for the given number of frames
   task automatic steady_traffic(int unsigned count);
     for (int i = 0; i < count; i++) begin
@@ -1396,6 +1472,8 @@
   // each reset alone in mid-traffic, then an access in the first cycle after it ends
   task automatic test_resets();
     string order[5];
+    int unsigned cuts_before[2];
+    realtime long_start_ns;
     watchdog_ns = 20000.0;
     allow_reset_events();
     model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
@@ -1434,6 +1512,25 @@
       drain(3000.0);
       model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
     end
+
+    // Hold the transmit side in reset for 100 ns of traffic, so that SOFs reach both editors' outputs while
+    // the buffer is in reset and each editor must report a cut. The frames are 24 fill words apart, because
+    // a rule action on every frame at line rate already fills 91% of the event stream.
+    for (int d = 0; d < 2; d++)
+      cuts_before[d] = model.seen_from[SOURCE_EDITOR + d][EV_FRAME_CUT];
+    set_gaps(24);
+    steady_traffic(40);
+    repeat (150) @(posedge core_clk);
+    long_start_ns = $realtime;
+    note("resets: tx held for 100 ns in mid-traffic");
+    mark_reset("tx", long_start_ns, long_start_ns + 100.0);
+    pulse_reset("tx", 100.0);
+    drain(3000.0);
+    set_gaps(6);
+    for (int d = 0; d < 2; d++)
+      if (model.seen_from[SOURCE_EDITOR + d][EV_FRAME_CUT] == cuts_before[d])
+        fail($sformatf("resets: no EV_FRAME_CUT from the editor of direction %0d after 100 ns of transmit reset", d));
+
     steady_traffic(30);
     drain(3000.0);
     finish_run();
@@ -1542,6 +1639,8 @@
     int unsigned waited;
     tb_response response;
     bit [63:0] none[$];
+    bit [63:0] entry[$];
+    int unsigned lost_before;
     bit [191:0] value;
     bit [191:0] mask;
     watchdog_ns = 16000.0;
@@ -1616,6 +1715,27 @@
     pulse_reset("core", minimum_reset_ns("core"));
     wait_responses();
 
+    // A core reset while the response of a finished table read waits on the stalled stream: the response
+    // leaves after the reset with its status and data. A register read goes first and takes the packet that
+    // the stalled stream has started, so the table read's response waits behind it.
+    note("events: core reset while a table read's response waits for evt_tready");
+    entry.push_back(64'h0000_0000_0000_00C3);
+    entry.push_back(64'hA5A5_0000_1234_5678);
+    repeat (clear_cycles + 40) @(posedge core_clk);
+    cfg_command(OP_TABLE_WRITE, 16'h0155, 32'h0, entry, STATUS_OK, response);
+    wait_responses();
+    evt_ready_percent = 0;
+    repeat (4) @(posedge fab_clk);
+    reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+    cfg_command(OP_TABLE_READ, 16'h0155, 32'h0, none, STATUS_OK, response);
+    response.data = entry;
+    repeat (100) @(posedge fab_clk);
+    mark_reset("core", $realtime, $realtime + minimum_reset_ns("core"));
+    pulse_reset("core", minimum_reset_ns("core"));
+    repeat (20) @(posedge fab_clk);
+    evt_ready_percent = 100;
+    wait_responses();
+
     // a fabric reset while an event beat waits: the packet is cut and the registers return to 0
     note("events: fabric reset alone while an event beat waits");
     evt_ready_percent = 0;
@@ -1646,12 +1766,40 @@
     steady_traffic(10);
     drain(2000.0);
 
-    // stall again with no reset after it: the EV_LOST records must add up to EVENT_LOST
-    note("events: event loss without a reset, EV_LOST records against EVENT_LOST");
+    // Stall with a single-bit error armed in the transmit buffer of link A while link A's bad-CRC frames
+    // fill the queue. The R_RDYs that link B returns 300 ns later are the buffer's next writes. A second
+    // error is armed once the first has been read, so the buffer's second ECC event finds its first one
+    // still waiting, and an EV_LOST record must name source 10.
+    note("events: two ECC events of the transmit buffer of link A while the stream is stalled");
     model.policy[EV_LOST] = POLICY_ALLOW;
     model.policy[EV_CRC_ERROR] = POLICY_ALLOW;
     model.policy[EV_UNTRACKED] = POLICY_ALLOW;
+    model.policy[EV_ECC_CORRECTED] = POLICY_ALLOW;
     model.lost_total = 0;
+    model.lost_sources = '0;
+    inject_error(2, 1'b0);
+    wait_responses();
+    port_b.release_min = 300.0;
+    port_b.release_max = 300.0;
+    evt_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, 2, 16'(16'h180 + i), 0, 8'h06, 1'b1));
+    wait_ns(500.0);
+    inject_error(2, 1'b0);
+    drain(2000.0);
+    model.forget_events();
+    evt_ready_percent = 100;
+    repeat (400) @(posedge fab_clk);
+    wait_responses();
+    if (!model.lost_sources[SOURCE_TX + 1])
+      fail("events: no EV_LOST record names the transmit buffer of link A");
+    port_b.release_min = 20.0;
+    port_b.release_max = 20.0;
+    model.policy[EV_ECC_CORRECTED] = POLICY_EXACT;
+
+    // stall again with no reset after it: the EV_LOST records must add up to EVENT_LOST
+    note("events: event loss without a reset, EV_LOST records against EVENT_LOST");
+    lost_before = model.lost_total;
     evt_ready_percent = 0;
     for (int i = 0; i < 40; i++) begin
       port_a.send(exchange_frame(DIR_AB, 0, 2, 16'(16'h100 + i), 0, 8'h06, 1'b1));
@@ -1660,7 +1808,7 @@
     drain(2000.0);
     evt_ready_percent = 100;
     repeat (400) @(posedge fab_clk);
-    if (model.lost_total == 0)
+    if (model.lost_total == lost_before)
       fail("events: no EV_LOST record after the stall");
     reg_read(REG_EVENT_LOST, model.lost_total);
     wait_responses();
