@@ -637,7 +637,7 @@ The core units raise events, and each event leaves as one event packet of two be
      - A rule action is taken
    * - ``05``
      - EV_ABTS_DROP
-     - An ABTS request finds the queue full and is dropped
+     - An ABTS action is refused and no ABTS is sent (see Rule slots)
    * - ``06``
      - EV_UNEXPECTED
      - A frame does not fit the tracked state of its exchange
@@ -674,6 +674,27 @@ queue like any other event. Its data gives the number of events lost since the p
 source that lost an event in that time. Its timestamp is the cycle in which the record entered the
 queue. Events raised while either the core or the fabric domain is in reset are discarded and not
 counted, and a reset of either domain discards the events that wait in the queue.
+
+An elastic buffer collects repeated ECC results of one kind until it can raise the event, so one
+``EV_ECC_CORRECTED`` or ``EV_ECC_UNCORRECTED`` event can stand for several pairs. The data of
+these two events has the following layout.
+
+.. list-table:: ECC event data
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Meaning
+   * - 47:40
+     - Number of pairs with this result since the previous event of the same code from the same
+       buffer, saturating at 255
+   * - 39:24
+     - 0
+   * - 23:0
+     - Receive buffers (sources 7 and 8): bits 22:16 = SECDED syndrome of word 1, bits 14:8 =
+       SECDED syndrome of word 0, bits 1:0 = the words with the result of the code (bit 0 for
+       word 0, bit 1 for word 1), other bits 0. These fields describe the last pair counted.
+       Transmit buffers (sources 9 and 10): 0.
 
 
 Order on the event stream
@@ -830,6 +851,14 @@ slot is disabled.
      - 3
      - Only a frame of an exchange with an abort outstanding
 
+When a header matches several enabled slots, the lowest numbered slot applies. An ABTS action
+(action 4) is admitted or refused as the header is matched, before the lookup has judged the
+condition. It is refused while ``bb_credit`` of the direction is 0, or while four ABTS of the
+direction are already queued or admitted. Each refused frame raises one ``EV_ABTS_DROP`` from the
+jam engine, whatever the condition of the slot, and no ABTS is sent for it. A frame that passes
+without lookup (with ``track_enable`` at 0, during a table clear, or because its direction's
+previous request still waits) is never refused.
+
 The STATUS register reads bit 0 = 1 from a core reset until the table clear after it has finished,
 and during a clear started by TABLE_CLEAR.
 
@@ -902,11 +931,17 @@ Resets during transfers
      - The command is answered with CORE_RESET. REG_WRITE, REG_READ and RULE_WRITE are carried out
        normally, because the registers live in the fabric domain.
    * - Core reset during an event stream packet
-     - The packet is completed normally. Events that wait in the queue are discarded, and waiting
-       responses leave after the reset.
+     - The packet is completed normally. Events that wait in the queue are discarded. A response
+       that was complete before the reset and waits behind the packet leaves after the reset
+       unchanged, with its status and all its data beats.
    * - First configuration beat after a reset
      - Accepted normally. A table access right after a core reset waits for the table clear
        (about 260 core cycles).
    * - Receive or transmit reset during a frame
      - The frame is dropped at the receive side, or ended with EOFa at the transmit side, and an
        ``EV_FRAME_CUT`` event is raised. The configuration and event streams are not affected.
+   * - Transmit reset during traffic
+     - A frame whose SOF reaches the editor while the transmit buffer of its direction is held
+       by the reset is dropped whole, and the editor raises ``EV_FRAME_CUT`` (source 4 or 5).
+       A transmit reset longer than one frame with its fill words, during traffic in both
+       directions, therefore gives ``EV_FRAME_CUT`` from both editors.
