@@ -30,8 +30,9 @@ own-checks: backend-checks
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json
 
-# full sign-off from a clean checkout, ECO and views included
-signoff: eco views
+# Full sign-off from a clean checkout: GDS and views of the routed database, then the command and the own
+# checks. The timing ECO (make eco) is not yet part of it.
+signoff: gds views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --out build/signoff/fcj
 	$(MAKE) own-checks
 

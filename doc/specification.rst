@@ -457,12 +457,17 @@ stamps of the four ways of the set. An invalid way is kept too, with the new
 key, so that a failed CRC can undo the allocation. While the victim is kept, the
 other direction's lookups compare with it and update it (it is then "used"),
 every write to its set updates the kept valid bits and stamps, and any later
-write to its way marks the new entry there as "touched". The other direction's
+write to its way marks the new entry there as "touched". Every new victim starts
+untouched, and the allocating write itself does not count as a touch. The other direction's
 update of a kept victim is loaded from the write-back register one cycle after
 its form stage, and a restore or a verdict in that cycle takes it from a bypass,
-so no lookup or restore sees a victim without that update. The decision is taken
-in the cycle of the verdict, which can come about 300 core cycles after the
-header for a frame of 537 words.
+so no lookup or restore sees a victim without that update. A new victim's entry
+is likewise loaded one cycle after the allocating form stage, and the other
+direction's lookup, a restore or a verdict in that cycle reads it through a
+bypass. The entry to be written back is loaded in slot 0, one cycle after the
+restore is taken, from the victim register, which holds every update by then.
+The decision is taken in the cycle of the verdict, which can come about 300 core
+cycles after the header for a frame of 537 words.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +518,11 @@ while ``clear_busy`` is high, so frames pass unedited and are reported
 accepted before the clear are consumed and restore nothing.
 
 A debug access is taken in slot 4 when no write-back is pending and no clear is
-busy. A write is presented in slot 2. A read happens in slot 2 and is answered
-at the end of slot 4 of the same round. From the request to the answer takes at
-most about 12 core cycles when no write-back is pending.
+busy. Its write flag, way and set are sampled in that cycle and its write data
+one cycle later, in slot 0, so all of them must be stable from the request to
+the answer. A write is presented in slot 2. A read happens in slot 2 and is
+answered at the end of slot 4 of the same round. From the request to the answer
+takes at most about 12 core cycles when no write-back is pending.
 
 Jam engine and editor
 =====================

@@ -246,6 +246,77 @@ foreach entry $macro_buffers {
     [pin_clock_arrival [get_pins $pin_name] $clock ss] $clock [dict get $means $clock]]
 }
 
+# Pad each early clock gate's clock input with buffers, one a round, until the mean arrival of its registers
+# reaches its domain's mean within half a buffer step: the tree builder takes a gate for a sink and hangs
+# its registers below it, so gated registers landed 50 to 80 ps ahead of ungated ones.
+proc gate_sinks {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+set means {}
+foreach {clock mux} $clock_domains {
+  lassign [arrival_summary [clock_sink_arrivals $clock ss]] sinks low high mean skew
+  dict set means $clock $mean
+}
+set gate_domains {}
+foreach {clock mux} $clock_domains {
+  lassign [tree_nets [mux_net $mux]] leaves gated trunks
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_domains $inst [list $clock [gate_sinks $inst]]
+      }
+    }
+  }
+}
+set gate_padding 0
+for {set round 0} {$round < 6} {incr round} {
+  sta::worst_slack_cmd max
+  set added 0
+  dict for {gate entry} $gate_domains {
+    lassign $entry clock pins
+    set times {}
+    foreach pin $pins {
+      set time [pin_clock_arrival $pin $clock ss]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    if {[dict get $means $clock] - $mean <= $balance_step_ps / 2} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [box_center [$gate getBBox]] x y
+    insert_buffer -buffer_cell $balance_buffer -net [[$clock_pin getNet] getName] \
+      -load_pins [get_pins [$gate getName]/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name gate_clock_pad_$gate_padding
+    incr gate_padding
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "Clock gate padding buffers: $gate_padding"
+detailed_placement
+estimate_parasitics -placement
+report_trees $report_dir/cts/trees_gates.txt
+
 # Delay the root of the earlier of core_clk and fab_clk until their mean sink arrivals at SS agree. Each
 # buffer adds a step of some 10 to 25 ps, so stop at the step that leaves the smaller difference.
 proc balance_difference {} {

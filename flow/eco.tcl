@@ -115,8 +115,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
-detailed_route -output_drc $report_dir/eco/drc_$eco_mode.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-  -top_routing_layer [lindex [split $route_signal_layers -] 1] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/eco/drc_$eco_mode.rpt -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $report_dir/eco/drc_$eco_mode.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/eco/drc_$eco_mode.rpt]]]

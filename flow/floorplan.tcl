@@ -25,14 +25,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the outline for the target utilization, taps estimated from the row count
+# Size the outline for the target utilization of the routed design: repair, the clock trees and hold buffers
+# grow the standard cells by the stated factor after this point, taps estimated from the row count
 set keepout_area [expr {$keepout_size * $keepout_size}]
 set site_width 0.054
 set row_height 0.27
 set tap_area [expr {[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getArea] / double($dbu * $dbu)}]
 set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $scan_delta + $tap_estimate + $macro_area) / $target_utilization + $keepout_area}]
+  set core_area [expr {(($cell_area + $scan_delta + $tap_estimate) * $cell_area_growth + $macro_area) / $target_utilization + $keepout_area}]
   set core_width [expr {sqrt($core_area * $aspect_ratio)}]
   set core_height [expr {$core_width / $aspect_ratio}]
   set tap_estimate [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2) * $tap_area}]

@@ -24,6 +24,8 @@ set slvt_share_limit 0.28
 
 # floorplan
 set target_utilization 0.53
+# standard-cell area of the routed design over the floorplan's estimate, run B2
+set cell_area_growth 1.08
 set utilization_tolerance 0.02
 set aspect_ratio 1.4
 set keepout_size 24.0

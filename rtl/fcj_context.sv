@@ -204,6 +204,16 @@ module fcj_context
 
   // Wait 5 cycles after the last acceptance before the clear, so that every
   // write and debug read already in the pipeline has finished.
+  logic clearing_next;
+
+  always_comb begin
+    clearing_next = clearing;
+    if (drain == 3'd1)
+      clearing_next = 1'b1;
+    if (clearing && (clear_index == 8'd255))
+      clearing_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing       <= 1'b1;
@@ -220,57 +230,55 @@ module fcj_context
       end
       if (drain != 3'd0)
         drain <= drain - 3'd1;
-      if (drain == 3'd1)
-        clearing <= 1'b1;
-      if (clearing && (clear_index == 8'd255)) begin
-        clearing   <= 1'b0;
+      clearing <= clearing_next;
+      if (clearing && (clear_index == 8'd255))
         clear_busy <= 1'b0;
-      end
     end
   end
 
   // Requests arrive from the jam engines' registers with their set index, which is
-  // read in the direction's slot. The request is copied at the acceptance.
-  lookup_t         staged_req [2];
-  logic [39:0]     staged_key [2];
-  logic [8:0]      staged_set [2];
+  // read in the direction's slot. The request of the read slot is registered for the
+  // compare stage in every cycle, and used there only after an acceptance.
+  lookup_t         incoming [2];
+  lookup_t         compare_req;
+  logic [39:0]     compare_key;
+  logic [8:0]      compare_set;
   logic [1:0]      accept;
   logic            form_ab;
   logic            form_ba;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage
     logic    basic_link;
-    lookup_t incoming;
+    lookup_t request;
 
-    assign basic_link = req[d].type_code == 8'h00;
+    assign basic_link  = req[d].type_code == 8'h00;
+    assign incoming[d] = request;
 
     always_comb begin
-      incoming.responder      = req[d].responder;
-      incoming.rx_id          = req[d].rx_id;
-      incoming.seq_id         = req[d].seq_id;
-      incoming.seq_cnt        = req[d].seq_cnt;
-      incoming.next_cnt       = 16'(plus_one({16'd0, req[d].seq_cnt}));
-      incoming.cnt_zero       = req[d].seq_cnt == 16'd0;
-      incoming.first_sequence = req[d].first_sequence;
-      incoming.last_sequence  = req[d].last_sequence;
-      incoming.end_sequence   = req[d].end_sequence;
-      incoming.abts           = basic_link && (req[d].r_ctl == RCTL_ABTS);
-      incoming.answer         = basic_link && ((req[d].r_ctl == RCTL_BA_ACC) || (req[d].r_ctl == RCTL_BA_RJT));
-      incoming.answer_accept  = basic_link && (req[d].r_ctl == RCTL_BA_ACC);
-      incoming.rule_go        = req[d].rule_hit && req[d].rule_admissible;
-      incoming.rule_index     = req[d].rule_index;
-      incoming.rule_action    = req[d].rule_action;
-      incoming.rule_condition = req[d].rule_condition;
-      incoming.frame_id       = req[d].frame_id;
+      request.responder      = req[d].responder;
+      request.rx_id          = req[d].rx_id;
+      request.seq_id         = req[d].seq_id;
+      request.seq_cnt        = req[d].seq_cnt;
+      request.next_cnt       = 16'(plus_one({16'd0, req[d].seq_cnt}));
+      request.cnt_zero       = req[d].seq_cnt == 16'd0;
+      request.first_sequence = req[d].first_sequence;
+      request.last_sequence  = req[d].last_sequence;
+      request.end_sequence   = req[d].end_sequence;
+      request.abts           = basic_link && (req[d].r_ctl == RCTL_ABTS);
+      request.answer         = basic_link && ((req[d].r_ctl == RCTL_BA_ACC) || (req[d].r_ctl == RCTL_BA_RJT));
+      request.answer_accept  = basic_link && (req[d].r_ctl == RCTL_BA_ACC);
+      request.rule_go        = req[d].rule_hit && req[d].rule_admissible;
+      request.rule_index     = req[d].rule_index;
+      request.rule_action    = req[d].rule_action;
+      request.rule_condition = req[d].rule_condition;
+      request.frame_id       = req[d].frame_id;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (accept[d]) begin
-        staged_req[d] <= incoming;
-        staged_key[d] <= req[d].key;
-        staged_set[d] <= req[d].set;
-      end
-    end
+  always_ff @(posedge clk) begin
+    compare_req <= slot[1] ? incoming[1] : incoming[0];
+    compare_key <= slot[1] ? req[1].key : req[0].key;
+    compare_set <= slot[1] ? req[1].set : req[0].set;
   end
 
   // kept victims, one per direction
@@ -283,16 +291,14 @@ module fcj_context
   logic [8:0]            victim_set [2];
   logic [1:0]            victim_way [2];
   entry_t                victim_entry [2];
-  entry_t                victim_now [2];
+  entry_t                victim_stored [2];
   logic [1:0]            victim_live;
-  logic [1:0]            victim_pending;
   logic [3:0]            summary_valid [2];
   logic [63:0]           summary_stamp [2];
   logic [1:0]            verdict_pending;
 
   // the write presented this cycle, seen by the kept victims
   logic        write_valid;
-  logic        write_from_ab;
   logic [8:0]  write_set;
   logic [1:0]  write_way;
   entry_t      write_entry;
@@ -312,6 +318,7 @@ module fcj_context
   logic [8:0]  s2_set;
   logic [1:0]  s2_way;
   entry_t      s2_entry;
+  logic [511:0] s2_way_entry;
 
   assign access_s2        = slot[2] && s2_valid;
   assign seen_valid       = !clearing && ((access_s2 && s2_write) || write_valid);
@@ -427,13 +434,54 @@ module fcj_context
         s2_direction <= restore_direction;
         s2_set       <= victim_set[restore_direction];
         s2_way       <= restore_way;
-        s2_entry     <= victim_now[restore_direction];
       end else begin
         s2_direction <= 1'b0;
         s2_set       <= dbg_set;
         s2_way       <= dbg_way;
-        s2_entry     <= dbg_wdata;
       end
+    end
+  end
+
+  // Load the slot-2 entry in slot 0, one cycle after the choice, so that the late
+  // restore decision drives no 128-bit select. The victim register holds every
+  // update by then (the last ones are written in slot 4) and is not loaded again
+  // before slot 3. The entry is held in one copy per way, for the view and the
+  // write data at that way's macros, and way 0's copy serves the rest. Each copy
+  // has its own source selects and load enable.
+  logic [3:0] s2_load;
+  logic [3:0] s2_from_ab;
+  logic [3:0] s2_from_ba;
+
+  assign s2_entry = s2_way_entry[0 +: 128];
+
+  // Leave the fields of way 0's copy that only the ways read
+  logic unused_s2_fields;
+  assign unused_s2_fields = ^{s2_entry[86:71], s2_entry[66:26], s2_entry[9:0]};
+
+  for (genvar w = 0; w < 4; w++) begin : g_s2_copy
+    entry_t source;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      s2_load[w] <= !rst_n || slot[4];
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (slot[4])
+        s2_from_ab[w] <= take_any_restore && !restore_direction;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (slot[4])
+        s2_from_ba[w] <= take_any_restore && restore_direction;
+
+    assign source = s2_from_ab[w] ? victim_stored[0] : (s2_from_ba[w] ? victim_stored[1] : dbg_wdata);
+
+    for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : g_bit
+      (* keep *)
+      always_ff @(posedge clk)
+        if (s2_load[w])
+          s2_way_entry[128 * w + bit_index] <= source[bit_index];
     end
   end
 
@@ -446,7 +494,7 @@ module fcj_context
   logic [7:0]        mem_ce;
   logic              mem_we;
   logic [7:0]        mem_addr;
-  logic [127:0]      mem_wdata;
+  logic [511:0]      mem_wdata;
   logic [127:0]      mem_rdata [8];
 
   // Address and data follow the registered slot alone, so that only the chip
@@ -478,59 +526,85 @@ module fcj_context
       mem_addr = write_set[7:0];
   end
 
-  assign mem_we    = clearing || (access_s2 && s2_write) || write_valid;
-  assign mem_wdata = clearing ? '0 : (slot[2] ? s2_entry : write_entry);
+  assign mem_we = clearing || (access_s2 && s2_write) || write_valid;
 
-  fcj_sram_256x128 u_way0_bank0 (.clk(clk), .ce(mem_ce[0]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[0]));
-  fcj_sram_256x128 u_way0_bank1 (.clk(clk), .ce(mem_ce[1]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[1]));
-  fcj_sram_256x128 u_way1_bank0 (.clk(clk), .ce(mem_ce[2]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[2]));
-  fcj_sram_256x128 u_way1_bank1 (.clk(clk), .ce(mem_ce[3]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[3]));
-  fcj_sram_256x128 u_way2_bank0 (.clk(clk), .ce(mem_ce[4]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[4]));
-  fcj_sram_256x128 u_way2_bank1 (.clk(clk), .ce(mem_ce[5]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[5]));
-  fcj_sram_256x128 u_way3_bank0 (.clk(clk), .ce(mem_ce[6]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[6]));
-  fcj_sram_256x128 u_way3_bank1 (.clk(clk), .ce(mem_ce[7]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(mem_rdata[7]));
+  // Select the write data for each way apart, from copies of the select registers
+  // (one per half way), so that every way has its own mux next to its two macros.
+  // Every copy is a one-bit register of its own with the reset in its input, so
+  // that Yosys keeps it apart (a keep attribute does not hold on vectors or on
+  // registers with a reset branch).
+  logic [7:0] wdata_zero;
+  logic [7:0] wdata_s2;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_wdata
+    (* keep *)
+    always_ff @(posedge clk)
+      wdata_zero[copy] <= !rst_n || clearing_next;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      wdata_s2[copy] <= rst_n && slot[1];
+
+    assign mem_wdata[64 * copy +: 64] = wdata_zero[copy] ? 64'd0 :
+                                        (wdata_s2[copy] ? s2_way_entry[64 * copy +: 64] : write_entry[64 * (copy % 2) +: 64]);
+  end
+
+  fcj_sram_256x128 u_way0_bank0 (.clk(clk), .ce(mem_ce[0]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[0 +: 128]), .rdata(mem_rdata[0]));
+  fcj_sram_256x128 u_way0_bank1 (.clk(clk), .ce(mem_ce[1]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[0 +: 128]), .rdata(mem_rdata[1]));
+  fcj_sram_256x128 u_way1_bank0 (.clk(clk), .ce(mem_ce[2]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[128 +: 128]), .rdata(mem_rdata[2]));
+  fcj_sram_256x128 u_way1_bank1 (.clk(clk), .ce(mem_ce[3]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[128 +: 128]), .rdata(mem_rdata[3]));
+  fcj_sram_256x128 u_way2_bank0 (.clk(clk), .ce(mem_ce[4]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[256 +: 128]), .rdata(mem_rdata[4]));
+  fcj_sram_256x128 u_way2_bank1 (.clk(clk), .ce(mem_ce[5]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[256 +: 128]), .rdata(mem_rdata[5]));
+  fcj_sram_256x128 u_way3_bank0 (.clk(clk), .ce(mem_ce[6]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[384 +: 128]), .rdata(mem_rdata[6]));
+  fcj_sram_256x128 u_way3_bank1 (.clk(clk), .ce(mem_ce[7]), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata[384 +: 128]), .rdata(mem_rdata[7]));
 
   // compare stage: the ways return, and only tags, sequence fields and stamp halves are compared
   logic             compare_ab;
   logic             compare_ba;
   logic             compare_debug;
-  logic             compare_bank;
-  logic             compare_lookup;
+  logic [7:0]       compare_bank;
   logic             compare_dir;
-  logic [39:0]      compare_key;
-  lookup_t          compare_req;
-  logic [3:0]       s2_override;
+  logic [7:0]       s2_override;
   logic [63:0]      view_stamp;
 
-  // The slot-2 write of a round is ordered before both lookups, so it replaces
-  // its way in their view. Its way match is registered in the read slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_ab    <= 1'b0;
       compare_ba    <= 1'b0;
       compare_debug <= 1'b0;
-      compare_bank  <= 1'b0;
-      s2_override   <= '0;
     end else begin
       compare_ab    <= accept[0];
       compare_ba    <= accept[1];
       compare_debug <= access_s2 && !s2_write;
-      if (slot[0])
-        compare_bank <= req[0].set[8];
-      else if (slot[1])
-        compare_bank <= req[1].set[8];
-      else
-        compare_bank <= s2_set[8];
-      for (int w = 0; w < 4; w++)
-        s2_override[w] <= (slot[0] || slot[1]) && s2_valid && s2_write && (s2_way == 2'(w)) &&
-                          (s2_set == (slot[1] ? req[1].set : req[0].set));
     end
   end
 
-  assign compare_lookup = compare_ab || compare_ba;
-  assign compare_dir    = compare_ba;
-  assign compare_key    = staged_key[compare_dir];
-  assign compare_req    = staged_req[compare_dir];
+  assign compare_dir = compare_ba;
+
+  // The slot-2 write of a round is ordered before both lookups, so it replaces
+  // its way in their view. Its way match is registered in the read slot.
+  // The bank and way selects are kept in one copy per half way, because a single
+  // register would drive 512 mux inputs spread over the eight macros.
+  logic       bank_next;
+  logic [3:0] s2_match;
+
+  assign bank_next = slot[0] ? req[0].set[8] : (slot[1] ? req[1].set[8] : s2_set[8]);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      s2_match[w] = (slot[0] || slot[1]) && s2_valid && s2_write && (s2_way == 2'(w)) &&
+                    (s2_set == (slot[1] ? req[1].set : req[0].set));
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk)
+      compare_bank[copy] <= rst_n && bank_next;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      s2_override[copy] <= rst_n && s2_match[copy / 2];
+  end
 
   // These registers are read only in the cycle after they are loaded, so they load every cycle.
   entry_t      way_q [4];
@@ -541,10 +615,21 @@ module fcj_context
   logic [3:0]  cnt_eq_q;
   logic [29:0] halves_q;
 
+  // AB's kept entry can become BA's victim match in the same round. It is compared
+  // with BA's request while AB's ways are read (slot 1), in the compare stage.
+  logic [3:0]  ba_key_eq_q;
+  logic [3:0]  ba_id_eq_q;
+  logic [3:0]  ba_cnt_eq_q;
+  logic        ba_same_key_q;
+
   for (genvar w = 0; w < 4; w++) begin : g_way
     entry_t view;
+    entry_t bank_view;
 
-    assign view = (compare_lookup && s2_override[w]) ? s2_entry : (compare_bank ? mem_rdata[2 * w + 1] : mem_rdata[2 * w]);
+    assign bank_view[127:64] = compare_bank[2 * w + 1] ? mem_rdata[2 * w + 1][127:64] : mem_rdata[2 * w][127:64];
+    assign bank_view[63:0]   = compare_bank[2 * w] ? mem_rdata[2 * w + 1][63:0] : mem_rdata[2 * w][63:0];
+    assign view[127:64]      = s2_override[2 * w + 1] ? s2_way_entry[128 * w + 64 +: 64] : bank_view[127:64];
+    assign view[63:0]        = s2_override[2 * w] ? s2_way_entry[128 * w +: 64] : bank_view[63:0];
     assign view_stamp[16 * w +: 16] = view.stamp;
 
     always_ff @(posedge clk) begin
@@ -554,22 +639,22 @@ module fcj_context
       hit_q[w]                  <= view.valid && (view.key == compare_key);
       id_eq_q[w]                <= view.seq_id == compare_req.seq_id;
       cnt_eq_q[w]               <= view.seq_cnt == compare_req.seq_cnt;
+      ba_key_eq_q[w]            <= view.key == req[1].key;
+      ba_id_eq_q[w]             <= view.seq_id == req[1].seq_id;
+      ba_cnt_eq_q[w]            <= view.seq_cnt == req[1].seq_cnt;
     end
   end
 
-  logic        same_set_q;
-  logic        same_key_q;
   lookup_t     form_req;
   logic [39:0] form_key;
   logic [8:0]  form_set;
 
   always_ff @(posedge clk) begin
-    halves_q   <= halves_of(view_stamp);
-    same_set_q <= staged_set[0] == staged_set[1];
-    same_key_q <= staged_key[0] == staged_key[1];
-    form_req   <= compare_req;
-    form_key   <= compare_key;
-    form_set   <= staged_set[compare_dir];
+    halves_q      <= halves_of(view_stamp);
+    ba_same_key_q <= compare_key == req[1].key;
+    form_req      <= compare_req;
+    form_key      <= compare_key;
+    form_set      <= compare_set;
   end
 
   // form stage: one lookup a cycle, AB in slot 2 and BA in slot 3
@@ -587,6 +672,7 @@ module fcj_context
   logic            form_dir;
   logic            ab_override;
   logic [3:0]      write_here;
+  logic [3:0]      write_here_data;
   logic [3:0]      way_hit;
   logic            write_hit;
   logic [3:0]      form_valid_way;
@@ -599,12 +685,8 @@ module fcj_context
   assign form_valid = form_ab || form_ba;
   assign form_dir   = form_ba;
 
-  // BA sees the AB update of its round in place of the way that AB wrote.
-  assign ab_override = form_ba && write_valid && write_from_ab && same_set_q;
-
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      write_here[w]     = ab_override && (write_way == 2'(w));
       way_hit[w]        = hit_q[w] && !write_here[w];
       form_valid_way[w] = write_here[w] ? write_entry.valid : way_valid_q[w];
     end
@@ -633,19 +715,13 @@ module fcj_context
     end
   end
 
-  assign write_hit = ab_override && same_key_q && write_entry.valid;
-
-  // The other direction's victim is compared here, where a victim that AB took
-  // in this round is already in its register. The register is read without the
-  // pending update: AB's update of BA's victim is pending in slot 3, when only BA
-  // forms and compares AB's victim, and BA's update of AB's victim in slot 4, when
-  // nothing forms.
+  // The other direction's victim is compared with the key in the compare stage
+  // (below). Its busy and valid bits are read here, because a verdict can free it in between.
   entry_t other_victim;
+  logic   victim_key_eq;
 
-  assign other_victim  = victim_entry[!form_dir];
-  assign victim_hit    = victim_busy[!form_dir] && other_victim.valid && (other_victim.key == form_key);
-  assign victim_id_eq  = other_victim.seq_id == form_req.seq_id;
-  assign victim_cnt_eq = other_victim.seq_cnt == form_req.seq_cnt;
+  assign other_victim = victim_entry[!form_dir];
+  assign victim_hit   = victim_busy[!form_dir] && other_victim.valid && victim_key_eq;
 
   // select the entry: a way, the AB update, or the other direction's victim
   logic       found_way;
@@ -834,7 +910,7 @@ module fcj_context
   always_comb begin
     entry_t choice;
     for (int w = 0; w < 4; w++) begin
-      choice = write_here[w] ? write_entry : way_q[w];
+      choice = write_here_data[w] ? write_entry : way_q[w];
       if (!choice.valid) begin
         choice     = '0;
         choice.key = form_key;
@@ -844,6 +920,69 @@ module fcj_context
   end
 
   assign kept_entry = kept_choice[alloc_way];
+
+  // The kept entry is registered here, next to its selection, and the victim takes
+  // it one cycle after the form stage.
+  entry_t kept_entry_q;
+
+  always_ff @(posedge clk)
+    kept_entry_q <= kept_entry;
+
+  // BA's view of AB's write and the compare with the other direction's victim are
+  // decided in the compare stage, one cycle ahead, so that the form stage selects
+  // its entry from registers. The victim is compared as it will be in the form
+  // stage: AB's victim is loaded in AB's form stage, which is BA's compare stage,
+  // so that case takes the compares of AB's ways with BA's request and AB's plain
+  // allocation way (AB sees no override). The victim is read without the pending
+  // update: AB's update of BA's victim is pending in slot 3 and BA's update of AB's
+  // victim in slot 4, when no lookup compares.
+  logic       override_next;
+  logic [3:0] kept_key_eq;
+  logic [3:0] kept_id_eq;
+  logic [3:0] kept_cnt_eq;
+  logic [1:0] stored_key_eq;
+  logic [1:0] stored_id_eq;
+  logic [1:0] stored_cnt_eq;
+
+  assign override_next = rst_n && compare_ba && form_ab && (found_way || allocate) && (form_set == compare_set);
+
+  // The way that AB writes is held twice: one copy for the lookup logic and one
+  // for the 128-bit entry and stamp selects of that way.
+  logic [3:0] here_next;
+
+  for (genvar w = 0; w < 4; w++) begin : g_here
+    assign here_next[w] = override_next && ((found_way ? hit_way : alloc_way) == 2'(w));
+
+    (* keep *)
+    always_ff @(posedge clk)
+      write_here[w] <= here_next[w];
+
+    (* keep *)
+    always_ff @(posedge clk)
+      write_here_data[w] <= here_next[w];
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      kept_key_eq[w] = way_valid_q[w] ? ba_key_eq_q[w] : ba_same_key_q;
+      kept_id_eq[w]  = way_valid_q[w] ? ba_id_eq_q[w] : (compare_req.seq_id == 8'd0);
+      kept_cnt_eq[w] = way_valid_q[w] ? ba_cnt_eq_q[w] : (compare_req.seq_cnt == 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ab_override <= override_next;
+    write_hit   <= override_next && (form_key == compare_key) && new_entry.valid;
+    if (form_ab && compare_ba) begin
+      victim_key_eq <= kept_key_eq[plain_way];
+      victim_id_eq  <= kept_id_eq[plain_way];
+      victim_cnt_eq <= kept_cnt_eq[plain_way];
+    end else begin
+      victim_key_eq <= stored_key_eq[!compare_dir];
+      victim_id_eq  <= stored_id_eq[!compare_dir];
+      victim_cnt_eq <= stored_cnt_eq[!compare_dir];
+    end
+  end
 
   // write-back register
   always_ff @(posedge clk) begin
@@ -858,19 +997,20 @@ module fcj_context
   end
 
   always_ff @(posedge clk) begin
-    write_from_ab <= form_ab;
-    write_set     <= form_set;
-    write_way     <= found_way ? hit_way : alloc_way;
-    write_entry   <= new_entry;
+    write_set   <= form_set;
+    write_way   <= found_way ? hit_way : alloc_way;
+    write_entry <= new_entry;
   end
 
   // victims: load, update by the other direction, watch writes to the set, verdicts
   for (genvar d = 0; d < 2; d++) begin : g_victim
-    logic   load;
-    logic   update;
-    logic   used;
-    entry_t entry;
-    entry_t current;
+    logic       load;
+    logic       update;
+    logic       used;
+    logic       form_copy;
+    logic [4:0] late_copy;
+    logic [3:0] pending_copy;
+    entry_t     entry;
 
     assign load   = allocate && (form_dir == 1'(d));
     assign update = form_valid && from_victim && (form_dir != 1'(d));
@@ -881,7 +1021,6 @@ module fcj_context
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        victim_pending[d]  <= 1'b0;
         victim_busy[d]     <= 1'b0;
         victim_restore[d]  <= 1'b0;
         victim_failed[d]   <= 1'b0;
@@ -900,7 +1039,6 @@ module fcj_context
         if (victim_busy[d] && victim_armed[d] && seen_valid && (seen_set == victim_set[d]) && (seen_way == victim_way[d]))
           victim_touched[d] <= 1'b1;
 
-        victim_pending[d] <= update;
         if (update)
           victim_used[d] <= 1'b1;
 
@@ -932,18 +1070,48 @@ module fcj_context
       end
     end
 
+    // The victim is taken in every form stage of its own direction, from copies of
+    // the form flag, so that the load does not wait for the lookup result. The victim
+    // is never busy then, because its direction is not accepted while it is busy, and
+    // only the allocation makes it busy. Its set, way and summary are loaded in the
+    // form stage and its entry one cycle later from kept_entry_q. In that cycle (slot
+    // 3 for AB's victim, slot 4 for BA's) the form stage, the restore and the verdict
+    // read the entry from kept_entry_q, and no update of it is pending.
+    (* keep *)
+    always_ff @(posedge clk)
+      form_copy <= rst_n && (d == 0 ? compare_ab : compare_ba);
+
+    for (genvar copy = 0; copy < 5; copy++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk)
+        late_copy[copy] <= rst_n && (d == 0 ? form_ab : form_ba);
+    end
+
+    // pending update, one copy per 32 entry bits
+    for (genvar copy = 0; copy < 4; copy++) begin : g_pending
+      (* keep *)
+      always_ff @(posedge clk)
+        pending_copy[copy] <= rst_n && update;
+    end
+
     always_ff @(posedge clk) begin
-      if (load) begin
+      for (int part = 0; part < 4; part++) begin
+        if (late_copy[part])
+          entry[32 * part +: 32] <= kept_entry_q[32 * part +: 32];
+        else if (pending_copy[part])
+          entry[32 * part +: 32] <= write_entry[32 * part +: 32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (form_copy) begin
         victim_set[d] <= form_set;
         victim_way[d] <= alloc_way;
-        entry         <= kept_entry;
         for (int w = 0; w < 4; w++) begin
           summary_valid[d][w]            <= (2'(w) == alloc_way) || form_valid_way[w];
-          summary_stamp[d][16 * w +: 16] <= (2'(w) == alloc_way) ? now : (write_here[w] ? write_entry.stamp : way_stamp_q[16 * w +: 16]);
+          summary_stamp[d][16 * w +: 16] <= (2'(w) == alloc_way) ? now : (write_here_data[w] ? write_entry.stamp : way_stamp_q[16 * w +: 16]);
         end
       end else begin
-        if (victim_pending[d])
-          entry <= write_entry;
         // Write the seen way by a loop over constant offsets, because a variable
         // part-select write comes back from Yosys as a negative shift that Verilator misreads.
         for (int w = 0; w < 4; w++) begin
@@ -957,10 +1125,14 @@ module fcj_context
 
     // The update by the other direction is loaded from the write-back register one
     // cycle after its form stage. The restore and the verdict take it while it is pending.
-    assign current         = victim_pending[d] ? write_entry : entry;
-    assign victim_entry[d] = entry;
-    assign victim_now[d]   = current;
-    assign victim_live[d]  = current.valid;
+    assign victim_entry[d]  = late_copy[4] ? kept_entry_q : entry;
+    assign victim_stored[d] = entry;
+    assign victim_live[d]  = late_copy[4] ? kept_entry_q.valid : (pending_copy[0] ? write_entry.valid : entry.valid);
+
+    // compare with the key in the compare stage
+    assign stored_key_eq[d] = entry.key == compare_key;
+    assign stored_id_eq[d]  = entry.seq_id == compare_req.seq_id;
+    assign stored_cnt_eq[d] = entry.seq_cnt == compare_req.seq_cnt;
   end
 
   // response, and what the verdict and the events need

@@ -759,7 +759,6 @@ module fcj_jam
   // events, one every second cycle at most
 
   logic   frame_event;
-  event_t frame_event_entry;
   logic   withdraw_event;
   event_t withdraw_event_entry;
   logic   action_event;
@@ -770,16 +769,6 @@ module fcj_jam
   assign action_event   = ctx_rsp_valid && rsp_act;
 
   always_comb begin
-    if (event_clear_pass)
-      frame_event_entry.code = EV_CLEAR_PASS;
-    else if (event_untracked)
-      frame_event_entry.code = EV_UNTRACKED;
-    else if (event_refused_hold)
-      frame_event_entry.code = EV_HOLD_REFUSED;
-    else
-      frame_event_entry.code = EV_ABTS_DROP;
-    frame_event_entry.data = {winner_control.action, 4'(winner), any_hit, s1_key};
-
     withdraw_event_entry.code = EV_UNTRACKED;
     withdraw_event_entry.data = {wait_info.action, wait_info.rule_index, wait_info.hit,
                                  exchange_key(wait_info.responder, wait_info.d_id, wait_info.s_id, wait_info.ox_id)};
@@ -790,9 +779,13 @@ module fcj_jam
   end
 
   // Register the frame's event before it is queued, so that the rule match and the
-  // admission do not lead the queue placement in the same cycle
-  logic   frame_event_q;
-  event_t frame_event_entry_q;
+  // admission do not lead the queue placement in the same cycle. Its kind and data
+  // load every cycle and are read only with frame_event_q, so that the late event
+  // flags drive no load enable, and the code is formed after the register.
+  logic        frame_event_q;
+  logic [2:0]  frame_kind_q;
+  logic [47:0] frame_data_q;
+  event_t      frame_event_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -801,28 +794,43 @@ module fcj_jam
       frame_event_q <= frame_event;
   end
 
-  always_ff @(posedge clk)
-    if (frame_event)
-      frame_event_entry_q <= frame_event_entry;
+  always_ff @(posedge clk) begin
+    frame_kind_q <= {event_clear_pass, event_untracked, event_refused_hold};
+    frame_data_q <= {winner_control.action, 4'(winner), any_hit, s1_key};
+  end
 
-  // Queue up to three events a cycle: the withdrawn frame first, as it is the older one
+  always_comb begin
+    if (frame_kind_q[2])
+      frame_event_entry.code = EV_CLEAR_PASS;
+    else if (frame_kind_q[1])
+      frame_event_entry.code = EV_UNTRACKED;
+    else if (frame_kind_q[0])
+      frame_event_entry.code = EV_HOLD_REFUSED;
+    else
+      frame_event_entry.code = EV_ABTS_DROP;
+    frame_event_entry.data = frame_data_q;
+  end
+
+  // Queue up to three events a cycle: the withdrawn frame first, as it is the older one.
+  // The places are worked out for both cases of a withdrawal, and the withdrawal,
+  // which waits for the context engine's ready of the same cycle, chooses last.
   event_t     event_queue [EVENT_DEPTH];
   event_t     event_head;
   logic [2:0] event_count;
   logic       event_pop;
   logic [2:0] event_base;
-  logic [2:0] event_first;
-  logic [2:0] event_second;
-  logic [2:0] event_third;
+  logic [2:0] action_place;
+  logic [2:0] count_plain;
+  logic [2:0] count_withdraw;
   logic       event_lost;
 
-  assign event_head   = event_queue[0];
-  assign event_pop    = event_count != 3'd0 && !ev_valid;
-  assign event_base   = event_count - 3'(event_pop);
-  assign event_first  = event_base;
-  assign event_second = event_first + 3'(withdraw_event);
-  assign event_third  = event_second + 3'(frame_event_q);
-  assign event_lost   = event_third + 3'(action_event) > 3'(EVENT_DEPTH);
+  assign event_head     = event_queue[0];
+  assign event_pop      = event_count != 3'd0 && !ev_valid;
+  assign event_base     = event_count - 3'(event_pop);
+  assign action_place   = event_base + 3'(frame_event_q);
+  assign count_plain    = action_place + 3'(action_event);
+  assign count_withdraw = count_plain + 3'd1;
+  assign event_lost     = (withdraw_event ? count_withdraw : count_plain) > 3'(EVENT_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -836,16 +844,18 @@ module fcj_jam
         ev_code <= event_head.code;
         ev_data <= event_head.data;
       end
-      if (event_third + 3'(action_event) > 3'(EVENT_DEPTH))
-        event_count <= 3'(EVENT_DEPTH);
+      if (withdraw_event)
+        event_count <= (count_withdraw > 3'(EVENT_DEPTH)) ? 3'(EVENT_DEPTH) : count_withdraw;
       else
-        event_count <= event_third + 3'(action_event);
+        event_count <= (count_plain > 3'(EVENT_DEPTH)) ? 3'(EVENT_DEPTH) : count_plain;
     end
   end
 
   // Shift the queue on a pop, then place the new events behind the ones kept
   for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_event_place
     event_t kept_entry;
+    event_t placed_plain;
+    event_t placed_withdraw;
 
     if (i < EVENT_DEPTH - 1) begin : g_shift
       assign kept_entry = event_pop ? event_queue[i + 1] : event_queue[i];
@@ -853,16 +863,26 @@ module fcj_jam
       assign kept_entry = event_queue[i];
     end
 
-    always_ff @(posedge clk) begin
-      if (withdraw_event && event_first == 3'(i))
-        event_queue[i] <= withdraw_event_entry;
-      else if (frame_event_q && event_second == 3'(i))
-        event_queue[i] <= frame_event_entry_q;
-      else if (action_event && event_third == 3'(i))
-        event_queue[i] <= action_event_entry;
+    always_comb begin
+      if (frame_event_q && event_base == 3'(i))
+        placed_plain = frame_event_entry;
+      else if (action_event && action_place == 3'(i))
+        placed_plain = action_event_entry;
       else
-        event_queue[i] <= kept_entry;
+        placed_plain = kept_entry;
+
+      if (event_base == 3'(i))
+        placed_withdraw = withdraw_event_entry;
+      else if (frame_event_q && event_base + 3'd1 == 3'(i))
+        placed_withdraw = frame_event_entry;
+      else if (action_event && action_place + 3'd1 == 3'(i))
+        placed_withdraw = action_event_entry;
+      else
+        placed_withdraw = kept_entry;
     end
+
+    always_ff @(posedge clk)
+      event_queue[i] <= withdraw_event ? placed_withdraw : placed_plain;
   end
 
   // The queue holds the worst case: each frame raises at most two events, and frames

@@ -1,0 +1,121 @@
+B2: balanced macro clocks and repair at global route
+====================================================
+
+This run took placement P6 (commit cc8be75, 105,818 cells, 54.10% utilization, placed WNS -148 ps on
+core_clk, TNS -8.0 ns over 352 endpoints) through the clock trees, repair and global route, and on into
+detailed routing. Figures are at SS with placement parasitics unless a line says global route.
+
+Clock trees
+-----------
+
+The first trees on P6, built as in run B1, clocked the table macros from 308 to 628 ps against a register
+mean of 490 ps. The repair session then opened on
+
+::
+
+    0* | ... | -330.935 | -3682.4 | -67699.3 | 1368 | u_context.u_way0_bank0.u_macro/wd_in[109]
+
+so way 0's macros, clocked 180 ps early, cost their write-data paths as much. A table macro's clock pin lies
+at its north end, and its own buffer sits at the nearest row: beside the pin for way 0, whose pins face the
+free rows west of the table, and 80 um away under the table for ways 1 and 2.
+
+Two changes went into flow/cts.tcl and flow/backend_settings.tcl:
+
+- The tree buffers, the clock gates and the clock muxes are SLVT cells. This took the mean core and fab
+  arrival from 490 to 408 ps before balancing.
+- Each macro clock is moved up its tree, one buffer level at a time, while that brings it nearer its
+  domain's mean, and an early one is then padded with BUFx4 buffers. Four feeds moved and 18 padding
+  buffers went in. The table macros now lie at 411 to 470 ps against a mean of 423 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trees
+     - core and fab, first to last (ps)
+     - skew SS / FF (ps)
+     - rxa, rxb, tx skew (ps)
+     - rxa, rxb, tx insertion (ps)
+   * - as B1, on P6
+     - 308 to 628
+     - 320 / 233
+     - 14, 20, 39
+     - 195, 196, 271
+   * - SLVT clock cells, macros balanced
+     - 346 to 510
+     - 165 / 127
+     - 14, 18, 37
+     - 167, 169, 234
+
+The receive and transmit trees meet the 80 ps and 350 ps limits. core_clk and fab_clk together still miss
+both. Grouped by the clock gate above them, gated registers arrive first (u_jam_ab's stage-1 gate at a mean
+of 366 ps, the editors' line gates at 397 to 404 ps), and ungated registers last (u_context 410 to 505 ps,
+u_events up to 506 ps). The tree builder takes a gate for a sink and hangs its registers below it, so gated
+branches come out short.
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before: setup WNS / TNS (ps), hold WNS SS / FF (ps)
+     - After
+     - Hold buffers
+   * - func, SS and FF
+     - -178.5 / -37,636, -109.8 / -104.7
+     - setup -41.8 / -1,508, hold met
+     - 4,743
+   * - shift, SS and FF (40 scan-clock balance buffers)
+     - hold -146.5 / -107.5
+     - hold met
+     - 573
+
+Hold buffers total 5,316, 387.5 um2 of 17,794 um2 of cells: 2.18% against the 10% limit.
+
+Global route
+------------
+
+Global route on M2 to M7 with the layer adjustments of flow/backend_settings.tcl had no overflow (usage
+22.3%; M2 36.9%, M3 32.2%, M4 25.4%, M6 25.2%). The overflow over the exchange table seen in B1, on an
+earlier netlist and floorplan, did not return.
+
+Setup against global-route parasitics was -144.7 ps (TNS -16.4 ns), where the placement estimate had shown
+-41.8 ps. Global route therefore became a stage of its own (flow/global_route.tcl), which repairs setup and
+hold against those parasitics. Two tool problems shaped it:
+
+- Repair inside an incremental global route stopped on ``[ERROR GRT-0229] Vertical edge usage exceeds the
+  maximum allowed. (203, 169) usage=65535 limit=3400``, a wrapped counter. The stage repairs without it.
+- A second global route in the same session kept the old routes of cells that legalization had moved
+  (``[WARNING EST-0026] Missing route to pin``, over 1,000 times). The routing stage now routes the repaired
+  design afresh in a new session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - setup WNS / TNS SS
+     - hold WNS / TNS FF
+     - overflow
+   * - after the tree stage
+     - -144.7 ps / -16.4 ns
+     - -29.9 ps / -0.82 ns
+     - 0
+   * - after repair, routed afresh
+     - -60.0 ps / -2.8 ns
+     - -28.7 ps / -0.20 ns
+     - 0
+
+Repair added 125 buffers for slew, 28 for setup, resized 245 cells (173 of them to a faster threshold) and
+added 388 hold buffers. The fresh route still misses hold at FF by 28.7 ps, on paths the repair saw as met.
+
+Clock gates, tried on a copy
+----------------------------
+
+A further step pads each early clock gate's clock input with BUFx4 buffers until its registers' mean
+arrival meets the domain's mean. On a copy of P6 it added 45 buffers and took core and fab skew from 165 to
+134 ps at SS (107 ps at FF), with the last sink at 518 ps. It is in flow/cts.tcl for the next placement;
+this run's database does not have it.
+
+Not reached in this record: detailed routing's result, GDS, views and sign-off, which follow in the runs
+table.
