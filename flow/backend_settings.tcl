@@ -40,8 +40,13 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 # routing
 set route_signal_layers M2-M7
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill each threshold flavour's gaps with its own cells: the filler placer wants every implant layer covered
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # views
 set rcx_rules $platform_dir/rcx_patterns.rules

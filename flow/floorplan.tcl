@@ -91,11 +91,12 @@ for {set way 0} {$way < 4} {incr way} {
   lappend channels [list [expr {$x + $table_width}] $table_y [expr {$x + $table_width + $pin_channel}] $core_height]
 }
 
-# abut the counters macro under way 2, bank 0, pins toward way 2's channel
+# Place the counters macro under way 2, bank 0, pins toward way 2's channel. A small gap keeps its pins'
+# wires off the lowest read-data pin of the bank above, which broke M4 spacing when the two abutted.
 set counters [find_macro fakeram_256x64 u_counters.*]
 lassign [macro_size $counters] small_width small_height
 place_macro -macro_name [$counters getName] \
-  -location [list [expr {$table_x + 2 * $pair_width}] [expr {$table_y - $small_height}]] -orientation MY
+  -location [list [expr {$table_x + 2 * $pair_width}] [expr {$table_y - $small_height - $counters_gap}]] -orientation MY
 
 # place the hold pairs at the west (BA) and east (AB) edges, outer macro flush with the edge
 lassign $hold_band hold_y hold_top

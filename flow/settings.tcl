@@ -30,6 +30,7 @@ set utilization_tolerance 0.02
 set aspect_ratio 1.4
 set keepout_size 24.0
 set pin_channel 14.0
+set counters_gap 2.16
 set hold_band {30.0 72.0}
 set regfile_band_y 10.0
 set south_pin_start 24.0

@@ -88,3 +88,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0 (estimate)
      - --
      - 17,146
+   * - `B2 <b2_balanced_trees.rst>`_
+     - commit cc8be75 (placement P6: 105,818 cells, -148 ps, TNS -8.0 ns at placement)
+     - detailed route
+     - 112,972 after repair
+     - -60.0 at global route / met
+     - -2.8 at global route
+     - -28.7 (FF) at global route
+     - 0
+     - see record
+     - 17,830

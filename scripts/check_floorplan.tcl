@@ -181,8 +181,8 @@ set counters [macro fakeram_256x64 u_counters.*]
 if {$counters ne ""} {
   lassign [box_of $counters] x1 y1 x2 y2
   verdict [expr {[$counters getOrient] in {R0 MY}}] "counters macro in [$counters getOrient]"
-  verdict [expr {[near $y2 $table_bottom] && $x1 >= $table_left - $tolerance && $x2 <= $table_right + $tolerance}] \
-    "counters macro abuts the table"
+  verdict [expr {[near $y2 [expr {$table_bottom - $counters_gap}]] && $x1 >= $table_left - $tolerance \
+    && $x2 <= $table_right + $tolerance}] "counters macro $counters_gap um under the table"
 }
 foreach {unit edge} {u_editor_ba west u_editor_ab east} {
   set even [macro fakeram_256x64 $unit.u_hold_even.*]
