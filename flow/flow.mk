@@ -84,8 +84,15 @@ $(FLOW_BUILD)/.place.md5: $(FLOW_BUILD)/3_pdn.odb FORCE
 $(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/.place.md5
 	$(call run_stage,4_1_global,env PLACE_STOP=global $(OPENROAD) flow/place.tcl)
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/.place.md5
-	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+# scan chains stitched by location on the global placement
+$(FLOW_BUILD)/.scan.md5: $(FLOW_BUILD)/4_1_global.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/4_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(FLOW_BUILD)/4_2_scan.odb: $(FLOW_BUILD)/.scan.md5
+	$(call run_stage,4_2_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_2_scan.odb
+	$(call run_stage,4_place,env PLACE_START=scan $(OPENROAD) flow/place.tcl)
 	$(call run_stage,4_report,$(OPENROAD) flow/report_place.tcl)
 
 # checks of the placed design

@@ -1,10 +1,13 @@
 # Placement
 
+# Run in two sessions: global placement from the power grid (PLACE_STOP=global), then, after the scan chains
+# are stitched on that placement, repair and legalization from the stitched database (PLACE_START=scan)
 source flow/libraries.tcl
-read_db $build_dir/3_pdn.odb
+set start_from [expr {[info exists ::env(PLACE_START)] ? $::env(PLACE_START) : "pdn"}]
+set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
+read_db [expr {$start_from eq "scan" ? "$build_dir/4_2_scan.odb" : "$build_dir/3_pdn.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
 file mkdir $report_dir
 
 # read the functional constraints; a name that matches nothing stops the run
@@ -102,17 +105,19 @@ set_false_path -from [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # global placement, timing-driven
-set_placement_padding -global -left 0 -right 0
-global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+if {$start_from ne "scan"} {
+  set_placement_padding -global -left 0 -right 0
+  global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
-# legalize once, because global placement can leave a cell across the keep-out's edge
-detailed_placement
-write_db $build_dir/4_1_global.odb
-if {$stop_after eq "global"} {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  report_tns
-  exit
+  # legalize once, because global placement can leave a cell across the keep-out's edge
+  detailed_placement
+  write_db $build_dir/4_1_global.odb
+  if {$stop_after eq "global"} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+    exit
+  }
 }
 
 # electrical repair and setup repair at the slow and fast corners together
