@@ -33,8 +33,8 @@ own-checks: backend-checks
 # Full sign-off from a clean checkout: GDS and views of the routed database, then the command and the own
 # checks. The timing ECO (make eco) is not yet part of it.
 signoff: gds views
-	signoff run $(CONFIG) -j $(SIGNOFF_J) --out build/signoff/fcj
-	$(MAKE) own-checks
+	signoff run $(CONFIG) --record -j $(SIGNOFF_J) --out build/signoff/fcj; status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 clean: clean-flow
 	rm -rf build/signoff build/model

@@ -117,5 +117,26 @@ arrival meets the domain's mean. On a copy of P6 it added 45 buffers and took co
 134 ps at SS (107 ps at FF), with the last sink at 518 ps. It is in flow/cts.tcl for the next placement;
 this run's database does not have it.
 
-Not reached in this record: detailed routing's result, GDS, views and sign-off, which follow in the runs
-table.
+Detailed route
+--------------
+
+Detailed routing on 8 threads took 39 minutes (peak 23.3 GB). Violations fell over the iterations as
+37,137, 5,004, 2,845, 76, 9, 9 and then 1 for the remaining 42 iterations. check_antennas found no
+violation. The one left is
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:u_counters.u_counter_bank.u_macro net:u_context.u_way2_bank0.rdata\[0\]
+        bbox = (163.0320, 124.9440) - (163.0560, 124.9920) on Layer M4
+
+The counters macro abutted the bottom of way 2, bank 0, whose lowest pin (rdata[0], 0.048 um above its
+lower edge) then had no room for its M4 wire. Fill then stopped on ``[ERROR DPL-0050] No fillers found for
+LVTN``, since only RVT fillers were listed. The floorplan now leaves 2.16 um between the counters macro and
+the table, and fill lists the decap and filler cells of all three thresholds.
+
+This database has no scan chains. The stitching script ran outside the flow in earlier runs, and placement
+went from global placement straight to repair, so every scan_in net had one pin (``[WARNING RSZ-0104] Net
+scan_in[9] only has one pin``). The flow now stitches the chains between global placement and repair.
+Its GDS, views and sign-off figures are therefore only trials of the scripts; the figures of record come
+from the next run.

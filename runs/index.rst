@@ -88,9 +88,19 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0 (estimate)
      - --
      - 17,146
+   * - P6
+     - commit cc8be75 (record in B2)
+     - placement
+     - 105,818
+     - -148 / met
+     - -8.0
+     - --
+     - 0 (estimate)
+     - --
+     - 17,213
    * - `B2 <b2_balanced_trees.rst>`_
-     - commit cc8be75 (placement P6: 105,818 cells, -148 ps, TNS -8.0 ns at placement)
-     - detailed route
+     - commit cc8be75, placement P6 (no scan chains: stitching was not yet in the flow)
+     - detailed route, 1 violation
      - 112,972 after repair
      - -60.0 at global route / met
      - -2.8 at global route
