@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan_out gates are inserted after synthesis; functional mode holds scan_mode and scan_en at 0"
 
+# event stream byte enables
+[[allow]]
+what = "constant_output"
+names = ["evt_tkeep*"]
+reason = "every event-stream beat carries eight valid bytes, so evt_tkeep is all ones as the interface states"
+
 # scan lockup latches
 [[allow]]
 what = "latch"
