@@ -297,7 +297,8 @@ if {$start != $total} {
   error "chains hold $start of $total flops"
 }
 
-# Find the net that the scan enable reaches; SE pins may sit behind the placer's buffers
+# Find the net that the scan enable reaches. SE pins may sit behind the placer's buffers, which chain up to
+# some 40 deep on the untimed scan enable.
 set scan_enable_nets {}
 foreach inst $flops {
   set net [[$inst findITerm SE] getNet]
@@ -308,7 +309,7 @@ foreach inst $flops {
 }
 foreach net [dict keys $scan_enable_nets] {
   set first_net [$net getName]
-  for {set depth 0} {$depth < 32 && [net_input_port $net] eq ""} {incr depth} {
+  for {set depth 0} {$depth < 256 && [net_input_port $net] eq ""} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "scan enable net $first_net has no driver"
