@@ -8,6 +8,11 @@ set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "de
 read_db [expr {$start_from eq "scan" ? "$build_dir/4_2_scan.odb" : "$build_dir/3_pdn.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# connect the supplies of the cells that scan stitching added
+if {$start_from eq "scan"} {
+  global_connect
+}
 file mkdir $report_dir
 
 # read the functional constraints; a name that matches nothing stops the run
