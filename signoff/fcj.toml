@@ -46,6 +46,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan_out gates are inserted after synthesis; functional mode holds scan_mode and scan_en at 0"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.rd_gray", "u_rx_a.rd_bin[5]", "u_rx_a.u_wr_pointer_sync.d", "u_rx_b.rd_gray", "u_rx_b.rd_bin[5]",
+  "u_rx_b.u_wr_pointer_sync.d", "u_tx_a.wr_gray", "u_tx_a.rd_gray", "u_tx_a.rd_bin[5]", "u_tx_a.eof_gray",
+  "u_tx_b.wr_gray", "u_tx_b.rd_gray", "u_tx_b.rd_bin[5]", "u_tx_b.eof_gray"]
+reason = "elastic-buffer pointers in Gray code, each through a two-flop fcj_sync and bounded to 1.0 ns; synthesis shares a pointer's top bit between its binary and Gray registers, hence rd_bin[5]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.rd_run", "u_rx_a.u_rd_reset.peer_run_in", "u_rx_b.rd_run", "u_rx_b.u_rd_reset.peer_run_in",
+  "u_tx_a.rd_run", "u_tx_a.u_rd_reset.peer_run_in", "u_tx_b.rd_run", "u_tx_b.u_rd_reset.peer_run_in"]
+reason = "run flags of the elastic buffers' reset handshake, levels that change only while the other side holds its pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["inject_double", "inject_toggle", "u_rx_a.overflow_toggle", "u_rx_b.overflow_toggle", "u_tx_a.event_toggle",
+  "u_tx_b.event_toggle", "u_editor_ab.tx_fill_two", "u_editor_ba.tx_fill_two"]
+reason = "toggle events (ECC injection, overflow and buffer events) and the static fill-word setting, each one bit through a two-flop fcj_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fab_n", "rst_rxa_n", "rst_rxb_n", "rst_tx_n"]
+to = ["u_core_reset.stage1", "u_fab_reset.stage1", "u_rxa_reset.stage1", "u_rxb_reset.stage1", "u_tx_reset.stage1"]
+reason = "asynchronous reset inputs, each asserted and released through its domain's two-stage fcj_reset_sync"
+
 # event stream byte enables
 [[allow]]
 what = "constant_output"
