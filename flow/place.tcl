@@ -9,8 +9,10 @@ read_db [expr {$start_from eq "scan" ? "$build_dir/4_2_scan.odb" : "$build_dir/3
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# connect the supplies of the cells that scan stitching added
+# Legalize the cells that scan stitching added and connect their supplies, so that the grid check below
+# sees them on the rails
 if {$start_from eq "scan"} {
+  detailed_placement
   global_connect
 }
 file mkdir $report_dir
