@@ -127,6 +127,13 @@ if {$start_from ne "scan"} {
   }
 }
 
+# Free scan_mode for repair too: both modes hold it by case analysis, so repair would leave its net, which
+# reaches every clock mux and reset synchronizer, unbuffered (1.3 ns of slew after routing in run B2). Its
+# paths are cut in this session only.
+unset_case_analysis [get_ports scan_mode]
+set_input_delay 0 -clock core_clk [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
+
 # electrical repair and setup repair at the slow and fast corners together
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
