@@ -1325,26 +1325,30 @@ delay lines and the table-clear counter.
 Floorplan
 =========
 
-The outline is 1.4:1, wide along the south edge, and is fixed at RTL freeze.
-Coordinates are from the core's south-west corner.
+The outline is 1.4:1, wide along the south edge. It was fixed at RTL freeze at
+301.428 x 215.460 um. Coordinates are from the core's south-west corner.
 
 ==================================================  ==============
 Quantity                                            Value
 ==================================================  ==============
-Standard cells (about 48,000, taps included)        8,300 um2
+Standard cells at synthesis, scan flops and taps    17,150 um2
+The same, grown by 1.08 to the routed design        18,522 um2
 Eight 256x128 macros, 16.72 x 84.0 um               11,236 um2
 Five 256x64 macros, 16.72 x 42.0 um                 3,511 um2
 Eight 32x46 regfiles, 6.08 x 16.8 um                817 um2
-Core, 252 x 180 um                                  45,360 um2
+Core, 301.428 x 215.460 um                          64,946 um2
 Keep-out, 24 x 24 um                                576 um2
-Utilization, (8,300 + 15,564) / (45,360 - 576)      53.3%
+Utilization, (18,522 + 15,564) / (64,946 - 576)     53.0%
 ==================================================  ==============
 
 Utilization counts standard-cell area (taps included, filler and decap
 excluded) and macro area over the core less the keep-out, on the routed design.
 The core is the die. Its size is computed from the synthesized cell area, the
-growth of the scan flops (0.0729 um2 a flop) and the taps, for 53% within 2
-points, and it is fixed at RTL freeze.
+growth of the scan flops (0.0729 um2 a flop) and the taps, grown by the factor
+of 1.08 that repair, the clock trees and hold buffers added between the floorplan
+and the routed design of run B2, for 53% within 2 points. The plan's 252 x 180 um
+outline assumed 8,300 um2 of standard cells; the design at RULES = 4 has about
+twice that, so the outline is larger by the same measure.
 
 Regions
 -------
@@ -1358,14 +1362,14 @@ Keep-out         x 0 to 24, y 0 to 24. Hard placement blockage, no rows, and rou
 South band       y 0 to 30. Link A ports from x = 24 eastward, tx_clk, then link B ports.
                  Each buffer's two regfiles (lane 0 in MY, lane 1 in R0) sit at y 10 to
                  26.8, centred over the buffer's own pins.
-Middle band      y 30 to 96. Parsers at the receive ends, jam engines, editors at the
+Middle band      y 30 to 131.4. Parsers at the receive ends, jam engines, editors at the
                  transmit ends (AB west to east, BA east to west). Hold macros for BA at
-                 x 0 to 47.44 and for AB at x 204.56 to 252, y 30 to 72 (even macro in
-                 MY, odd in R0). Context engine under the table's centre. Counters macro
-                 in MY abutting way 2's bank 0 (x 126.00 to 142.72, y 54 to 96), with
-                 its pins toward way 2's channel.
-North band       y 96 to 180. The exchange table, flush with the north edge at x 31.12 to
-                 220.88. Ports in the corners west and east of it.
+                 x 0 to 47.44 and for AB at x 253.99 to 301.43, y 30 to 72 (even macro
+                 in MY, odd in R0). Context engine under the table's centre. Counters
+                 macro in MY 2.16 um under way 2's bank 0 (x 150.70 to 167.42, y 87.25
+                 to 129.25), with its pins toward way 2's channel.
+North band       y 131.4 to 215.4. The exchange table, flush with the north edge at
+                 x 55.82 to 245.58. Ports in the corners west and east of it.
 ===============  ==========================================================================
 
 Each pair of macros with one function faces a common pin channel of 14 um:

@@ -140,8 +140,9 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 2000
 
-# legalize
-detailed_placement
+# Legalize, letting a cell move up to 100 um: repair can drop a wire buffer over a table macro, 42 um from the
+# nearest row, beyond the legalizer's default reach
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 global_connect
 check_placement -verbose
