@@ -18,8 +18,8 @@ test:
 # continuous integration: function checks, the flow through global placement with its checks, early sign-off
 ci: test flow-ci early
 
-early: $(FLOW_BUILD)/4_1_global.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_1_global.odb -j $(SIGNOFF_J) --out build/signoff/early
+early: $(FLOW_BUILD)/4_2_scan.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_2_scan.odb -j $(SIGNOFF_J) --out build/signoff/early
 
 # Murphi models, run outside CI
 model:

@@ -60,9 +60,18 @@ set_false_path -hold -from $reset_ports
 set_case_analysis 0 [get_ports scan_clk]
 
 # Scan data ports carry nothing in functional mode. They are timed as core_clk ports with the whole period inside
-# the block, so that they need no exception; shift.sdc gives them their real budget.
+# the block; shift.sdc gives them their real budget.
 set_input_delay 0 -clock core_clk $scan_inputs
 set_output_delay 0 -clock core_clk $scan_outputs
+
+# Cut the scan chains' paths from the scan inputs and from the lockup latches: scan_en holds every scan flop on its
+# D input here, and these paths enter flops of another clock domain (a chain's first flop, the flop after a
+# lockup). shift.sdc times them against scan_clk. The lockup latches exist once the chains are stitched.
+set_false_path -from $scan_inputs
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_false_path -from $lockup_latches
+}
 
 # Crossings into the core and fabric domains (Gray write pointers of the receive buffers, read pointers of the transmit buffers,
 # cross-side resets) are bounded to 1.0 ns with no hold check: the buffer depth assumes one destination period and two stages.

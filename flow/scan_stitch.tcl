@@ -491,5 +491,9 @@ if {$longest - $shortest > 1} {
   error "chain lengths differ by [expr {$longest - $shortest}] flops"
 }
 
+# legalize the lockup latches and scan-out gates, and connect their supplies
+detailed_placement
+global_connect
+
 write_db $output_db
 write_verilog $output_netlist
