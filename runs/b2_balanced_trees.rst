@@ -140,3 +140,45 @@ went from global placement straight to repair, so every scan_in net had one pin 
 scan_in[9] only has one pin``). The flow now stitches the chains between global placement and repair.
 Its GDS, views and sign-off figures are therefore only trials of the scripts; the figures of record come
 from the next run.
+
+Sign-off trial
+--------------
+
+The database was filled with the cells of all three thresholds outside the flow, streamed to GDS with
+flow/stream_gds.py, and judged by a full ``signoff run`` with the configuration of commit f1f133d. Its
+verdicts show what the flow still lacked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Cause and what changed
+   * - design, size, placement, grid, macros, lvs, equiv, gatesim, bench, coverage, power, parasitics,
+       corners, sdc, constrained, exceptions, drc
+     - pass
+     - drc ran the kit's deck on 126 of 630 windows in 43 minutes
+   * - structure
+     - fail
+     - no scan chains; evt_tkeep constant (now listed under [[allow]])
+   * - crossings
+     - fail
+     - no [[crossing]] entries; with the entries now in signoff/fcj.toml the same database passes
+   * - routing
+     - fail
+     - the one M4 spacing violation above
+   * - slack
+     - fail
+     - setup -125 ps at SS (``u_context.slot[0]`` to ``u_jam_ab.abts_new[1]``); hold -5.6 ps at TT and
+       -22.4 ps at FF in func, -52.9, -32.1 and -42.3 ps at SS, TT and FF in shift
+   * - electrical
+     - fail
+     - 523 pins over the 320 ps slew limit, up to 1.33 ns, on the scan_mode net, which both modes hold by
+       case analysis and repair therefore left unbuffered; placement repair now frees it
+   * - clocks
+     - fail
+     - clock slew at TT up to 399 ps (``u_config.beat_count_q[3]``), 688 of 24,140 clock pins over 60 ps
+   * - ir
+     - fail
+     - static drop 6.3% on VDD and 6.4% on VSS at the regfile macros of the south band, with the supplies
+       fed at the 9 M9 pin shapes of each net
