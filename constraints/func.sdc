@@ -64,13 +64,16 @@ set_case_analysis 0 [get_ports scan_clk]
 set_input_delay 0 -clock core_clk $scan_inputs
 set_output_delay 0 -clock core_clk $scan_outputs
 
-# Cut the scan chains' paths from the scan inputs and from the lockup latches: scan_en holds every scan flop on its
-# D input here, and these paths enter flops of another clock domain (a chain's first flop, the flop after a
-# lockup). shift.sdc times them against scan_clk. The lockup latches exist once the chains are stitched.
-set_false_path -from $scan_inputs
+# Bound the scan chains' paths from the scan inputs and from the lockup latches to 1.0 ns, like every other
+# crossing, with no hold check: scan_en holds every scan flop on its D input here, and these paths enter flops
+# of another clock domain (a chain's first flop, the flop after a lockup). shift.sdc times them against
+# scan_clk. The lockup latches exist once the chains are stitched.
+set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-  set_false_path -from $lockup_latches
+  set_max_delay 1000 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
 }
 
 # Crossings into the core and fabric domains (Gray write pointers of the receive buffers, read pointers of the transmit buffers,
