@@ -182,3 +182,27 @@ verdicts show what the flow still lacked:
      - fail
      - static drop 6.3% on VDD and 6.4% on VSS at the regfile macros of the south band, with the supplies
        fed at the 9 M9 pin shapes of each net
+
+The project's own checks ran on the same database with the SPEF that flow/views.tcl extracted for each
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check_clock_tree
+     - FAIL: core and fab 317 to 525 ps at SS (skew 208 ps), 246 to 438 ps at TT, 211 to 394 ps at FF;
+       rxa, rxb and tx within 80 ps of skew and 200 ps of insertion at every corner
+   * - check_hold (func)
+     - FAIL: SS 0, TT -5.6 ps (10 endpoints), FF -22.4 ps (369 endpoints); 5,704 hold buffers, 2.31% of cell area
+   * - check_hold (shift)
+     - FAIL: SS -39.3 ps (41), TT -9.8 ps (23), FF -15.4 ps (32)
+   * - check_slvt
+     - PASS: 1.67% of 112,972 cells
+   * - check_utilization
+     - FAIL: 55.43% on the outline of P6, against 53 +/- 2
+
+The func figures equal signoff's. In shift mode the own check reads -39.3 ps at SS where signoff reads
+-52.9 ps on ``rst_rxa_n`` to ``u_rxa_reset.stage1``; the two differ in how the scan-mode port budgets
+are applied, which was not traced further.
