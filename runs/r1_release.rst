@@ -37,3 +37,58 @@ Synthesis, floorplan and grid were not redone after the first start, since their
 For the last three restarts, 4_1_global.odb and 4_2_scan.odb were kept by rewriting their stamps by hand: the
 changes touched only the part of flow/place.tcl that runs after scan stitching, so the content of both
 databases is what the committed scripts give. A rebuild from a clean checkout of 192499f runs the same scripts on the same inputs at the same thread count; it was not repeated to compare.
+
+Placement (P7)
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells at synthesis, placed
+     - 102,188; 110,923 (5,968 taps)
+   * - Outline, utilization at placement
+     - 301.428 x 215.460 um; 52.25%
+   * - Scan
+     - 24,660 flops in 16 chains of 1,541 and 1,542, 4 lockup latches, 34,887 um of chain wire
+   * - core_clk at SS, global-route parasitics
+     - WNS -136.9 ps, TNS -14.7 ns, 494 endpoints
+   * - rxa_clk and tx_clk
+     - -296.5 ps and -173.3 ps, on scan paths into SI pins across clock domains
+
+The worst core_clk paths run from ``u_context.write_here_data[0]`` into ``kept_entry_q`` and from
+``u_jam_ab.ctx_req_valid`` into its event queue. The separate placements of the RTL work gave -98.8 ps on
+the same RTL, so placement noise of some 40 ps lies on top of the logic depth.
+
+The rxa and tx misses are scan-chain paths that functional mode timed: ``scan_lockup_14_0`` to
+``u_rx_a.inject_sync[0]/SI`` and ``scan_in[15]`` to ``u_tx_a.skid[83]/SI``. Commit 3792294, after this run,
+bounds those paths to 1.0 ns with no hold check in func.sdc; run R1 carries them as misses throughout.
+
+Clock trees and repair
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core and fab (SS)
+     - rxa, rxb, tx skew (SS)
+   * - built, after macro and gate padding and root balance
+     - 405 to 614 ps, skew 209 ps
+     - 14, 18, 45 ps
+   * - after repair
+     - 400 to 638 ps, skew 238 ps
+     - 14, 18, 44 ps
+
+75 gate-padding and 3 macro-padding buffers went in. Here the gate padding did not bring the gain that it
+gave on the copy of P6 (165 to 134 ps), and the tree came out with more skew than B2's.
+
+Repair in the functional session began at setup -703.7 ps and hold -433.1 ps at SS (-301.2 ps at FF), most
+of it on the new scan paths into SI pins, whose hold checks see the full skew between the trees. It added
+13,049 hold buffers; the shift session 920 more. Hold buffers came to 13,969, 1,018 um2 of 19,293 um2 of
+cells (5.28%, limit 10%).
+
+The global-route stage began at setup -666.6 ps and hold -68.8 ps (SS) and -81.9 ps (FF), repaired setup down
+to the four SI endpoints (-665.2 ps, all scan paths) and added 3,499 hold buffers, leaving -134.6 ps of hold
+on ``scan_in[15]`` to ``u_tx_a.skid[83]/SI``. It took 44 minutes.
