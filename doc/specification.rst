@@ -1444,7 +1444,9 @@ Clock trees
 ===========
 
 Every tree is built from its mux to the registers and macros of its domain,
-with trunks on M6 and M7 and buffers in LVT.
+with trunks on M6 and M7. The tree buffers, the clock gates and the clock muxes
+are SLVT cells, which took the mean core and fab arrival from 490 to 408 ps
+against LVT in run B2.
 
 ==========================  ======  =====
 Figure, at SS               Budget  Limit
@@ -1458,6 +1460,12 @@ built, delay is added at the root of the earlier tree until their mean arrivals
 agree, so the 2:1 paths between them see no more than the common skew. The SRAM
 clock pins are taken off the tree builder's macro tree and joined to the
 register tree, so that the macros are clocked with the flops around them.
+Each macro gets its own buffer at the row nearest its clock pin, fed from the
+tree level whose arrival brings it nearest its domain's mean, and padded with
+buffers when it is still early. A clock gate whose registers arrive early on
+average is padded ahead of its clock input in the same way, since the tree
+builder treats a gate as a sink and its registers come out ahead of ungated
+ones.
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
