@@ -108,3 +108,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - see record
      - 17,830
+   * - P7
+     - commit 192499f (record in R1)
+     - placement
+     - 110,923
+     - -136.9 / met
+     - -14.7
+     - --
+     - 0 (estimate)
+     - --
+     - 18,071
+   * - `R1 <r1_release.rst>`_
+     - commit 192499f, clean checkout
+     - GDS and sign-off
+     - 130,123 routed (fill excluded)
+     - -617.6 (signoff, SS, scan SI path)
+     - --
+     - -107.4 (SS func, own check)
+     - 0
+     - 0 (router)
+     - 19,775

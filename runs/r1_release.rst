@@ -92,3 +92,53 @@ cells (5.28%, limit 10%).
 The global-route stage began at setup -666.6 ps and hold -68.8 ps (SS) and -81.9 ps (FF), repaired setup down
 to the four SI endpoints (-665.2 ps, all scan paths) and added 3,499 hold buffers, leaving -134.6 ps of hold
 on ``scan_in[15]`` to ``u_tx_a.skid[83]/SI``. It took 44 minutes.
+
+Detailed route and GDS
+----------------------
+
+The routing stage routed the repaired design afresh without congestion, at setup -664.2 ps (TNS -3.4 ns,
+the SI paths) and hold -120.4 ps at SS and -67.2 ps at FF against global-route parasitics. Detailed routing
+took 47 minutes (peak 25.9 GB); violations went 43,822, 6,491, 4,296, 76, 15, 13, 13 and 0. check_antennas
+found no violation, fill placed 172,967 decap and filler cells of the three thresholds, and the GDS was
+streamed with the platform's layer map, the macros kept as LEF black boxes.
+
+Sign-off
+--------
+
+``signoff run signoff/fcj.toml --record -j 12`` was started by hand on R1's GDS once its SS views were
+written (make would have run it only after the views of every corner). The verdicts below are those it had
+printed when this record was written; routing, drc, rtl, clocks and ir were still running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+   * - size, structure, placement, grid, crossings, bench, design, coverage, equiv, lvs, power, parasitics,
+       corners, gatesim, macros
+     - pass
+   * - electrical
+     - fail: 620 pins over 320 ps at SS, worst ``u_fab_clock_mux.u_cell/A2`` at 669 ps; the scan_en pins of
+       the context engine at 611 to 630 ps
+   * - slack
+     - fail, see below
+
+::
+
+    setup/func/SS: -0.61764 ns, scan_lockup_14_0/Q to u_rx_a.inject_sync[0]$_DFF_P_/SI; 498 of 51343 endpoints miss
+    hold/func/SS:  -0.10743 ns, scan_in[15] to u_tx_a.skid[83]$_DFFE_PP_/SI; 42 of 51256 endpoints miss
+    hold/func/FF:  -0.062639 ns, scan_in[15] to u_tx_a.skid[83]$_DFFE_PP_/SI; 1388 of 51256 endpoints miss
+    hold/shift/SS: -0.082895 ns, u_config.g_direction[1].g_slot[3].rewrite_q[38]/QN to u_jam_ba.wait_info[127]/D; 234 endpoints
+    hold/shift/FF: -0.07693 ns, u_config.g_direction[0].g_slot[2].mask_q[177]/QN to u_jam_ab.s1_group[35]/D; 1774 endpoints
+
+The worst setup and functional hold paths are scan paths into SI pins across clock domains, which this
+commit's func.sdc still times; commit 3792294 bounds them. The shift-mode hold misses lie between the
+configuration's rule registers and the jam engines, where the scan clock reaches the two ends through trees
+of different delay; they are for the timing ECO, which has not been run.
+
+Own checks on the routed database with extracted SPEF: check_clock_tree FAIL (core and fab skew 214 ps and
+insertion 600 ps at SS), check_hold FAIL in both modes, check_slvt PASS (1.22%), check_utilization PASS
+(54.90%). The scan shift simulation through all 16 chains of the final netlist (``scripts/scan_shift.sh``
+on views/fcj.v) first stopped for want of a model of ICGx4_ASAP7_75t_SL, which the tree stage now uses;
+with the model added in tests/scan/clock_gate_cells.v it was still simulating 1,542 shifts when this record
+was written.

@@ -44,3 +44,45 @@ module ICGx1_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+module ICGx4_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable_latched;
+
+  always @*
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx4_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable_latched;
+
+  always @*
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx4_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable_latched;
+
+  always @*
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule

@@ -8,37 +8,55 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Routed design of run B2 (RTL of commit cc8be75). The exchange table's four macro pairs are flush with the
-north edge, the counters macro under way 2, the hold pairs at the west and east edges, the regfile pairs over
-their ports in the south band, and the keep-out at the south-west corner. M8 and M9 carry only the grid.*
+*Routed design of run R1 (commit 192499f, from a clean checkout). The exchange table's four macro pairs are
+flush with the north edge, the counters macro 2.16 um under way 2, the hold pairs at the west and east edges,
+the regfile pairs over their ports in the south band, and the keep-out at the south-west corner. M8 and M9
+carry only the grid.*
 
 ## Status
 
-The design is **not signed off**. It has been taken through the whole flow to GDS and judged by `signoff`
-in both modes at every corner (run B2), with misses in timing, clock slew, IR drop and one routing
-spacing violation. The RTL is frozen; the run of record from a clean checkout (run R1) is described in
-[runs/](runs/index.rst).
+The design is **not signed off**. Run R1 took it from a clean checkout of commit 192499f through synthesis,
+placement with 16 scan chains, clock trees, repair, routing with no violation, fill and GDS, and `signoff`
+judged it in both modes at every corner. Timing (setup and hold), clock skew and slew, and IR drop miss their
+targets. `make signoff` was run in that checkout; the sign-off run was started by hand on its GDS once the
+SS views were written, and this README was written while its slowest checks (routing rules, DRC, RTL
+comparison) were still running: their R1 verdicts are not known here, and the B2 verdicts stand in for them.
 
 **RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
-sized for 53% utilization on the routed design (doc/specification.rst, Floorplan). Later RTL changes need a
-reason from a report, a review or a failing test.
+sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R1 measured 54.90%.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ### What `signoff` has judged
 
-| Check | Verdict | Run, commit |
+| Check | Run R1, commit 192499f | Run B2 trial, RTL of cc8be75 |
 |---|---|---|
-| lock, design, bench (12 runs), coverage | pass; `FIGURE line_rate_pct 100` | CI, this commit |
-| mutants | pass: 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14) | `make test`, 942ee08 |
-| early (placement taps, sdc, constrained, exceptions) | pass on the stitched global placement | CI, this commit |
-| size, placement, grid, macros, lvs, equiv, gatesim, power, parasitics, corners, sdc, constrained, exceptions | pass | B2, full run |
-| crossings | failed in B2 for want of entries; passes with the entries now in signoff/fcj.toml | B2 database, `--only crossings` |
-| structure | failed in B2: no scan chains (scan_in unread, scan_out constant); the flow now stitches them | B2 |
-| routing | fail: 1 M4 spacing violation between the counters macro and way 2's rdata[0]; the floorplan now leaves a gap | B2 |
-| slack | fail: setup -125 ps at SS; hold -22 ps at FF (func), -53, -32, -42 ps at SS, TT, FF (shift) | B2 |
-| electrical | fail: unbuffered scan_mode net, 1.33 ns slew on 523 pins; placement repair now buffers it | B2 |
-| clocks | fail: clock slew 399 ps at TT on 688 of 24,140 clock pins (limit 60 ps) | B2 |
-| ir | fail: 6.3% static drop on VDD and VSS at the regfile macros of the south band (limit 3%) | B2 |
-| drc | pass on the 126 of 630 windows that the check draws; 55,496 markers of 15 rules that stock blocks break too are not judged | B2 |
+| design, bench (12 runs), coverage | pass; `FIGURE line_rate_pct 100` | pass |
+| mutants | pass in CI: 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14) | -- |
+| size, placement, grid, lvs, equiv, power | pass | pass |
+| structure | pass (16 chains, 4 lockup latches listed) | fail: no chains |
+| crossings | pass (entries in signoff/fcj.toml) | fail: no entries |
+| parasitics, corners, macros, gatesim | pass | pass |
+| slack | fail: setup -617.6 ps at SS (scan_lockup_14_0 to u_rx_a.inject_sync[0]/SI), 498 endpoints; hold func -107.4 / -74.9 / -62.6 ps and shift -82.9 / -71.7 / -76.9 ps at SS / TT / FF | fail: setup -125 ps SS; hold -22 ps FF func, -53 ps SS shift |
+| electrical | fail: 620 pins over the 320 ps slew limit at SS, worst 669 ps at u_fab_clock_mux's scan-clock input and 630 ps on scan_en pins | fail: scan_mode unbuffered, 1.33 ns |
+| clocks, ir, sdc, constrained, exceptions | not finished when this was written | clocks fail (slew 399 ps at TT), ir fail (6.3%); sdc, constrained, exceptions pass |
+| routing, drc, rtl | not finished when this was written | routing fail (1 spacing, now mended); drc pass on 126 of 630 windows; rtl fail (3,315 registers differ over random cycles) |
+| early (CI, on the stitched global placement) | pass | -- |
+
+The project's own checks on R1's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+
+| Own check | Result on R1 |
+|---|---|
+| check_clock_tree | FAIL: core and fab skew 214 ps, insertion 600 ps at SS (201 / 500 at TT, 197 / 450 at FF); rxa 22, rxb 13, tx 39 ps of skew, at most 201 ps of insertion |
+| check_hold, func | FAIL: -107.4 ps at SS (42 endpoints), -74.9 at TT (238), -62.6 at FF (1,386) |
+| check_hold, shift | FAIL: -29.0 ps at SS (20), -7.0 at TT (4), -42.4 at FF (142); 17,463 hold buffers, 6.44% of cell area (limit 10%) |
+| check_slvt | PASS: 1.22% of 130,123 cells (limit 28%) |
+| check_utilization | PASS: 54.90% (53 +/- 2) |
+| scan_shift | running when this was written: 16 chains, 1,542 shifts, every flop and lockup latch compared |
+| xcheck (Icarus four-state) | PASS on the frozen RTL |
+
+Most of R1's functional hold and setup misses lie on scan paths into SI pins across clock domains, which
+R1's func.sdc still timed as functional paths; commit 3792294 bounds them to 1.0 ns with no hold check, as
+for every other crossing, and has passed CI's early sign-off but not a full run.
 
 Closed: the review's findings DR-1 to DR-12 and the second review's cases SR-1 to SR-6 each have a fix and a
 bench run, Murphi model or CI check that covers it, and doc/design_review.rst marks the parts of a row that are
@@ -46,32 +64,33 @@ still open (SPEC-6, the event stream's capacity, has no fix yet); the floorplan,
 orientations, layers and scan swap pass the CI floorplan check; the bench passes at RULES = 4; the mutant bars
 are met; the routed design has no global-route overflow.
 
-Open, each with its figure in signoff/pending: timing at SS on core_clk; hold in both modes after routing
-(the timing ECO stage, flow/eco.tcl, has not been run on a routed database); clock skew, insertion delay and
-clock slew of core_clk and fab_clk; static IR drop; the size, about 110,000 placed cells against the
-specification's 48,000 at the smallest accepted RULES.
+Open, each with its figure in signoff/pending: setup at SS and hold in both modes after routing (the timing
+ECO stage, flow/eco.tcl, has not been run on a routed database); slew on the scan_en and scan-clock nets;
+clock skew, insertion delay and clock slew of core_clk and fab_clk; static IR drop; the size, about 111,000
+placed cells against the specification's 48,000 at the smallest accepted RULES; and the R1 verdicts of
+routing, drc, rtl, clocks and ir, which had not come in when this was written.
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | signoff setup WNS -125 ps at SS (routed, extracted) | B2, f1f133d | no |
+| Core clock at SS | 1.0 GHz, setup met | B2: signoff setup WNS -125 ps at SS (routed, extracted); R1: -664 ps at global route, all on scan SI paths | B2, R1 | no |
 | Placed timing, core_clk | WNS no worse than -50 ps | -136.9 ps, TNS -14.7 ns, 494 endpoints | P7, 192499f | no |
 | fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met at placement but for scan paths now cut in func.sdc | P7, 192499f | open |
-| Hold, both modes, SS, TT, FF | met | func: -5.6 ps TT, -22.4 ps FF; shift: -52.9, -32.1, -42.3 ps | B2, f1f133d | no |
-| Hold buffers | 10% of cell area | 2.18% after the trees | B2 | yes |
+| Hold, both modes, SS, TT, FF | met | R1 own check: func -107.4 / -74.9 / -62.6 ps, shift -29.0 / -7.0 / -42.4 ps at SS / TT / FF | R1, 192499f | no |
+| Hold buffers | 10% of cell area | 6.44% routed | R1, 192499f | yes |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | B2, CI | yes |
 | PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | B2, CI | yes |
 | AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes | B2, CI | yes |
-| Utilization (routed) | 53% | 55.1% routed in B2 on the earlier outline; the frozen outline is sized for 53.0% | B2 | open |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 165 ps at SS; rxa 14, rxb 18, tx 37 | B2 | no |
-| Insertion delay per domain | 350 ps | core and fab 510 ps at SS; rxa 167, rxb 169, tx 234 | B2 | no |
-| SLVT share of cells | 28% | under 1% | P7 | yes |
-| Static IR drop per rail | 3% | 6.3% VDD, 6.4% VSS | B2 | no |
+| Utilization (routed) | 53% | 54.90% | R1, 192499f | yes, within 2 points |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 214 ps at SS; rxa 22, rxb 13, tx 39 (extracted) | R1, 192499f | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 600 ps at SS; rxa 147, rxb 142, tx 201 (extracted) | R1, 192499f | no; rx and tx yes |
+| SLVT share of cells | 28% | 1.22% | R1, 192499f | yes |
+| Static IR drop per rail | 3% | B2: 6.3% VDD, 6.4% VSS | B2 | no |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
 | Placed cells | about 48,000 | 110,923 at RULES = 4 | P7, 192499f | no |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc passes (126 of 630 windows drawn) | B2 | yes, on the windows drawn |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | B2 | yes |
+| DRC | clean | B2: signoff drc passes (126 of 630 windows drawn); R1 router: 0 violations | B2, R1 | B2 yes, R1 not judged here |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R1, 192499f | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
 Open items stand in [signoff/pending](signoff/pending), one row each with its figure. The timing ECO
