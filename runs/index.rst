@@ -121,7 +121,7 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
    * - `R1 <r1_release.rst>`_
      - commit 192499f, clean checkout
      - GDS and sign-off
-     - 130,123 routed (fill excluded)
+     - 130,123 routed (taps, fill and decap excluded)
      - -617.6 (signoff, SS, scan SI path)
      - --
      - -107.4 (SS func, own check)

@@ -142,3 +142,11 @@ insertion 600 ps at SS), check_hold FAIL in both modes, check_slvt PASS (1.22%),
 on views/fcj.v) first stopped for want of a model of ICGx4_ASAP7_75t_SL, which the tree stage now uses;
 with the model added in tests/scan/clock_gate_cells.v it was still simulating 1,542 shifts when this record
 was written.
+
+The run then finished: **SIGNOFF FAIL**, 21 checks passed and rtl, ir, slack, clocks, electrical and sdc
+failed. routing and drc pass; clocks fails on slew (260 ps at TT on 1,729 of 24,690 clock pins, limit 60 ps)
+and on fab_clk's port-register skew (155 ps, limit 100 ps); ir on 6.17% (VDD) and 6.26% (VSS) at the south
+regfiles; rtl on 2,943 of 26,326 registers and 8 regfile read enables whose next states differ from the RTL
+over random cycles (not yet traced); sdc on the scan_in ports' functional input delay, which no
+[[timing.port]] entry states. Its figures are in runs/signoff.csv. The scan shift simulation passed: 16
+chains of the final netlist, 1,542 shifts, every flop and lockup latch compared.

@@ -17,10 +17,10 @@ carry only the grid.*
 
 The design is **not signed off**. Run R1 took it from a clean checkout of commit 192499f through synthesis,
 placement with 16 scan chains, clock trees, repair, routing with no violation, fill and GDS, and `signoff`
-judged it in both modes at every corner. Timing (setup and hold), clock skew and slew, and IR drop miss their
-targets. `make signoff` was run in that checkout; the sign-off run was started by hand on its GDS once the
-SS views were written, and this README was written while its slowest checks (routing rules, DRC, RTL
-comparison) were still running: their R1 verdicts are not known here, and the B2 verdicts stand in for them.
+judged it in both modes at every corner: **SIGNOFF FAIL**, 21 checks passed (DRC, routing, LVS, equivalence,
+crossings and structure among them) and rtl, ir, slack, clocks, electrical and sdc failed. `make signoff` was
+run in that checkout; the sign-off run (`--record`, figures in runs/signoff.csv) was started by hand on its
+GDS once the SS views were written.
 
 **RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
 sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R1 measured 54.90%.
@@ -38,8 +38,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | parasitics, corners, macros, gatesim | pass | pass |
 | slack | fail: setup -617.6 ps at SS (scan_lockup_14_0 to u_rx_a.inject_sync[0]/SI), 498 endpoints; hold func -107.4 / -74.9 / -62.6 ps and shift -82.9 / -71.7 / -76.9 ps at SS / TT / FF | fail: setup -125 ps SS; hold -22 ps FF func, -53 ps SS shift |
 | electrical | fail: 620 pins over the 320 ps slew limit at SS, worst 669 ps at u_fab_clock_mux's scan-clock input and 630 ps on scan_en pins | fail: scan_mode unbuffered, 1.33 ns |
-| clocks, ir, sdc, constrained, exceptions | not finished when this was written | clocks fail (slew 399 ps at TT), ir fail (6.3%); sdc, constrained, exceptions pass |
-| routing, drc, rtl | not finished when this was written | routing fail (1 spacing, now mended); drc pass on 126 of 630 windows; rtl fail (3,315 registers differ over random cycles) |
+| constrained, exceptions, goals | pass | pass |
+| clocks | fail: clock slew 260 ps at TT on 1,729 of 24,690 pins (limit 60 ps); fab_clk port-register skew 155 ps (limit 100) | fail: slew 399 ps at TT |
+| ir | fail: 6.17% on VDD, 6.26% on VSS at the south regfiles (limit 3%) | fail: 6.3% |
+| sdc | fail: scan_in ports have no stated functional budget (input delay 0 against core_clk) | pass |
+| routing, drc | pass (drc on the windows that the check draws) | routing fail (1 spacing, now mended); drc pass |
+| rtl | fail: 2,943 of 26,326 registers and 8 regfile read enables differ from the RTL over random cycles | fail: 3,315 registers |
 | early (CI, on the stitched global placement) | pass | -- |
 
 The project's own checks on R1's routed database, with the SPEF that flow/views.tcl extracted at each corner:
@@ -51,7 +55,7 @@ The project's own checks on R1's routed database, with the SPEF that flow/views.
 | check_hold, shift | FAIL: -29.0 ps at SS (20), -7.0 at TT (4), -42.4 at FF (142); 17,463 hold buffers, 6.44% of cell area (limit 10%) |
 | check_slvt | PASS: 1.22% of 130,123 cells (limit 28%) |
 | check_utilization | PASS: 54.90% (53 +/- 2) |
-| scan_shift | running when this was written: 16 chains, 1,542 shifts, every flop and lockup latch compared |
+| scan_shift | PASS: 16 chains of the final netlist, 1,542 shifts, every flop and lockup latch compared |
 | xcheck (Icarus four-state) | PASS on the frozen RTL |
 
 Most of R1's functional hold and setup misses lie on scan paths into SI pins across clock domains, which
@@ -67,8 +71,8 @@ are met; the routed design has no global-route overflow.
 Open, each with its figure in signoff/pending: setup at SS and hold in both modes after routing (the timing
 ECO stage, flow/eco.tcl, has not been run on a routed database); slew on the scan_en and scan-clock nets;
 clock skew, insertion delay and clock slew of core_clk and fab_clk; static IR drop; the size, about 111,000
-placed cells against the specification's 48,000 at the smallest accepted RULES; and the R1 verdicts of
-routing, drc, rtl, clocks and ir, which had not come in when this was written.
+placed cells against the specification's 48,000 at the smallest accepted RULES; the functional budget of
+the scan_in ports; and the rtl check's register mismatches, whose cause is not yet traced.
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
@@ -84,12 +88,12 @@ routing, drc, rtl, clocks and ir, which had not come in when this was written.
 | Clock skew per domain, core and fab together | 80 ps | core and fab 214 ps at SS; rxa 22, rxb 13, tx 39 (extracted) | R1, 192499f | no; rx and tx yes |
 | Insertion delay per domain | 350 ps | core and fab 600 ps at SS; rxa 147, rxb 142, tx 201 (extracted) | R1, 192499f | no; rx and tx yes |
 | SLVT share of cells | 28% | 1.22% | R1, 192499f | yes |
-| Static IR drop per rail | 3% | B2: 6.3% VDD, 6.4% VSS | B2 | no |
+| Static IR drop per rail | 3% | 6.17% VDD, 6.26% VSS | R1, 192499f | no |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
 | Placed cells | about 48,000 | 110,923 at RULES = 4 | P7, 192499f | no |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | B2: signoff drc passes (126 of 630 windows drawn); R1 router: 0 violations | B2, R1 | B2 yes, R1 not judged here |
+| DRC | clean | signoff drc passes on the windows it draws; router 0 violations | R1, 192499f | yes |
 | LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R1, 192499f | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
