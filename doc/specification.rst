@@ -1480,8 +1480,12 @@ Power grid
 
 M1 and M2 carry the cell rails. Straps run on M5 and M6, and a mesh of M7, M8
 and M9 straps carries the supply from the block pins on M9. The macros' M4
-supply pins are joined by a macro grid on M5. The supply is fed at points on the
-M9 straps that stand for the chip grid's connections, not over every strap.
+supply pins are joined by a macro grid on M5; over each regfile the macro grid
+adds M6 and M7 straps joined to the M8 mesh, since a regfile draws its 0.8 mW
+through pins 6 um long. Every M9 strap is a block pin, and the sign-off analysis
+feeds the grid over all of them. M8 and M9 carry no signal, so their pitch is
+set by the drop alone: at 32.4 um, run R1's layout dropped 6.2% at the regfiles,
+with up to 4 mA running 12 um along an M8 strap to the next M9 strap.
 
 =====  =========  =========  ==========================================
 Layer  Width, um  Pitch, um  Use
@@ -1491,9 +1495,11 @@ M2     0.018      0.54       Cell rails
 M5     0.12       5.4        Straps
 M6     0.288      5.4        Straps
 M7     0.544      21.6       Mesh
-M8     1.6        32.4       Mesh
-M9     1.6        32.4       Mesh and block pins
+M8     1.6        10.8       Mesh
+M9     1.6        10.8       Mesh and block pins
 M5     0.12       2.7        Macro grid over each macro, to its M4 pins
+M6     0.288      2.7        Macro grid over each regfile
+M7     0.544      3.0        Macro grid over each regfile, to M8
 =====  =========  =========  ==========================================
 
 

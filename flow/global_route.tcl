@@ -51,7 +51,16 @@ report_corners $report_dir/route/slack_grt_before.txt
 # usage (GRT-0229, usage 65535), and a second global route in the same session kept the old routes of moved
 # cells, so the routing stage routes the repaired design afresh.
 set_dont_use $repair_dont_use
+
+# Free scan_en and scan_mode for electrical repair: both modes hold them by case analysis, and repair leaves a
+# net under a constant as it is, so placement's buffer trees on them went unrepaired after the clock muxes
+# moved and the trees grew (run R1: 630 ps of slew at scan_en pins, 669 ps at a clock mux's select input).
+# The case analysis comes back before timing repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 2000
 repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps
 detailed_placement

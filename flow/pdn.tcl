@@ -30,9 +30,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grid: M5 straps across each macro's M4 supply pins, joined to the M6 straps
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} \
+# macro grids: M5 straps across each macro's M4 supply pins, joined to the M6 straps. A regfile draws its
+# 0.8 mW through pins 6 um long between the core grid's M7 straps 21.6 um apart: its grid adds M6 and M7 straps
+# over the macro, joined to the M8 straps, so that its current rises next to it (static drop 6.2% -> 1.6% on
+# run R1's layout with the M8 and M9 pitch below).
+define_pdn_grid -name regfiles -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} \
   -orient {R0 MY}
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing $m5_spacing -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid regfiles -layer M6 -width $m6_width -spacing $m6_spacing -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid regfiles -layer M7 -width $m7_width -spacing 0.5 -pitch 3.0 -offset 0.8
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfiles -layers {M7 M8}
+
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -orient {R0 MY}
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch 2.7 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

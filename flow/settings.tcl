@@ -58,9 +58,11 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 21.6
 set m8_width 1.6
-set m8_pitch 32.4
+# M8 and M9 carry no signal: at 10.8 um they bring the feed within 5.4 um of any point (run R1 drew up to
+# 4 mA along 12 um of M8 to the next M9 strap)
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 32.4
+set m9_pitch 10.8
 
 # placement
 set place_density 0.62
