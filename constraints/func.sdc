@@ -60,9 +60,11 @@ set_false_path -hold -from $reset_ports
 set_case_analysis 0 [get_ports scan_clk]
 
 # Scan data ports carry nothing in functional mode. They are timed as core_clk ports with the whole period inside
-# the block; shift.sdc gives them their real budget.
-set_input_delay 0 -clock core_clk $scan_inputs
-set_output_delay 0 -clock core_clk $scan_outputs
+# the block, counted from the registers' mean clock arrival like every other port; shift.sdc gives them their
+# real budget.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside 0 $scan_inputs
+set_output_delay {*}$outside 0 $scan_outputs
 
 # Bound the scan chains' paths from the scan inputs and from the lockup latches to 1.0 ns, like every other
 # crossing, with no hold check: scan_en holds every scan flop on its D input here, and these paths enter flops

@@ -18,8 +18,10 @@ set clock_domains {
 set balanced_clocks {core_clk fab_clk}
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_cluster_size 50
-set cts_cluster_diameter 100
+# Leaf clusters of at most 25 sinks within 50 um: run R1's clusters of 50 within 100 um gave 64 to 260 ps of
+# slew at TT on 1,733 register clock pins, all on BUFx16f leaf nets, against sign-off's 60 ps
+set cts_cluster_size 25
+set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set balance_buffer BUFx4_ASAP7_75t_L
 set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL}

@@ -85,6 +85,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next; each is open while its launching clock is low"
 
+# scan data ports in functional mode: they carry nothing, and the whole period lies inside the block
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # scan shift: every port is timed against scan_clk with 4,000 ps of the 10,000 ps period outside
 [[timing.port]]
 name = ["scan_in*", "scan_en", "scan_mode", "rxa_*", "rxb_*", "cfg_t*", "evt_tready", "rst_*"]
