@@ -30,8 +30,8 @@ own-checks: backend-checks
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json
 
-# Full sign-off from a clean checkout: GDS and views of the routed database, then the command and the own
-# checks. The timing ECO (make eco) is not yet part of it.
+# Full sign-off from a clean checkout: GDS and views of the routed database after the timing ECO, then the
+# command and the own checks
 signoff: gds views
 	signoff run $(CONFIG) --record -j $(SIGNOFF_J) --out build/signoff/fcj; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status

@@ -12,11 +12,11 @@ CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 
 cts: $(FLOW_BUILD)/5_cts.odb
 global-route: $(FLOW_BUILD)/6_1_grt.odb
-route: $(FLOW_BUILD)/6_final.odb
+route: $(FLOW_BUILD)/6_2_route.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef \
   $(foreach mode,func shift,$(VIEWS)/fcj_$(mode)_$(corner).lib))
-eco: $(FLOW_BUILD)/7_eco.odb
+eco: $(FLOW_BUILD)/6_final.odb
 
 # clock trees, one per domain, with core_clk and fab_clk balanced together
 $(FLOW_BUILD)/.cts.md5: $(FLOW_BUILD)/4_place.odb FORCE
@@ -42,12 +42,23 @@ $(FLOW_BUILD)/.grt.md5: $(FLOW_BUILD)/5_cts.odb FORCE
 $(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/.grt.md5
 	$(call run_stage,6_1_grt,$(BACKEND_OPENROAD) flow/global_route.tcl)
 
-# antennas, detailed route and fill
+# antennas and detailed route
 $(FLOW_BUILD)/.route.md5: $(FLOW_BUILD)/6_1_grt.odb FORCE
 	$(call input_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/route.tcl $(BACKEND_COMMON))
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.route.md5
+$(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/.route.md5
 	$(call run_stage,6_route,$(BACKEND_OPENROAD) flow/route.tcl)
+
+# timing ECO on the routed database with its extracted parasitics, func then shift, each routing what it
+# changed; the shift session fills and writes the final database
+$(FLOW_BUILD)/.eco.md5: $(FLOW_BUILD)/6_2_route.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/.eco.md5
+	$(call run_stage,6_3_eco_func,env ECO_MODE=func $(BACKEND_OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/6_3_eco.odb
+	$(call run_stage,6_4_eco_shift,env ECO_MODE=shift $(BACKEND_OPENROAD) flow/eco.tcl)
 
 # GDS with the platform's layer map, cells kept as instances
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -73,16 +84,6 @@ $(VIEWS)/fcj_%.spef $(VIEWS)/fcj_func_%.lib: $(FLOW_BUILD)/.views.md5
 
 $(VIEWS)/fcj_shift_%.lib: $(VIEWS)/fcj_%.spef
 	$(call run_stage,7_views_shift_$*,env VIEW_CORNER=$* VIEW_MODE=shift $(BACKEND_OPENROAD) flow/views.tcl)
-
-# timing ECO on the routed database, func then shift, with its own checkpoints
-$(FLOW_BUILD)/.eco.md5: $(FLOW_BUILD)/6_final.odb $(VIEWS)/fcj_ss.spef $(VIEWS)/fcj_ff.spef FORCE
-	$(call input_stamp,$(FLOW_BUILD)/6_final.odb $(VIEWS)/fcj_ss.spef $(VIEWS)/fcj_ff.spef flow/eco.tcl $(BACKEND_COMMON))
-
-$(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/.eco.md5
-	$(call run_stage,8_eco_func,env ECO_MODE=func $(BACKEND_OPENROAD) flow/eco.tcl)
-
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_1_eco.odb
-	$(call run_stage,8_eco_shift,env ECO_MODE=shift $(BACKEND_OPENROAD) flow/eco.tcl)
 
 # own checks of the targets that sign-off does not measure, on the final database with its parasitics
 backend-checks: views

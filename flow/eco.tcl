@@ -1,21 +1,27 @@
 # Timing ECO on the routed database
 
-# One session a mode: func repairs setup and hold on 6_final.odb, then shift repairs hold on its result
+# One session a mode, at SS and FF, each on parasitics extracted from its own input:
+#   func:  6_2_route.odb -> 6_3_eco.odb   electrical repair (scan_en and scan_mode freed), setup, then hold
+#   shift: 6_3_eco.odb   -> 6_final.odb   hold, then fill
+# Each session routes only the nets that its changes touched, on the routing's layers.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
-set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_final.odb" : "$build_dir/7_1_eco.odb"}]
-set eco_output [expr {$eco_mode eq "func" ? "$build_dir/7_1_eco" : "$build_dir/7_eco"}]
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/views"}]
+# hold margin at SS and FF, for TT, which sign-off checks and this session does not load
+set eco_hold_margin_ps 5
+set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
+set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_final"}]
 read_db $eco_input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir/eco
 
-# extracted parasitics of each corner, and the mode's constraints against the built trees; nets that an
-# earlier pass changed are estimated
+# Extract the routed wires with the kit's rules file, as the views do; the same RC serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $report_dir/eco/input_$eco_mode.spef
 foreach corner $session_corners {
-  read_spef -corner $corner $spef_dir/${design_top}_$corner.spef
+  read_spef -corner $corner $report_dir/eco/input_$eco_mode.spef
 }
 set ::clock_tree_built 1
 read_mode_sdc $eco_mode
@@ -43,6 +49,7 @@ proc report_corners {file_name} {
   puts [read [open $file_name]]
 }
 report_corners $report_dir/eco/slack_${eco_mode}_before.txt
+tee -quiet -file $report_dir/eco/electrical_${eco_mode}_before.txt {report_check_types -max_slew -max_capacitance -violators}
 
 # Record every instance, its master and place, and every net's pins, to find what the repair touched
 set before_insts {}
@@ -62,7 +69,8 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# repair the remaining setup, then hold, misses on the extracted layout, on the routing's own layers
+# Repair on the routing's own layers. Nets that the repair changes are estimated from global routes until
+# they are routed again.
 remove_fillers
 set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
@@ -71,9 +79,15 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental
 set_dont_use $repair_dont_use
 if {$eco_mode eq "func"} {
+  # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_timing -hold -hold_margin 0 -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 
 # Let only new and resized cells move while the changes are legalized
 set held {}
@@ -92,6 +106,12 @@ foreach inst $held {
 
 # Rip up every net whose pins changed or whose cells moved, and route them again
 set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_insts [$inst getName]]} {
+    incr added
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -113,24 +133,32 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "ECO: $changed nets to route again"
+puts "ECO: $added cells added, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
+report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
 detailed_route -output_drc $report_dir/eco/drc_$eco_mode.rpt -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $report_dir/eco/drc_$eco_mode.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/eco/drc_$eco_mode.rpt]]]
 }
-
-# fill again and write the checkpoint
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $eco_output.odb
-write_def $eco_output.def
+puts "ECO route violations: $violations"
 set summary [open $report_dir/eco/summary_$eco_mode.txt w]
+puts $summary "cells_added $added"
 puts $summary "nets_rerouted $changed"
 puts $summary "drc_violations $violations"
 close $summary
 if {$violations} {
+  write_db $eco_output.failed.odb
   error "ECO route left $violations violations"
+}
+
+# the last session fills every free site, keeping the taps, and writes the final database and DEF
+if {$eco_mode eq "shift"} {
+  filler_placement $fill_cells
+}
+global_connect
+check_placement -verbose
+write_db $eco_output.odb
+if {$eco_mode eq "shift"} {
+  write_def $eco_output.def
 }

@@ -1,4 +1,4 @@
-# Detailed route and fill
+# Detailed route
 
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
@@ -72,25 +72,17 @@ if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   check_antennas -report_file $report_dir/route/antenna.rpt
 }
 
-# count the router's remaining violations and save the routed database
+# count the router's remaining violations and save the routed database; the ECO stage fills it
 set violations 0
 if {[file exists $report_dir/route/drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/route/drc.rpt]]]
 }
 puts "Detailed route violations: $violations"
-write_db $build_dir/6_2_route.odb
-
-# fill every free site, keeping the taps
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# write the final database and DEF
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
 set summary [open $report_dir/route/summary.txt w]
 puts $summary "drc_violations $violations"
 close $summary
 if {$violations} {
+  write_db $build_dir/6_2_route.failed.odb
   error "detailed route left $violations violations"
 }
+write_db $build_dir/6_2_route.odb
