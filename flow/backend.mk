@@ -16,7 +16,7 @@ route: $(FLOW_BUILD)/6_2_route.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef \
   $(foreach mode,func shift,$(VIEWS)/fcj_$(mode)_$(corner).lib))
-eco: $(FLOW_BUILD)/6_final.odb
+eco: $(FLOW_BUILD)/6_4_eco.odb
 
 # clock trees, one per domain, with core_clk and fab_clk balanced together
 $(FLOW_BUILD)/.cts.md5: $(FLOW_BUILD)/4_place.odb FORCE
@@ -47,18 +47,24 @@ $(FLOW_BUILD)/.route.md5: $(FLOW_BUILD)/6_1_grt.odb FORCE
 	$(call input_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/route.tcl $(BACKEND_COMMON))
 
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/.route.md5
-	$(call run_stage,6_route,$(BACKEND_OPENROAD) flow/route.tcl)
+	$(call run_stage,6_2_route,env ROUTE_PASS=first $(BACKEND_OPENROAD) flow/route.tcl)
 
-# timing ECO on the routed database with its extracted parasitics, func then shift, each routing what it
-# changed; the shift session fills and writes the final database
+# timing ECO on the routed database with its extracted parasitics, func then shift; the routing stage then
+# routes the repaired netlist afresh, fills it and writes the final database
 $(FLOW_BUILD)/.eco.md5: $(FLOW_BUILD)/6_2_route.odb FORCE
 	$(call input_stamp,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/.eco.md5
 	$(call run_stage,6_3_eco_func,env ECO_MODE=func $(BACKEND_OPENROAD) flow/eco.tcl)
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/6_3_eco.odb
+$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_eco.odb
 	$(call run_stage,6_4_eco_shift,env ECO_MODE=shift $(BACKEND_OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/.final.md5: $(FLOW_BUILD)/6_4_eco.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_4_eco.odb flow/route.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.final.md5
+	$(call run_stage,6_5_route_final,env ROUTE_PASS=final $(BACKEND_OPENROAD) flow/route.tcl)
 
 # GDS with the platform's layer map, cells kept as instances
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -1,27 +1,34 @@
 # Timing ECO on the routed database
 
-# One session a mode, at SS and FF, each on parasitics extracted from its own input:
-#   func:  6_2_route.odb -> 6_3_eco.odb   electrical repair (scan_en and scan_mode freed), setup, then hold
-#   shift: 6_3_eco.odb   -> 6_final.odb   hold, then fill
-# Each session routes only the nets that its changes touched, on the routing's layers.
+# One session a mode, at SS and FF, on the parasitics extracted from the routed database:
+#   func:  6_2_route.odb -> 6_3_eco.odb   extraction; electrical repair (scan_en and scan_mode freed), setup, hold
+#   shift: 6_3_eco.odb   -> 6_4_eco.odb   hold, on the func session's extraction; every signal wire removed
+# The routing stage then routes the repaired netlist afresh (6_final). Routing only the touched nets on the
+# routed database failed: after global_route -start_incremental and -end_incremental, detailed_route found
+# 14,928 nets whose existing wires left their new guides ("checkConnectivity break", "pin not visited")
+# and stopped after its first pass, on run R1's layout.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
 # hold margin at SS and FF, for TT, which sign-off checks and this session does not load
 set eco_hold_margin_ps 5
 set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
-set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_final"}]
+set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_4_eco"}]
 read_db $eco_input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir/eco
 
-# Extract the routed wires with the kit's rules file, as the views do; the same RC serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $report_dir/eco/input_$eco_mode.spef
+# Extract the routed wires with the kit's rules file, as the views do; the same RC serves both corners. The
+# shift session reads the func session's extraction: nets that the func session changed have no parasitics.
+set spef_file $report_dir/eco/routed.spef
+if {$eco_mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef_file
+}
 foreach corner $session_corners {
-  read_spef -corner $corner $report_dir/eco/input_$eco_mode.spef
+  read_spef -corner $corner $spef_file
 }
 set ::clock_tree_built 1
 read_mode_sdc $eco_mode
@@ -69,14 +76,8 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Repair on the routing's own layers. Nets that the repair changes are estimated from global routes until
-# they are routed again.
+# Repair with the routing's cells
 remove_fillers
-set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set_dont_use $repair_dont_use
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
@@ -104,7 +105,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Rip up every net whose pins changed or whose cells moved, and route them again
+# Remove the wires of every net whose pins changed or whose cells moved
 set changed 0
 set added 0
 foreach inst [$block getInsts] {
@@ -133,32 +134,22 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "ECO: $added cells added, $changed nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
+puts "ECO: $added cells added, $changed nets touched"
 report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
-detailed_route -output_drc $report_dir/eco/drc_$eco_mode.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $report_dir/eco/drc_$eco_mode.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/eco/drc_$eco_mode.rpt]]]
-}
-puts "ECO route violations: $violations"
 set summary [open $report_dir/eco/summary_$eco_mode.txt w]
 puts $summary "cells_added $added"
-puts $summary "nets_rerouted $changed"
-puts $summary "drc_violations $violations"
+puts $summary "nets_touched $changed"
 close $summary
-if {$violations} {
-  write_db $eco_output.failed.odb
-  error "ECO route left $violations violations"
-}
 
-# the last session fills every free site, keeping the taps, and writes the final database and DEF
+# The shift session removes every signal wire, so that the routing stage routes the repaired netlist afresh
 if {$eco_mode eq "shift"} {
-  filler_placement $fill_cells
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 global_connect
 check_placement -verbose
 write_db $eco_output.odb
-if {$eco_mode eq "shift"} {
-  write_def $eco_output.def
-}

@@ -1,10 +1,17 @@
-# Detailed route
+# Global and detailed route
+#
+# ROUTE_PASS first:  6_1_grt.odb -> 6_2_route.odb, the layout that the timing ECO extracts and repairs
+# ROUTE_PASS final:  6_4_eco.odb -> 6_final.odb and .def, the ECO's netlist routed afresh, then filled
 
+set route_pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "first"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
-read_db $build_dir/6_1_grt.odb
+set route_input [expr {$route_pass eq "first" ? "$build_dir/6_1_grt.odb" : "$build_dir/6_4_eco.odb"}]
+set route_output [expr {$route_pass eq "first" ? "$build_dir/6_2_route" : "$build_dir/6_final"}]
+read_db $route_input
 set block [ord::get_db_block]
-file mkdir $report_dir/route
+set report_dir $report_dir/route_$route_pass
+file mkdir $report_dir
 
 # functional constraints against the built trees
 set ::clock_tree_built 1
@@ -42,47 +49,55 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # global route of the repaired design
-file delete -force $report_dir/route/congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/route/congestion.rpt
+file delete -force $report_dir/congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
-report_corners $report_dir/route/slack_grt.txt
+report_corners $report_dir/slack_grt.txt
 
 # Stop where congestion remains: detailed routing starts only from a global route without overflow
 set congested 0
-if {[file exists $report_dir/route/congestion.rpt]} {
-  set congested [regexp -all -line {^violation type} [read [open $report_dir/route/congestion.rpt]]]
+if {[file exists $report_dir/congestion.rpt]} {
+  set congested [regexp -all -line {^violation type} [read [open $report_dir/congestion.rpt]]]
 }
 puts "Congested global-route cells: $congested"
 if {$congested} {
-  error "global route left $congested congested cells, see $report_dir/route/congestion.rpt"
+  error "global route left $congested congested cells, see $report_dir/congestion.rpt"
 }
 
 # detailed route
 proc route_details {} {
-  detailed_route -output_drc $::report_dir/route/drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::report_dir/drc.rpt -droute_end_iter 64 -verbose 1
 }
 route_details
 
 # Check antennas on the routed wires, and repair and route again only where the check finds any: the kit's
 # technology LEF states no antenna rules. On global routes alone the check ran past five minutes.
-set antenna_nets [check_antennas -report_file $report_dir/route/antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/antenna.rpt]
 if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   repair_antennas -iterations 5
   route_details
-  check_antennas -report_file $report_dir/route/antenna.rpt
+  check_antennas -report_file $report_dir/antenna.rpt
 }
 
-# count the router's remaining violations and save the routed database; the ECO stage fills it
+# count the router's remaining violations and save the routed database
 set violations 0
-if {[file exists $report_dir/route/drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/route/drc.rpt]]]
+if {[file exists $report_dir/drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/drc.rpt]]]
 }
 puts "Detailed route violations: $violations"
-set summary [open $report_dir/route/summary.txt w]
+set summary [open $report_dir/summary.txt w]
 puts $summary "drc_violations $violations"
 close $summary
 if {$violations} {
-  write_db $build_dir/6_2_route.failed.odb
+  write_db $route_output.failed.odb
   error "detailed route left $violations violations"
 }
-write_db $build_dir/6_2_route.odb
+
+# the final pass fills every free site, keeping the taps, and writes the DEF for the GDS
+if {$route_pass eq "final"} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_def $route_output.def
+}
+write_db $route_output.odb
