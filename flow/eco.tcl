@@ -10,8 +10,9 @@
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
-# hold margin at SS and FF, for TT, which sign-off checks and this session does not load
-set eco_hold_margin_ps 5
+# Hold margin at SS and FF: sign-off also checks TT, which this session does not load, and the routing pass
+# after the ECO lays every wire anew
+set eco_hold_margin_ps 10
 set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
 set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_4_eco"}]
 read_db $eco_input
@@ -33,6 +34,14 @@ foreach corner $session_corners {
 set ::clock_tree_built 1
 read_mode_sdc $eco_mode
 set_propagated_clock [all_clocks]
+if {$eco_mode eq "shift"} {
+  # OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so with scan_en at 1 every gated
+  # register is untimed here while sign-off times it (run R1: shift hold -82.9 ps at SS in sign-off, no path
+  # here). Free scan_en in this session: the gates then pass scan_clk, and both the D and SI paths are timed.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock scan_clk [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 source $platform_dir/setRC.tcl
 
 # Report worst slack and failing endpoints at each corner

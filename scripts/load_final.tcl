@@ -17,3 +17,10 @@ set ::clock_tree_built 1
 puts "check: reading the $check_mode constraints"
 read_mode_sdc $check_mode
 set_propagated_clock [all_clocks]
+if {$check_mode eq "shift"} {
+  # OpenSTA passes no clock edge through an ICG whose SE pin is held at 1: free scan_en, so that the gated
+  # registers are timed in shift mode as sign-off times them
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock scan_clk [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
