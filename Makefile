@@ -31,10 +31,11 @@ own-checks: backend-checks
 	scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json
 
 # Full sign-off from a clean checkout: GDS and views of the routed database after the timing ECO, then the
-# command and the own checks
+# command and the own checks side by side, since both only read the final results
 signoff: gds views
-	signoff run $(CONFIG) --record -j $(SIGNOFF_J) --out build/signoff/fcj; status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(CONFIG) --record -j $(SIGNOFF_J) --out build/signoff/fcj > build/signoff.log 2>&1 & pid=$$!; \
+	  status=0; $(MAKE) own-checks || status=1; \
+	  wait $$pid || status=1; cat build/signoff.log; exit $$status
 
 clean: clean-flow
 	rm -rf build/signoff build/model
