@@ -4,7 +4,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/fcj.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all test ci early model signoff own-checks clean
+.PHONY: all test ci early model signoff own-checks image clean
 
 all: place
 
@@ -36,6 +36,10 @@ signoff: gds views
 	signoff run $(CONFIG) --record -j $(SIGNOFF_J) --out build/signoff/fcj > build/signoff.log 2>&1 & pid=$$!; \
 	  status=0; $(MAKE) own-checks || status=1; \
 	  wait $$pid || status=1; cat build/signoff.log; exit $$status
+
+# the README's layout picture, from the final database
+image: $(FLOW_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 
 clean: clean-flow
 	rm -rf build/signoff build/model
