@@ -26,9 +26,12 @@ model:
 	$(MAKE) -C model
 
 # own short checks of what signoff does not measure
-own-checks: backend-checks
-	scripts/xcheck.sh
-	scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json
+own-checks: views
+	@status=0; \
+	  $(MAKE) backend-checks || status=1; \
+	  scripts/xcheck.sh || status=1; \
+	  scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json || status=1; \
+	  exit $$status
 
 # Full sign-off from a clean checkout: GDS and views of the routed database after the timing ECO, then the
 # command and the own checks side by side, since both only read the final results

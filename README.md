@@ -112,7 +112,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, and `signoff run --early` on the stitched database | about 35 min |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
-| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift), a second detailed route of the repaired netlist with fill, GDS and views, then `signoff run --record` and the project's own checks | about 5 hours |
+| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift), a second detailed route of the repaired netlist with fill, GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 hours (run R2) |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
