@@ -128,3 +128,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 19,775
+   * - P8
+     - commits 5cff95d and 77d4239 (record in R2)
+     - placement
+     - 110,926
+     - -107.6 / met
+     - -10.8
+     - --
+     - 0 (estimate)
+     - --
+     - 18,071
+   * - `R2 <r2_release.rst>`_
+     - commits 5cff95d to 5d39819, one clone, no stage rerun
+     - GDS and sign-off, after the timing ECO and a second route
+     - 137,872 routed (taps, fill and decap excluded)
+     - -110.7 / -65.6 (signoff, SS)
+     - --
+     - -27.9 (FF, both modes, signoff)
+     - 0
+     - 0 (router)
+     - 20,318

@@ -8,98 +8,106 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Routed design of run R1 (commit 192499f, from a clean checkout). The exchange table's four macro pairs are
-flush with the north edge, the counters macro 2.16 um under way 2, the hold pairs at the west and east edges,
-the regfile pairs over their ports in the south band, and the keep-out at the south-west corner. M8 and M9
-carry only the grid.*
+*Routed design of run R2 (commits 5cff95d to 5d39819), signal wires only (`make image`). The exchange table's
+four macro pairs are flush with the north edge, the counters macro 2.16 um under way 2, the hold pairs at the
+west and east edges, the regfile pairs over their ports in the south band, and the keep-out at the south-west
+corner. M8 and M9 carry only the grid, which is left out of the picture.*
 
 ## Status
 
-The design is **not signed off**. Run R1 took it from a clean checkout of commit 192499f through synthesis,
-placement with 16 scan chains, clock trees, repair, routing with no violation, fill and GDS, and `signoff`
-judged it in both modes at every corner: **SIGNOFF FAIL**, 21 checks passed (DRC, routing, LVS, equivalence,
-crossings and structure among them) and rtl, ir, slack, clocks, electrical and sdc failed. `make signoff` was
-run in that checkout; the sign-off run (`--record`, figures in runs/signoff.csv) was started by hand on its
-GDS once the SS views were written.
+The design is **not signed off**. Run R2 ran `make signoff` in one clone of the repository, without a hand
+step: synthesis, placement with 16 scan chains, clock trees, repair at global route, a first detailed route,
+the timing ECO on that route's extracted parasitics in both modes, a second detailed route of the repaired
+netlist with no violation, fill, GDS and views, then `signoff` in both modes at every corner and the own
+checks. The clone was brought from commit 5cff95d to 5d39819 between stages; each commit changed only stages
+that had not yet begun ([runs/r2_release.rst](runs/r2_release.rst)). Two own checks, the four-state run and
+the scan shift, were then run by hand with the commands of `make own-checks`, whose rule stopped at the first
+failing check in that run (mended in commit 7a2a55a).
+
+`signoff` on R2: **SIGNOFF FAIL**, 21 checks passed; ir and sdc failed only because their pending rows had
+become void (both pass: static drop 1.63%, scan port budgets stated) and those rows are now removed, so the
+configuration as committed stands **open** on rtl, slack, clocks and electrical, each with its row in
+[signoff/pending](signoff/pending). Figures: runs/signoff.csv (`--record`).
 
 **RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
-sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R1 measured 54.90%.
+sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R2 measured 56.01%, over
+the band, after the timing ECO added 4,231 cells.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ### What `signoff` has judged
 
-| Check | Run R1, commit 192499f | Run B2 trial, RTL of cc8be75 |
+| Check | Run R2, commits 5cff95d to 5d39819 | Run R1, commit 192499f |
 |---|---|---|
 | design, bench (12 runs), coverage | pass; `FIGURE line_rate_pct 100` | pass |
-| mutants | pass in CI: 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14) | -- |
-| size, placement, grid, lvs, equiv, power | pass | pass |
-| structure | pass (16 chains, 4 lockup latches listed) | fail: no chains |
-| crossings | pass (entries in signoff/fcj.toml) | fail: no entries |
-| parasitics, corners, macros, gatesim | pass | pass |
-| slack | fail: setup -617.6 ps at SS (scan_lockup_14_0 to u_rx_a.inject_sync[0]/SI), 498 endpoints; hold func -107.4 / -74.9 / -62.6 ps and shift -82.9 / -71.7 / -76.9 ps at SS / TT / FF | fail: setup -125 ps SS; hold -22 ps FF func, -53 ps SS shift |
-| electrical | fail: 620 pins over the 320 ps slew limit at SS, worst 669 ps at u_fab_clock_mux's scan-clock input and 630 ps on scan_en pins | fail: scan_mode unbuffered, 1.33 ns |
+| mutants | pass: 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14) | pass |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim | pass; power 165.6 mW | pass |
+| structure, crossings | pass (16 chains, 4 lockup latches listed; crossings in signoff/fcj.toml) | pass |
 | constrained, exceptions, goals | pass | pass |
-| clocks | fail: clock slew 260 ps at TT on 1,729 of 24,690 pins (limit 60 ps); fab_clk port-register skew 155 ps (limit 100) | fail: slew 399 ps at TT |
-| ir | fail: 6.17% on VDD, 6.26% on VSS at the south regfiles (limit 3%) | fail: 6.3% |
-| sdc | fail: scan_in ports have no stated functional budget (input delay 0 against core_clk) | pass |
-| routing, drc | pass (drc on the windows that the check draws) | routing fail (1 spacing, now mended); drc pass |
-| rtl | fail: 2,943 of 26,326 registers and 8 regfile read enables differ from the RTL over random cycles | fail: 3,315 registers |
-| early (CI, on the stitched global placement) | pass | -- |
+| routing, drc | pass, 0 router violations | pass |
+| ir | pass: 1.63% (11.4 mV) | fail: 6.17% / 6.26% |
+| sdc | pass | fail: scan_in functional budget |
+| clocks | open: clock slew 162 ps at TT on 115 of 24,690 pins (limit 60 ps); port-register skew passes (71 ps) | fail: slew 260 ps on 1,729 pins; fab port skew 155 ps |
+| electrical | open: 289 pins over 320 ps at SS, worst 640 ps on the scan clock's balance buffers | fail: 620 pins, worst 669 ps |
+| slack | open: setup -110.7 ps at SS (624 endpoints; TT +82.5, FF +184.8 ps); hold -3.8 / -16.4 / -27.9 ps at SS / TT / FF in both modes (1 / 5 / 188 endpoints) | fail: setup -617.6 ps; hold func -107.4 / -74.9 / -62.6 ps, shift -82.9 / -71.7 / -76.9 ps |
+| rtl | open: 2,911 of 26,326 registers and 8 regfile read enables not paired with the RTL (merged registers kept under another alias; see the pending row) | fail: 2,943 registers |
+| early (CI, on the stitched global placement) | pass | pass |
 
-The project's own checks on R1's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+The project's own checks on R2's routed database, with the SPEF that flow/views.tcl extracted at each corner:
 
-| Own check | Result on R1 |
-|---|---|
-| check_clock_tree | FAIL: core and fab skew 214 ps, insertion 600 ps at SS (201 / 500 at TT, 197 / 450 at FF); rxa 22, rxb 13, tx 39 ps of skew, at most 201 ps of insertion |
-| check_hold, func | FAIL: -107.4 ps at SS (42 endpoints), -74.9 at TT (238), -62.6 at FF (1,386) |
-| check_hold, shift | FAIL: -29.0 ps at SS (20), -7.0 at TT (4), -42.4 at FF (142); 17,463 hold buffers, 6.44% of cell area (limit 10%) |
-| check_slvt | PASS: 1.22% of 130,123 cells (limit 28%) |
-| check_utilization | PASS: 54.90% (53 +/- 2) |
-| scan_shift | PASS: 16 chains of the final netlist, 1,542 shifts, every flop and lockup latch compared |
-| xcheck (Icarus four-state) | PASS on the frozen RTL |
+| Own check | Result on R2 | R1 |
+|---|---|---|
+| check_clock_tree | FAIL: core and fab skew 290 ps, insertion 582 ps at SS (255 / 484 at TT, 237 / 435 at FF); rxa 16, rxb 9, tx 27 ps of skew, at most 191 ps of insertion | FAIL: 214 / 600 ps |
+| check_hold, func and shift | FAIL: -3.8 / -16.4 / -27.9 ps at SS / TT / FF (1 / 5 / 188 endpoints); 24,489 hold buffers, 8.71% of cell area (limit 10%) | FAIL: func -107.4 ps, shift -42.4 ps |
+| check_slvt | PASS: 1.67% of 137,872 cells (limit 28%) | PASS: 1.22% |
+| check_utilization | FAIL: 56.01% (53 +/- 2) | PASS: 54.90% |
+| scan_shift | PASS: 16 chains of the final netlist, every flop and lockup latch compared | PASS |
+| xcheck (Icarus four-state) | PASS: no unknown control output in 824 samples after reset | PASS |
 
-Most of R1's functional hold and setup misses lie on scan paths into SI pins across clock domains, which
-R1's func.sdc still timed as functional paths; commit 3792294 bounds them to 1.0 ns with no hold check, as
-for every other crossing, and has passed CI's early sign-off but not a full run.
+The shift-mode hold check now frees scan_en (scripts/load_final.tcl): with scan_en held at 1, OpenSTA passes
+no clock edge through the ICGs, and R1's own check missed the gated registers that `signoff` failed.
 
-Closed: the review's findings DR-1 to DR-12 and the second review's cases SR-1 to SR-6 each have a fix and a
-bench run, Murphi model or CI check that covers it, and doc/design_review.rst marks the parts of a row that are
-still open (SPEC-6, the event stream's capacity, has no fix yet); the floorplan, keep-out, pin sides, macro
-orientations, layers and scan swap pass the CI floorplan check; the bench passes at RULES = 4; the mutant bars
-are met; the routed design has no global-route overflow.
+Closed since R1: static IR drop (M8 and M9 at a 10.8 um pitch and a regfile macro grid up to M8), the scan
+ports' functional budget, the fab_clk port-register skew, the timing ECO as a scripted stage of `make signoff`
+(flow/eco.tcl), and R1's hand restarts. Closed earlier: the review's findings DR-1 to DR-12 and the second
+review's cases SR-1 to SR-6 each have a fix and a bench run, Murphi model or CI check that covers it, and
+doc/design_review.rst marks the parts of a row that are still open (SPEC-6, the event stream's capacity, has
+no fix yet); the floorplan, keep-out, pin sides, macro orientations, layers and scan swap pass the CI
+floorplan check; the bench passes at RULES = 4; the mutant bars are met; the routed design has no
+global-route overflow.
 
-Open, each with its figure in signoff/pending: setup at SS and hold in both modes after routing (the timing
-ECO stage, flow/eco.tcl, has not been run on a routed database); slew on the scan_en and scan-clock nets;
-clock skew, insertion delay and clock slew of core_clk and fab_clk; static IR drop; the size, about 111,000
-placed cells against the specification's 48,000 at the smallest accepted RULES; the functional budget of
-the scan_in ports; and the rtl check's register mismatches, whose cause is not yet traced.
+Open, each with its figure in signoff/pending: setup at SS (core_clk -110.7 ps from the context engine's way
+and stage-2 entry registers, fab_clk -65.6 ps from the core reset synchronizer into the event output
+registers, tx_clk -26.4 ps) and the last hold misses (-27.9 ps at FF), which the second
+route brought back after the ECO had closed them on the first route's parasitics; clock slew at 115 clock pins
+and the core and fab trees' skew and insertion delay; slew on the scan clock's balance buffers, the fab tree's
+upper nets and some context-engine nets; utilization 56.01% after the ECO; the size, about 111,000 placed cells
+against the specification's 48,000 at the smallest accepted RULES; placed WNS on core_clk (-107.6 ps against
+-50); and the rtl check's unpaired registers.
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | B2: signoff setup WNS -125 ps at SS (routed, extracted); R1: -664 ps at global route, all on scan SI paths | B2, R1 | no |
-| Placed timing, core_clk | WNS no worse than -50 ps | -136.9 ps, TNS -14.7 ns, 494 endpoints | P7, 192499f | no |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met at placement but for scan paths now cut in func.sdc | P7, 192499f | open |
-| Hold, both modes, SS, TT, FF | met | R1 own check: func -107.4 / -74.9 / -62.6 ps, shift -29.0 / -7.0 / -42.4 ps at SS / TT / FF | R1, 192499f | no |
-| Hold buffers | 10% of cell area | 6.44% routed | R1, 192499f | yes |
-| Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | B2, CI | yes |
-| PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | B2, CI | yes |
-| AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes | B2, CI | yes |
-| Utilization (routed) | 53% | 54.90% | R1, 192499f | yes, within 2 points |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 214 ps at SS; rxa 22, rxb 13, tx 39 (extracted) | R1, 192499f | no; rx and tx yes |
-| Insertion delay per domain | 350 ps | core and fab 600 ps at SS; rxa 147, rxb 142, tx 201 (extracted) | R1, 192499f | no; rx and tx yes |
-| SLVT share of cells | 28% | 1.22% | R1, 192499f | yes |
-| Static IR drop per rail | 3% | 6.17% VDD, 6.26% VSS | R1, 192499f | no |
+| Core clock at SS | 1.0 GHz, setup met | signoff setup WNS -110.7 ps at SS, 624 endpoints (TT +82.5, FF +184.8 ps) | R2, 5d39819 | no |
+| Placed timing, core_clk | WNS no worse than -50 ps | -107.6 ps, TNS -10.8 ns, 440 endpoints | P8, 77d4239 | no |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | fab_clk -65.6 ps (u_core_reset.stage2 to u_events.out_q), tx_clk -26.4 ps (u_tx_b.rd_bin[5] to the skid registers); rxa and rxb met | R2, 5d39819 | no; rxa and rxb yes |
+| Hold, both modes, SS, TT, FF | met | signoff: -3.8 / -16.4 / -27.9 ps at SS / TT / FF in both modes | R2, 5d39819 | no |
+| Hold buffers | 10% of cell area | 8.71% routed | R2, 5d39819 | yes |
+| Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | R2, CI | yes |
+| PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R2, CI | yes |
+| AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew 71 ps | R2, CI | yes |
+| Utilization (routed) | 53% | 56.01% (own check; signoff 55.52%) | R2, 5d39819 | no |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 290 ps at SS; rxa 16, rxb 9, tx 27 (extracted) | R2, 5d39819 | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 582 ps at SS; rx and tx at most 191 (extracted) | R2, 5d39819 | no; rx and tx yes |
+| SLVT share of cells | 28% | 1.67% | R2, 5d39819 | yes |
+| Static IR drop per rail | 3% | 1.63% | R2, 5d39819 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 | 110,923 at RULES = 4 | P7, 192499f | no |
+| Placed cells | about 48,000 | 110,926 at RULES = 4 | P8, 77d4239 | no |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc passes on the windows it draws; router 0 violations | R1, 192499f | yes |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R1, 192499f | yes |
+| DRC | clean | signoff drc passes on the windows it draws; router 0 violations | R2, 5d39819 | yes |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R2, 5d39819 | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
-Open items stand in [signoff/pending](signoff/pending), one row each with its figure. The timing ECO
-(`make eco`) exists as a script but has not been run on a routed database, and `make signoff` does not
-include it.
+Open items stand in [signoff/pending](signoff/pending), one row each with its figure.
 
 ## Building
 
