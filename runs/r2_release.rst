@@ -6,7 +6,9 @@ Run R2 is ``make signoff`` in a clone of the repository at 8 threads on cores 7 
 that reads what it changed, in three make calls (``make place``, ``make route``, ``make signoff``). No stage
 was restarted and no stamp was edited by hand: every stage ran once, on the committed scripts of the commit
 that the clone held when the stage began, and each later commit changed only scripts of stages that had not
-yet begun (the table below). The RTL is that of the freeze (942ee08).
+yet begun (the table below). After the records were committed, ``make views`` at commit 2cb1229 in the same
+clone ran no stage: every stage's inputs are those of the committed files. The RTL is that of the freeze
+(942ee08).
 
 Two hand steps remain. The own checks ``scripts/xcheck.sh`` and ``scripts/scan_shift.sh`` were run by hand,
 with the commands of ``make own-checks``, because that rule stopped after the first failing own check
