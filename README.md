@@ -15,8 +15,8 @@ corner. M8 and M9 carry only the grid, which is left out of the picture.*
 
 ## Status
 
-The design is **not signed off**. Run R2 ran `make signoff` in one clone of the repository, without a hand
-step: synthesis, placement with 16 scan chains, clock trees, repair at global route, a first detailed route,
+The design is **not signed off**. Run R2 ran `make signoff` in one clone of the repository, without
+restarting a stage or editing a stamp: synthesis, placement with 16 scan chains, clock trees, repair at global route, a first detailed route,
 the timing ECO on that route's extracted parasitics in both modes, a second detailed route of the repaired
 netlist with no violation, fill, GDS and views, then `signoff` in both modes at every corner and the own
 checks. The clone was brought from commit 5cff95d to 5d39819 between stages; each commit changed only stages
@@ -25,9 +25,10 @@ the scan shift, were then run by hand with the commands of `make own-checks`, wh
 failing check in that run (mended in commit 7a2a55a).
 
 `signoff` on R2: **SIGNOFF FAIL**, 21 checks passed; ir and sdc failed only because their pending rows had
-become void (both pass: static drop 1.63%, scan port budgets stated) and those rows are now removed, so the
-configuration as committed stands **open** on rtl, slack, clocks and electrical, each with its row in
-[signoff/pending](signoff/pending). Figures: runs/signoff.csv (`--record`).
+become void (both pass: static drop 1.63%, scan port budgets stated). Those rows are now removed, and every
+check that still fails (rtl, slack, clocks, electrical) has its row in [signoff/pending](signoff/pending); a
+sign-off run on the committed configuration has not been repeated to show the resulting SIGNOFF OPEN.
+Figures: runs/signoff.csv (`--record`).
 
 **RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
 sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R2 measured 56.01%, over
