@@ -116,7 +116,15 @@ checks:
     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ir and sdc failed only with ``nothing fails under the pending row ...: remove the row``: both checks pass, and
-their rows are removed. The open checks:
+their rows are removed. ``signoff run signoff/fcj.toml -j 6`` on the same layout at commit fb31718, with those
+rows removed and without ``--record``, gave:
+
+::
+
+    SIGNOFF OPEN fcj (not signed off): 24 passed; open: rtl, slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same figures. The open checks:
 
 ::
 

@@ -26,8 +26,9 @@ failing check in that run (mended in commit 7a2a55a).
 
 `signoff` on R2: **SIGNOFF FAIL**, 21 checks passed; ir and sdc failed only because their pending rows had
 become void (both pass: static drop 1.63%, scan port budgets stated). Those rows are now removed, and every
-check that still fails (rtl, slack, clocks, electrical) has its row in [signoff/pending](signoff/pending); a
-sign-off run on the committed configuration has not been repeated to show the resulting SIGNOFF OPEN.
+check that still fails (rtl, slack, clocks, electrical) has its row in [signoff/pending](signoff/pending).
+A second `signoff run` on R2's layout with the committed configuration (commit fb31718, without `--record`)
+gave **SIGNOFF OPEN**: 24 passed; open: rtl, slack, clocks, electrical.
 Figures: runs/signoff.csv (`--record`).
 
 **RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
