@@ -102,12 +102,6 @@ if {[file size $report_dir/place_check_setup.log] > 0} {
   error "check_setup found unconstrained or unclocked logic"
 }
 
-# Free scan_en for repair, so that it gets a buffer tree and the scan inputs stay timed. Its own paths are cut in
-# this session only: referred to core_clk it would reach the asynchronous domains' flops at a false relation.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
 # cells that repair may not choose
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
@@ -127,21 +121,32 @@ if {$start_from ne "scan"} {
   }
 }
 
-# Free scan_mode for repair too: both modes hold it by case analysis, so repair would leave its net, which
-# reaches every clock mux and reset synchronizer, unbuffered (1.3 ns of slew after routing in run B2). Its
-# paths are cut in this session only.
-unset_case_analysis [get_ports scan_mode]
-set_input_delay 0 -clock core_clk [get_ports scan_mode]
-set_false_path -from [get_ports scan_mode]
-
-# electrical repair and setup repair at the slow and fast corners together
+# Free scan_en and scan_mode for electrical repair alone: both modes hold them by case analysis, so repair would
+# leave their nets, which reach every scan flop, clock mux and reset synchronizer, unbuffered (1.3 ns of slew on
+# scan_mode after routing in run B2). Their own paths are cut in this session. They are held at 0 again before
+# setup repair: with scan_en free, each chain's last flop reaches its scan output through the output's gate, a
+# path that no mode times, and in run P8 such paths from other clock domains (-590 ps at scan_out[14]) were the
+# worst that setup repair saw, and it stopped after 16 buffers with 440 core_clk endpoints still failing.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 2000
 
 # Legalize, letting a cell move up to 100 um: repair can drop a wire buffer over a table macro, 42 um from the
 # nearest row, beyond the legalizer's default reach
+detailed_placement -max_displacement {100 100}
+optimize_mirroring
+
+# Repair setup again against a global route's parasitics: the placement estimate is optimistic on the long
+# wires between the table macros and the units (run P9a: +0.1 ps after repair on the estimate, -141.7 ps on the
+# global route of the same placement). Nets of over 1000 pins, the ideal clock nets, are not routed here.
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 2000
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 global_connect
