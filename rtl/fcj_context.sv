@@ -318,7 +318,7 @@ module fcj_context
   logic [8:0]  s2_set;
   logic [1:0]  s2_way;
   entry_t      s2_entry;
-  logic [511:0] s2_way_entry;
+  logic [639:0] s2_way_entry;
 
   assign access_s2        = slot[2] && s2_valid;
   assign seen_valid       = !clearing && ((access_s2 && s2_write) || write_valid);
@@ -446,19 +446,21 @@ module fcj_context
   // restore decision drives no 128-bit select. The victim register holds every
   // update by then (the last ones are written in slot 4) and is not loaded again
   // before slot 3. The entry is held in one copy per way, for the view and the
-  // write data at that way's macros, and way 0's copy serves the rest. Each copy
-  // has its own source selects and load enable.
-  logic [3:0] s2_load;
-  logic [3:0] s2_from_ab;
-  logic [3:0] s2_from_ba;
+  // write data at that way's macros, and a fifth copy of the fields that the rest
+  // of the engine reads (valid, key, state, aborts, stamp) serves the rest, so that
+  // no copy is pulled away from its macros. Each copy has its own source selects
+  // and load enable.
+  logic [4:0] s2_load;
+  logic [4:0] s2_from_ab;
+  logic [4:0] s2_from_ba;
 
-  assign s2_entry = s2_way_entry[0 +: 128];
+  assign s2_entry = s2_way_entry[512 +: 128];
 
-  // Leave the fields of way 0's copy that only the ways read
+  // Leave the fields that the fifth copy does not hold
   logic unused_s2_fields;
   assign unused_s2_fields = ^{s2_entry[86:71], s2_entry[66:26], s2_entry[9:0]};
 
-  for (genvar w = 0; w < 4; w++) begin : g_s2_copy
+  for (genvar w = 0; w < 5; w++) begin : g_s2_copy
     entry_t source;
 
     (* keep *)
@@ -478,10 +480,14 @@ module fcj_context
     assign source = s2_from_ab[w] ? victim_stored[0] : (s2_from_ba[w] ? victim_stored[1] : dbg_wdata);
 
     for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : g_bit
-      (* keep *)
-      always_ff @(posedge clk)
-        if (s2_load[w])
-          s2_way_entry[128 * w + bit_index] <= source[bit_index];
+      if (w < 4 || bit_index >= 87 || (bit_index >= 67 && bit_index <= 70) || (bit_index >= 10 && bit_index <= 25)) begin : g_held
+        (* keep *)
+        always_ff @(posedge clk)
+          if (s2_load[w])
+            s2_way_entry[128 * w + bit_index] <= source[bit_index];
+      end else begin : g_unheld
+        assign s2_way_entry[128 * w + bit_index] = 1'b0;
+      end
     end
   end
 
