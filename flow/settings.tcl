@@ -24,8 +24,10 @@ set slvt_share_limit 0.28
 
 # floorplan
 set target_utilization 0.53
-# standard-cell area of the routed design over the floorplan's estimate, run B2
-set cell_area_growth 1.08
+# standard-cell area of the routed design over the floorplan's estimate: run R2 grew 1.19 (20,491.5 um2 routed,
+# with the timing ECO's cells and 24,489 hold buffers, over an estimate of 17,178 um2), which put its
+# utilization at 56.01% with the outline sized for 1.08 (run B2, before the ECO existed)
+set cell_area_growth 1.19
 set utilization_tolerance 0.02
 set aspect_ratio 1.4
 set keepout_size 24.0
