@@ -17,6 +17,15 @@ file mkdir $report_dir/cts
 set ::clock_tree_built 1
 read_mode_sdc $repair_mode
 set_propagated_clock [all_clocks]
+if {$repair_mode eq "shift"} {
+  # OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so with scan_en at 1 every gated
+  # register is untimed here while sign-off times it (run R1: shift hold -82.9 ps at SS in sign-off, no path in
+  # the flow). Free scan_en in this session: the gates then pass scan_clk, the balance below sees the gated
+  # sinks, and hold repair sees their D and SI paths.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock scan_clk [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -81,6 +90,12 @@ proc shift_means {} {
 # largest step of one buffer leaves short of the latest tree, so no tree overshoots.
 set shift_buffers 0
 if {$repair_mode eq "shift"} {
+  # Buffer the scan clock's long wires from its port to the clock muxes first, so that the balance counts
+  # them: no other repair sees them, as scan_clk is parked by case analysis in func and is a clock in shift
+  # (run R2: 640 ps of slew at the first balance buffers; on run R2's tree database, after its balance, it
+  # inserted 9 buffers in 4 nets and cleared those pins)
+  repair_clock_nets
+  estimate_parasitics -placement
   set domain_pins {}
   foreach {clock mux} $clock_domains {
     dict set domain_pins $mux [tree_sinks $mux]

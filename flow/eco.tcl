@@ -3,10 +3,13 @@
 # One session a mode, at SS and FF, on the parasitics extracted from the routed database:
 #   func:  6_2_route.odb -> 6_3_eco.odb   extraction; electrical repair (scan_en and scan_mode freed), setup, hold
 #   shift: 6_3_eco.odb   -> 6_4_eco.odb   hold, on the func session's extraction; every signal wire removed
-# The routing stage then routes the repaired netlist afresh (6_final). Routing only the touched nets on the
-# routed database failed: after global_route -start_incremental and -end_incremental, detailed_route found
-# 14,928 nets whose existing wires left their new guides ("checkConnectivity break", "pin not visited")
-# and stopped after its first pass, on run R1's layout.
+# Each session keeps the first route's global-route guides and routes only the changed nets globally, inside
+# global_route -start_incremental and -end_incremental, so that the routing stage lays the wires again inside
+# the same guides and the parasitics that the ECO repaired against change little (run R2, whose second pass
+# routed globally afresh, lost 103 ps of setup between the ECO's estimate and sign-off). The routing stage
+# routes every wire anew: detailed routing with the untouched nets' wires kept failed twice, on run R1's layout
+# (14,928 nets whose kept wires left their new guides: "checkConnectivity break", "pin not visited") and on
+# run R2's with the guides kept as well (over 3 million violations at half of the first pass).
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
@@ -85,6 +88,26 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Keep the first route's guides: the global router starts from them, and routes only the nets that change
+set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $guides]
+}
+set before_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_guides [$net getName] [net_guides $net]
+}
+global_route -start_incremental
+
 # Repair with the routing's cells
 remove_fillers
 set_dont_use $repair_dont_use
@@ -113,9 +136,18 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+file delete -force $report_dir/eco/congestion_$eco_mode.rpt
+global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
+if {[file exists $report_dir/eco/congestion_$eco_mode.rpt]} {
+  set congested [regexp -all -line {^violation type} [read [open $report_dir/eco/congestion_$eco_mode.rpt]]]
+  if {$congested} {
+    error "the ECO's incremental global route left $congested congested cells"
+  }
+}
 
-# Remove the wires of every net whose pins changed or whose cells moved
+# Remove the wires of every net whose pins, cells or guides changed (the shift session then removes the rest)
 set changed 0
+set reguided 0
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_insts [$inst getName]]} {
@@ -136,6 +168,13 @@ foreach net [$block getNets] {
       }
     }
   }
+  if {!$touched && [dict get $before_guides $name] ne [net_guides $net]} {
+    set touched 1
+    incr reguided
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "net $name has no global-route guide after the ECO"
+  }
   if {$touched} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -143,14 +182,15 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "ECO: $added cells added, $changed nets touched"
+puts "ECO: $added cells added, $changed nets touched, $reguided of them for new guides alone"
 report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
 set summary [open $report_dir/eco/summary_$eco_mode.txt w]
 puts $summary "cells_added $added"
 puts $summary "nets_touched $changed"
+puts $summary "nets_reguided $reguided"
 close $summary
 
-# The shift session removes every signal wire, so that the routing stage routes the repaired netlist afresh
+# The shift session removes every signal wire; the guides stay
 if {$eco_mode eq "shift"} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

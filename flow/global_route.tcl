@@ -46,8 +46,9 @@ global_route -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners $report_dir/route/slack_grt_before.txt
 
-# Repair setup and hold against the global routes' parasitics, which are much worse than the placement
-# estimate that the tree stage repaired against. Incremental routing during repair stopped on a wrapped edge
+# Repair setup against the global routes' parasitics, which are much worse than the placement estimate that
+# the tree stage repaired against. Hold is repaired at the tree stage and by the ECO on the routed layout, not
+# here: in run R2 hold repair at this stage ran 30 minutes and added 22 buffers. Incremental routing during repair stopped on a wrapped edge
 # usage (GRT-0229, usage 65535), and a second global route in the same session kept the old routes of moved
 # cells, so the routing stage routes the repaired design afresh.
 set_dont_use $repair_dont_use
@@ -62,7 +63,6 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,7 +1,8 @@
 # Global and detailed route
 #
 # ROUTE_PASS first:  6_1_grt.odb -> 6_2_route.odb, the layout that the timing ECO extracts and repairs
-# ROUTE_PASS final:  6_4_eco.odb -> 6_final.odb and .def, the ECO's netlist routed afresh, then filled
+# ROUTE_PASS final:  6_4_eco.odb -> 6_final.odb and .def: detailed routing of every net, inside the guides that
+#                    the ECO's incremental global route kept or made, then fill
 
 set route_pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "first"}]
 set session_corners {ss ff}
@@ -48,20 +49,40 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# global route of the repaired design
-file delete -force $report_dir/congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt
-estimate_parasitics -global_routing
-report_corners $report_dir/slack_grt.txt
+if {$route_pass eq "first"} {
+  # global route of the repaired design
+  file delete -force $report_dir/congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners $report_dir/slack_grt.txt
 
-# Stop where congestion remains: detailed routing starts only from a global route without overflow
-set congested 0
-if {[file exists $report_dir/congestion.rpt]} {
-  set congested [regexp -all -line {^violation type} [read [open $report_dir/congestion.rpt]]]
-}
-puts "Congested global-route cells: $congested"
-if {$congested} {
-  error "global route left $congested congested cells, see $report_dir/congestion.rpt"
+  # Stop where congestion remains: detailed routing starts only from a global route without overflow
+  set congested 0
+  if {[file exists $report_dir/congestion.rpt]} {
+    set congested [regexp -all -line {^violation type} [read [open $report_dir/congestion.rpt]]]
+  }
+  puts "Congested global-route cells: $congested"
+  if {$congested} {
+    error "global route left $congested congested cells, see $report_dir/congestion.rpt"
+  }
+} else {
+  # The ECO kept every guide that it did not change: route every net inside its guides
+  set unrouted 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "Nets to route: $unrouted; nets without a guide: $unguided"
+  if {$unguided} {
+    error "$unguided nets have no global-route guide"
+  }
 }
 
 # detailed route
