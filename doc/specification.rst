@@ -1325,28 +1325,30 @@ delay lines and the table-clear counter.
 Floorplan
 =========
 
-The outline is 1.4:1, wide along the south edge. It was fixed at RTL freeze at
-301.428 x 215.460 um. Coordinates are from the core's south-west corner.
+The outline is 1.4:1, wide along the south edge, at 309.744 x 221.400 um.
+Coordinates are from the core's south-west corner.
 
 ==================================================  ==============
 Quantity                                            Value
 ==================================================  ==============
-Standard cells at synthesis, scan flops and taps    17,150 um2
-The same, grown by 1.08 to the routed design        18,522 um2
+Standard cells at synthesis, scan flops and taps    17,207 um2
+The same, grown by 1.19 to the routed design        20,477 um2
 Eight 256x128 macros, 16.72 x 84.0 um               11,236 um2
 Five 256x64 macros, 16.72 x 42.0 um                 3,511 um2
 Eight 32x46 regfiles, 6.08 x 16.8 um                817 um2
-Core, 301.428 x 215.460 um                          64,946 um2
+Core, 309.744 x 221.400 um                          68,577 um2
 Keep-out, 24 x 24 um                                576 um2
-Utilization, (18,522 + 15,564) / (64,946 - 576)     53.0%
+Utilization, (20,477 + 15,564) / (68,577 - 576)     53.0%
 ==================================================  ==============
 
 Utilization counts standard-cell area (taps included, filler and decap
 excluded) and macro area over the core less the keep-out, on the routed design.
 The core is the die. Its size is computed from the synthesized cell area, the
 growth of the scan flops (0.0729 um2 a flop) and the taps, grown by the factor
-of 1.08 that repair, the clock trees and hold buffers added between the floorplan
-and the routed design of run B2, for 53% within 2 points. The plan's 252 x 180 um
+of 1.19 that repair, the clock trees, hold buffers and the timing ECO added between
+the floorplan and the routed design of run R2, for 53% within 2 points. (R2's
+outline, 301.428 x 215.460 um, was sized with run B2's 1.08, from before the ECO
+existed, and R2 routed at 56.01%.) The plan's 252 x 180 um
 outline assumed 8,300 um2 of standard cells; the design at RULES = 4 has about
 twice that, so the outline is larger by the same measure.
 
@@ -1362,14 +1364,14 @@ Keep-out         x 0 to 24, y 0 to 24. Hard placement blockage, no rows, and rou
 South band       y 0 to 30. Link A ports from x = 24 eastward, tx_clk, then link B ports.
                  Each buffer's two regfiles (lane 0 in MY, lane 1 in R0) sit at y 10 to
                  26.8, centred over the buffer's own pins.
-Middle band      y 30 to 131.4. Parsers at the receive ends, jam engines, editors at the
+Middle band      y 30 to 137.4. Parsers at the receive ends, jam engines, editors at the
                  transmit ends (AB west to east, BA east to west). Hold macros for BA at
-                 x 0 to 47.44 and for AB at x 253.99 to 301.43, y 30 to 72 (even macro
+                 x 0 to 47.44 and for AB at x 262.30 to 309.74, y 30 to 72 (even macro
                  in MY, odd in R0). Context engine under the table's centre. Counters
-                 macro in MY 2.16 um under way 2's bank 0 (x 150.70 to 167.42, y 87.25
-                 to 129.25), with its pins toward way 2's channel.
-North band       y 131.4 to 215.4. The exchange table, flush with the north edge at
-                 x 55.82 to 245.58. Ports in the corners west and east of it.
+                 macro in MY 2.16 um under way 2's bank 0 (x 154.88 to 171.60, y 93.22
+                 to 135.22), with its pins toward way 2's channel.
+North band       y 137.4 to 221.4. The exchange table, flush with the north edge at
+                 x 60.00 to 249.76. Ports in the corners west and east of it.
 ===============  ==========================================================================
 
 Each pair of macros with one function faces a common pin channel of 14 um:
@@ -1389,25 +1391,25 @@ Width                                              um
 =================================================  ==========================
 One way: 16.72 + 14 + 16.72                        47.44
 Table: 4 x 47.44                                   189.76
-Each north corner: (252 - 189.76) / 2              31.12
+Each north corner: (309.744 - 189.76) / 2          59.99
 Hold pair: 16.72 + 14 + 16.72                      47.44
-Middle band left for logic: 252 - 2 x 47.44        157.12
+Middle band left for logic: 309.744 - 2 x 47.44    214.86
 Regfile pair: 6.08 + 14 + 6.08                     26.16
-Four regfile pairs                                 104.64, of 228 beside
+Four regfile pairs                                 104.64, of 285.74 beside
                                                    the keep-out
 =================================================  ==========================
 
-The table is 84 um tall (y 96 to 180) and the hold macros 42 um (y 30 to 72), so
+The table is 84 um tall (y 137.38 to 221.38) and the hold macros 42 um (y 30 to 72), so
 a hold stack of two macros would not fit between the keep-out and the table.
 That is why each direction's hold macros form a facing pair at the edge.
 
 ====  =============  =============  =============  ======
 Way   Bank 0 (MY)    Pin channel    Bank 1 (R0)    Macros
 ====  =============  =============  =============  ======
-0     31.12-47.84    47.84-61.84    61.84-78.56    0, 1
-1     78.56-95.28    95.28-109.28   109.28-126.00  2, 3
-2     126.00-142.72  142.72-156.72  156.72-173.44  4, 5
-3     173.44-190.16  190.16-204.16  204.16-220.88  6, 7
+0     60.00-76.72    76.72-90.72    90.72-107.44   0, 1
+1     107.44-124.16  124.16-138.16  138.16-154.88  2, 3
+2     154.88-171.60  171.60-185.60  185.60-202.32  4, 5
+3     202.32-219.04  219.04-233.04  233.04-249.76  6, 7
 ====  =============  =============  =============  ======
 
 x ranges in um.
@@ -1426,9 +1428,9 @@ Ports                                                          Pins    Place
 Link A receive and transmit                                    146     South, from x = 24
 tx_clk                                                         1       South, between the links
 Link B receive and transmit                                    146     South, to the east edge
-cfg ports, resets, scan_clk, scan_mode, scan_en, scan_in       99      North, x 0 to 31.12
-core_clk and fab_clk, 0.5 um apart                             2       North, x = 102.3
-evt ports, scan_out                                            91      North, x 220.88 to 252
+cfg ports, resets, scan_clk, scan_mode, scan_en, scan_in       99      North, x 0 to 60.00
+core_clk and fab_clk, 0.5 um apart                             2       North, x = 131.2
+evt ports, scan_out                                            91      North, x 249.76 to 309.74
 =============================================================  ======  ===========================
 
 core_clk and fab_clk enter at the centre of way 1's pin channel, the point of

@@ -138,6 +138,36 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0 (estimate)
      - --
      - 18,071
+   * - `P9a <p9_placement_repair.rst>`_
+     - P8's stitched database, flow/place.tcl of commit d871041 without its second repair
+     - placement
+     - 110,926
+     - -141.7 / met
+     - -21.1
+     - --
+     - 0 (estimate)
+     - --
+     - 18,071
+   * - `P9b <p9_placement_repair.rst>`_
+     - P8's stitched database, commit d871041
+     - placement
+     - 110,928
+     - -65.0 / met
+     - -0.45
+     - --
+     - 0 (estimate)
+     - --
+     - 18,072
+   * - `P9c <p9_placement_repair.rst>`_
+     - commits 6ba90a5 and 70d1d18, from synthesis
+     - placement
+     - 111,197
+     - met (+2.6) / met
+     - 0
+     - --
+     - 0 (estimate)
+     - --
+     - 18,130
    * - `R2 <r2_release.rst>`_
      - commits 5cff95d to 5d39819, one clone, no stage rerun
      - GDS and sign-off, after the timing ECO and a second route
