@@ -16,6 +16,9 @@ source flow/backend_libraries.tcl
 # Hold margin at SS and FF: sign-off also checks TT, which this session does not load, and the routing pass
 # after the ECO lays every wire anew
 set eco_hold_margin_ps 10
+# Setup margin: on run R2's layout, routing the ECO's netlist again inside the kept guides (run E1) left 245
+# endpoints below zero, 19 ps on average, where the ECO's estimate had left 3
+set eco_setup_margin_ps 20
 set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
 set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_4_eco"}]
 read_db $eco_input
@@ -118,7 +121,7 @@ if {$eco_mode eq "func"} {
   set_false_path -from [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 

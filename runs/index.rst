@@ -178,3 +178,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,318
+   * - `E1 <e1_eco_guides.rst>`_
+     - R2's first route, commit b8aecb2's ECO and final route
+     - ECO and second detailed route (scratch)
+     - 137,872 routed
+     - -131.5 (own STA, extracted, SS)
+     - -4.7
+     - met at SS and FF (func)
+     - --
+     - 0 (router)
+     - --
