@@ -33,4 +33,4 @@ in the stubborn-tiles passes).
 The ECO's own estimate after repair was -113.3 ps on 3 endpoints in both runs. Keeping the guides cut the
 setup TNS by three quarters and kept the ECO's hold repair; the worst endpoint (``u_context.ba_key_eq_q[0]``,
 the path that commit 6ba90a5 shortens) lost 18 ps. The ECO now repairs setup with a 20 ps margin (commit
-after b8aecb2), the mean loss of the 245 endpoints.
+020646e), the mean loss of the 245 endpoints.

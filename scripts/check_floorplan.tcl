@@ -72,7 +72,9 @@ foreach script [lsort [glob flow/*.tcl]] {
   }
 }
 
-# utilization: standard cells with taps, and macros, over the core less the keep-out
+# Utilization: standard cells with taps, and macros, over the core less the keep-out. The 53% is the routed
+# design's; on the placed database the cells are projected to it by the growth that the outline was sized with
+# (flow/settings.tcl), and scripts/check_utilization.tcl measures the routed design itself.
 puts "Utilization"
 set cell_area 0.0
 set macro_area 0.0
@@ -85,9 +87,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_size * $keepout_size)}]
+set free_area [expr {$core_width * $core_height - $keepout_size * $keepout_size}]
+set placed_utilization [expr {($cell_area + $macro_area) / $free_area}]
+set utilization [expr {($cell_area * $cell_area_growth + $macro_area) / $free_area}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.2f%% within %.0f points of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] \
+  [format "utilization %.2f%% projected to the routed design (%.2f%% placed, cells grown by %.2f) within %.0f points of %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $placed_utilization}] $cell_area_growth [expr {100 * $utilization_tolerance}] \
   [expr {100 * $target_utilization}]]
 verdict [near [expr {$core_width / $core_height}] $aspect_ratio] [format "aspect ratio %.3f" [expr {$core_width / $core_height}]]
 

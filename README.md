@@ -31,10 +31,12 @@ A second `signoff run` on R2's layout with the committed configuration (commit f
 gave **SIGNOFF OPEN**: 24 passed; open: rtl, slack, clocks, electrical.
 Figures: runs/signoff.csv (`--record`).
 
-**RTL freeze:** commit 942ee08. The RTL has not changed since. The outline is 301.428 x 215.460 um (1.4:1),
-sized for 53% utilization on the routed design (doc/specification.rst, Floorplan); R2 measured 56.01%, over
-the band, after the timing ECO added 4,231 cells.
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze:** commit 942ee08, then one change with a reason from a report: commit 6ba90a5 gives the
+context engine a fifth copy of the slot-2 entry's read fields, because run P9b's worst placed path ran from
+way 0's copy through 600 ps of wire to the compare (record [runs/p9_placement_repair.rst](runs/p9_placement_repair.rst)).
+The bench passes with it. The outline is 309.744 x 221.400 um (1.4:1), sized with run R2's measured growth
+of 1.19 from the floorplan estimate to the routed cells (R2's 301.428 x 215.460 um outline, sized with 1.08,
+routed at 56.01%). Later RTL changes need a reason from a report, a review or a failing test.
 
 ### What `signoff` has judged
 
@@ -89,7 +91,7 @@ against the specification's 48,000 at the smallest accepted RULES; placed WNS on
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
 | Core clock at SS | 1.0 GHz, setup met | signoff setup WNS -110.7 ps at SS, 624 endpoints (TT +82.5, FF +184.8 ps) | R2, 5d39819 | no |
-| Placed timing, core_clk | WNS no worse than -50 ps | -107.6 ps, TNS -10.8 ns, 440 endpoints | P8, 77d4239 | no |
+| Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | met on every clock: worst core_clk endpoint +2.6 ps, tx_clk +9.5, fab_clk +100.7 (global-route parasitics) | P9c, 70d1d18 (R3's placement repeats it) | yes |
 | fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | fab_clk -65.6 ps (u_core_reset.stage2 to u_events.out_q), tx_clk -26.4 ps (u_tx_b.rd_bin[5] to the skid registers); rxa and rxb met | R2, 5d39819 | no; rxa and rxb yes |
 | Hold, both modes, SS, TT, FF | met | signoff: -3.8 / -16.4 / -27.9 ps at SS / TT / FF in both modes | R2, 5d39819 | no |
 | Hold buffers | 10% of cell area | 8.71% routed | R2, 5d39819 | yes |
@@ -103,7 +105,7 @@ against the specification's 48,000 at the smallest accepted RULES; placed WNS on
 | Static IR drop per rail | 3% | 1.63% | R2, 5d39819 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 | 110,926 at RULES = 4 | P8, 77d4239 | no |
+| Placed cells | about 48,000 | 111,197 at RULES = 4, the smallest accepted value | P9c, 70d1d18 | no |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
 | DRC | clean | signoff drc passes on the windows it draws; router 0 violations | R2, 5d39819 | yes |
 | LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R2, 5d39819 | yes |
