@@ -26,8 +26,17 @@ if {[info exists ::env(STUB_DIR)] && $::env(STUB_DIR) ne ""} {
 yosys read_slang --ignore-assertions --top $design_top {*}$stub_args {*}$rtl_files
 yosys hierarchy -check -top $design_top
 
-# elaborate and flatten
-yosys synth -top $design_top -flatten -run begin:fine
+# Elaborate and flatten. Every register is marked keep as soon as it exists, so that no optimization merges
+# registers that load the same value: merged, an RTL register kept only another one's name (way_stamp_q as
+# way_q's stamp bits, wait_info as ctx_req, a_present as a_pair), and sign-off's rtl check, which pairs the
+# final netlist's registers with the RTL's, found no partner for it or for the 2,900 registers behind it
+# (run R2). Constant registers are still removed. On run V1 this kept 174 registers more (24,924) and the rtl
+# check passed on the stitched placement.
+yosys synth -top $design_top -flatten -run begin:coarse
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
+yosys synth -top $design_top -flatten -run coarse:fine
 yosys opt -purge
 
 # map small memories to flops, and arithmetic without the stock adder cells

@@ -188,3 +188,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - 0 (router)
      - --
+   * - `V1 <v1_keep_registers.rst>`_
+     - commit 5ac16bf with registers kept in synthesis
+     - scan stitching, then signoff rtl on that database
+     - 102,712 at synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 15,121 (synthesis)
