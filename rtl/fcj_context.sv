@@ -318,7 +318,8 @@ module fcj_context
   logic [8:0]  s2_set;
   logic [1:0]  s2_way;
   entry_t      s2_entry;
-  logic [639:0] s2_way_entry;
+  logic [511:0] s2_way_entry;
+  logic [60:0]  s2_rest;
 
   assign access_s2        = slot[2] && s2_valid;
   assign seen_valid       = !clearing && ((access_s2 && s2_write) || write_valid);
@@ -454,7 +455,8 @@ module fcj_context
   logic [4:0] s2_from_ab;
   logic [4:0] s2_from_ba;
 
-  assign s2_entry = s2_way_entry[512 +: 128];
+  // the fifth copy holds entry bits 127:87 (valid, key), 70:67 (state, aborts) and 25:10 (stamp)
+  assign s2_entry = {s2_rest[60:20], 16'd0, s2_rest[19:16], 41'd0, s2_rest[15:0], 10'd0};
 
   // Leave the fields that the fifth copy does not hold
   logic unused_s2_fields;
@@ -479,14 +481,25 @@ module fcj_context
 
     assign source = s2_from_ab[w] ? victim_stored[0] : (s2_from_ba[w] ? victim_stored[1] : dbg_wdata);
 
-    for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : g_bit
-      if (w < 4 || bit_index >= 87 || (bit_index >= 67 && bit_index <= 70) || (bit_index >= 10 && bit_index <= 25)) begin : g_held
+    if (w < 4) begin : g_way_copy
+      for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : g_bit
         (* keep *)
         always_ff @(posedge clk)
           if (s2_load[w])
             s2_way_entry[128 * w + bit_index] <= source[bit_index];
-      end else begin : g_unheld
-        assign s2_way_entry[128 * w + bit_index] = 1'b0;
+      end
+    end else begin : g_rest_copy
+      logic [60:0] rest_source;
+      logic        unused_rest_source;
+
+      assign rest_source        = {source[127:87], source[70:67], source[25:10]};
+      assign unused_rest_source = ^{source[86:71], source[66:26], source[9:0]};
+
+      for (genvar bit_index = 0; bit_index < 61; bit_index++) begin : g_bit
+        (* keep *)
+        always_ff @(posedge clk)
+          if (s2_load[w])
+            s2_rest[bit_index] <= rest_source[bit_index];
       end
     end
   end
