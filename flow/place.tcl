@@ -127,11 +127,13 @@ if {$start_from ne "scan"} {
 # setup repair: with scan_en free, each chain's last flop reaches its scan output through the output's gate, a
 # path that no mode times, and in run P8 such paths from other clock domains (-590 ps at scan_out[14]) were the
 # worst that setup repair saw, and it stopped after 16 buffers with 440 core_clk endpoints still failing.
+# buffer_ports comes after they are freed: it skips a port under a constant, and with scan_en at 0 every
+# scan_out port is one (run R3's sign-off: 16 scan outputs driven by their gates with no port buffer).
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 2000
