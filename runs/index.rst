@@ -198,3 +198,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - 15,121 (synthesis)
+   * - `R3 <r3_release.rst>`_
+     - commits b8aecb2 to 5ac16bf, one clone, no stage rerun
+     - GDS and sign-off, after the timing ECO and a final route inside the first route's guides
+     - 131,069 routed (taps, fill and decap excluded)
+     - -66.3 / met (signoff, SS)
+     - -0.76
+     - -9.4 (FF, both modes, signoff)
+     - 0
+     - 0 (router)
+     - 19,817
