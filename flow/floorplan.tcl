@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline for the target utilization of the routed design: repair, the clock trees and hold buffers
+# The outline is fixed (settings.tcl). The derivation that sized it is kept and printed beside it: size for
+# the target utilization of the routed design: repair, the clock trees and hold buffers
 # grow the standard cells by the stated factor after this point, taps estimated from the row count
 set keepout_area [expr {$keepout_size * $keepout_size}]
 set site_width 0.054
@@ -42,7 +43,10 @@ set core_width [expr {round($core_width / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
 puts [format "Cell area %.1f um2 (scan adds %.1f, taps about %.1f), macro area %.1f um2" \
   $cell_area $scan_delta $tap_estimate $macro_area]
-puts [format "Core %.3f x %.3f um" $core_width $core_height]
+puts [format "Derived core %.3f x %.3f um (for comparison only)" $core_width $core_height]
+set core_width $core_width_fixed
+set core_height $core_height_fixed
+puts [format "Core %.3f x %.3f um (fixed outline)" $core_width $core_height]
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

@@ -28,6 +28,11 @@ set target_utilization 0.53
 # with the timing ECO's cells and 24,489 hold buffers, over an estimate of 17,178 um2), which put its
 # utilization at 56.01% with the outline sized for 1.08 (run B2, before the ECO existed)
 set cell_area_growth 1.19
+# The outline is fixed since RTL freeze (run R3): 309.744 x 221.400 um, 5,736 sites by 820 rows, the core is
+# the die. It is what the derivation above gave for R3's synthesized netlist (the specification's floorplan
+# section); floorplan.tcl still prints the derived size beside it, but an upstream change no longer moves it.
+set core_width_fixed 309.744
+set core_height_fixed 221.400
 set utilization_tolerance 0.02
 set aspect_ratio 1.4
 set keepout_size 24.0

@@ -70,3 +70,9 @@ fakeregfile_32x46 = 0.8
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100
+
+# outline fixed at RTL freeze: 309.744 x 221.400 um, 1.4:1, the core is the die
+[[goal]]
+figure = "die_area_um2"
+min = 68570
+max = 68585
