@@ -22,7 +22,12 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 # slew at TT on 1,733 register clock pins, all on BUFx16f leaf nets, against sign-off's 60 ps
 set cts_cluster_size 25
 set cts_cluster_diameter 50
-set cts_buffer_distance 100
+# Buffers every 50 um along the tree's branches, and long clock wires repaired by the tree builder: at 100 um
+# the upper nets of run R3's trees spanned up to 266 um and took up to 144 ps a stage
+set cts_buffer_distance 50
+# Clock gates split into groups of at most 24 registers within 50 um, as the tree's leaf clusters
+set gate_group_size 24
+set gate_group_diameter 50
 set balance_buffer BUFx4_ASAP7_75t_L
 set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL}
 set balance_tolerance_ps 8

@@ -91,12 +91,89 @@ foreach {clock mux} $clock_domains {
 detailed_placement -max_displacement {40 20}
 puts "Clock muxes moved to their ports"
 
+# Split each clock gate by the location of its registers, one gate per group at the group's centre, so that
+# the tree reaches every gate as a leaf and gated registers land at the depth of ungated ones. A single gate
+# is one sink to the tree builder, with a subtree of its own below it that put its registers 40 to 140 ps
+# ahead of the rest (run B2).
+proc split_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$::gate_group_diameter * $::dbu}]
+  if {[llength $sinks] <= $::gate_group_size && $width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set gate_clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[box_center [[$iterm getInst] getBBox]]]
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks] {
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        set input [[$gate findITerm $pin] getNet]
+        if {$input ne "NULL"} {
+          [$clone findITerm $pin] connect $input
+        }
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_clones
+    }
+    set x 0
+    set y 0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $clone setLocation {*}[nearest_row_point [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+detailed_placement -max_displacement {40 20}
+puts "Clock gate copies added: $gate_clones"
+
+# Leave the gated nets to their gates: each drives one group of registers, as a leaf buffer would
+set gated_nets {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend gated_nets [string map {\\ {}} [[[$gate findITerm GCLK] getNet] getName]]
+  }
+}
+set_cts_config -skip_nets $gated_nets
+puts "Gated nets left to their gates: [llength $gated_nets]"
+
 # build the trees from the clock muxes
 set_dont_use $repair_dont_use
 unset_dont_use $cts_buffers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 
 # Drive each mux output from a large buffer beside the mux: the mux is an RVT AND-OR cell, and the tree's
 # root lies at the middle of its sinks. The tree builder skips a net that has a buffer already, so this

@@ -14,11 +14,14 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
 # Hold margin at SS and FF: sign-off also checks TT, which this session does not load, and the routing pass
-# after the ECO lays every wire anew
-set eco_hold_margin_ps 10
-# Setup margin: on run R2's layout, routing the ECO's netlist again inside the kept guides (run E1) left 245
-# endpoints below zero, 19 ps on average, where the ECO's estimate had left 3
-set eco_setup_margin_ps 20
+# after the ECO lays every wire anew (run R3 lost 19 ps at FF on u_config's header registers with 10 ps)
+set eco_hold_margin_ps 15
+# Setup margin: routing the ECO's netlist again inside the kept guides left 245 endpoints below zero on run
+# R2's layout (run E1, 19 ps on average), and run R3 lost 86 ps or more on the context engine's loop with 20 ps
+set eco_setup_margin_ps 40
+# Slew and load margins of the electrical repair, in percent: run R3's final route put 71 pins up to 387 ps
+# over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
+set eco_electrical_margin 20
 set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
 set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_4_eco"}]
 read_db $eco_input
@@ -119,7 +122,7 @@ if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
   set_false_path -from [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 }
