@@ -8,7 +8,7 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := ss tt ff
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: cts global-route route gds views eco backend-checks
+.PHONY: cts global-route route gds views eco backend-checks handoff
 
 cts: $(FLOW_BUILD)/5_cts.odb
 global-route: $(FLOW_BUILD)/6_1_grt.odb
@@ -101,3 +101,67 @@ backend-checks: views
 	  grep -q "^$$check: PASS" $(FLOW_LOGS)/$${check}_$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# hold at each corner and mode for the hand-off, one session each
+HOLD_REPORTS := $(foreach corner,$(VIEW_CORNERS),\
+  $(foreach mode,func shift,$(FLOW_BUILD)/reports/handoff/hold_$(corner)_$(mode).rpt))
+
+$(FLOW_BUILD)/.hold.md5: $(FLOW_BUILD)/.views.md5 FORCE
+	$(call input_stamp,$(FLOW_BUILD)/.views.md5 scripts/hold_report.tcl scripts/load_final.tcl)
+
+$(HOLD_REPORTS): $(FLOW_BUILD)/reports/handoff/hold_%.rpt: $(FLOW_BUILD)/.hold.md5 \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef)
+	$(call run_stage,8_hold_$*,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  HOLD_REPORT=$@ $(BACKEND_OPENROAD) scripts/hold_report.tcl)
+
+# What chip integration receives, copied afresh from the final database's outputs into one folder
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS := $(VIEWS)/fcj.lef $(VIEWS)/fcj.v $(VIEWS)/fcj_func.sdc $(VIEWS)/fcj_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fcj_$(corner).spef \
+    $(foreach mode,func shift,$(VIEWS)/fcj_$(mode)_$(corner).lib))
+
+handoff: views gds $(HOLD_REPORTS)
+	@echo "handoff: copying the GDS, views, constraints and hold reports to $(HANDOFF)"
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/constraints
+	@cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/fcj.gds
+	@cp $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HANDOFF)/
+	@cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+
+# check the abstract: each signal pin on an edge, each supply with pins on M8 and M9
+	@awk '$$1 == "SIZE" { width = $$2; height = $$4 } \
+	  $$1 == "PIN" { pin = $$2; pins[pin] = 1; next } \
+	  pin != "" && $$1 == "USE" { use[pin] = $$2 } \
+	  pin != "" && $$1 == "LAYER" { layer = $$2 } \
+	  pin != "" && $$1 == "RECT" { \
+	    side = $$2 <= 0 ? "west" : $$4 >= width ? "east" : ""; \
+	    if (side == "") side = $$3 <= 0 ? "south" : $$5 >= height ? "north" : ""; \
+	    if (side != "") edge[pin] = side " " layer; \
+	    if (use[pin] != "SIGNAL") supply[pin, layer] = 1 } \
+	  $$1 == "END" && $$2 == pin { pin = "" } \
+	  END { \
+	    for (pin in pins) if (use[pin] == "SIGNAL") { \
+	      signals++; \
+	      if (pin in edge) count[edge[pin]]++; else { print "handoff: pin " pin " is off the edges"; bad++ } } \
+	    for (pin in pins) if (use[pin] != "SIGNAL") for (layer = 8; layer <= 9; layer++) \
+	      if (!((pin, "M" layer) in supply)) { print "handoff: supply " pin " has no pin on M" layer; bad++ } \
+	    if (!signals) { print "handoff: no signal pins"; bad++ } \
+	    for (key in count) print "handoff: " count[key] " signal pins on the " key; \
+	    exit (bad > 0) }' $(HANDOFF)/fcj.lef
+
+# check the netlist for fill and decap
+	@! grep -qE '^ *(FILLER|DECAP)[^ ]* ' $(HANDOFF)/fcj.v || { echo "handoff: fill or decap cells in fcj.v"; exit 1; }
+
+# write the manifest
+	@set -eo pipefail; commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
+	  run=$$(realpath $(FLOW_BUILD)); \
+	  { echo "Thionville-FCJ hand-off"; \
+	    echo "commit $$commit, tree $$([ -z "$$changes" ] && echo clean || echo dirty)"; \
+	    echo "run folder $$run"; \
+	    echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	    echo; \
+	    printf '%14s  %s\n' bytes file; \
+	    (cd $(HANDOFF) && find . -type f ! -name manifest.txt -printf '%s %P\n' | sort -k2 | \
+	      awk '{ printf "%14d  %s\n", $$1, $$2 }'); \
+	  } > $(HANDOFF)/manifest.txt
+	@echo "handoff: wrote $(HANDOFF)/manifest.txt, $$(find $(HANDOFF) -type f | wc -l) files"

@@ -1,7 +1,9 @@
 # Final layout with extracted parasitics
 
-# One mode a session, at SS, TT and FF
-set session_corners {ss tt ff}
+# One mode a session, at SS, TT and FF unless the caller names its corners
+if {![info exists session_corners]} {
+  set session_corners {ss tt ff}
+}
 source flow/backend_libraries.tcl
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "$build_dir/views"}]

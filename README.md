@@ -125,6 +125,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
 | `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, GDS and views, then `signoff run --record` and the project's own checks side by side | about 3 h 40 min (run R3) |
+| `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt; builds `views` and `gds` first | about 10 min after views |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
