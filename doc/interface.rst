@@ -96,12 +96,12 @@ Every port is synchronous to the clock in the Clock column. A reset port may cha
      - in
      - 16
      - ``scan_clk``
-     - Scan chain inputs
+     - Scan chain inputs, ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 16
      - ``scan_clk``
-     - Scan chain outputs
+     - Scan chain outputs, 0 while ``scan_en`` is 0
    * - ``rxa_data``
      - in
      - 64
@@ -203,8 +203,8 @@ Every port is synchronous to the clock in the Clock column. A reset port may cha
      - ``fab_clk``
      - Beat accepted when ``evt_tvalid`` is also 1
 
-The parameter ``RULES`` (4 to 12, default 8) sets the number of rule slots per direction. You can
-read it from the ``ID`` register.
+The parameter ``RULES`` (4 to 12) sets the number of rule slots per direction. The block is built
+with ``RULES`` = 4, and you can read the value from the ``ID`` register.
 
 
 Clocks and resets
@@ -232,11 +232,11 @@ for at least the number of cycles given below, with the clock running.
        ``LINK_CONTROL`` return to their reset values), the packet builder on ``evt_*``, the event
        queue and the loss counts
    * - ``rst_core_n``
-     - 4 ``fab_clk`` cycles, and as long as the elastic buffers need for the other clocks
+     - 4 ``core_clk`` cycles
      - Every core unit, the exchange table (cleared after the reset), the event queue and the
        loss counts. Configuration registers keep their contents.
    * - ``rst_rxa_n``, ``rst_rxb_n``, ``rst_tx_n``
-     - as the elastic buffers need
+     - 2 cycles of the port's own clock (``rxa_clk``, ``rxb_clk`` or ``tx_clk``)
      - The elastic buffer of that link side, and through it the other side of the same buffer
 
 A reset of ``fab_clk`` or ``core_clk`` has the following effect on the two streams.
@@ -439,9 +439,10 @@ effect. You can send the next packet without waiting for the response.
 RULE_WRITE
   Beats 1 to 3 carry the match value and beats 4 to 6 the match mask, two header words per beat
   with the lower numbered word in bits 31:0. Beat 7 carries the rewrite word {mask [63:32],
-  value [31:0]}. Every field of the slot changes on one ``fab_clk`` edge after the last beat, so a
-  header is never matched against a mix of old and new fields. A slot number of ``RULES`` or more
-  is answered with status ADDRESS and nothing is written.
+  value [31:0]}. Every field of the slot changes on one ``fab_clk`` edge after the last beat. A
+  header that completes in the core cycle before that edge can still be matched with the old value
+  and mask and take the new control and rewrite words (see Requests that meet). A slot number of
+  ``RULES`` or more is answered with status ADDRESS and nothing is written.
 
 TABLE_READ and TABLE_WRITE
   These access one 128-bit entry of the exchange table, in the layout that the context engine
@@ -461,7 +462,8 @@ INJECT_ERROR
   one flipped bit (corrected by the SECDED code and reported with ``EV_ECC_CORRECTED``) or two
   (detected, reported with ``EV_ECC_UNCORRECTED``, and passed on as a code error). The response
   leaves when the request has been sent to the buffer, not when the error has been injected.
-  Requests to one buffer that arrive before its next write are merged into one injection.
+  Requests to one buffer that arrive before its next write are merged into one injection, and a
+  request that reaches a buffer whose write side is in reset is dropped.
 
 
 Responses
@@ -625,7 +627,8 @@ The core units raise events, and each event leaves as one event packet of two be
      - Raised when
    * - ``01``
      - EV_CRC_ERROR
-     - A frame ends with a bad CRC
+     - A frame ends with a bad CRC or a code error, ends before its CRC word, or is ended by the
+       next SOF with no EOF
    * - ``02``
      - EV_UNTRACKED
      - A frame passes without lookup because its direction's previous request still waits
@@ -652,7 +655,7 @@ The core units raise events, and each event leaves as one event packet of two be
      - A hold is not admitted
    * - ``0A``
      - EV_FRAME_CUT
-     - A frame is cut by a reset
+     - A frame is cut by a reset, or by a transmit buffer whose input falls behind inside a frame
    * - ``10``
      - EV_ECC_CORRECTED
      - An elastic buffer corrects a single-bit error
@@ -661,7 +664,11 @@ The core units raise events, and each event leaves as one event packet of two be
      - An elastic buffer detects a double-bit error
    * - ``12``
      - EV_OVERFLOW
-     - An elastic buffer overflows
+     - An elastic buffer overflows, or a word finds an editor's slip queue or hold buffer full
+   * - ``13``
+     - EV_CODE_ERROR
+     - A word with its error bit set (a PHY code error or an uncorrectable buffer error) reaches
+       the parser
    * - ``20``
      - EV_LOST
      - Events were lost (see below)
@@ -674,6 +681,64 @@ queue like any other event. Its data gives the number of events lost since the p
 source that lost an event in that time. Its timestamp is the cycle in which the record entered the
 queue. Events raised while either the core or the fabric domain is in reset are discarded and not
 counted, and a reset of either domain discards the events that wait in the queue.
+
+The parsers and the elastic buffers collect repeats of one code until they can raise the event, and
+bits 47:40 of the data then give the number of occurrences since the source's previous event of
+that code, saturating at 255. The other fields describe the last occurrence. An editor merges
+repeats into one event without a count. The data of each code is as follows.
+
+.. list-table:: Event data
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Code
+     - Sources
+     - Data
+   * - EV_CRC_ERROR
+     - 0, 1
+     - Bits 47:40 = frames. Bit 11 = CRC mismatch, bit 10 = code error inside the frame, bit 9 = EOF
+       before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. The
+       parser numbers the frames of its direction from 1 after the core reset, modulo 16.
+   * - EV_FRAME_CUT
+     - 0, 1
+     - Bits 47:40 = frames, bits 3:0 = frame number
+   * - EV_CODE_ERROR
+     - 0, 1
+     - Bits 47:40 = pairs, bits 5:2 = number of the frame last started, bits 1:0 = the words with
+       the error (bit 0 for word 0)
+   * - EV_RULE_ACTION, EV_UNTRACKED, EV_CLEAR_PASS, EV_HOLD_REFUSED, EV_ABTS_DROP
+     - 2, 3
+     - Bits 47:45 = action of the winning slot, bits 44:41 = its index, bit 40 = a slot matched
+       (1 for EV_RULE_ACTION), bits 39:0 = exchange key. With bit 40 at 0, bits 47:41 are those
+       of slot 0.
+   * - EV_UNEXPECTED, EV_HIT_BAD_CRC
+     - 6
+     - Bit 47 = direction (0 AB), bit 46 = abort outstanding, bits 45:44 = sequence state (0 when
+       the entry is not valid), bits 43:42 = way, bit 41 = found in the other direction's kept
+       victim (the way is then 0), bit 40 = entry valid, bits 39:0 = exchange key. The fields
+       give the entry after the frame's update.
+   * - EV_RESTORE
+     - 6
+     - As EV_UNEXPECTED, for the entry written back and the way that it is written to, with bit
+       41 = 0. An undone allocation into an empty way gives bit 40 = 0 and the frame's own key.
+   * - EV_OVERFLOW
+     - 4, 5
+     - Bit 0 = 1 when a word found the hold buffer full, 0 when it found the slip queue full
+   * - EV_FRAME_CUT
+     - 4, 5
+     - 1
+   * - EV_OVERFLOW
+     - 7, 8
+     - Bits 47:40 = overflows, other bits 0
+   * - EV_ECC_CORRECTED, EV_ECC_UNCORRECTED
+     - 7 to 10
+     - See the table below
+   * - EV_FRAME_CUT
+     - 9, 10
+     - Bits 47:40 = frames, bit 0 = 1
+   * - EV_LOST
+     - 15
+     - See above
 
 An elastic buffer collects repeated ECC results of one kind until it can raise the event, so one
 ``EV_ECC_CORRECTED`` or ``EV_ECC_UNCORRECTED`` event can stand for several pairs. The data of
@@ -757,13 +822,18 @@ the table is answered with status ADDRESS.
      - CREDIT_OUTSTANDING AB, BA
      - read
      - 0
-     - Bits 7:0 = frames sent toward the receiver of the direction and not yet answered by R_RDY
+     - Bits 7:0 = frames sent toward the receiver of the direction and not yet answered by R_RDY.
+       The count is the SOFs written to the transmit buffer, injected frames included, less the
+       receiver's R_RDYs counted before any removal, saturating at 0 and 255. Cleared by the core
+       reset.
    * - ``0100`` + 16 *d* + *s*
      - HIT_COUNT *d*, *s*
      - read
      - 0
-     - Frames that matched rule slot *s* of direction *d* (0 AB, 1 BA), for *s* below ``RULES``.
-       Kept by the jam engine and cleared by the core reset.
+     - Frames whose lookup was accepted with slot *s* of direction *d* (0 AB, 1 BA) as the
+       winning slot, for *s* below ``RULES``, whether or not the action was taken. A frame that
+       passes without lookup is not counted. Wraps at 2\ :sup:`32` and is cleared by the core
+       reset.
 
 .. list-table:: LINK_CONTROL
    :header-rows: 1
@@ -866,8 +936,16 @@ and during a clear started by TABLE_CLEAR.
 Requests that meet
 ------------------
 
-The table gives the outcome wherever two requests can meet on one register, table entry or
-counter. Where it says that the order is free, a testbench must accept either outcome.
+The tables give the outcome wherever two requests can meet on one register, table entry, counter or
+output. Where a table says that the order is free, a testbench must accept either outcome. The
+context engine and the counters each work in a round of 5 ``core_clk`` cycles counted from the core
+reset. In each round the lookup of direction AB is read first, then that of BA, and then one slot
+is left for a debug access or a restore of the exchange table, and for a counter access. The
+rounds cannot be seen at the ports, and which round a request falls into is free unless a row says
+otherwise.
+
+Exchange table
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -878,23 +956,122 @@ counter. Where it says that the order is free, a testbench must accept either ou
    * - Both directions look up one exchange entry in one round
      - Direction AB is served first. BA sees the AB update of the same round, and the next AB
        lookup sees both updates.
-   * - TABLE_READ or TABLE_WRITE against a lookup of the same entry
-     - The access takes the debug slot of a round, after both lookups of that round. A read returns
-       the entry with both updates of the round applied, and a write is seen by every later
-       lookup. Which round the access falls into is free.
-   * - TABLE_WRITE against a kept victim or restore of the same entry
-     - A restore takes the debug slot first, and the access waits for a later round.
-   * - TABLE_READ or TABLE_WRITE against a table clear
-     - The access waits until the clear has finished.
-   * - COUNTER_READ_CLEAR against an update of the same counter
-     - An update counted before the clear is returned by the read. An update after it counts from
-       0. No update is lost or counted twice. Which side of the clear an update falls on is free.
+   * - A frame of an exchange whose entry the other direction has just evicted, before the CRC
+       verdict of the evicting frame
+     - The lookup finds the entry in the other direction's kept victim and updates it there. If the
+       evicting frame fails its CRC, the updated entry is written back with ``EV_RESTORE``. If the
+       frame is good, the updated entry is written back into another way of the set without an
+       event, unless the update has freed it. The exchange never has two entries.
+   * - TABLE_READ against a lookup of the same entry
+     - The read is made after the write-backs of every lookup of the earlier rounds and before the
+       write-backs of the two lookups of its own round. It returns the entry either before or after
+       each frame's update, with both or neither of the two updates of one round, and never a
+       partly written entry. Which of these it returns is free.
+   * - TABLE_READ of an entry that a lookup has just allocated, before that frame's CRC verdict
+     - The read returns the new entry. If the frame then fails its CRC, the allocation is undone
+       and ``EV_RESTORE`` is raised, so a later read returns the evicted entry or an empty way.
+   * - TABLE_WRITE against a lookup of the same entry
+     - The write is ordered before both lookups of its round, which see the written entry, and
+       after the lookups of the earlier rounds, whose updates it replaces. A lookup of its own
+       round or later updates the written entry, so its write-back can replace the written value
+       at once. Whether a given frame's lookup falls before or after the write is free. If the
+       write removes the entry first, the frame misses and allocates a new entry as for any miss.
+   * - TABLE_WRITE to the way that a lookup has just allocated, before that frame's CRC verdict
+     - The write stands. If the frame then fails its CRC, the evicted entry is written back into
+       another way of the set (the lowest invalid way, or else the least recently used one,
+       judged with the written entry's valid bit and stamp) with ``EV_RESTORE``, and not over the
+       written entry.
+   * - TABLE_WRITE to the set of a kept victim, in another way
+     - The written valid bit and stamp count when a failed or good verdict chooses the way into
+       which the victim is written back.
+   * - TABLE_READ or TABLE_WRITE against a restore or write-back of a kept victim
+     - A restore and a debug access that wait for the same slot are taken restore first, unless
+       the debug access has already waited through one round, in which case it goes first. A debug
+       access therefore waits behind at most one restore. The later of the two writes stands where
+       both write one way.
+   * - TABLE_READ or TABLE_WRITE against a table clear, including the clear after a core reset
+     - The access is started only after the clear has finished and reads or writes the cleared
+       table.
+
+Table clear
+~~~~~~~~~~~
+
+A TABLE_CLEAR sent while frames pass meets the lookups as follows. Which frames fall before the
+clear and which fall inside it is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Frame or request
+     - Outcome
+   * - Lookup accepted before the clear
+     - The frame gets its decision in full: its action, ``EV_RULE_ACTION``, its hit count and its
+       counter update. Its write-back lands in the table before the first cleared address and is
+       then erased.
+   * - Frame whose lookup request is formed while the clear runs
+     - The frame passes unedited with ``EV_CLEAR_PASS``. It counts in neither ``HIT_COUNT`` nor the
+       originator counters.
+   * - Request formed before the clear and not yet accepted
+     - The request is withdrawn 6 core cycles after the frame's header. The frame passes unedited
+       with ``EV_UNTRACKED`` and is not counted.
+   * - Kept victims and CRC verdicts of lookups accepted before the clear
+     - Both kept victims are dropped. A failed verdict restores nothing and raises no
+       ``EV_RESTORE``. A frame whose lookup found its entry and which fails its CRC still raises
+       ``EV_HIT_BAD_CRC``.
+   * - Frames after the clear
+     - Every exchange is new. The next frame of an exchange in progress misses and allocates an
+       entry with partial = 1.
+   * - Held frames, queued ABTS frames, withheld credit, ``HIT_COUNT``, ``CREDIT_OUTSTANDING`` and
+       the originator counters
+     - Not affected by the clear.
+
+The response to TABLE_CLEAR leaves after the clear has finished.
+
+Counters
+~~~~~~~~
+
+Each direction queues up to 4 counter updates. An update is read in its direction's slot of the
+counters' round at most 20 ``core_clk`` cycles after the frame's decision, and the counter access
+of a round is made after the updates read in earlier rounds and before those read in its own round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
    * - COUNTER_READ against an update of the same counter
-     - The read returns the counts with or without that update. The order is free.
+     - The read returns the counts with every update read before it and none after it. A frame
+       that left the block shortly before the read may or may not be included. The order is free.
+   * - COUNTER_READ_CLEAR against an update of the same counter
+     - The read and the clear are one access. An update read before it is in the returned counts.
+       An update read in the same round or later counts from 0. No update is lost or counted
+       twice.
+   * - Both directions update one counter in one round
+     - BA takes AB's result as its old value, so both updates count.
+   * - Update during the counters' clear after a core reset
+     - Not counted. A counter access waits until that clear has finished.
+
+Configuration registers and rule slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
    * - RULE_WRITE while the slot matches frames
-     - A header is matched against the whole old slot or the whole new slot. A header whose match
-       runs in the ``fab_clk`` cycle of the change may see either, and the order is free. Headers
-       matched later see the new slot.
+     - The jam engine compares a header with the match value and mask of every slot in the core
+       cycle in which the header completes, and reads the control word and the rewrite word in
+       the next core cycle. A header compared before the ``fab_clk`` edge that loads the slot sees
+       the whole old slot, and a header compared after it sees the whole new slot. A header whose
+       compare cycle ends on that edge is matched with the old value and mask but takes the new
+       control word (enable, action, condition, rewrite word, parameter) and the new rewrite word.
+       Which headers fall into each case is free.
+   * - RULE_WRITE while a frame that matched the slot is still in the block
+     - The frame keeps the action, parameter and rewrite that it took when it was matched.
    * - REG_WRITE then REG_READ of the same register
      - The read returns the written value, because commands are carried out in order.
    * - REG_READ of ``HIT_COUNT``, ``CREDIT_OUTSTANDING``, ``STATUS`` or ``EVENT_LOST`` while it
@@ -902,10 +1079,56 @@ counter. Where it says that the order is free, a testbench must accept either ou
      - The read returns the value at one ``fab_clk`` edge while the command is carried out. A
        change within two core cycles of that edge may or may not be included.
    * - REG_WRITE of ``LINK_CONTROL`` while frames pass
-     - A frame whose header arrives after the response sees the new value. A frame in progress
-       may see either value.
+     - ``track_enable`` and ``bb_credit`` are read for a frame one core cycle after its header
+       completes, and ``fill_two`` is read continuously. A frame whose header completes after the
+       response sees the new value. A frame in progress may see either value.
+   * - ``bb_credit`` lowered while ABTS frames are queued
+     - A queued ABTS leaves only while ``CREDIT_OUTSTANDING`` of its direction is below the current
+       ``bb_credit``. With ``bb_credit`` at 0 the queued ABTS frames wait, with their R_RDYs already
+       removed, until the value is raised.
    * - Two INJECT_ERROR to one buffer before its next write
-     - Merged into one injection. Whether the merged injection flips one or two bits is free.
+     - Merged into one injection, which flips one or two bits as the last request that reached the
+       buffer asked.
+   * - INJECT_ERROR to a buffer whose write side is in reset
+     - The request is dropped, and the response is still OK.
+
+Injections and held frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction's editor writes one of the following to its transmit buffer at a time: a frame from
+the direct path, a frame from the hold buffer, or an injected ABTS. A frame that has started on the
+editor's output is never split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Injected ABTS while a frame is held and later frames pass it
+     - The ABTS starts between two direct frames, only where the next direct SOF is at least 2
+       cycles from the editor's output.
+   * - Injected ABTS against the release of a held frame
+     - From the release until the hold buffer is empty, every frame of the direction leaves
+       through the hold buffer, but the ABTS does not. The ABTS starts at the first boundary
+       between frames on the editor's output and so goes ahead of the released frame and of every
+       frame queued behind it that has not yet started. The released frame may therefore leave
+       after an ABTS that was asked for after it was held.
+   * - ABTS and credit withholding of one direction
+     - The jam engine asks for one R_RDY removal at a time, for the ABTS at the head of its queue
+       first and then for withholding. Withholding waits while an ABTS takes its credit.
+   * - Credit withholding or an ABTS's credit against a held frame
+     - The R_RDY is removed at the input of the other direction's editor, from the next R_RDY that
+       enters it, whether that editor passes its traffic directly or through its own hold buffer.
+       A held frame counts in ``CREDIT_OUTSTANDING`` only from the cycle in which its SOF is
+       written to the transmit buffer after the release.
+   * - ACT_REORDER while a frame is held or the hold buffer drains
+     - Refused when the request is formed, with ``EV_HOLD_REFUSED``. The frame passes unchanged,
+       and a later hold is admitted once the buffer is empty.
+   * - ACT_CREDIT while a withholding is in progress
+     - Refused, with no event. The frame passes unchanged.
+   * - ACT_ABTS with four ABTS of the direction queued or admitted
+     - Refused with ``EV_ABTS_DROP``, and no ABTS is sent for the frame.
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1457,6 +1457,23 @@ Insertion delay per domain  300 ps  350 ps
 Skew per domain             60 ps   80 ps
 ==========================  ======  =====
 
+Clock gates are split by the location of their registers before any tree is
+built. The RTL has 57 gates, from 8 to 1,391 registers each, and a gate's
+registers are spread over up to 250 x 100 um. Each gate's registers are divided
+into groups of at most 24 within 50 um, the size of a leaf cluster, and each
+group gets its own copy of the gate at the group's centre. Every copy shares the
+gate's clock, enable and scan-enable nets, so the function, the equivalence and
+the scan chains are unchanged, and the enable net gains one load a copy. The
+tree builder leaves the gated nets to the copies and reaches each copy as a
+sink, so gated registers sit one gate below the tree, where ungated registers
+sit one leaf buffer below it. A single gate had put a subtree of its own below
+one sink, with its registers 40 to 140 ps ahead of the ungated ones (run B2)
+and up to 313 ps of clock slew at TT behind the header capture gate (run R3).
+
+Buffers are placed every 50 um along the tree's branches, and the tree builder
+repairs long clock wires. At 100 um the upper nets of run R3's trees spanned up
+to 266 um, at up to 144 ps a stage.
+
 core_clk and fab_clk are measured as one set of sinks. After the trees are
 built, delay is added at the root of the earlier tree until their mean arrivals
 agree, so the 2:1 paths between them see no more than the common skew. The SRAM
@@ -1464,10 +1481,29 @@ clock pins are taken off the tree builder's macro tree and joined to the
 register tree, so that the macros are clocked with the flops around them.
 Each macro gets its own buffer at the row nearest its clock pin, fed from the
 tree level whose arrival brings it nearest its domain's mean, and padded with
-buffers when it is still early. A clock gate whose registers arrive early on
-average is padded ahead of its clock input in the same way, since the tree
-builder treats a gate as a sink and its registers come out ahead of ungated
-ones.
+buffers when it is still early. A gate whose registers still arrive early on
+average is padded ahead of its clock input in the same way.
+
+The figures of each step at SS, before the trees are routed, are these.
+
+=====================================================  =========  ==========  ===========
+Tree, core_clk and fab_clk as one set                  Skew (ps)  Last (ps)   Run
+=====================================================  =========  ==========  ===========
+One gate per enable, branch buffers every 100 um       140        515         R3
+Gates split, gated nets left to the copies, 50 um      95         436         C1 (D)
+The same on the placement of commit ae7372a            167        475         R4
+As above, gates clustered within 50 um by the builder  122        427         C1 (M1)
+=====================================================  =========  ==========  ===========
+
+The builder groups the gate copies, which it treats as macro sinks, in its own
+clusters of up to 168 um unless told otherwise, and in run R4 one copy sat
+266 um from the leaf that fed it. Neither limit is met yet at this stage. The
+remaining spread comes from the fab_clk register tree (about 620 ungated
+registers over the whole core, with 184 um upper nets) and from the depth of the
+core tree (9 to 10 buffer stages after the mux at 94 ps). A designed upper
+distribution was tried as an H-tree of buffers from the core's centre with the
+builder's leaf clusters below it (run H1), and it came out later than the
+builder's tree, so it is not used.
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
@@ -1527,47 +1563,83 @@ whole 3% is its own share.
 Sizing parameter
 ================
 
-RULES sets the rule slots per direction (range 4 to 12, default 8). It is the
-parameter that moves the size most: each slot costs about 1,200 cells per
-direction, so a step moves the total by about 2,400 cells.
+RULES sets the rule slots per direction (range 4 to 12). It is the parameter
+that moves the size most. Run S1 synthesized 107,295 cells at RULES = 8 and
+98,057 at RULES = 4, so each slot costs about 1,150 cells per direction and a
+step of RULES moves the total by about 2,300 cells. RULES is fixed at 4, the
+smallest accepted value, with the outline at RTL freeze.
 
-====================================  ========
-Unit, at RULES = 8                    Cells
-====================================  ========
-Receive buffers, 2 x 1,500            3,000
-Parsers, 2 x 2,500                    5,000
-Context engine                        5,000
-Jam engines with slots, 2 x 10,000    20,000
-Editors, 2 x 4,000                    8,000
-Transmit buffers, 2 x 1,500           3,000
-Counters                              800
-Configuration and events              3,000
-Total, synthesis                      47,800
-====================================  ========
+Planned and measured size
+-------------------------
 
-The first unit syntheses came out above these estimates.
+The plan estimated 47,800 cells at synthesis for RULES = 8 and set the planned
+size at about 48,000 placed cells. Every accepted value of RULES gives more than
+twice that, so the planned size is corrected to the measured one.
 
-=============================  ==============  ========  =========================
-Unit                           Cells           Estimate  Mapping
-=============================  ==============  ========  =========================
-Context engine                 13,892          5,000     ASAP7 RVT, unsized
-Counters                       1,752           800       ASAP7 RVT, unsized
-Receive buffer, each           about 2,200     1,500     ASAP7 RVT, unsized
-Transmit buffer, each          about 4,000     1,500     ASAP7 RVT, unsized
-Parser, each                   about 3,500     2,500     ASAP7 RVT, unsized
-Configuration                  10,780          see note  Generic cells
-Events                         6,561           see note  Generic cells
-Jam engine, each               1,800 flops     10,000    Generic cells, flops only
-Editor, each                   3,450 flops     4,000     Generic cells, flops only
-=============================  ==============  ========  =========================
+=======================================  ===================  =========================
+Stage, RULES = 4                         Cells                Run
+=======================================  ===================  =========================
+Synthesis                                102,174              R3
+Placement, taps excluded                 111,197              P9c and R3
+Routed, with hold and repair buffers     131,069              R3
+=======================================  ===================  =========================
 
-7,424 of the configuration's flops are rule slot bits, which the estimate counts
-under the jam engines, so configuration and events together come out about
-6,900 cells above their estimate of 3,000.
+Taps, fill and decap are excluded from the routed count. The original estimate
+of about 48,000 placed cells is kept in the table below for comparison, and the
+planned size is now about 111,000 placed cells at RULES = 4.
 
-Clock, repair and hold buffers come on top, so RULES is set from the first
-placed count, to the value that brings the placed design nearest 48,000 cells.
-It is fixed at RTL freeze with the outline.
+The synthesis report of run R3 is flat and gives only the total. The unit
+figures below come from a synthesis of commit ae7372a with the steps of
+flow/synth.tcl and the hierarchy kept, which is not a recorded run. Its units
+add up to 115,675 cells, against 102,661 for the same commit synthesized flat,
+because a flat synthesis propagates constants and shares logic across the unit
+boundaries. Each unit figure is therefore an upper bound on the unit's share of
+the flat netlist. Macros are not counted.
+
+=====================================  ===============  ============  =======
+Unit                                   Plan, RULES = 8  Cells         Flops
+=====================================  ===============  ============  =======
+Receive buffers, each                  1,500            3,530         851
+Parsers, each                          2,500            4,625         911
+Context engine                         5,000            18,231        2,765
+Jam engines, each                      10,000           10,106        1,743
+Editors, each                          4,000            15,825        3,460
+Transmit buffers, each                 1,500            5,650         1,184
+Counters                               800              1,751         336
+Configuration                          see note         10,554        4,537
+Events                                 see note         5,587         2,171
+Clock muxes and reset synchronizers    not estimated    35            10
+Total                                  47,800           115,675       26,117
+Placed, taps excluded                  about 48,000     111,197 (R3)
+=====================================  ===============  ============  =======
+
+The plan counted 3,000 cells for configuration and events together, and the
+rule slots under the jam engines. In the RTL the slots are fab-domain flops of
+the configuration unit: 465 a slot (192 value, 192 mask, 17 control and 64
+rewrite bits), so 3,720 of the configuration's 4,537 flops at RULES = 4. Run S1
+counted 8,062 configuration flops at RULES = 8, of which 7,440 were slot bits,
+and 3,478 flops in each editor.
+
+The units exceed the plan's estimates for these reasons:
+
+* Every flop is a QN-only scan flop, so synthesis adds about 10,000 inverters
+  (10,285 INVx1 cells in run R3's netlist).
+* Each editor holds a 16-stage delay line of 87 bits a stage, the 8-pair
+  slip queue, the hold buffer's write and read queues and the CRC correction as
+  XOR matrices, about 15,800 cells against 4,000.
+* The context engine holds four per-way copies of the slot-2 entry and a fifth
+  copy of its read fields, two kept victims with their summaries, the kept
+  entry and the bypasses, about 18,200 cells against 5,000.
+* The configuration unit holds the rule slots, the seven staging beats of a
+  packet and the response, about 10,600 cells against a shared 3,000.
+
+Size ceiling
+------------
+
+The locked limits give a ceiling of cells = 96,000, twice the plan's 48,000.
+It applies to synthesized cells, and the size check allows 1.5 times it, which
+is 144,000 cells. Run R3's netlist passes at 102,153 cells as the check counts
+them. The check therefore does not hold the design to the planned size.
 
 Departures from the architecture
 ================================
