@@ -28,6 +28,10 @@ set cts_buffer_distance 50
 # Clock gates split into groups of at most 24 registers within 50 um, as the tree's leaf clusters
 set gate_group_size 24
 set gate_group_diameter 50
+# The builder groups the gate copies as macro sinks, by default up to 168 um apart (run R4: one copy 266 um
+# from its leaf)
+set cts_gate_cluster_size 10
+set cts_gate_cluster_diameter 50
 set balance_buffer BUFx4_ASAP7_75t_L
 set clock_cell_swaps {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL}
 set balance_tolerance_ps 8

@@ -173,6 +173,7 @@ set_dont_use $repair_dont_use
 unset_dont_use $cts_buffers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 
 # Drive each mux output from a large buffer beside the mux: the mux is an RVT AND-OR cell, and the tree's

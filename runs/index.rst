@@ -208,3 +208,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 19,817
+   * - `C1 <c1_gate_split.rst>`_
+     - R3's and R4's placements, flow/cts.tcl variants
+     - first clock-tree stage (scratch)
+     - --
+     - core and fab skew 140 -> 95 (D), 122 (M1); last sink 515 -> 436, 427
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `H1 <h1_htree.rst>`_
+     - R4's placement, an H-tree for core_clk and fab_clk
+     - first clock-tree report (scratch)
+     - --
+     - fab last sink 466 to 482 against the builder's 407
+     - --
+     - --
+     - --
+     - --
+     - --
