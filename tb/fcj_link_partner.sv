@@ -195,10 +195,15 @@ package fcj_link_partner_pkg;
       bit [31:0] word;
       if (tx_words.size() > 0) begin
         word = tx_words.pop_front();
-        flags = tx_words.size() == 0 ? CTRL_OS : 4'b0000;
+        flags = tx_words.size() == 0 && !tx_current.no_eof ? CTRL_OS : 4'b0000;
+        if (tx_current.ordered_word != 32'h0 && word == tx_current.ordered_word)
+          flags = CTRL_OS;
         if (tx_words.size() == 0) begin
           gap_count = 0;
-          gap_target = rng.range(gap_min, gap_max);
+          if (tx_current.gap_after >= 0)
+            gap_target = tx_current.gap_after;
+          else
+            gap_target = rng.range(gap_min, gap_max);
           tx_current = null;
         end
         return word;
@@ -376,6 +381,8 @@ package fcj_link_partner_pkg;
       if (rx_in_frame) begin
         if (!protocol_errors_allowed)
           fail($sformatf("%s: ordered set %s inside a frame", name, word_name(word)));
+        else
+          rx_words.push_back(word);
         return;
       end
       if (is_fill(word)) begin

@@ -264,6 +264,13 @@ package fcj_ref_model_pkg;
       out.may_cut = item.may_cut;
       out.exempt = item.exempt;
       out.original = input_frame;
+
+      // frame sent without its EOF
+      if (input_frame.no_eof) begin
+        frame.no_eof = 0;
+        out.may_cut = 1;
+        out.exempt = 1;
+      end
       if (check.in_window(input_frame.in_time))
         out.either_edit = 1;
       if (in_unedited_window(input_frame.in_time)) begin
@@ -837,6 +844,14 @@ package fcj_ref_model_pkg;
       foreach (events_expected[s])
         foreach (events_expected[s][i])
           events_expected[s][i].optional = 1;
+    endfunction
+
+    // required event still missing
+    function bit awaiting(bit [7:0] code, int source);
+      foreach (events_expected[source][i])
+        if (events_expected[source][i].code == code && !events_expected[source][i].optional)
+          return 1;
+      return 0;
     endfunction
 
     function int unsigned events_outstanding();

@@ -77,6 +77,9 @@ package fcj_scoreboard_pkg;
           item.may_cut = 1;
           item.exempt = 1;
         end
+      foreach (damage_from[i])
+        if (entered >= damage_from[i] && entered <= damage_to[i])
+          item.may_damage = 1;
       if (next_may_corrupt && item.kind == ITEM_FRAME) begin
         next_may_corrupt = 0;
         item.may_corrupt = 1;
@@ -121,6 +124,50 @@ package fcj_scoreboard_pkg;
       foreach (rrdy_times[i])
         if (rrdy_times[i] >= start_ns && rrdy_times[i] <= end_ns)
           rrdy_drops_optional++;
+    endfunction
+
+    // Everything that enters from start_ns to end_ns may meet an overflow of the editor: frames may be lost, cut,
+    // merged or short of words, and R_RDYs may be lost.
+    realtime     damage_from[$];
+    realtime     damage_to[$];
+
+    function void mark_damage(realtime start_ns, realtime end_ns);
+      mark_window(start_ns, end_ns);
+      damage_from.push_back(start_ns);
+      damage_to.push_back(end_ns);
+      foreach (expected[i]) begin
+        realtime entered;
+        entered = expected[i].kind == ITEM_FRAME ? expected[i].frame.in_time : expected[i].time_ns;
+        if (entered >= start_ns && entered <= end_ns)
+          expected[i].may_damage = 1;
+      end
+    endfunction
+
+    // Judge the R_RDYs so far and start counting afresh, so that the losses allowed in a later overflow window
+    // cannot hide a loss before it. The stream must have drained.
+    function void settle_rrdy(bit losses_allowed);
+      if (!losses_allowed && rrdy_seen + rrdy_drops_expected + rrdy_drops_optional < rrdy_expected)
+        fail($sformatf("%s: %0d R_RDYs sent into the block and %0d came out, with only %0d to be removed", name,
+                       rrdy_expected, rrdy_seen, rrdy_drops_expected + rrdy_drops_optional));
+      if (rrdy_seen + rrdy_drops_expected > rrdy_expected)
+        fail($sformatf("%s: %0d R_RDYs sent into the block and %0d came out, but %0d were to be removed", name,
+                       rrdy_expected, rrdy_seen, rrdy_drops_expected));
+      rrdy_expected = 0;
+      rrdy_seen = 0;
+      rrdy_drops_expected = 0;
+      rrdy_drops_optional = 0;
+      rrdy_times.delete();
+    endfunction
+
+    // overflow losses
+    function void drop_damaged();
+      for (int i = 0; i < expected.size(); i++)
+        if (expected[i].may_damage) begin
+          if (expected[i].kind == ITEM_FRAME)
+            frames_lost++;
+          expected.delete(i);
+          i--;
+        end
     endfunction
 
     function int unsigned pending_frames();
@@ -172,6 +219,16 @@ package fcj_scoreboard_pkg;
         end
         if (found < 0)
           found = floating_found;
+
+        // else the first damaged frame
+        for (int i = 0; found < 0 && seen.kind == ITEM_FRAME && i < expected.size(); i++) begin
+          if (expected[i].floating)
+            continue;
+          if (expected[i].kind == ITEM_FRAME && expected[i].may_damage)
+            found = i;
+          else if (!expected[i].may_lose)
+            break;
+        end
       end
 
       if (found < 0) begin

@@ -134,6 +134,9 @@ package fcj_tb_pkg;
     bit [31:0]   eof;
     bit          crc_bad;
     bit          truncated;
+    bit          no_eof;        // sent without its EOF, so the frame stays open until the next SOF
+    int          gap_after;     // fill words after the frame, or -1 for the link partner's own choice
+    bit [31:0]   ordered_word;  // a payload word of this value is sent as an ordered set (flags 1000)
     int unsigned body_words;
     realtime     in_time;
     realtime     out_time;
@@ -144,6 +147,9 @@ package fcj_tb_pkg;
       eof = OS_EOFT;
       crc_bad = 0;
       truncated = 0;
+      no_eof = 0;
+      gap_after = -1;
+      ordered_word = 32'h0;
       body_words = 0;
       in_time = 0;
       out_time = 0;
@@ -181,6 +187,9 @@ package fcj_tb_pkg;
       other.eof = eof;
       other.crc_bad = crc_bad;
       other.truncated = truncated;
+      other.no_eof = no_eof;
+      other.gap_after = gap_after;
+      other.ordered_word = ordered_word;
       other.body_words = body_words;
       other.in_time = in_time;
       other.out_time = out_time;
@@ -200,7 +209,8 @@ package fcj_tb_pkg;
         list.push_back(payload[i]);
       if (!truncated)
         list.push_back(crc);
-      list.push_back(eof);
+      if (!no_eof)
+        list.push_back(eof);
     endfunction
 
     // rebuild from the words seen between SOF and EOF
@@ -287,6 +297,7 @@ package fcj_tb_pkg;
     bit         loose;         // injected: only the fixed fields are compared
     bit         crc_any_bad;   // any bad CRC will do
     bit         may_corrupt;   // hit by an uncorrectable buffer error
+    bit         may_damage;    // met an overflow: any frame in its place will do
     bit         either_edit;   // near a table clear: edited or as received
     tb_frame    original;      // the frame as it entered the block
     tb_frame    alternate;     // near a table clear: edited whatever the condition found
@@ -304,6 +315,7 @@ package fcj_tb_pkg;
       loose = 0;
       crc_any_bad = 0;
       may_corrupt = 0;
+      may_damage = 0;
       either_edit = 0;
       original = null;
       alternate = null;

@@ -1114,7 +1114,7 @@
     int unsigned frames;
     int unsigned abts_seen;
     int unsigned limit;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     model.policy[EV_UNEXPECTED] = POLICY_ALLOW;
     model.policy[EV_ABTS_DROP] = POLICY_ALLOW;
     model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
@@ -1196,7 +1196,92 @@
     end
     note("injection: a 537-word frame held each way, 120 minimum-size frames behind each, link B at two fill words");
     drain(8000.0);
+    overflow_both_editors();
     finish_run();
+  endtask
+
+  // With the transmit clock at a third of its rate and both links at line rate with two fill words, AB's hold
+  // buffer (in FIFO mode after a hold) and BA's slip queue fill up. Each editor must drop what finds no room and
+  // report EV_OVERFLOW, with data bit 0 set for the hold buffer and clear for the slip queue.
+  task automatic overflow_both_editors();
+    int unsigned frames;
+    int unsigned received;
+    realtime start_ns;
+    real window_ns;
+    frames = 250;
+    port_a.credit_on = 0;
+    port_b.credit_on = 0;
+    port_a.reply_abts = 0;
+    port_b.reply_abts = 0;
+    set_gaps(2);
+    model.policy[EV_OVERFLOW] = POLICY_ALLOW;
+    model.policy[EV_LOST] = POLICY_ALLOW;
+    model.policy[EV_FRAME_CUT] = POLICY_ALLOW;
+
+    // hold that starts FIFO mode in AB
+    port_a.send(exchange_frame(DIR_AB, 0, 5, 16'h510, 20, 8'h09));
+    while (port_a.tx_frames.size() > 0)
+      @(posedge rxa_clk);
+    wait_ns(30.0);
+
+    start_ns = $realtime;
+    window_ns = frames * 5.5 * rx_period_nominal + 600.0;
+    stream[DIR_AB].settle_rrdy(0);
+    stream[DIR_BA].settle_rrdy(0);
+    stream[DIR_AB].mark_damage(start_ns, start_ns + window_ns);
+    stream[DIR_BA].mark_damage(start_ns, start_ns + window_ns);
+    model.expect_event(EV_OVERFLOW, SOURCE_EDITOR + DIR_AB, 48'h1, 48'h1);
+    model.expect_event(EV_OVERFLOW, SOURCE_EDITOR + DIR_BA, 48'h0, 48'h1);
+    port_a.protocol_errors_allowed = 1;
+    port_b.protocol_errors_allowed = 1;
+    tx_ppm = 2.0e6;
+    port_a.tx_period = rx_period_nominal * 3.0;
+    port_b.tx_period = rx_period_nominal * 3.0;
+    for (int i = 0; i < frames; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h800 + i), 0));
+      port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(16'h800 + i), 0));
+    end
+    note($sformatf("overflow: transmit clock at a third of its rate, %0d minimum-size frames each way, AB in FIFO mode",
+                   frames));
+    while (!port_a.idle() || !port_b.idle())
+      @(posedge core_clk);
+
+    tx_ppm = 0.0;
+    port_a.tx_period = rx_period_nominal;
+    port_b.tx_period = rx_period_nominal;
+    if ($realtime < start_ns + window_ns)
+      #(start_ns + window_ns - $realtime);
+    note("overflow: transmit clock back at its rate, buffers draining");
+    drain(6000.0);
+
+    // both links quiet for 300 ns
+    do begin
+      received = port_a.frames_received + port_b.frames_received;
+      wait_ns(300.0);
+    end while (received != port_a.frames_received + port_b.frames_received);
+    if (model.awaiting(EV_OVERFLOW, SOURCE_EDITOR + DIR_AB))
+      fail("overflow: no EV_OVERFLOW of the hold buffer (data bit 0 set) from the editor of direction AB");
+    if (model.awaiting(EV_OVERFLOW, SOURCE_EDITOR + DIR_BA))
+      fail("overflow: no EV_OVERFLOW of the slip queue (data bit 0 clear) from the editor of direction BA");
+    stream[DIR_AB].drop_damaged();
+    stream[DIR_BA].drop_damaged();
+    stream[DIR_AB].settle_rrdy(1);
+    stream[DIR_BA].settle_rrdy(1);
+    model.forget_events();
+    model.policy[EV_OVERFLOW] = POLICY_FORBID;
+    model.policy[EV_LOST] = POLICY_FORBID;
+    model.policy[EV_FRAME_CUT] = POLICY_FORBID;
+    port_a.protocol_errors_allowed = 0;
+    port_b.protocol_errors_allowed = 0;
+
+    // recovery at six fill words
+    set_gaps(6);
+    for (int i = 0; i < 8; i++) begin
+      port_a.send(exchange_frame(DIR_AB, 0, i % 4, 16'(16'h900 + i), 0));
+      port_b.send(exchange_frame(DIR_BA, 1, i % 4, 16'(16'h900 + i), 0));
+    end
+    drain(2000.0);
+    note("overflow: traffic passes again after the drain");
   endtask
 
   // counter reads and clears while both directions carry frames of one originator
@@ -1374,7 +1459,38 @@
     rxa_ppm = 0.0;
     port_a.rx_period = rx_period_nominal;
     port_b.tx_period = rx_period_nominal;
+
+    // next SOF in lane 0, then in lane 1
+    frame_without_eof(60);
+    frame_without_eof(61);
     finish_run();
+  endtask
+
+  // A frame of link B that stops without its EOF: link A's transmit side runs dry inside it, ends it with EOFa,
+  // reports EV_FRAME_CUT and drops what follows up to the next EOF or SOF. The next frame's SOF, after the given
+  // number of fill words, ends the dropping, so that frame and the R_RDYs behind it must reach link A.
+  task automatic frame_without_eof(int unsigned gap_words);
+    tb_frame frame;
+    int unsigned rrdy_sent_before;
+    int unsigned rrdy_received_before;
+    frame = exchange_frame(DIR_BA, 1, 1, 16'(16'hC40 + gap_words), 40, 8'h06, 1'b1);
+    frame.no_eof = 1;
+    frame.gap_after = gap_words;
+    model.expect_event(EV_FRAME_CUT, SOURCE_TX + 1);
+    port_b.send(frame);
+    port_b.send(exchange_frame(DIR_BA, 1, 1, 16'(16'hC80 + gap_words), 0));
+    drain(1000.0);
+    note($sformatf("sequences: frame without its EOF on link B, next SOF after %0d fill words", gap_words));
+
+    // R_RDYs from link B
+    rrdy_sent_before = port_b.rrdy_sent;
+    rrdy_received_before = port_a.rrdy_received;
+    for (int i = 0; i < 3; i++)
+      port_a.send(exchange_frame(DIR_AB, 0, 1, 16'(16'hCC0 + 4 * gap_words + i), 0));
+    drain(1000.0);
+    if (port_a.rrdy_received - rrdy_received_before != port_b.rrdy_sent - rrdy_sent_before)
+      fail($sformatf("sequences: after the frame without its EOF, link B sent %0d R_RDYs and link A received %0d",
+                     port_b.rrdy_sent - rrdy_sent_before, port_a.rrdy_received - rrdy_received_before));
   endtask
 
   // pulse one reset port low for the given time, starting now
@@ -1513,6 +1629,8 @@
       model.policy[EV_RULE_ACTION] = POLICY_ALLOW;
     end
 
+    cut_after_ordered_set();
+
     // Hold the transmit side in reset for 100 ns of traffic, so that SOFs reach both editors' outputs while
     // the buffer is in reset and each editor must report a cut. The frames are 24 fill words apart, because
     // a rule action on every frame at line rate already fills 91% of the event stream.
@@ -1534,6 +1652,37 @@
     steady_traffic(30);
     drain(3000.0);
     finish_run();
+  endtask
+
+  // A long frame of link A carries, in two neighbouring payload words, an ordered set that is not an EOF but has an
+  // EOF's bytes 1 and 0 (BC97F5F5), so one of them travels in lane 1. A receive reset after those words and before
+  // the EOF cuts the frame, which the parser must end with EOFa and report as EV_FRAME_CUT.
+  task automatic cut_after_ordered_set();
+    tb_frame frame;
+    int unsigned cuts_before;
+    realtime start_ns;
+    frame = exchange_frame(DIR_AB, 0, 3, 16'h0E40, 120);
+    frame.ordered_word = 32'hBC97_F5F5;
+    frame.payload[4] = frame.ordered_word;
+    frame.payload[5] = frame.ordered_word;
+    frame.seal();
+    cuts_before = model.seen_from[SOURCE_PARSER + DIR_AB][EV_FRAME_CUT];
+    port_b.protocol_errors_allowed = 1;
+    port_a.send(frame);
+    while (port_a.tx_frames.size() > 0)
+      @(posedge rxa_clk);
+
+    // reset between the ordered sets and the EOF
+    #(frame.in_time + 45.0 - $realtime);
+    start_ns = $realtime;
+    note("resets: rxa alone inside a frame that carries ordered sets");
+    mark_reset("rxa", start_ns, start_ns + minimum_reset_ns("rxa"));
+    pulse_reset("rxa", minimum_reset_ns("rxa"));
+    drain(1000.0);
+    port_b.protocol_errors_allowed = 0;
+    if (model.seen_from[SOURCE_PARSER + DIR_AB][EV_FRAME_CUT] == cuts_before)
+      fail({"resets: rst_rxa_n cut a frame with ordered sets inside it, and the parser of direction AB reported ",
+            "no EV_FRAME_CUT"});
   endtask
 
   // resets at their minimum length, alone and together, from a random state
