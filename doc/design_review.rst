@@ -8,7 +8,8 @@ boundaries and corners, the clock and power plans, and the design's own hazards.
 Only faults shown with a failing case are recorded. Rows DR-1 to DR-12 come from
 the first review of the architecture and rows SR-1 to SR-6 from a second review
 of the same architecture. Rows SPEC-n were found while the specification was
-written. Every fix below is stated as a rule in `specification <specification.rst>`_.
+written. Rows CT-1 to CT-7 come from a review of the changed clock-tree plan
+(gates split by location), given only the requirements and the clock sections. Every fix below is stated as a rule in `specification <specification.rst>`_.
 
 The last column names the testbench run (``test=NAME``), Murphi model, CI check
 or flow run meant to show the row. "Open" marks a part that does not exist yet.
@@ -295,3 +296,80 @@ A named run may still fail, and its result is in the run records.
        arrives.
      - Murphi pipeline model (wait bound); ``test=table`` (case P2, eight
        phases). Open: a directed case of TABLE_CLEAR during rule traffic
+   * - SPEC-8
+     - Medium
+     - A RULE_WRITE to a slot lands on the fab_clk edge that ends a header's
+       compare cycle. The jam engine registers the match against the old value
+       and mask, but reads the slot's control word and rewrite word live one
+       core cycle later, so the frame is acted on with the new action and
+       rewrite. The specification says that a lookup sees either the old or the
+       new slot. Found by reading the RTL against the interface.
+     - Open. The fix is to register the winning slot's control and rewrite
+       words with the match. Until then the interface states the mixed case.
+     - Open: a directed case that writes a slot on each phase of a matching
+       header
+   * - CT-1
+     - High
+     - The plan has no step that brings insertion delay within 350 ps or skew
+       within 80 ps. At about 35 ps a stage after a 94 ps mux, 350 ps allows
+       7.3 stages and the tree has 9 to 10, and every balancing step adds delay.
+     - Open. Balancing every leaf driver to its domain's mean (late ones moved
+       up the tree, early ones padded) ran away in run C1 (4,400 pads, 344 ps
+       of skew), and an H-tree came out later than the builder's tree (run H1).
+       The tree's depth is the cause left to remove.
+     - Runs C1, H1 and R4; insertion delay and skew open
+   * - CT-2
+     - Medium
+     - Root padding matches the mean arrivals of core_clk and fab_clk, not
+       their spread. Two trees of 60 ps skew each, with equal means, can span
+       108 ps together, and a match made with cells at SS does not hold at FF.
+     - The own clock-tree check judges core_clk and fab_clk as one set of
+       sinks at SS, TT and FF, so a spread that the mean match hides fails
+       there. Matching the roots on the combined spread is still open.
+     - check_clock_tree on every full run (R4)
+   * - CT-3
+     - High
+     - Moving a macro's clock tap earlier by its hold shortfall takes setup
+       from the paths into the macro (the table's write-back in the 4-cycle
+       loop) and widens the domain's skew. The 58 ps bound leaves out derate
+       and launch skew.
+     - The macro taps are balanced to the domain's mean, not moved earlier.
+       Macro input hold is repaired with hold buffers on the data side and
+       counted in the 10% share. The sentence that allowed earlier taps is
+       removed from the specification.
+     - check_hold and the hold-buffer share on every full run (R4)
+   * - CT-4
+     - Medium
+     - In shift mode scan_clk runs from the north edge to the rxa, rxb and tx
+       muxes on the south edge ahead of every tree, and no step buffers or
+       balances that wire. Chains that cross domains then see the arrival
+       difference.
+     - The tree stage buffers scan_clk's wires to the muxes and pads it ahead
+       of each mux until every tree's mean arrival agrees in shift mode, and
+       the chains carry lockup latches where they cross domains.
+     - Shift hold in sign-off and check_hold (R3, R4)
+   * - CT-5
+     - Medium
+     - After the split, the 1,391-register line gate becomes about 58 copies
+       over 250 x 100 um, so its enable net goes from one load to 58 and its
+       path (clock-to-Q, logic, distribution, gate setup) is not budgeted.
+     - The gate enables are timed as clock-gating checks in both modes, and the
+       tree stage's setup repair and the ECO buffer the enable nets.
+     - Setup after the trees and in sign-off (R4)
+   * - CT-6
+     - Low
+     - The clock section names the wrappers' RVT cells, and the clock-tree
+       section says the muxes and gates are SLVT.
+     - The wrappers instantiate RVT cells, and the tree stage swaps them for
+       their SLVT versions (AO22x2 and ICGx4) before the trees are built. Both
+       sections say so.
+     - Specification
+   * - CT-7
+     - Low
+     - Each gate copy is a new clock gate with its own latch and no partner in
+       the RTL, so an equivalence check that pairs state by name sees
+       unmatched latches.
+     - Equivalence is checked on the synthesized netlist, before the split. On
+       the final netlist the copies are covered by sign-off's rtl, gatesim and
+       lvs checks and by the scan shift simulation.
+     - Sign-off and scan_shift on R4

@@ -1446,9 +1446,11 @@ Clock trees
 ===========
 
 Every tree is built from its mux to the registers and macros of its domain,
-with trunks on M6 and M7. The tree buffers, the clock gates and the clock muxes
-are SLVT cells, which took the mean core and fab arrival from 490 to 408 ps
-against LVT in run B2.
+with trunks on M6 and M7. The clock mux and clock gate wrappers instantiate RVT
+cells (AO22x2 and ICGx1), and the tree stage swaps them for SLVT cells of more
+drive (AO22x2 and ICGx4) before any tree is built. The tree buffers are SLVT
+too. SLVT took the mean core and fab arrival from 490 to 408 ps against LVT in
+run B2.
 
 ==========================  ======  =====
 Figure, at SS               Budget  Limit
@@ -1507,11 +1509,11 @@ builder's tree, so it is not used.
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
-the cell area, and they are counted at the first clock-tree run. If their share
-comes near the limit, the macro clock taps are moved earlier by the hold
-shortfall measured at FF, which is at most 58 ps (the macro hold plus the hold
-uncertainty). This costs no setup, because the macros' 218 ps clock-to-output
-leaves their output paths far from the limit.
+the cell area, and they are counted at the first clock-tree run and after the
+ECO. Macro input hold is repaired with hold buffers on the data side. The macro
+clock taps are not moved earlier than their domain's mean, because that would
+take setup from the paths into the macros, among them the table's write-back in
+the 4-cycle loop, and widen the domain's skew.
 
 Power grid
 ==========

@@ -395,17 +395,20 @@ detailed_placement
 estimate_parasitics -placement
 report_trees $report_dir/cts/trees_gates.txt
 
-# Delay the root of the earlier of core_clk and fab_clk until their mean sink arrivals at SS agree. Each
-# buffer adds a step of some 10 to 25 ps, so stop at the step that leaves the smaller difference.
-proc balance_difference {} {
-  lassign $::balanced_clocks first second
+# Delay the root of the earlier of core_clk and fab_clk while that narrows their common spread of sink
+# arrivals at SS. Matching their means alone can leave two trees of equal mean and 60 ps of skew each 108 ps
+# apart together.
+proc balance_state {} {
   set means {}
   foreach clock $::balanced_clocks {
     lassign [arrival_summary [clock_sink_arrivals $clock ss]] sinks low high mean skew
     dict set means $clock $mean
   }
-  puts [format "Mean arrival %s %.1f ps, %s %.1f ps" $first [dict get $means $first] $second [dict get $means $second]]
-  return [expr {[dict get $means $first] - [dict get $means $second]}]
+  lassign [arrival_summary [clock_sink_arrivals $::balanced_clocks ss]] sinks low high mean skew
+  lassign $::balanced_clocks first second
+  puts [format "Mean arrival %s %.1f ps, %s %.1f ps, common skew %.1f ps" $first [dict get $means $first] \
+    $second [dict get $means $second] $skew]
+  return [list [expr {[dict get $means $first] - [dict get $means $second]}] $skew]
 }
 proc remove_balance_buffer {buffer} {
   set input_net [[$buffer findITerm A] getNet]
@@ -420,12 +423,11 @@ proc remove_balance_buffer {buffer} {
   odb::dbNet_destroy $output_net
 }
 set inserted {}
-set difference [balance_difference]
-set start_sign [expr {$difference < 0}]
-while {abs($difference) > $balance_tolerance_ps && [llength $inserted] < 40} {
-  set earlier [lindex $balanced_clocks [expr {$difference < 0 ? 0 : 1}]]
-  set mux [dict get $clock_domains $earlier]
-  lassign [box_center [[$block findInst $mux.u_cell] getBBox]] x y
+lassign [balance_state] difference skew
+set earlier [lindex $balanced_clocks [expr {$difference < 0 ? 0 : 1}]]
+set mux [dict get $clock_domains $earlier]
+lassign [box_center [[$block findInst $mux.u_cell] getBBox]] x y
+while {[llength $inserted] < 40} {
   set name ${earlier}_balance_[llength $inserted]
   insert_buffer -buffer_cell $balance_buffer -net [[mux_net $mux] getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
@@ -436,15 +438,13 @@ while {abs($difference) > $balance_tolerance_ps && [llength $inserted] < 40} {
   }
   lappend inserted $buffer
   estimate_parasitics -placement
-  set previous $difference
-  set difference [balance_difference]
-  if {($difference < 0) != $start_sign} {
-    if {abs($previous) < abs($difference)} {
-      remove_balance_buffer [lindex $inserted end]
-      set inserted [lrange $inserted 0 end-1]
-      estimate_parasitics -placement
-      set difference [balance_difference]
-    }
+  set previous $skew
+  lassign [balance_state] difference skew
+  if {$skew >= $previous} {
+    remove_balance_buffer [lindex $inserted end]
+    set inserted [lrange $inserted 0 end-1]
+    estimate_parasitics -placement
+    lassign [balance_state] difference skew
     break
   }
 }

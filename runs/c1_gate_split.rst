@@ -72,12 +72,31 @@ jam engine), and the 49 registers of u_config's header gate span 230 x 87 um, wh
      - 121.8
      - 427.4
      - 374.1
+   * - B1
+     - M1, root pad chosen for the least common spread of core_clk and fab_clk, not equal means
+     - 99.1
+     - 430.4
+     - 379.6
 
 D went into commit 46f60df and run R4. On R4's placement its skew came out at 167 ps, and the stage walk found
 the latest core sink behind a gate copy 266 um from the leaf that fed it, through a ``max_length`` and a
 ``wire`` buffer: the builder takes the copies for macro sinks and groups them, by default, within 168 um.
 M1 holds those groups to 50 um and brings the skew to 122 ps. It is in the commit that adds this record, and
 no routed run has it yet.
+
+B1 answers a fault that the review of the split found (CT-2 in the design review): matching the two trees'
+means can leave their common spread wide. The pad now grows while the common skew falls. On M1's trees, four
+BUFx4 pads took the common skew from 175.7 to 148.4, 122.7, 99.1 and back up to 112.8 ps, so the fourth was
+removed and three were kept, with the fab_clk mean 17 ps after the core_clk mean. The change is in the commit
+that adds this row, after run R4.
+
+Three more variants on R4's placement (L1 to L3) replaced the gate padding with a balance of every leaf
+driver, leaf buffer or gate copy, to its domain's mean: a late driver's input moved up its tree while the
+parent's stage delay was under twice its lateness, and an early driver was padded one buffer a round. It ran
+away. The 859 moves loaded the upper nets and slowed them, each round of padding raised the mean that the next
+round aimed at, and six rounds left 4,409 padding buffers with 344 ps of skew and 757 ps of insertion (L1;
+L2 without the root buffer and L3 with ``-no_insertion_delay`` came out the same way, 294 to 338 ps). It is not
+used.
 
 Neither limit is met at this stage. In M1 the earliest and latest fab sinks both hang from the fab register
 tree, which serves about 620 ungated registers spread over the core: its level-1 net spans 184 um and its
