@@ -1477,8 +1477,10 @@ repairs long clock wires. At 100 um the upper nets of run R3's trees spanned up
 to 266 um, at up to 144 ps a stage.
 
 core_clk and fab_clk are measured as one set of sinks. After the trees are
-built, delay is added at the root of the earlier tree until their mean arrivals
-agree, so the 2:1 paths between them see no more than the common skew. The SRAM
+built, delay is added at the root of the earlier tree, one buffer at a time,
+while the common spread of their sink arrivals at SS falls. Equal means alone
+can leave two trees of 60 ps skew each 108 ps apart together. The 2:1 paths
+between them then see no more than the common skew. The SRAM
 clock pins are taken off the tree builder's macro tree and joined to the
 register tree, so that the macros are clocked with the flops around them.
 Each macro gets its own buffer at the row nearest its clock pin, fed from the
@@ -1493,13 +1495,14 @@ Tree, core_clk and fab_clk as one set                  Skew (ps)  Last (ps)   Ru
 =====================================================  =========  ==========  ===========
 One gate per enable, branch buffers every 100 um       140        515         R3
 Gates split, gated nets left to the copies, 50 um      95         436         C1 (D)
-The same on the placement of commit ae7372a            167        475         R4
-As above, gates clustered within 50 um by the builder  122        427         C1 (M1)
+The same on the placement of commit ae7372a            167        475         C1 (46f60df)
+As above, gates clustered within 50 um by the builder  122        427         C1 (M1), R4
+As above, root pad set by the common spread             99         430         C1 (B1)
 =====================================================  =========  ==========  ===========
 
 The builder groups the gate copies, which it treats as macro sinks, in its own
 clusters of up to 168 um unless told otherwise, and in run R4 one copy sat
-266 um from the leaf that fed it. Neither limit is met yet at this stage. The
+266 um from the leaf that fed it (commit 46f60df). Neither limit is met yet at this stage. The
 remaining spread comes from the fab_clk register tree (about 620 ungated
 registers over the whole core, with 184 um upper nets) and from the depth of the
 core tree (9 to 10 buffer stages after the mux at 94 ps). A designed upper
