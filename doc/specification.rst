@@ -1501,7 +1501,7 @@ As above, root pad set by the common spread             99         430         C
 =====================================================  =========  ==========  ===========
 
 The builder groups the gate copies, which it treats as macro sinks, in its own
-clusters of up to 168 um unless told otherwise, and in run R4 one copy sat
+clusters of up to 168 um unless told otherwise, and on run R4's placement one copy sat
 266 um from the leaf that fed it (commit 46f60df). Neither limit is met yet at this stage. The
 remaining spread comes from the fab_clk register tree (about 620 ungated
 registers over the whole core, with 184 um upper nets) and from the depth of the
