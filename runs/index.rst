@@ -228,3 +228,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `E2 <e2_final_eco.rst>`_
+     - R3's final database, an ECO routed with the other wires kept
+     - ECO, detailed route stopped at 30% (scratch)
+     - --
+     - -66.3 before; 0 in the ECO's estimate
+     - --
+     - -9.4 (FF) before; met in the estimate
+     - --
+     - 1,975,718 at 30%, stopped
+     - --
