@@ -77,6 +77,16 @@ jam engine), and the 49 registers of u_config's header gate span 230 x 87 um, wh
      - 99.1
      - 430.4
      - 379.6
+   * - VR
+     - B1 without the extra root buffer at the core_clk and fab_clk muxes
+     - 99.1
+     - 433.2
+     - 378.5
+   * - VS
+     - B1 with leaf clusters of 32 within 60 um
+     - 134.5
+     - 444.3
+     - 361.7
 
 D went into commit 46f60df and run R4. On R4's placement its skew came out at 167 ps, and the stage walk found
 the latest core sink behind a gate copy 266 um from the leaf that fed it, through a ``max_length`` and a
@@ -96,7 +106,10 @@ parent's stage delay was under twice its lateness, and an early driver was padde
 away. The 859 moves loaded the upper nets and slowed them, each round of padding raised the mean that the next
 round aimed at, and six rounds left 4,409 padding buffers with 344 ps of skew and 757 ps of insertion (L1;
 L2 without the root buffer and L3 with ``-no_insertion_delay`` came out the same way, 294 to 338 ps). It is not
-used.
+used. P1 padded every early leaf driver, not only the gates, against means fixed before the first round, as the
+gate padding does: 562 buffers (BUFx4, LVT) took the common skew to 237.8 ps with a last sink at 531.9 ps,
+because a weak pad ahead of a BUFx16f leaf buffer slows that buffer's input edge as well. It is not used
+either.
 
 Neither limit is met at this stage. In M1 the earliest and latest fab sinks both hang from the fab register
 tree, which serves about 620 ungated registers spread over the core: its level-1 net spans 184 um and its
