@@ -304,10 +304,10 @@ A named run may still fail, and its result is in the run records.
        core cycle later, so the frame is acted on with the new action and
        rewrite. The specification says that a lookup sees either the old or the
        new slot. Found by reading the RTL against the interface.
-     - Open. The fix is to register the winning slot's control and rewrite
-       words with the match. Until then the interface states the mixed case.
-     - Open: a directed case that writes a slot on each phase of a matching
-       header
+     - The jam engine registers every slot's control and rewrite words on the
+       edge that registers the match (81 flops a slot in each direction).
+     - ``test=rules`` (slot swap over 14 phases): two frames mixed the versions
+       on the previous RTL and none with the fix
    * - CT-1
      - High
      - The plan has no step that brings insertion delay within 350 ps or skew

@@ -439,9 +439,9 @@ effect. You can send the next packet without waiting for the response.
 RULE_WRITE
   Beats 1 to 3 carry the match value and beats 4 to 6 the match mask, two header words per beat
   with the lower numbered word in bits 31:0. Beat 7 carries the rewrite word {mask [63:32],
-  value [31:0]}. Every field of the slot changes on one ``fab_clk`` edge after the last beat. A
-  header that completes in the core cycle before that edge can still be matched with the old value
-  and mask and take the new control and rewrite words (see Requests that meet). A slot number of
+  value [31:0]}. Every field of the slot changes on one ``fab_clk`` edge after the last beat, and a
+  header is matched and acted on with the whole old or the whole new slot (see Requests that
+  meet). A slot number of
   ``RULES`` or more is answered with status ADDRESS and nothing is written.
 
 TABLE_READ and TABLE_WRITE
@@ -1064,12 +1064,10 @@ Configuration registers and rule slots
      - Outcome
    * - RULE_WRITE while the slot matches frames
      - The jam engine compares a header with the match value and mask of every slot in the core
-       cycle in which the header completes, and reads the control word and the rewrite word in
-       the next core cycle. A header compared before the ``fab_clk`` edge that loads the slot sees
-       the whole old slot, and a header compared after it sees the whole new slot. A header whose
-       compare cycle ends on that edge is matched with the old value and mask but takes the new
-       control word (enable, action, condition, rewrite word, parameter) and the new rewrite word.
-       Which headers fall into each case is free.
+       cycle in which the header completes, and registers the slot's control word and rewrite
+       word on the same edge as the match. A header compared before the ``fab_clk`` edge that
+       loads the slot sees the whole old slot, and a header compared from that edge on sees the
+       whole new slot, never a mix. Which headers fall into each case is free.
    * - RULE_WRITE while a frame that matched the slot is still in the block
      - The frame keeps the action, parameter and rewrite that it took when it was matched.
    * - REG_WRITE then REG_READ of the same register

@@ -808,11 +808,10 @@ Configuration and events
 The configuration registers, rule slots included, are fab-domain flops. They
 keep their contents through a core reset, and the core reads them on timed
 synchronous paths. A rule slot is written as a whole, so a lookup sees either
-the old or the new slot. The RTL does not meet this yet in one case: the jam
-engine reads a slot's control and rewrite words one core cycle after it
-compares the value and mask, so a header compared in the cycle that ends on
-the slot's loading edge takes the old match with the new action (design review
-SPEC-8, open).
+the old or the new slot. The jam engine registers every slot's control and
+rewrite words on the edge that registers the slot's match, because reading them
+a cycle later let a header compared in the cycle that ends on the slot's
+loading edge take the old match with the new action (design review SPEC-8).
 
 Each event source holds one event while it waits. A collector takes one waiting
 source per core cycle in turn (round robin) into a queue of 8 entries in core

@@ -216,6 +216,26 @@ module fcj_jam
     s1_set      <= set_of(exchange_key(header_now.responder, header_now.d_id, header_now.s_id, header_now.ox_id));
   end
 
+  // Take each slot's control and rewrite words on the edge that takes its match, so that a slot written on
+  // that edge is seen whole, old or new
+  logic [RULES-1:0]       s1_enable;
+  logic [RULES-1:0][2:0]  s1_action;
+  logic [RULES-1:0][1:0]  s1_condition;
+  logic [RULES-1:0][2:0]  s1_rewrite_word;
+  logic [RULES-1:0][7:0]  s1_param;
+  logic [RULES-1:0][63:0] s1_rewrite;
+
+  always_ff @(posedge gclk_stage1) begin
+    for (int r = 0; r < RULES; r++) begin
+      s1_enable[r]       <= control[r].enable;
+      s1_action[r]       <= control[r].action;
+      s1_condition[r]    <= control[r].condition;
+      s1_rewrite_word[r] <= control[r].rewrite_word;
+      s1_param[r]        <= control[r].param;
+      s1_rewrite[r]      <= rule_rewrite[r];
+    end
+  end
+
   logic s1_valid;
   logic s1_eof_seen;
   logic s1_eof_ok;
@@ -245,7 +265,7 @@ module fcj_jam
 
   always_comb begin
     for (int r = 0; r < RULES; r++)
-      hit[r] = (&s1_group[r]) && control[r].enable;
+      hit[r] = (&s1_group[r]) && s1_enable[r];
   end
 
   // Pick the lowest slot that hits
@@ -257,8 +277,16 @@ module fcj_jam
   end
 
   assign any_hit        = |hit;
-  assign winner_control = control[winner];
-  assign winner_rewrite = rule_rewrite[winner];
+  always_comb begin
+    winner_control              = '0;
+    winner_control.enable       = s1_enable[winner];
+    winner_control.action       = s1_action[winner];
+    winner_control.condition    = s1_condition[winner];
+    winner_control.rewrite_word = s1_rewrite_word[winner];
+    winner_control.param        = s1_param[winner];
+  end
+
+  assign winner_rewrite = s1_rewrite[winner];
   assign s1_key         = exchange_key(s1_header.responder, s1_header.d_id, s1_header.s_id, s1_header.ox_id);
 
   // admission state, updated further down

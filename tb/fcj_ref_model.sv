@@ -82,6 +82,14 @@ package fcj_ref_model_pkg;
     bit [15:0] rx_id;
   } model_entry_t;
 
+  // one rule slot as a RULE_WRITE carries it
+  typedef struct {
+    rule_control_t control;
+    bit [191:0]    value;
+    bit [191:0]    mask;
+    bit [63:0]     rewrite;
+  } rule_slot_t;
+
   class tb_event;
     bit [7:0]    code;
     bit [15:0]   sources;
@@ -153,6 +161,15 @@ package fcj_ref_model_pkg;
 
     int unsigned   current_tag;
 
+    // A slot that the bench rewrites while frames stream through it. A frame of the direction that enters from
+    // swap_from to swap_to may meet either of its two versions, as a whole: the model expects the frame as the
+    // first leaves it, with the second's edit as the alternate.
+    bit            swap_on[2];
+    int            swap_slot[2];
+    rule_slot_t    swap_versions[2][2];
+    realtime       swap_from[2];
+    realtime       swap_to[2];
+
     // the two output streams, index by direction
     tb_stream_check streams[2];
 
@@ -172,6 +189,7 @@ package fcj_ref_model_pkg;
       end
       foreach (link_control[d]) begin
         link_control[d] = '0;
+        swap_on[d] = 0;
         rrdy_drops[d] = 0;
         abts_injected[d] = 0;
         frames_counted[d] = 0;
@@ -334,8 +352,85 @@ package fcj_ref_model_pkg;
         end
         frames_counted[direction]++;
       end
+      if (looked_up && swap_on[direction] && input_frame.in_time >= swap_from[direction] &&
+          input_frame.in_time <= swap_to[direction])
+        expect_either_version(direction, input_frame, out);
       if (out != null)
         check.expect_item(out);
+    endfunction
+
+    // From start_ns to end_ns the bench rewrites a slot of the direction back and forth between two versions.
+    // Only the count and rewrite actions with COND_ANY are modelled this way.
+    function void slot_swap(int direction, int slot, rule_slot_t versions[2], realtime start_ns, realtime end_ns);
+      foreach (versions[v])
+        if (versions[v].control.condition != COND_ANY ||
+            !(versions[v].control.action inside {ACT_COUNT, ACT_REWRITE}))
+          fail($sformatf("model: slot swap with action %0d and condition %0d", versions[v].control.action,
+                         versions[v].control.condition));
+      swap_on[direction] = 1;
+      swap_slot[direction] = slot;
+      swap_versions[direction] = versions;
+      swap_from[direction] = start_ns;
+      swap_to[direction] = end_ns;
+    endfunction
+
+    // the winning slot of the direction with the swapped slot in the given version, or -1
+    function int match_version(int direction, tb_frame frame, int version, output rule_slot_t winner);
+      bit [191:0] header;
+      rule_slot_t slot;
+      for (int i = 0; i < 6; i++)
+        header[32*i +: 32] = frame.header[i];
+      for (int s = 0; s < MODEL_RULES; s++) begin
+        if (s == swap_slot[direction])
+          slot = swap_versions[direction][version];
+        else
+          slot = '{rule_control[direction][s], rule_value[direction][s], rule_mask[direction][s],
+                   rule_rewrite[direction][s]};
+        if (slot.control.enable && ((header ^ slot.value) & slot.mask) == '0) begin
+          winner = slot;
+          return s;
+        end
+      end
+      return -1;
+    endfunction
+
+    // the frame as the direction's slots leave it with the swapped slot in the given version
+    function tb_frame swap_outcome(int direction, tb_frame frame, int version);
+      rule_slot_t winner;
+      tb_frame edited;
+      if (match_version(direction, frame, version, winner) >= 0) begin
+        edited = rewritten(frame, winner.control, winner.rewrite);
+        if (edited != null)
+          return edited;
+      end
+      return frame.copy();
+    endfunction
+
+    // A frame that may meet either version: its edit is one version's or the other's, its rule event comes
+    // if the swapped slot wins in the version it met, and the hit counts and jam counts are no longer exact.
+    function void expect_either_version(int direction, tb_frame frame, tb_item out);
+      rule_slot_t winner;
+      bit swapped;
+      bit expected;
+      out.frame = swap_outcome(direction, frame, 0);
+      out.alternate = swap_outcome(direction, frame, 1);
+      out.either_slot = 1;
+      swapped = 0;
+      for (int v = 0; v < 2; v++)
+        swapped |= match_version(direction, frame, v, winner) == swap_slot[direction];
+      if (swapped) begin
+        expected = 0;
+        foreach (events_expected[SOURCE_JAM + direction][i])
+          if (events_expected[SOURCE_JAM + direction][i].tag == frame.tag &&
+              events_expected[SOURCE_JAM + direction][i].code == EV_RULE_ACTION) begin
+            events_expected[SOURCE_JAM + direction][i].optional = 1;
+            expected = 1;
+          end
+        if (!expected)
+          expect_event(EV_RULE_ACTION, SOURCE_JAM + direction, '0, '0, 1);
+      end
+      hits_exact = 0;
+      counts_exact = 0;
     endfunction
 
     // the frame as a rewrite slot would leave it, or null for another action

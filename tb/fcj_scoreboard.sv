@@ -48,6 +48,7 @@ package fcj_scoreboard_pkg;
       lookahead = 64;
       pair_ns = 1.177;
       next_may_corrupt = 0;
+      log_on = 0;
     endfunction
 
     realtime     rrdy_times[$];
@@ -56,6 +57,10 @@ package fcj_scoreboard_pkg;
     // the last frame taken, for directed cases that judge its edit themselves
     int unsigned last_tag;
     tb_frame     last_frame;
+
+    // every frame seen while the log is on, matched or not
+    bit          log_on;
+    tb_frame     seen_log[$];
 
     // forget injected frames that were allowed but never sent
     function void drop_floating();
@@ -183,6 +188,8 @@ package fcj_scoreboard_pkg;
     function void observe(tb_item seen);
       int found;
       string why;
+      if (log_on && seen.kind == ITEM_FRAME)
+        seen_log.push_back(seen.frame);
       if (seen.kind == ITEM_RRDY) begin
         rrdy_seen++;
         if (rrdy_seen > rrdy_expected)
@@ -300,6 +307,8 @@ package fcj_scoreboard_pkg;
       if (why != "" && want.either_edit && want.original != null && want.original.differs(seen.frame) == "")
         return "";
       if (why != "" && want.either_edit && want.alternate != null && want.alternate.differs(seen.frame) == "")
+        return "";
+      if (why != "" && want.either_slot && want.alternate.differs(seen.frame) == "")
         return "";
       return why;
     endfunction

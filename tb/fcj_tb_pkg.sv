@@ -299,8 +299,9 @@ package fcj_tb_pkg;
     bit         may_corrupt;   // hit by an uncorrectable buffer error
     bit         may_damage;    // met an overflow: any frame in its place will do
     bit         either_edit;   // near a table clear: edited or as received
+    bit         either_slot;   // meets a slot being rewritten: as the old or the new slot leaves it, whole
     tb_frame    original;      // the frame as it entered the block
-    tb_frame    alternate;     // near a table clear: edited whatever the condition found
+    tb_frame    alternate;     // near a table clear: edited whatever the condition found; or the other slot's edit
 
     function new(item_kind_t kind_in, bit [31:0] word_in, tb_frame frame_in, realtime time_in);
       kind = kind_in;
@@ -317,6 +318,7 @@ package fcj_tb_pkg;
       may_corrupt = 0;
       may_damage = 0;
       either_edit = 0;
+      either_slot = 0;
       original = null;
       alternate = null;
     endfunction

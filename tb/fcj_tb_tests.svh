@@ -536,8 +536,126 @@
     reg_read(REG_PACKET_ERRORS, 32'd9);
     wait_responses();
     check_counters();
+
+    // last, because it leaves the hit counts and the jam counts inexact
+    slot_swap_sweep();
     finish_run();
   endtask
+
+  // A rule slot is written as a whole, so a frame meets the old slot or the new one, never the old slot's match
+  // with the new slot's action. AB's slot 1 swaps between two versions while frames of S_ID X stream through
+  // it: version 0 matches X and rewrites CS_CTL, version 1 matches Y and rewrites the parameter's top byte. An X
+  // frame must leave with CS_CTL rewritten or unedited; a rewritten parameter is a mix of the two versions.
+  // Each phase writes version 1 and then version 0 back; from phase to phase the first write starts one fab
+  // cycle later or the stream one core cycle later, so that the slot's loading edge meets every core cycle
+  // around the headers' compare.
+  task automatic slot_swap_sweep();
+    rule_slot_t versions[2];
+    bit [23:0] s_id[2];
+    tb_frame sent[$];
+    tb_frame whole[2];
+    tb_frame seen;
+    tb_frame mixed;
+    string treatments;
+    int unsigned phases;
+    int unsigned waited;
+    int unsigned mixes;
+
+    // the two versions
+    s_id[0] = node_id(0, 5);
+    s_id[1] = node_id(0, 6);
+    for (int v = 0; v < 2; v++) begin
+      versions[v].control = rule(ACT_REWRITE, COND_ANY, v == 0 ? 3'd1 : 3'd5);
+      versions[v].value = '0;
+      versions[v].mask = '0;
+      versions[v].value[32 +: 24] = s_id[v];
+      versions[v].mask[32 +: 24] = 24'hFF_FFFF;
+    end
+    versions[0].rewrite = {32'hFF00_0000, 32'hA100_0000};
+    versions[1].rewrite = {32'hFF00_0000, 32'hB200_0000};
+    rule_write(DIR_AB, 1, versions[0].control, versions[0].value, versions[0].mask, versions[0].rewrite);
+    wait_responses();
+    model.slot_swap(DIR_AB, 1, versions, $realtime, 1.0e15);
+    stream[DIR_AB].log_on = 1;
+    note($sformatf("rules: slot swap, AB slot 1 between S_ID %06h rewriting CS_CTL and S_ID %06h rewriting %s",
+                   s_id[0], s_id[1], "the parameter"));
+
+    phases = 14;
+    mixes = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      sent.delete();
+      stream[DIR_AB].seen_log.delete();
+
+      // eight X frames at line rate, and the two writes
+      @(posedge fab_clk);
+      fork
+        begin
+          repeat (phase % 2) @(posedge core_clk);
+          for (int i = 0; i < 8; i++) begin
+            sent.push_back(exchange_frame(DIR_AB, 0, 5, 16'(16'h07C0 + i), 0));
+            port_a.send(sent[i]);
+          end
+        end
+        begin
+          repeat (2 + phase / 2) @(posedge fab_clk);
+          rule_write(DIR_AB, 1, versions[1].control, versions[1].value, versions[1].mask, versions[1].rewrite);
+          rule_write(DIR_AB, 1, versions[0].control, versions[0].value, versions[0].mask, versions[0].rewrite);
+        end
+      join
+      wait_responses();
+      waited = 0;
+      while ((!port_a.idle() || stream[DIR_AB].pending_frames() > 0) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      // each frame as version 0 (0) or version 1 (1) leaves it, a mix (x), anything else (?) or missing (-)
+      treatments = "";
+      foreach (sent[i]) begin
+        seen = null;
+        foreach (stream[DIR_AB].seen_log[k])
+          if (stream[DIR_AB].seen_log[k].header[5][23:0] == sent[i].tag[23:0] &&
+              stream[DIR_AB].seen_log[k].s_id() == s_id[0])
+            seen = stream[DIR_AB].seen_log[k];
+        for (int v = 0; v < 2; v++)
+          whole[v] = model.swap_outcome(DIR_AB, sent[i], v);
+        mixed = model.rewritten(sent[i], versions[1].control, versions[1].rewrite);
+        if (seen == null) begin
+          treatments = {treatments, "-"};
+          fail($sformatf("rules: slot swap phase %0d, frame tag %0d never came out", phase, sent[i].tag));
+        end else if (whole[0].differs(seen) == "") begin
+          treatments = {treatments, "0"};
+        end else if (whole[1].differs(seen) == "") begin
+          treatments = {treatments, "1"};
+        end else if (mixed.differs(seen) == "") begin
+          fail($sformatf("rules: slot swap phase %0d, frame tag %0d took version 0's match with version 1's %s, %s",
+                         phase, sent[i].tag, "rewrite", version_one_seen(treatments) ?
+                         "the new match with the old action" : "the old match with the new action"));
+          treatments = {treatments, "x"};
+          mixes++;
+        end else begin
+          treatments = {treatments, "?"};
+          fail($sformatf("rules: slot swap phase %0d, frame tag %0d left as neither version: %s", phase, sent[i].tag,
+                         seen.show()));
+        end
+      end
+      note($sformatf("rules: slot swap phase %0d, write %0d fab cycles late, frames %0d core cycle late: %s", phase,
+                     phase / 2, phase % 2, treatments));
+      if (!version_one_seen(treatments) || treatments[0] != "0" || treatments[treatments.len() - 1] != "0")
+        fail($sformatf("rules: slot swap phase %0d, the writes did not both land inside the stream: %s", phase,
+                       treatments));
+    end
+    model.swap_to[DIR_AB] = $realtime;
+    stream[DIR_AB].log_on = 0;
+    note($sformatf("rules: slot swap, %0d frames of %0d phases mixed the two versions", mixes, phases));
+  endtask
+
+  function automatic bit version_one_seen(string treatments);
+    foreach (treatments[i])
+      if (treatments[i] == "1")
+        return 1;
+    return 0;
+  endfunction
 
   // directed exchanges: the originator sits on link A and the responder on link B
   bit [23:0] case_originator = 24'h01_0A_3C;
