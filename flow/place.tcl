@@ -107,6 +107,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # global placement, timing-driven
 if {$start_from ne "scan"} {
+  # Give every constant load a tie cell of its own before placement: synthesis leaves one tie-high cell for
+  # the whole design, and in run R4 it drove 377 pins over 243 x 200 um at 526 ps of slew
+  foreach {cell pin} [concat $synth_tie_high $synth_tie_low] {
+    repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */$cell/$pin] 0]
+  }
   set_placement_padding -global -left 0 -right 0
   global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 

@@ -49,10 +49,9 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are inserted
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_a.rd_gray", "u_rx_a.rd_bin[5]", "u_rx_a.u_wr_pointer_sync.d", "u_rx_b.rd_gray", "u_rx_b.rd_bin[5]",
-  "u_rx_b.u_wr_pointer_sync.d", "u_tx_a.wr_gray", "u_tx_a.rd_gray", "u_tx_a.rd_bin[5]", "u_tx_a.eof_gray",
-  "u_tx_b.wr_gray", "u_tx_b.rd_gray", "u_tx_b.rd_bin[5]", "u_tx_b.eof_gray"]
-reason = "elastic-buffer pointers in Gray code, each through a two-flop fcj_sync and bounded to 1.0 ns; synthesis shares a pointer's top bit between its binary and Gray registers, hence rd_bin[5]"
+from = ["u_rx_a.rd_gray", "u_rx_a.u_wr_pointer_sync.d", "u_rx_b.rd_gray", "u_rx_b.u_wr_pointer_sync.d",
+  "u_tx_a.wr_gray", "u_tx_a.rd_gray", "u_tx_a.eof_gray", "u_tx_b.wr_gray", "u_tx_b.rd_gray", "u_tx_b.eof_gray"]
+reason = "elastic-buffer pointers in Gray code, each through a two-flop fcj_sync and bounded to 1.0 ns"
 
 [[crossing]]
 scheme = "synchroniser"
