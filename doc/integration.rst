@@ -9,8 +9,8 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-The block is not signed off yet. Its latest full run, R3, ended with the verdict SIGNOFF OPEN (23
-checks passed, with rtl, slack, clocks and electrical open), and the items that concern you are
+The block is not signed off yet. Its latest full run, R4, ended with the verdict given in the README
+(slack, clocks and electrical open), and the items that concern you are
 listed under `Open items`_. Figures in this guide name the run that produced them, and figures
 from run R3 will be replaced by those of a later run.
 
@@ -114,7 +114,7 @@ Insertion delay and skew
 
 The table gives each tree's insertion delay, from the block's clock pin to the latest register or
 macro clock pin, and its skew, the spread of the arrivals at its sinks. The figures are from the
-project's own clock-tree check on run R3's routed design with the parasitics extracted at each
+project's own clock-tree check on run R4's routed design with the parasitics extracted at each
 corner. ``core_clk`` and ``fab_clk`` are measured as one set of sinks, because the block balances
 the two trees to one mean arrival.
 
@@ -130,33 +130,33 @@ the two trees to one mean arrival.
      - Limit at SS (ps)
      - Run
    * - ``core_clk`` and ``fab_clk``
-     - 22,717
-     - 499 / 161
-     - 402 / 137
-     - 352 / 123
+     - 22,885
+     - 433 / 130
+     - 356 / 121
+     - 319 / 120
      - 350 / 80
-     - R3
+     - R4
    * - ``rxa_clk``
      - 396
-     - 153 / 27
-     - 121 / 26
-     - 105 / 26
+     - 150 / 14
+     - 117 / 15
+     - 101 / 15
      - 350 / 80
-     - R3
+     - R4
    * - ``rxb_clk``
      - 395
-     - 139 / 8
-     - 107 / 7
-     - 91 / 7
+     - 143 / 13
+     - 112 / 12
+     - 96 / 12
      - 350 / 80
-     - R3
+     - R4
    * - ``tx_clk``
-     - 1,267
-     - 213 / 47
-     - 172 / 47
-     - 153 / 49
+     - 1,273
+     - 200 / 25
+     - 156 / 24
+     - 135 / 25
      - 350 / 80
-     - R3
+     - R4
    * - ``scan_clk``
      - all
      - not measured
@@ -165,7 +165,7 @@ the two trees to one mean arrival.
      -
      -
 
-The core and fab tree misses both limits in run R3. The clock pins of the 21 macros take their
+The core and fab tree misses both limits in run R4 (499 / 161 ps at SS in run R3). The clock pins of the 21 macros take their
 load from the macros' typical-only Liberty views at every corner, and the arrivals at the macros
 are therefore estimates at SS and FF.
 
@@ -485,7 +485,7 @@ an estimate.
 Open items
 ==========
 
-The block is not signed off. These items stand open after run R3.
+The block is not signed off. These items stand open after run R4.
 
 .. list-table::
    :header-rows: 1
@@ -495,30 +495,20 @@ The block is not signed off. These items stand open after run R3.
      - State
      - Run
    * - Setup at SS
-     - -66.3 ps on 25 endpoints (0.76 ns in all), 24 in the context engine and one ``tx_clk``
-       register. Eight endpoints are inputs of the table macros, and their figure is an estimate.
-       TT and FF are met.
-     - R3
-   * - Hold at FF
-     - -9.4 ps on one endpoint in both modes, met at SS and TT. Hold buffers take 6.43% of the
-       cell area against a limit of 10%.
-     - R3
+     - -141.6 ps on 149 endpoints (5.30 ns in all), in the context engine's allocation loop and
+       on the fab-domain paths from ``evt_tready``. TT and FF are met. Hold is met in both modes
+       at SS, TT and FF, with hold buffers at 4.90% of the cell area against a limit of 10%.
+     - R4
    * - Core and fab clock tree
-     - Skew 161 ps and insertion delay 499 ps at SS, against 80 and 350 ps
-     - R3
+     - Skew 130 ps and insertion delay 433 ps at SS, against 80 and 350 ps
+     - R4
    * - Clock slew
-     - Up to 313 ps at TT on 109 of 24,754 clock pins, against 60 ps
-     - R3
+     - Up to 71 ps at TT on 21 of 24,928 clock pins, against 60 ps
+     - R4
    * - Data slew
-     - 71 pins over 320 ps at SS, worst 387 ps
-     - R3
-   * - Scan output buffers
-     - The 16 ``scan_out`` pins have no port buffer. Commit b43155f adds them for the next run.
-     - R3
-   * - Register pairing with the RTL
-     - 2,906 of 26,384 registers unpaired, because synthesis merged registers. Commit 3da02a9
-       keeps them apart, and run V1 passed the check on that netlist's stitched placement.
-     - R3, V1
+     - 92 pins over 320 ps at SS, worst 526 ps, all on the one tie-high net. Commit bdd4a59
+       gives each constant load its own tie cell for the next run.
+     - R4
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each
        layer), although *Thionville-FCJ specification*, section Floorplan, states that the grid

@@ -238,3 +238,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - 1,975,718 at 30%, stopped
      - --
+   * - `R4 <r4_gate_split.rst>`_
+     - commits ae7372a (to placement) and 704b56f (clock trees on), one clone
+     - GDS and sign-off
+     - 127,198 routed (taps, fill and decap excluded)
+     - -141.6 / -37.9 (signoff, SS)
+     - -5.30
+     - met at SS, TT and FF in both modes (signoff)
+     - 0
+     - 0 (router)
+     - 19,655
