@@ -100,7 +100,12 @@ Sign-off
   OPEN  clocks       17 of 19 items passed
         fail slew/func/TT: 71.274 ps (at most 60), cfg_rsp_data[146]$_DFFE_PP_/CLK; 21 of 24928 pins over
 
-VERDICT_LINE
+  PASS  routing, goals (die_area_um2 68577)
+  SIGNOFF FAIL fcj (not signed off): 22 passed; failed: rtl, crossings; open: slack, clocks, electrical;
+  not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``--record``, runs/signoff.csv): power 166.04 mW, cell area 19,473 um2, wire length 1.176 m, setup
+slack -0.14156 ns, hold slack +0.0067 ns.
 
 The rtl check now pairs every register, so its pending row is removed. The crossings entry named each pointer's
 top binary bit because synthesis had shared it with the Gray register; with registers kept that register is no

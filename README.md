@@ -18,7 +18,7 @@ The design is **not signed off**. Run R4 ran `make signoff` in one clone of the 
 placement at commit ae7372a, then the clock trees and every later stage at commit 704b56f, rerun by make when
 the clone was brought forward ([runs/r4_gate_split.rst](runs/r4_gate_split.rst)). No stamp was edited.
 
-`signoff` on R4: **VERDICT_SHORT**. Open: slack, clocks, electrical, each with its row in
+`signoff` on R4: **SIGNOFF FAIL**, 22 checks passed. Open: slack, clocks, electrical, each with its row in
 [signoff/pending](signoff/pending); failed: rtl (only because the pending row fcj:rtl had nothing left under
 it, so the row is removed) and crossings (a crossing entry still named registers that synthesis no longer
 merges; with commit bdd4a59's entry the crossings check passes on R4's netlist, 6 of 6 items). Figures:
@@ -43,7 +43,7 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 |---|---|---|
 | design, bench, coverage | pass; `FIGURE line_rate_pct 100` | pass |
 | mutants | pass: 27 of 30 caught (17 of 20 in control logic) with R4's bench; with the cases of dc69d23 the mutants check catches 29 of 30 (19 of 20) | pass: 27 of 30 |
-| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure | pass | pass |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, routing, goals (die area 68,577 um2) | pass; power 166.0 mW | pass; 164.7 mW |
 | constrained, exceptions, sdc | pass | pass |
 | drc | pass | pass |
 | ir | pass: 1.78% on VDD, 1.47% on VSS | pass: 2.39% on VDD |
