@@ -19,6 +19,10 @@ set eco_hold_margin_ps 15
 # Setup margin: routing the ECO's netlist again inside the kept guides left 245 endpoints below zero on run
 # R2's layout (run E1, 19 ps on average), and run R3 lost 86 ps or more on the context engine's loop with 20 ps
 set eco_setup_margin_ps 40
+# Setup margin that hold repair keeps. A net that the repair makes or splits has no extracted parasitics in
+# this session, so its wire counts as zero: in run R4 hold repair at a setup margin of 0 put eight buffers on
+# the evt_tready input's path, which then missed setup by 37.9 ps at sign-off.
+set eco_hold_setup_margin_ps 20
 # Slew and load margins of the electrical repair, in percent: run R3's final route put 71 pins up to 387 ps
 # over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
 set eco_electrical_margin 20
@@ -124,9 +128,15 @@ if {$eco_mode eq "func"} {
   set_false_path -from [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+  # Setup is repaired by cell size and threshold voltage alone, which keep every net's pins. A buffer, clone,
+  # pin swap or removed buffer makes or changes nets that have no extracted parasitics here, so their wires
+  # count as zero: in run R4 the repair hung a clone 80 um from its driver's buffer on such a net, where the
+  # final route then gave 246 ps, and the context engine's loop went from +49.6 ps on this session's estimate
+  # to -141.6 ps at sign-off (the same path read with sign-off's parasitics gives -141.6 ps).
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_setup_margin_ps
 
 # Let only new and resized cells move while the changes are legalized
 set held {}
