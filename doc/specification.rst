@@ -1513,6 +1513,14 @@ distribution was tried as an H-tree of buffers from the core's centre with the
 builder's leaf clusters below it (run H1), and it came out later than the
 builder's tree, so it is not used.
 
+The timing ECO on the first routed layout splits every clock net whose sinks see
+more than 60 ps of slew at SS, so that the final route meets the 60 ps clock slew
+limit at TT: a leaf net's slew is mostly its wire's and reads only a little
+higher at SS (run R4: 75.9 ps at SS against 71.3 ps at TT on its worst net). The
+driver, a leaf buffer or a gate copy, is copied onto the same input nets and
+takes the sinks beyond the median along the net's longer side. In run R4's first
+route 52 nets were over that figure.
+
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
 the cell area, and they are counted at the first clock-tree run and after the

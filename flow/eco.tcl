@@ -23,6 +23,8 @@ set eco_setup_margin_ps 40
 # this session, so its wire counts as zero: in run R4 hold repair at a setup margin of 0 put eight buffers on
 # the evt_tready input's path, which then missed setup by 37.9 ps at sign-off.
 set eco_hold_setup_margin_ps 20
+# Clock slew at SS above which a clock net is split in two (sign-off's limit is 60 ps at TT)
+set eco_clock_slew_split_ps 60
 # Slew and load margins of the electrical repair, in percent: run R3's final route put 71 pins up to 387 ps
 # over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
 set eco_electrical_margin 20
@@ -121,6 +123,89 @@ global_route -start_incremental
 # Repair with the routing's cells
 remove_fillers
 set_dont_use $repair_dont_use
+
+# Split the clock nets whose sinks see too slow an edge. Sign-off limits the clock slew to 60 ps at TT; on a
+# leaf net the slew is mostly the wire's, so SS reads only a little above TT (run R4: 75.9 against 71.3 ps on
+# its worst net), and a gate copy's net reads higher at SS (87.0 against 68.5 ps). In run R4 every net over
+# 55 ps at TT was over 60 ps at SS, 53 nets in all. The net's driver is copied, its copy placed at the centre
+# of the sinks on the far side of the median along the net's longer side, and those sinks moved to it. Both
+# drivers hang from the same input nets, so both halves keep the tree's arrival within a few picoseconds.
+proc sink_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[sink_point $iterm]]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    puts "ECO: clock net [$net getName] has [llength $sinks] sinks and is not split"
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  # the driver keeps the half on its own side
+  set driver_coordinate [lindex [$driver_inst getLocation] [expr {$axis - 1}]]
+  set moved [expr {$driver_coordinate <= [lindex $sorted $half $axis] ? $high : $low}]
+  set sx 0.0
+  set sy 0.0
+  foreach sink $moved {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  set cx [expr {round($sx / [llength $moved])}]
+  set cy [expr {round($sy / [llength $moved])}]
+  set name [$driver_inst getName]_split
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return 1
+}
+if {$eco_mode eq "func"} {
+  set slow_clock_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $eco_clock_slew_split_ps} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[lsearch -exact $slow_clock_nets $net] < 0} {
+        lappend slow_clock_nets $net
+      }
+    }
+  }
+  set split 0
+  foreach net $slow_clock_nets {
+    incr split [split_clock_net $net]
+  }
+  puts "ECO: [llength $slow_clock_nets] clock nets over $eco_clock_slew_split_ps ps at SS, $split split"
+}
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
   unset_case_analysis [get_ports {scan_en scan_mode}]
