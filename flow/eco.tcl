@@ -43,6 +43,14 @@ if {$eco_mode eq "func"} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
 }
+# Estimate every net from its placement before the extraction is read. The estimate stays with the repair, so
+# each net that the repair makes or changes gets a placement estimate; with the extraction alone such a net
+# had no wire at all. In run R4 the electrical repair hung BUFx2 cells on 95 to 129 um nets that it took for
+# bare, and 84 pins of them and their like missed the 320 ps slew limit at sign-off. On R4's first route the
+# estimate gave the repair's new nets 12 to 20 fF of wire, and left 14 pins over the limit against 40 (the
+# tie-high net's 8 aside).
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 foreach corner $session_corners {
   read_spef -corner $corner $spef_file
 }
@@ -57,7 +65,6 @@ if {$eco_mode eq "shift"} {
   set_input_delay 0 -clock scan_clk [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 }
-source $platform_dir/setRC.tcl
 
 # Report worst slack and failing endpoints at each corner
 proc report_corners {file_name} {
@@ -205,6 +212,14 @@ if {$eco_mode eq "func"} {
     incr split [split_clock_net $net]
   }
   puts "ECO: [llength $slow_clock_nets] clock nets over $eco_clock_slew_split_ps ps at SS, $split split"
+
+  # Estimate and read the extraction again: the repair stops on the split nets otherwise (EST-0104)
+  if {$split} {
+    estimate_parasitics -placement
+    foreach corner $session_corners {
+      read_spef -corner $corner $spef_file
+    }
+  }
 }
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
@@ -214,9 +229,9 @@ if {$eco_mode eq "func"} {
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   # Setup is repaired by cell size and threshold voltage alone, which keep every net's pins. A buffer, clone,
-  # pin swap or removed buffer makes or changes nets that have no extracted parasitics here, so their wires
-  # count as zero: in run R4 the repair hung a clone 80 um from its driver's buffer on such a net, where the
-  # final route then gave 246 ps, and the context engine's loop went from +49.6 ps on this session's estimate
+  # pin swap or removed buffer makes or changes nets that have at best a placement estimate here: in run R4,
+  # where such nets had no wire at all, the repair hung a clone 80 um from its driver's buffer, the final
+  # route gave that stage 246 ps, and the context engine's loop went from +49.6 ps on this session's estimate
   # to -141.6 ps at sign-off (the same path read with sign-off's parasitics gives -141.6 ps).
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal
