@@ -506,8 +506,8 @@ The block is not signed off. These items stand open after run R4.
      - Up to 71 ps at TT on 21 of 24,928 clock pins, against 60 ps
      - R4
    * - Data slew
-     - 92 pins over 320 ps at SS, worst 526 ps, all on the one tie-high net. Commit bdd4a59
-       gives each constant load its own tie cell for the next run.
+     - 92 pins over 320 ps at SS, worst 526 ps on the one tie-high net and up to 417 ps on nets
+       that the timing ECO buffered. Commits bdd4a59 and e6df85f mend both for the next run.
      - R4
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each

@@ -248,3 +248,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 19,655
+   * - `E3 <e3_eco_estimate.rst>`_
+     - R4's first route, flow/eco.tcl at 4aea81d, 7249824 and e6df85f
+     - ECO func and shift sessions (scratch)
+     - --
+     - -63.6 before; +40.1 in the ECO's estimate by size and flavour alone
+     - --
+     - -45.3 (FF) before; +15.0 in the estimate
+     - --
+     - --
+     - --
+   * - `R5 <e3_eco_estimate.rst>`_
+     - commit 99dd35a, one clean clone
+     - first detailed route, stopped for R6
+     - 112,726 placed
+     - -100.4 at the first route's global route
+     - -5.50
+     - -28.8 (FF) at the same point
+     - 0
+     - --
+     - --

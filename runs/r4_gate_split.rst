@@ -112,15 +112,21 @@ top binary bit because synthesis had shared it with the Gray register; with regi
 longer a crossing source. ``signoff run --only crossings`` with bdd4a59's configuration on R4's netlist passes,
 6 of 6 items. Hold is met in both modes at SS, TT and FF, in sign-off and in the own check.
 
-The electrical misses are the loads of one net: synthesis maps every constant to one tie-high cell
+The worst electrical misses (526 ps) are loads of one net: synthesis maps every constant to one tie-high cell
 (``hilomap -singleton``), and R4 drove 377 pins from it over 243 x 200 um, among them the port buffers of the
 constant outputs at the north-east corner. Commit bdd4a59 gives every constant load its own tie cell before
 global placement (392 tie cells on R4's grid database in a scratch session, against 2).
 
+Correction, from a later reading of sign-off's SS slew report (run E3): only 8 of the 92 pins over the limit
+at SS are on the tie-high net. The others, up to 417 ps, are on nets that the ECO's electrical repair
+buffered (BUFx2 cells named wire27xxx and load_slew27xxx driving 95 to 129 um) and on the net of a clone that
+its setup repair made, because in the ECO session a new net had no parasitics at all. The first version of
+this record and the README said that all the misses were on the tie-high net.
+
 Setup: the context engine's loop is worse than in R3 (-141.6 against -66.3 ps) although the ECO's estimate met
 it with 40 ps of margin, so the gap between the estimate and the final route grew to 180 ps or more on these
 paths. A new group of fab-domain paths from the evt_tready port to u_events.event_beat0 misses by 37.9 ps. Both
-are open.
+are open. Run E3 found the cause of the gap: nets that the ECO made had no wire in its estimate.
 
 Own checks
 ----------

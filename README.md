@@ -50,7 +50,7 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 | crossings | fail: an entry names the pointers' top binary bits, which are no longer shared registers; passes with bdd4a59's entry | pass |
 | rtl | every item passes; the check fails only because the pending row fcj:rtl was left with nothing under it (removed) | open: 2,906 registers unpaired |
 | clocks | open: clock slew 71.3 ps at TT on 21 of 24,928 clock pins (limit 60 ps), worst cfg_rsp_data[146]; port-register skew passes | open: 313 ps on 109 pins |
-| electrical | open: 92 pins over 320 ps at SS, worst 526 ps, all on the one tie-high net (mended in bdd4a59); the scan outputs' port buffers pass | open: 71 pins, worst 387 ps; no scan-out port buffers |
+| electrical | open: 92 pins over 320 ps at SS, worst 526 ps on the one tie-high net (8 pins, mended in bdd4a59), up to 417 ps on nets that the ECO's repair buffered without a wire estimate (mended in e6df85f); the scan outputs' port buffers pass | open: 71 pins, worst 387 ps; no scan-out port buffers |
 | slack | open: setup -141.6 ps at SS on 149 endpoints (5.30 ns), the context engine's allocation-way choice into kept_entry_q and fab paths from evt_tready; TT and FF met; hold met in both modes at SS, TT and FF | open: setup -66.3 ps on 25; hold -9.4 ps at FF |
 | early (CI, on the stitched global placement) | pass | pass |
 
@@ -77,7 +77,7 @@ clock-tree rows CT-1 and CT-2).
 
 Open, each with its figure in signoff/pending: setup at SS (-141.6 ps, the context engine's loop, where the
 final route lost 180 ps or more against the ECO's estimate, and the evt_tready paths); the core and fab trees'
-skew (130 ps) and insertion delay (433 ps at SS); clock slew on 21 pins; data-pin slew on the tie-high net.
+skew (130 ps) and insertion delay (433 ps at SS); clock slew on 21 pins; data-pin slew on the tie-high net and on nets that the ECO buffered.
 The insertion-delay target has now missed in three different attempts, each recorded: the tree builder with
 the clock gates split and its clusters and spacing set from the stage walk (C1, best 427 ps on the estimate),
 a designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), and a balance of every leaf
