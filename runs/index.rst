@@ -268,3 +268,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - --
      - --
+   * - `C2 <c2_fab_tree.rst>`_
+     - R5's placement, flow/cts.tcl variants for the fab register tree
+     - first clock-tree stage (scratch)
+     - --
+     - core and fab skew 106.8 in both; fab median 422 -> 383
+     - --
+     - --
+     - --
+     - --
+     - --
