@@ -54,5 +54,8 @@ became six groups and the fab median came 39 ps earlier, but the 3-load net was 
 did not move.
 
 The core register tree alone spans 105 ps on this placement, so no change to the fab tree can bring the common
-skew under 80 ps by itself. Neither variant is used. Not checked: routed figures, setup and hold after the
+skew under 80 ps by itself. Its earliest sink (u_tx_b.acc_ctrl[4], 340.0 ps) is reached over nets of 92, 169,
+76, 64, 28, 26 and 14 um; its latest (u_context.way_q[1][80], 444.9 ps) over nets of 92, 209, 169, 80, 112, 103
+and 28 um, the same number of levels. The context engine's way registers lie in a band about 260 x 55 um
+under the table macros, and the builder's lower levels there span 100 um or more. Neither variant is used. Not checked: routed figures, setup and hold after the
 trees, the shift mode.
