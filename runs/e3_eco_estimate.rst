@@ -87,8 +87,9 @@ Run R5
 
 R5 (``make signoff`` in a clean clone of 99dd35a, into which 4aea81d and 7249824 were pulled for its ECO stage,
 which it did not reach) was stopped at its first detailed route once e6df85f had passed the tests above, so that one clean clone of one
-commit could run the whole flow (run R6). Its figures up to that point are those of R6, whose stages up to the
-first route have the same inputs:
+commit could run the whole flow (run R6). R6's stages up to the first route have the same inputs, but its placement
+came out one cell different (112,725 placed cells against 112,726, with the same thread count), and its tree
+report is the same to the tenth of a picosecond. R5's figures:
 
 ::
 
