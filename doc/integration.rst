@@ -9,8 +9,8 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-The block is not signed off yet. Its latest full run, R4, ended with the verdict given in the README
-(slack, clocks and electrical open), and the items that concern you are
+The block is not signed off yet. Its latest full run, R6, ended with the verdict given in the README
+(slack and electrical open), and the items that concern you are
 listed under `Open items`_. Figures in this guide name the run that produced them, and figures
 from run R3 will be replaced by those of a later run.
 
@@ -114,7 +114,7 @@ Insertion delay and skew
 
 The table gives each tree's insertion delay, from the block's clock pin to the latest register or
 macro clock pin, and its skew, the spread of the arrivals at its sinks. The figures are from the
-project's own clock-tree check on run R4's routed design with the parasitics extracted at each
+project's own clock-tree check on run R6's routed design with the parasitics extracted at each
 corner. ``core_clk`` and ``fab_clk`` are measured as one set of sinks, because the block balances
 the two trees to one mean arrival.
 
@@ -130,33 +130,33 @@ the two trees to one mean arrival.
      - Limit at SS (ps)
      - Run
    * - ``core_clk`` and ``fab_clk``
-     - 22,885
-     - 433 / 130
-     - 356 / 121
-     - 319 / 120
+     - 23,533
+     - 445 / 119
+     - 359 / 105
+     - 316 / 100
      - 350 / 80
-     - R4
+     - R6
    * - ``rxa_clk``
      - 396
-     - 150 / 14
-     - 117 / 15
-     - 101 / 15
+     - 148 / 17
+     - 116 / 17
+     - 101 / 18
      - 350 / 80
-     - R4
+     - R6
    * - ``rxb_clk``
      - 395
-     - 143 / 13
-     - 112 / 12
-     - 96 / 12
+     - 142 / 9
+     - 110 / 9
+     - 94 / 8
      - 350 / 80
-     - R4
+     - R6
    * - ``tx_clk``
      - 1,273
-     - 200 / 25
-     - 156 / 24
-     - 135 / 25
+     - 205 / 26
+     - 161 / 26
+     - 140 / 27
      - 350 / 80
-     - R4
+     - R6
    * - ``scan_clk``
      - all
      - not measured
@@ -165,7 +165,7 @@ the two trees to one mean arrival.
      -
      -
 
-The core and fab tree misses both limits in run R4 (499 / 161 ps at SS in run R3). The clock pins of the 21 macros take their
+The core and fab tree misses both limits in run R6 (433 / 130 ps at SS in run R4). The clock pins of the 21 macros take their
 load from the macros' typical-only Liberty views at every corner, and the arrivals at the macros
 are therefore estimates at SS and FF.
 
@@ -314,42 +314,42 @@ hand-off netlist is the reference for the chain order.
      - Lockup latches
      - Run
    * - 0 to 2
-     - 1,545
-     - fab 1,545
+     - 1,596
+     - fab 1,596
      - 0
-     - R3
+     - R6
    * - 3
-     - 1,545
-     - fab 199, core 1,346
+     - 1,596
+     - fab 46, core 1,550
      - 1
-     - R3
-   * - 4 to 11
-     - 1,545
-     - core 1,545
+     - R6
+   * - 4, 5
+     - 1,596
+     - core 1,596
      - 0
-     - R3
-   * - 12, 13
-     - 1,546
-     - core 1,546
+     - R6
+   * - 6 to 13
+     - 1,597
+     - core 1,597
      - 0
-     - R3
+     - R6
    * - 14
-     - 1,546
-     - core 1,054, rxa 391, tx 101
+     - 1,597
+     - core 1,150, rxa 391, tx 56
      - 2
-     - R3
+     - R6
    * - 15
-     - 1,546
-     - tx 1,155, rxb 391
+     - 1,597
+     - tx 1,206, rxb 391
      - 1
-     - R3
+     - R6
 
-A lockup latch (DLLx1) sits at each change of domain within a chain, and run R3 stitched 24,724
+A lockup latch (DLLx1) sits at each change of domain within a chain, and run R6 stitched 25,546
 scan flops and 4 lockup latches. A lockup latch is clocked by the launching flop's clock and is
 open while that clock is low. The next domain therefore takes the bit half a ``scan_clk`` period
 later, and no shift cycle is added. SDFHx1 has only an inverted output. A chain with an odd number
-of flops (0 to 11 in run R3) shows each bit inverted at ``scan_out``, and one with an even number
-(12 to 15) shows it true. Each ``scan_out[k]`` is an AND of the chain's
+of flops (6 to 15 in run R6) shows each bit inverted at ``scan_out``, and one with an even number
+(0 to 5) shows it true. Each ``scan_out[k]`` is an AND of the chain's
 last output and ``scan_en``. The clock gates take their test enable from ``scan_en``.
 
 .. list-table::
@@ -485,7 +485,7 @@ an estimate.
 Open items
 ==========
 
-The block is not signed off. These items stand open after run R4.
+The block is not signed off. These items stand open after run R6.
 
 .. list-table::
    :header-rows: 1
@@ -495,20 +495,21 @@ The block is not signed off. These items stand open after run R4.
      - State
      - Run
    * - Setup at SS
-     - -141.6 ps on 149 endpoints (5.30 ns in all), in the context engine's allocation loop and
-       on the fab-domain paths from ``evt_tready``. TT and FF are met. Hold is met in both modes
-       at SS, TT and FF, with hold buffers at 4.90% of the cell area against a limit of 10%.
-     - R4
+     - -105.4 ps on 67 endpoints (2.60 ns in all), in the context engine's victim load and on
+       the fab-domain event_beat paths (-13.8 ps). TT and FF are met.
+     - R6
+   * - Hold at FF
+     - -8.8 ps on 4 endpoints in both modes, in the context engine's s2_way_entry and way_q
+       registers. SS and TT are met, with hold buffers at 5.50% of the cell area against a
+       limit of 10%.
+     - R6
    * - Core and fab clock tree
-     - Skew 130 ps and insertion delay 433 ps at SS, against 80 and 350 ps
-     - R4
-   * - Clock slew
-     - Up to 71 ps at TT on 21 of 24,928 clock pins, against 60 ps
-     - R4
+     - Skew 119 ps and insertion delay 445 ps at SS, against 80 and 350 ps
+     - R6
    * - Data slew
-     - 92 pins over 320 ps at SS, worst 526 ps on the one tie-high net and up to 417 ps on nets
-       that the timing ECO buffered. Commits bdd4a59 and e6df85f mend both for the next run.
-     - R4
+     - 5 pins over 320 ps at SS, TT and FF, 375 ps at worst, all loads of one net that the timing
+       ECO buffered
+     - R6
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each
        layer), although *Thionville-FCJ specification*, section Floorplan, states that the grid
@@ -533,6 +534,6 @@ The block is not signed off. These items stand open after run R4.
        the chains.
      - none
    * - First hand-off
-     - ``make handoff`` has not yet run on a full run. Run R3 wrote the same views and hold
-       reports in its own build folder.
-     - R3
+     - ``make handoff`` ran on run R6's final database (24 files, commit e6df85f). Its hold
+       reports at FF show the four misses above.
+     - R6

@@ -104,4 +104,6 @@ record_data). A scratch session repaired that estimate by size and flavour alone
 after 216 cells (50 larger, 166 to a faster flavour), so the ECO on the routed layout has room to work without
 new nets.
 
-Not checked here: the routed figures, which run R6 gives.
+Not checked here: the routed figures. Run R6 then showed that the ECO's estimate after sizing is still too
+kind, by 128 ps on its worst endpoint, because the repair estimates the nets of each resized cell again from
+placement once e6df85f makes that estimate its source.

@@ -278,3 +278,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R6 <r6_eco_sizing.rst>`_
+     - commit e6df85f, one clean clone
+     - GDS, sign-off and hand-off
+     - 112,725 placed; 131,186 routed (taps, fill and decap excluded)
+     - -105.4 / -13.8 (signoff, SS)
+     - -2.60
+     - -8.8 at FF on 4 endpoints, both modes (signoff); SS and TT met
+     - 0
+     - 0 (router)
+     - 20,208
