@@ -17,9 +17,10 @@ layers are hidden.*
 The design is **not signed off**. Run R6 ran `make signoff` from one clean clone of commit e6df85f, then
 `make handoff` and `make image` on its final database ([runs/r6_eco_sizing.rst](runs/r6_eco_sizing.rst)).
 
-`signoff` on R6: **SIGNOFF FAIL**, 24 checks passed; failed: clocks; open: slack, electrical. Open: slack and electrical, each with its row in
-[signoff/pending](signoff/pending). The clocks check failed only because its pending row had nothing left
-under it: clock slew is met at every corner, so the row is removed. Figures: runs/signoff.csv (`--record`).
+`signoff` on R6: **SIGNOFF FAIL**, 24 checks passed; failed: clocks; open: slack, electrical, each with its
+row in [signoff/pending](signoff/pending). The clocks check failed only because its pending row had nothing
+left under it: clock slew is met at every corner, so the row is removed. Figures: runs/signoff.csv
+(`--record`). The README and records after commit e6df85f change documents only.
 
 Release 1.0 is not cut. The release bars need a run with SIGNOFF PASS and nothing open, and R6 has setup, hold
 at FF and five slew pins open; the hand-off views of `make handoff` exist for R6 (manifest in the run record).
