@@ -4,7 +4,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/fcj.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all test ci early model signoff own-checks image clean
+.PHONY: all test ci flow-tests early model signoff own-checks image clean
 
 all: place
 
@@ -16,7 +16,11 @@ test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/test
 
 # continuous integration: function checks, the flow through global placement with its checks, early sign-off
-ci: test flow-ci early
+ci: test flow-ci flow-tests early
+
+# tests of the flow's own helpers
+flow-tests:
+	tests/spef_merge/run.sh
 
 early: $(FLOW_BUILD)/4_2_scan.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_2_scan.odb -j $(SIGNOFF_J) --out build/signoff/early

@@ -1521,6 +1521,24 @@ driver, a leaf buffer or a gate copy, is copied onto the same input nets and
 takes the sinks beyond the median along the net's longer side. In run R4's first
 route 52 nets were over that figure.
 
+The ECO times each net by the best figure that it has for that net. Setup is
+repaired first, by cell size and threshold voltage only, on the first route's
+extraction alone: a resize keeps every net's pins, so each net keeps its
+extracted wire (on run R6's first route this took setup from -122.8 to
++25.7 ps at SS, and reading the extraction again gave the same figure). The
+split clock nets, and the nets above each split driver, are timed by their
+placement estimate with the tree stage's M5 clock wire, merged into a copy of
+the extraction by flow/spef_merge.py, because OpenSTA's read_spef drops every
+parasitic that it does not read: with the split nets bare, run R6's hold repair
+saw a leaf clock 25 ps early and four endpoints missed hold at FF. Nets that the
+electrical and hold repairs make are estimated with M2's wire, the most
+resistive signal layer, since on R6's first route the extracted wire was 1.10
+times the placement estimate at the median and 1.56 times at the 90th
+percentile. Hold is repaired to 20 ps at SS and FF. At its end the func session
+writes the extraction with every net that it made or gave other pins replaced by
+its estimate; the shift session's hold repair and the ECO's closing slack report
+read that.
+
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
 the cell area, and they are counted at the first clock-tree run and after the

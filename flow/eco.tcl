@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 
 # One session a mode, at SS and FF, on the parasitics extracted from the routed database:
-#   func:  6_2_route.odb -> 6_3_eco.odb   extraction; electrical repair (scan_en and scan_mode freed), setup, hold
+#   func:  6_2_route.odb -> 6_3_eco.odb   extraction; setup by size and flavour on the extraction alone; clock
+#                                         slew; electrical repair (scan_en and scan_mode freed); hold
 #   shift: 6_3_eco.odb   -> 6_4_eco.odb   hold, on the func session's extraction; every signal wire removed
 # Each session keeps the first route's global-route guides and routes only the changed nets globally, inside
 # global_route -start_incremental and -end_incremental, so that the routing stage lays the wires again inside
@@ -14,8 +15,9 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
 # Hold margin at SS and FF: sign-off also checks TT, which this session does not load, and the routing pass
-# after the ECO lays every wire anew (run R3 lost 19 ps at FF on u_config's header registers with 10 ps)
-set eco_hold_margin_ps 15
+# after the ECO lays every wire anew (run R3 lost 19 ps at FF on u_config's header registers with 10 ps; in
+# run R6, with 15 ps, 60 endpoints ended under 10 ps at FF)
+set eco_hold_margin_ps 20
 # Setup margin: routing the ECO's netlist again inside the kept guides left 245 endpoints below zero on run
 # R2's layout (run E1, 19 ps on average), and run R3 lost 86 ps or more on the context engine's loop with 20 ps
 set eco_setup_margin_ps 40
@@ -35,24 +37,49 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir/eco
 
-# Extract the routed wires with the kit's rules file, as the views do; the same RC serves both corners. The
-# shift session reads the func session's extraction: nets that the func session changed have no parasitics.
+# Extract the routed wires with the kit's rules file, as the views do; the same RC serves both corners.
 set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
+  file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
+    $report_dir/eco/eco_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
 }
-# Estimate every net from its placement before the extraction is read. The estimate stays with the repair, so
-# each net that the repair makes or changes gets a placement estimate; with the extraction alone such a net
+# The shift session reads the func session's extraction, with the nets that the func session made or changed
+# timed by their placement estimate
+if {$eco_mode eq "shift"} {
+  set spef_file $report_dir/eco/eco_%C.spef
+}
+# The setup repair below reads the extraction alone. The estimate that the later repairs need comes after it.
+# Nets that the repairs make are estimated with the wire of M2, the most resistive signal layer (1.43 times
+# the platform's signal resistance per micron, 1.06 times its capacitance): on run R6's first route, over 293
+# sampled nets of 2 to 8 pins and over 40 um, the extracted wire was 1.10 times the placement estimate at the
+# median and 1.56 times at the 90th percentile, and the one net that broke the slew limit at sign-off (375 ps
+# at six loads of an electrical-repair buffer, 111 um apart) carried 38.1 fF of wire.
+# Clock nets are estimated with the wire of the layer that the tree stage built the trees against.
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer M2
+set_wire_rc -clock -layer $clock_wire_layer
+proc read_extraction {} {
+  foreach corner $::session_corners {
+    read_spef -corner $corner [string map [list %C $corner] $::spef_file]
+  }
+}
+# Estimate every net from its placement, then read the extraction over it. The estimate stays with the repair,
+# so each net that the repair makes or changes gets a placement estimate; with the extraction alone such a net
 # had no wire at all. In run R4 the electrical repair hung BUFx2 cells on 95 to 129 um nets that it took for
 # bare, and 84 pins of them and their like missed the 320 ps slew limit at sign-off. On R4's first route the
 # estimate gave the repair's new nets 12 to 20 fF of wire, and left 14 pins over the limit against 40 (the
 # tie-high net's 8 aside).
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-foreach corner $session_corners {
-  read_spef -corner $corner $spef_file
+proc estimate_and_read_extraction {} {
+  estimate_parasitics -placement
+  read_extraction
+}
+if {$eco_mode eq "func"} {
+  read_extraction
+} else {
+  estimate_and_read_extraction
 }
 set ::clock_tree_built 1
 read_mode_sdc $eco_mode
@@ -131,6 +158,26 @@ global_route -start_incremental
 remove_fillers
 set_dont_use $repair_dont_use
 
+if {$eco_mode eq "func"} {
+  # Setup first, by cell size and threshold voltage alone, which keep every net's pins, and on the extraction
+  # alone, so that each resized cell's nets keep their extracted wire. On run R6's first route this repair
+  # took setup from -122.8 to +25.7 ps at SS (395 cells resized), and reading the extraction again after it
+  # gave the same +25.7 ps. In run R6 the same repair ran after the electrical repair, with every net that
+  # any repair touched estimated from placement: it stopped at +40.0 ps on that estimate after 139 resizes,
+  # and the final route missed by 105.4 ps. A buffer, clone, pin swap or removed buffer makes or changes nets
+  # that have at best a placement estimate here: in run R4, where such nets had no wire at all, the repair
+  # hung a clone 80 um from its driver's buffer, and the context engine's loop went from +49.6 ps on the
+  # session's estimate to -141.6 ps at sign-off.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+  report_corners $report_dir/eco/slack_func_sized.txt
+  tee -quiet -file $report_dir/eco/paths_func_sized.txt {report_checks -path_delay max -group_path_count 20 \
+    -endpoint_path_count 1 -format end -digits 1}
+  tee -quiet -append -file $report_dir/eco/paths_func_sized.txt {report_checks -path_delay max -digits 1 \
+    -fields {cap fanout}}
+  estimate_and_read_extraction
+}
+
 # Split the clock nets whose sinks see too slow an edge. Sign-off limits the clock slew to 60 ps at TT; on a
 # leaf net the slew is mostly the wire's, so SS reads only a little above TT (run R4: 75.9 against 71.3 ps on
 # its worst net), and a gate copy's net reads higher at SS (87.0 against 68.5 ps). In run R4 every net over
@@ -194,8 +241,10 @@ proc split_clock_net {net} {
     $iterm disconnect
     $iterm connect $copy_net
   }
+  lappend ::split_drivers $driver_inst $copy
   return 1
 }
+
 if {$eco_mode eq "func"} {
   set slow_clock_nets {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -208,17 +257,40 @@ if {$eco_mode eq "func"} {
     }
   }
   set split 0
+  set split_drivers {}
   foreach net $slow_clock_nets {
     incr split [split_clock_net $net]
   }
   puts "ECO: [llength $slow_clock_nets] clock nets over $eco_clock_slew_split_ps ps at SS, $split split"
 
-  # Estimate and read the extraction again: the repair stops on the split nets otherwise (EST-0104)
+  # Time the nets on each split driver's pins (the nets above and both halves below) by their placement
+  # estimate, the rest by the extraction: the estimate is written to a file and merged into a copy of the
+  # extraction. read_spef drops every parasitic that it does not read, so with the extraction alone the new
+  # halves had no wire, and in run R6 the hold repair saw a leaf buffer's clock 25 ps earlier than the final
+  # route gave it (a split net of 9.0 fF, its pins alone, routed to 22.3 fF; the estimate gives it 16.7 fF of
+  # wire); four endpoints then missed hold by up to 8.8 ps at FF. Reading the extraction again also keeps the
+  # repair from stopping on the split nets (EST-0104).
   if {$split} {
-    estimate_parasitics -placement
-    foreach corner $session_corners {
-      read_spef -corner $corner $spef_file
+    set names {}
+    foreach inst $split_drivers {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names [$net getName]] < 0} {
+          lappend names [$net getName]
+        }
+      }
     }
+    set names_file [open $report_dir/eco/split_nets.txt w]
+    puts $names_file [join $names \n]
+    close $names_file
+    # the estimate is written as estimate_CORNER.spef, one file a corner
+    estimate_parasitics -placement -spef_file $report_dir/eco/estimate.spef
+    foreach corner $session_corners {
+      exec python3 flow/spef_merge.py $spef_file $report_dir/eco/estimate_$corner.spef \
+        $report_dir/eco/split_nets.txt $report_dir/eco/merged_$corner.spef >@ stdout
+    }
+    set spef_file $report_dir/eco/merged_%C.spef
+    read_extraction
   }
 }
 if {$eco_mode eq "func"} {
@@ -228,13 +300,6 @@ if {$eco_mode eq "func"} {
   set_false_path -from [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  # Setup is repaired by cell size and threshold voltage alone, which keep every net's pins. A buffer, clone,
-  # pin swap or removed buffer makes or changes nets that have at best a placement estimate here: in run R4,
-  # where such nets had no wire at all, the repair hung a clone 80 um from its driver's buffer, the final
-  # route gave that stage 246 ps, and the context engine's loop went from +49.6 ps on this session's estimate
-  # to -141.6 ps at sign-off (the same path read with sign-off's parasitics gives -141.6 ps).
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_setup_margin_ps
 
@@ -300,6 +365,32 @@ foreach net [$block getNets] {
 }
 puts "ECO: $added cells added, $changed nets touched, $reguided of them for new guides alone"
 report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
+# The same figures on the extraction, with every net that this session made or gave other pins timed by its
+# placement estimate. Resized and moved cells' nets get their extracted wire back, at the old places. The
+# func session writes these parasitics for the shift session.
+if {$eco_mode eq "func"} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      lappend names $name
+    }
+  }
+  set names_file [open $report_dir/eco/changed_nets.txt w]
+  puts $names_file [join $names \n]
+  close $names_file
+  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_eco.spef
+  foreach corner $session_corners {
+    exec python3 flow/spef_merge.py $report_dir/eco/routed.spef $report_dir/eco/estimate_eco_$corner.spef \
+      $report_dir/eco/changed_nets.txt $report_dir/eco/eco_$corner.spef >@ stdout
+  }
+  set spef_file $report_dir/eco/eco_%C.spef
+  puts "ECO: [llength $names] nets made or changed, timed by their placement estimate"
+}
+estimate_and_read_extraction
+report_corners $report_dir/eco/slack_${eco_mode}_reread.txt
 set summary [open $report_dir/eco/summary_$eco_mode.txt w]
 puts $summary "cells_added $added"
 puts $summary "nets_touched $changed"
