@@ -287,7 +287,7 @@ if {$eco_mode eq "func"} {
     estimate_parasitics -placement -spef_file $report_dir/eco/estimate.spef
     foreach corner $session_corners {
       exec python3 flow/spef_merge.py $spef_file $report_dir/eco/estimate_$corner.spef \
-        $report_dir/eco/split_nets.txt $report_dir/eco/merged_$corner.spef >@ stdout
+        $report_dir/eco/split_nets.txt $report_dir/eco/merged_$corner.spef >@ stdout 2>@ stderr
     }
     set spef_file $report_dir/eco/merged_%C.spef
     read_extraction
@@ -384,7 +384,7 @@ if {$eco_mode eq "func"} {
   estimate_parasitics -placement -spef_file $report_dir/eco/estimate_eco.spef
   foreach corner $session_corners {
     exec python3 flow/spef_merge.py $report_dir/eco/routed.spef $report_dir/eco/estimate_eco_$corner.spef \
-      $report_dir/eco/changed_nets.txt $report_dir/eco/eco_$corner.spef >@ stdout
+      $report_dir/eco/changed_nets.txt $report_dir/eco/eco_$corner.spef >@ stdout 2>@ stderr
   }
   set spef_file $report_dir/eco/eco_%C.spef
   puts "ECO: [llength $names] nets made or changed, timed by their placement estimate"

@@ -1,4 +1,4 @@
-"""Replace named nets of an extracted SPEF file by their placement estimates.
+r"""Replace named nets of an extracted SPEF file by their placement estimates.
 
 Usage: spef_merge.py EXTRACTED ESTIMATE NAMES OUTPUT
 
