@@ -300,8 +300,51 @@ if {$eco_mode eq "func"} {
   set_false_path -from [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  # Setup again by size and flavour: the electrical repair's buffers lengthen some paths. On run R6's first
+  # route its buffers on a reset synchronizer's enable net to the editor's clock gates took those paths from
+  # over +25 ps to -6.4 ps. The nets of cells resized here are estimated from placement.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_setup_margin_ps
+
+# Hold endpoints that the repair leaves (RSZ-0064): on run R6's first route it left 12 SI pins, up to 15.7 ps
+# short at FF, each with one hold buffer; a second repair_timing -hold reached +7.0 ps and then inserted and
+# removed buffers for over 370 iterations on one pin. Each endpoint under the margin gets a buffer in front of
+# its pin, one at a time, while its setup slack keeps the repair's setup margin and 20 ps for the buffer (on
+# that layout: 847 buffers, hold +20.0 ps at SS and FF on the ECO's parasitics).
+proc mend_hold {margin_ps setup_margin_ps} {
+  set mended 0
+  set skipped {}
+  for {set round 0} {$round < 8} {incr round} {
+    set pins {}
+    foreach corner $::session_corners {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $margin_ps] {
+        set name [get_full_name [get_property $path_end endpoint]]
+        if {[lsearch -exact $pins $name] < 0 && [lsearch -exact $skipped $name] < 0} {
+          lappend pins $name
+        }
+      }
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      set setup [get_property [get_pins $name] slack_max]
+      puts "ECO: hold round $round, $name: hold [get_property [get_pins $name] slack_min], setup $setup"
+      if {$setup ne "" && $setup < $setup_margin_ps + 20} {
+        lappend skipped $name
+        continue
+      }
+      # without -buffer_name the command crashes in odb's name maker (signal 11, seen in a scratch session)
+      insert_buffer -buffer_cell $::hold_mend_buffer -load_pins [list $name] \
+        -buffer_name hold_mend_${::eco_mode}_$mended -net_name hold_mend_net_${::eco_mode}_$mended
+      incr mended
+    }
+  }
+  puts "ECO: $mended buffers in front of hold endpoints, [llength $skipped] endpoints left for their setup slack"
+}
+set hold_mend_buffer BUFx2_ASAP7_75t_R
+mend_hold $eco_hold_margin_ps $eco_hold_setup_margin_ps
 
 # Let only new and resized cells move while the changes are legalized
 set held {}
