@@ -311,7 +311,7 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_set
 # Hold endpoints that the repair leaves (RSZ-0064): on run R6's first route it left 12 SI pins, up to 15.7 ps
 # short at FF, each with one hold buffer; a second repair_timing -hold reached +7.0 ps and then inserted and
 # removed buffers for over 370 iterations on one pin. Each endpoint under the margin gets a buffer in front of
-# its pin, one at a time, while its setup slack keeps the repair's setup margin and 20 ps for the buffer (on
+# its pin, one at a time, while its setup slack keeps the repair's setup margin and 40 ps for the buffer (on
 # that layout: 847 buffers, hold +20.0 ps at SS and FF on the ECO's parasitics).
 proc mend_hold {margin_ps setup_margin_ps} {
   set mended 0
@@ -331,12 +331,20 @@ proc mend_hold {margin_ps setup_margin_ps} {
     foreach name $pins {
       set setup [get_property [get_pins $name] slack_max]
       puts "ECO: hold round $round, $name: hold [get_property [get_pins $name] slack_min], setup $setup"
-      if {$setup ne "" && $setup < $setup_margin_ps + 20} {
+      if {$setup ne "" && $setup < $setup_margin_ps + 40} {
         lappend skipped $name
         continue
       }
-      # without -buffer_name the command crashes in odb's name maker (signal 11, seen in a scratch session)
+      # The buffer goes on the pin: left to the command, one such buffer on a table macro's input pin came out
+      # 9.0 fF of wire from the pin and took its path to -11.4 ps. Without -buffer_name the command crashes in
+      # odb's name maker (signal 11, seen in a scratch session).
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       insert_buffer -buffer_cell $::hold_mend_buffer -load_pins [list $name] \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
         -buffer_name hold_mend_${::eco_mode}_$mended -net_name hold_mend_net_${::eco_mode}_$mended
       incr mended
     }
