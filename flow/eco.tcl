@@ -41,7 +41,7 @@ file mkdir $report_dir/eco
 set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
   file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
-    $report_dir/eco/eco_*.spef]
+    $report_dir/eco/*_end_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
@@ -49,7 +49,7 @@ if {$eco_mode eq "func"} {
 # The shift session reads the func session's extraction, with the nets that the func session made or changed
 # timed by their placement estimate
 if {$eco_mode eq "shift"} {
-  set spef_file $report_dir/eco/eco_%C.spef
+  set spef_file $report_dir/eco/func_end_%C.spef
 }
 # The setup repair below reads the extraction alone. The estimate that the later repairs need comes after it.
 # Nets that the repairs make are estimated with the wire of M2, the most resistive signal layer (1.43 times
@@ -335,10 +335,17 @@ proc mend_hold {margin_ps setup_margin_ps} {
         lappend skipped $name
         continue
       }
-      # The buffer goes on the pin: left to the command, one such buffer on a table macro's input pin came out
-      # 9.0 fF of wire from the pin and took its path to -11.4 ps. Without -buffer_name the command crashes in
-      # odb's name maker (signal 11, seen in a scratch session).
+      # The buffer goes on the load pin, or for a macro's pin on the net's driver: the rows stop short of a
+      # macro's pin edge, and on run R6's first route a buffer put at a hold macro's wd_in[4] pin was
+      # legalized 21.6 um away, below the macro, and took the path to -11.4 ps. Without -buffer_name the
+      # command crashes in odb's name maker (signal 11, seen in a scratch session).
       set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          set iterm $driver
+        }
+      }
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
@@ -416,30 +423,31 @@ foreach net [$block getNets] {
 }
 puts "ECO: $added cells added, $changed nets touched, $reguided of them for new guides alone"
 report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
-# The same figures on the extraction, with every net that this session made or gave other pins timed by its
-# placement estimate. Resized and moved cells' nets get their extracted wire back, at the old places. The
-# func session writes these parasitics for the shift session.
-if {$eco_mode eq "func"} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-      lappend names $name
-    }
+# The same figures on the session's parasitics (the extraction, and for the shift session the func session's
+# estimates), with every net that this session made or gave other pins timed by its placement estimate.
+# Resized and moved cells' nets get their extracted wire back, at the old places. The func session writes
+# these parasitics for the shift session.
+set names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    lappend names $name
   }
-  set names_file [open $report_dir/eco/changed_nets.txt w]
-  puts $names_file [join $names \n]
-  close $names_file
-  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_eco.spef
-  foreach corner $session_corners {
-    exec python3 flow/spef_merge.py $report_dir/eco/routed.spef $report_dir/eco/estimate_eco_$corner.spef \
-      $report_dir/eco/changed_nets.txt $report_dir/eco/eco_$corner.spef >@ stdout 2>@ stderr
-  }
-  set spef_file $report_dir/eco/eco_%C.spef
-  puts "ECO: [llength $names] nets made or changed, timed by their placement estimate"
 }
+set names_file [open $report_dir/eco/changed_nets_$eco_mode.txt w]
+puts $names_file [join $names \n]
+close $names_file
+set base_spef [expr {$eco_mode eq "func" ? "$report_dir/eco/routed.spef" : "$report_dir/eco/func_end_%C.spef"}]
+estimate_parasitics -placement -spef_file $report_dir/eco/estimate_${eco_mode}_end.spef
+foreach corner $session_corners {
+  exec python3 flow/spef_merge.py [string map [list %C $corner] $base_spef] \
+    $report_dir/eco/estimate_${eco_mode}_end_$corner.spef $report_dir/eco/changed_nets_$eco_mode.txt \
+    $report_dir/eco/${eco_mode}_end_$corner.spef >@ stdout 2>@ stderr
+}
+set spef_file $report_dir/eco/${eco_mode}_end_%C.spef
+puts "ECO: [llength $names] nets made or changed, timed by their placement estimate"
 estimate_and_read_extraction
 report_corners $report_dir/eco/slack_${eco_mode}_reread.txt
 set summary [open $report_dir/eco/summary_$eco_mode.txt w]
