@@ -64,7 +64,7 @@ Fixes
        (RSZ-0064) get a buffer in front of the pin, one at a time, until the margin is met
    * - 4f28b1f
      - each such buffer placed on its load pin, and only where the pin's setup slack keeps 40 ps for it
-   * - (next commit)
+   * - 7bc777f
      - for a macro's pin, the buffer placed on the net's driver instead; the closing report of both sessions
        merges the session's made and changed nets into the session's parasitics (the shift session's closing
        report had read its own new nets bare)
@@ -90,7 +90,7 @@ Each was run as the ECO's func session on R6's first route (7 threads on cores 0
      - the same
      - the same (the buffer, asked for on the pin, was legalized to the same place)
      - -11.4 ps on 1 / met
-   * - next commit
+   * - 7bc777f
      - the same
      - met / met (866 buffers in front of hold endpoints)
      - met / met
@@ -109,4 +109,4 @@ driver (``place13265``, 250.9 um, 49.9 um) the closing report meets setup.
 
 The shift session of 4f28b1f on the func session's result: hold -27.9 ps at FF on 27 endpoints before, 36
 hold buffers, met on its estimate. Its closing report read -59.0 ps at FF, with the session's own new nets
-bare and its re-buffered nets' old sections; the next commit merges them as the func session does.
+bare and its re-buffered nets' old sections; commit 7bc777f merges them as the func session does.
