@@ -288,3 +288,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,208
+   * - `E4 <e4_eco_parasitics.rst>`_
+     - R6's first route, flow/eco.tcl at 36a6774, e1f66d6, 4f28b1f and 7bc777f
+     - ECO func and shift sessions (scratch)
+     - --
+     - -122.8 before; +25.7 after sizing on the extraction alone; met in the closing report at 7bc777f
+     - --
+     - -42.0 (FF) before; met in the closing report at 7bc777f (866 buffers in front of hold endpoints)
+     - --
+     - --
+     - --

@@ -117,7 +117,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, and `signoff run --early` on the stitched database | about 20 min |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, the test of the ECO's parasitics helper (tests/spef_merge/run.sh) and `signoff run --early` on the stitched database | about 20 min (24 min on 7 cores, commit 3457645) |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
 | `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 20 min (run R6: 3 h 05 min to the final database, views 12 min, then sign-off) |
