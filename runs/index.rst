@@ -298,3 +298,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R7 <r7_eco_parasitics.rst>`_
+     - commit e1f66d6, one clean clone
+     - GDS, sign-off and hand-off
+     - 112,726 placed; 136,200 routed (taps, fill and decap excluded)
+     - met at SS, TT and FF (signoff); worst +6.2 in an OpenSTA session with the views' SS SPEF
+     - 0
+     - -13.6 at FF in the shift mode on 1 endpoint (signoff); func met at every corner
+     - 0
+     - 0 (router)
+     - 20,588
