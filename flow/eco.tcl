@@ -18,6 +18,14 @@ source flow/backend_libraries.tcl
 # after the ECO lays every wire anew (run R3 lost 19 ps at FF on u_config's header registers with 10 ps; in
 # run R6, with 15 ps, 60 endpoints ended under 10 ps at FF)
 set eco_hold_margin_ps 20
+# Hold margin at endpoints whose clock passes a clock net that the func session split, whose wire is a
+# placement estimate in both sessions. On run R7's final database (run E5), with the ECO's nets put back to
+# their placement estimates, the 20 endpoints at FF that read 14 to 23.5 ps more hold slack than on the final
+# extraction all sat behind such nets (u_config's header and rule-slot registers behind their gates): the
+# final route gave those clock nets more resistance than the estimate's M5 wire, and with 20 ps they ended
+# 3.5 to 8 ps above zero at sign-off. A margin of 30 ps at every endpoint instead found 26,534 endpoints
+# under it, against 9,865 at 20 ps, and took the hold buffers from 19,848 to 41,000 (over the 10% limit).
+set eco_hold_clock_estimate_margin_ps 35
 # Setup margin: routing the ECO's netlist again inside the kept guides left 245 endpoints below zero on run
 # R2's layout (run E1, 19 ps on average), and run R3 lost 86 ps or more on the context engine's loop with 20 ps
 set eco_setup_margin_ps 40
@@ -57,9 +65,16 @@ if {$eco_mode eq "shift"} {
 # sampled nets of 2 to 8 pins and over 40 um, the extracted wire was 1.10 times the placement estimate at the
 # median and 1.56 times at the 90th percentile, and the one net that broke the slew limit at sign-off (375 ps
 # at six loads of an electrical-repair buffer, 111 um apart) carried 38.1 fF of wire.
+# M2 is the pessimistic side for setup and slew, which SS judges, and the optimistic side for hold, which FF
+# judges: on run R7's final database (run E5) the shift-mode path from scan_in[8] through two hold buffers and
+# the port buffer, whose nets run about 100 um from the port to the chain's first register, read 22.7 ps at FF
+# with the ECO's nets estimated on M2 and -12.3 ps on the final extraction (sign-off -13.6 ps). With the
+# platform's signal wire it read 1.9 ps, and over 8,691 func endpoints under 40 ps the estimate was above the
+# extraction by more than 0.5 ps at 620 endpoints, against 1,007 with M2. So SS estimates signal nets on M2,
+# and FF keeps the platform's signal wire.
 # Clock nets are estimated with the wire of the layer that the tree stage built the trees against.
 source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer M2
+set_wire_rc -corner ss -signal -layer M2
 set_wire_rc -clock -layer $clock_wire_layer
 proc read_extraction {} {
   foreach corner $::session_corners {
@@ -270,8 +285,8 @@ if {$eco_mode eq "func"} {
   # route gave it (a split net of 9.0 fF, its pins alone, routed to 22.3 fF; the estimate gives it 16.7 fF of
   # wire); four endpoints then missed hold by up to 8.8 ps at FF. Reading the extraction again also keeps the
   # repair from stopping on the split nets (EST-0104).
+  set names {}
   if {$split} {
-    set names {}
     foreach inst $split_drivers {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -280,9 +295,6 @@ if {$eco_mode eq "func"} {
         }
       }
     }
-    set names_file [open $report_dir/eco/split_nets.txt w]
-    puts $names_file [join $names \n]
-    close $names_file
     # the estimate is written as estimate_CORNER.spef, one file a corner
     estimate_parasitics -placement -spef_file $report_dir/eco/estimate.spef
     foreach corner $session_corners {
@@ -292,7 +304,65 @@ if {$eco_mode eq "func"} {
     set spef_file $report_dir/eco/merged_%C.spef
     read_extraction
   }
+  # the list is written when nothing is split too: the shift session reads it
+  set names_file [open $report_dir/eco/split_nets.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
 }
+
+# The registers and macros whose clock passes a net on a split driver's pins: from each such net that carries
+# a clock (a clock net, or one that reaches a clock pin; a gate's enable net is left out) through the clock
+# buffers, inverters and gates below it to the clock pins of the cells that they clock
+proc clock_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+proc estimated_clock_sinks {} {
+  set block [ord::get_db_block]
+  set names_file [open $::report_dir/eco/split_nets.txt]
+  set todo {}
+  foreach name [split [string trim [read $names_file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "split_nets.txt names $name, which the database does not have"
+    }
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_pin $iterm]} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      lappend todo $net
+    }
+  }
+  close $names_file
+  set seen {}
+  set sinks {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [clock_pin $iterm])} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {[clock_pin $iterm]} {
+        # as OpenSTA names it, without the database's escapes
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  puts "ECO: [dict size $sinks] cells clocked through [dict size $seen] nets below the split clock drivers"
+  return $sinks
+}
+set clock_estimate_sinks [estimated_clock_sinks]
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
   unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -312,16 +382,21 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_set
 # short at FF, each with one hold buffer; a second repair_timing -hold reached +7.0 ps and then inserted and
 # removed buffers for over 370 iterations on one pin. Each endpoint under the margin gets a buffer in front of
 # its pin, one at a time, while its setup slack keeps the repair's setup margin and 40 ps for the buffer (on
-# that layout: 847 buffers, hold +20.0 ps at SS and FF on the ECO's parasitics).
-proc mend_hold {margin_ps setup_margin_ps} {
+# that layout: 847 buffers, hold +20.0 ps at SS and FF on the ECO's parasitics). An endpoint clocked below a
+# split clock driver keeps the larger margin.
+proc mend_hold {margin_ps clock_margin_ps setup_margin_ps} {
   set mended 0
   set skipped {}
   for {set round 0} {$round < 8} {incr round} {
     set pins {}
     foreach corner $::session_corners {
-      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-          -endpoint_path_count 1 -slack_max $margin_ps] {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max [expr {max($margin_ps, $clock_margin_ps)}]] {
         set name [get_full_name [get_property $path_end endpoint]]
+        regsub {/[^/]*$} $name {} inst
+        if {[get_property $path_end slack] >= $margin_ps && ![dict exists $::clock_estimate_sinks $inst]} {
+          continue
+        }
         if {[lsearch -exact $pins $name] < 0 && [lsearch -exact $skipped $name] < 0} {
           lappend pins $name
         }
@@ -359,7 +434,7 @@ proc mend_hold {margin_ps setup_margin_ps} {
   puts "ECO: $mended buffers in front of hold endpoints, [llength $skipped] endpoints left for their setup slack"
 }
 set hold_mend_buffer BUFx2_ASAP7_75t_R
-mend_hold $eco_hold_margin_ps $eco_hold_setup_margin_ps
+mend_hold $eco_hold_margin_ps $eco_hold_clock_estimate_margin_ps $eco_hold_setup_margin_ps
 
 # Let only new and resized cells move while the changes are legalized
 set held {}
