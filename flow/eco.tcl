@@ -286,15 +286,19 @@ if {$eco_mode eq "func"} {
   # wire); four endpoints then missed hold by up to 8.8 ps at FF. Reading the extraction again also keeps the
   # repair from stopping on the split nets (EST-0104).
   set names {}
-  if {$split} {
-    foreach inst $split_drivers {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names [$net getName]] < 0} {
-          lappend names [$net getName]
-        }
+  foreach inst $split_drivers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names [$net getName]] < 0} {
+        lappend names [$net getName]
       }
     }
+  }
+  # the list is written when nothing is split too: the shift session reads it
+  set names_file [open $report_dir/eco/split_nets.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
+  if {$split} {
     # the estimate is written as estimate_CORNER.spef, one file a corner
     estimate_parasitics -placement -spef_file $report_dir/eco/estimate.spef
     foreach corner $session_corners {
@@ -304,10 +308,6 @@ if {$eco_mode eq "func"} {
     set spef_file $report_dir/eco/merged_%C.spef
     read_extraction
   }
-  # the list is written when nothing is split too: the shift session reads it
-  set names_file [open $report_dir/eco/split_nets.txt w]
-  puts -nonewline $names_file [join $names \n]
-  close $names_file
 }
 
 # The registers and macros whose clock passes a net on a split driver's pins: from each such net that carries
