@@ -23,7 +23,8 @@ foreach corner $session_corners {
   }
 }
 
-# count the hold buffers, which repair names hold<N>, against the cell area without fill and decap
+# count the hold buffers against the cell area without fill and decap: repair names its buffers hold<N>, and
+# the ECO names the buffers that it puts in front of hold endpoints hold_mend_<mode>_<N> (flow/eco.tcl)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+|_mend_(func|shift)_[0-9]+)$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

@@ -30,7 +30,7 @@ foreach path [find_timing_paths -path_delay min -scenes $check_corner -group_pat
 set close_endpoints [lsort -real -index 1 [lmap {endpoint slack} $close {list $endpoint $slack}]]
 puts "hold_report: [llength $close_endpoints] endpoints under $margin_ps ps"
 
-# count the hold buffers, named hold<N> by repair, as check_hold.tcl does
+# count the hold buffers, named hold<N> by repair and hold_mend_<mode>_<N> by the ECO, as check_hold.tcl does
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match FILLER* $name] || [string match DECAP* $name]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+|_mend_(func|shift)_[0-9]+)$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
