@@ -308,3 +308,14 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,588
+   * - `E5 <e5_hold_estimates.rst>`_
+     - R7's first route and final database, flow/eco.tcl at 55f8deb
+     - ECO func and shift sessions (scratch); estimate against extraction on R7's final database
+     - --
+     - --
+     - --
+     - R7's shift miss: +22.7 on the ECO's M2 estimate, +1.9 on the platform's wire, -12.3 extracted (FF);
+       clock-estimate gap up to 23.5 at 20 endpoints
+     - --
+     - --
+     - --

@@ -123,6 +123,9 @@ The final route made the data path 31.5 ps faster than the ECO's estimate, mostl
 the SI pin (66.6 -> 53.9 ps and a slew of 96.2 -> 60.0 ps), a net that the ECO estimated with M2's wire. The
 project's check_hold and sign-off set the port's input delay at 265.9 ps on the same database, not at 299.0
 ps, and give -11.9 and -13.6 ps; why the sessions read ``at_mean_arrival`` differently is not yet found.
+(Found in run E5: the two sessions of the table read the constraints before any parasitics, so that
+``at_mean_arrival`` chose its register on clock arrivals without wire; read after the parasitics, as the ECO,
+check_hold and sign-off read them, the arrival is 264 to 268 ps on both databases.)
 
 Clock tree. Skew 132.9 ps at SS against R6's 118.9 ps, with the same insertion delay (445.6 ps); not analysed
 in this run.

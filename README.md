@@ -23,7 +23,8 @@ row in [signoff/pending](signoff/pending). The electrical check passed every ite
 pending row had nothing left under it: the row is removed. Figures: runs/signoff.csv (`--record`).
 Commits 4f28b1f and 7bc777f came after R7 started; they change where a hold-mend buffer goes and the ECO's
 closing reports, and a scratch ECO session of 7bc777f on R7's first route gave R7's netlist counts and figures
-(run E4, R7 record). The README and records after 7bc777f change documents only.
+(run E4, R7 record). Commits dc9b006, 55f8deb and 2522c7d (run E5) change the ECO's hold estimates and the
+hold-buffer count; no completed full run carries them yet.
 
 Release 1.0 is not cut. The release bars need a run with SIGNOFF PASS and nothing open; the hand-off views of
 `make handoff` exist for R7 (manifest in the run record).
@@ -73,12 +74,15 @@ review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks wh
 them SPEC-6 and the clock-tree rows CT-1 and CT-2).
 
 Open, each with its figure in signoff/pending: hold at FF in the shift mode on one port path, scan_in[8] to
-u_jam_ba.abts_queue[2][51] SI (-13.6 ps in signoff, -11.9 ps in check_hold). The ECO's shift session met it
-with 59.0 ps on its parasitics. Two differences are seen (R7 record): the final route made the port's data path
-31.5 ps faster than the ECO's estimate (its two hold buffers' nets, which the ECO estimated with M2's wire),
-and check_hold sets the port's input delay at 265.9 ps where an OpenROAD session with the flow's shift
-constraints at FF alone, like the ECO's, sets it at the arrival of register ev_data[171] (299.0 ps on the
-final database, 304.1 ps in the ECO); the second is not yet explained. The core and fab
+u_jam_ba.abts_queue[2][51] SI (-13.6 ps in signoff, -11.9 ps in check_hold). Run E5 found the cause on R7's
+databases: the ECO estimated the port path's new nets with M2's wire, the most resistive signal layer, which
+read the path 35 ps slower at FF than the final route laid it (+22.7 ps on the estimate, -12.3 ps extracted;
++1.9 ps with the platform's signal wire); and 20 endpoints behind clock nets that the ECO split read 14 to
+23.5 ps of hold slack more on the M5 clock estimate than on the extraction. The port's input delay is not a
+cause: the 299.0 and 304.1 ps of R7's record came from sessions that read the constraints before the
+parasitics. Commits dc9b006 and 55f8deb estimate signal nets at FF with the platform's wire (M2 stays at SS)
+and keep 35 ps of hold margin at endpoints below a split clock driver; 2522c7d counts the ECO's hold-mend
+buffers in the hold-buffer share. They are not yet in a completed full run. The core and fab
 trees' skew (133 ps) and insertion delay (446 ps at SS) stay open. The insertion-delay target has missed in
 three different attempts, each recorded: the tree builder with the clock gates split and its clusters and
 spacing set from the stage walk (C1, best 427 ps on the estimate), a designed H-tree for core_clk and fab_clk
