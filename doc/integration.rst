@@ -9,8 +9,8 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-The block is not signed off yet. Its latest full run, R7, ended with the verdict given in the README
-(slack and electrical open), and the items that concern you are
+The block is not signed off yet. Its latest full run, R8, ended with the verdict given in the README
+(one pin over the slew limit by 2.2 ps), and the items that concern you are
 listed under `Open items`_. Figures in this guide name the run that produced them, and figures
 from run R3 will be replaced by those of a later run.
 
@@ -114,7 +114,7 @@ Insertion delay and skew
 
 The table gives each tree's insertion delay, from the block's clock pin to the latest register or
 macro clock pin, and its skew, the spread of the arrivals at its sinks. The figures are from the
-project's own clock-tree check on run R7's routed design with the parasitics extracted at each
+project's own clock-tree check on run R8's routed design with the parasitics extracted at each
 corner. ``core_clk`` and ``fab_clk`` are measured as one set of sinks, because the block balances
 the two trees to one mean arrival.
 
@@ -131,32 +131,32 @@ the two trees to one mean arrival.
      - Run
    * - ``core_clk`` and ``fab_clk``
      - 23,533
-     - 446 / 133
-     - 363 / 118
-     - 321 / 113
+     - 432 / 113
+     - 347 / 95
+     - 305 / 92
      - 350 / 80
-     - R7
+     - R8
    * - ``rxa_clk``
      - 396
-     - 148 / 17
-     - 116 / 17
-     - 101 / 18
+     - 147 / 16
+     - 115 / 16
+     - 99 / 17
      - 350 / 80
-     - R7
+     - R8
    * - ``rxb_clk``
      - 395
      - 141 / 8
      - 109 / 7
      - 92 / 7
      - 350 / 80
-     - R7
+     - R8
    * - ``tx_clk``
      - 1,273
-     - 204 / 26
-     - 161 / 26
-     - 140 / 27
+     - 204 / 27
+     - 161 / 27
+     - 140 / 28
      - 350 / 80
-     - R7
+     - R8
    * - ``scan_clk``
      - all
      - not measured
@@ -165,7 +165,7 @@ the two trees to one mean arrival.
      -
      -
 
-The core and fab tree misses both limits in run R7 (445 / 119 ps at SS in run R6). The clock pins of the 21 macros take their
+The core and fab tree misses both limits in run R8 (446 / 133 ps at SS in run R7). The clock pins of the 21 macros take their
 load from the macros' typical-only Liberty views at every corner, and the arrivals at the macros
 are therefore estimates at SS and FF.
 
@@ -485,7 +485,7 @@ an estimate.
 Open items
 ==========
 
-The block is not signed off. These items stand open after run R7.
+The block is not signed off. These items stand open after run R8.
 
 .. list-table::
    :header-rows: 1
@@ -494,14 +494,14 @@ The block is not signed off. These items stand open after run R7.
    * - Item
      - State
      - Run
-   * - Hold at FF, shift mode
-     - -13.6 ps on one endpoint, the port ``scan_in[8]`` to a scan flop's SI in the BA jammer.
-       Setup is met at SS, TT and FF, and hold in the functional mode at every corner, with hold
-       buffers at 7.12% of the cell area against a limit of 10%.
-     - R7
+   * - Slew of one pin
+     - 322.2 ps at SS on ``_117239_/B`` in the context engine, against 320 ps, in both modes.
+       Setup is met at SS, TT and FF, and hold in both modes at every corner (worst +9.5 ps at
+       FF), with hold buffers at 7.32% of the cell area against a limit of 10%.
+     - R8
    * - Core and fab clock tree
-     - Skew 133 ps and insertion delay 446 ps at SS, against 80 and 350 ps
-     - R7
+     - Skew 113 ps and insertion delay 432 ps at SS, against 80 and 350 ps
+     - R8
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each
        layer), although *Thionville-FCJ specification*, section Floorplan, states that the grid
@@ -526,6 +526,6 @@ The block is not signed off. These items stand open after run R7.
        the chains.
      - none
    * - First hand-off
-     - ``make handoff`` ran on run R7's final database (24 files, commit e1f66d6). Its hold
-       report at FF in the shift mode shows the one miss above.
-     - R7
+     - ``make handoff`` ran on run R8's final database (24 files, commit 2522c7d). Its hold
+       reports give a worst hold slack of +9.5 ps at FF in both modes.
+     - R8

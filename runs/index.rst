@@ -319,3 +319,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R8 <r8_hold_estimates.rst>`_
+     - commit 2522c7d, one clean clone
+     - GDS, sign-off and hand-off
+     - 112,725 placed; 136,695 routed (taps, fill and decap excluded)
+     - met at SS, TT and FF (signoff, +7.1); the same in an OpenSTA session with the views' SS SPEF
+     - 0
+     - met in both modes at SS, TT and FF (signoff, +9.5 at FF)
+     - 0
+     - 0 (router)
+     - 20,612
