@@ -63,8 +63,15 @@ $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_eco.odb
 $(FLOW_BUILD)/.final.md5: $(FLOW_BUILD)/6_4_eco.odb FORCE
 	$(call input_stamp,$(FLOW_BUILD)/6_4_eco.odb flow/route.tcl $(BACKEND_COMMON))
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.final.md5
+$(FLOW_BUILD)/6_5_route.odb: $(FLOW_BUILD)/.final.md5
 	$(call run_stage,6_5_route_final,env ROUTE_PASS=final $(BACKEND_OPENROAD) flow/route.tcl)
+
+# slew ECO on the final route: pins near the slew limit get a faster flavour of their driver, with no new wire
+$(FLOW_BUILD)/.final_eco.md5: $(FLOW_BUILD)/6_5_route.odb FORCE
+	$(call input_stamp,$(FLOW_BUILD)/6_5_route.odb flow/final_eco.tcl $(BACKEND_COMMON))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.final_eco.md5
+	$(call run_stage,6_6_final_eco,$(BACKEND_OPENROAD) flow/final_eco.tcl)
 
 # GDS with the platform's layer map, cells kept as instances
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -1,14 +1,15 @@
 # Global and detailed route
 #
 # ROUTE_PASS first:  6_1_grt.odb -> 6_2_route.odb, the layout that the timing ECO extracts and repairs
-# ROUTE_PASS final:  6_4_eco.odb -> 6_final.odb and .def: detailed routing of every net, inside the guides that
-#                    the ECO's incremental global route kept or made, then fill
+# ROUTE_PASS final:  6_4_eco.odb -> 6_5_route.odb: detailed routing of every net, inside the guides that the
+#                    ECO's incremental global route kept or made, then fill; the slew ECO (final_eco.tcl) then
+#                    writes 6_final.odb and .def
 
 set route_pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "first"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
 set route_input [expr {$route_pass eq "first" ? "$build_dir/6_1_grt.odb" : "$build_dir/6_4_eco.odb"}]
-set route_output [expr {$route_pass eq "first" ? "$build_dir/6_2_route" : "$build_dir/6_final"}]
+set route_output [expr {$route_pass eq "first" ? "$build_dir/6_2_route" : "$build_dir/6_5_route"}]
 read_db $route_input
 set block [ord::get_db_block]
 set report_dir $report_dir/route_$route_pass
@@ -114,11 +115,10 @@ if {$violations} {
   error "detailed route left $violations violations"
 }
 
-# the final pass fills every free site, keeping the taps, and writes the DEF for the GDS
+# the final pass fills every free site, keeping the taps
 if {$route_pass eq "final"} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  write_def $route_output.def
 }
 write_db $route_output.odb

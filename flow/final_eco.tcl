@@ -1,0 +1,138 @@
+# Slew ECO on the final route: 6_5_route.odb -> 6_final.odb and .def
+#
+# The timing ECO repairs slew against the first route's extraction with a 20% margin, and the final route lays
+# every wire anew. On run R8 that left one pin over the 320 ps limit at SS: _117239_/B at 322.2 ps, behind an
+# AO21x1 of L flavour whose one net the final route laid 20% heavier (23.4 fF against 19.5 fF). This stage
+# extracts the final route as the views do, finds every signal input pin whose slew at SS is above the limit
+# less a margin, and gives each such pin's driver the next faster flavour of the same cell (R -> L -> SL).
+# Flavours of one cell share the footprint and the pin shapes, so the wires stay as they are and nothing is
+# routed again. A swap that would take the hold slack through the driver at FF under its margin is undone.
+#
+# The session reads the functional mode: the shift mode times the same data paths on the same clock tree
+# below the clock muxes, and sign-off and the hand-off hold reports judge both modes afterwards.
+set session_corners {ss ff}
+source flow/backend_libraries.tcl
+
+# Slew at SS above which a pin's driver is swapped, as a share of the limit: on run R8's final route (run E6),
+# 6 signal pins lay above 90% of the limit, 2 above 95% and 1 above it, behind 4 drivers of L flavour.
+set final_slew_share 0.90
+# Hold slack at FF that a swapped driver's paths keep; the faster flavour takes a few picoseconds off them
+set final_hold_margin_ps 20
+# The cell libraries' max_transition on every input pin, which sign-off's electrical check reads
+set final_slew_limit_ps 320.0
+
+read_db $build_dir/6_5_route.odb
+set block [ord::get_db_block]
+set final_dir $report_dir/final_eco
+file mkdir $final_dir
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final_dir/final.spef
+foreach corner $session_corners {
+  read_spef -corner $corner $final_dir/final.spef
+}
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+
+# The faster flavour of a master of the kit's cell libraries, or nothing
+proc faster_master {master_name} {
+  set faster {R L L SL}
+  foreach {from to} $faster {
+    if {[regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_$to" swapped]} {
+      return [[ord::get_db] findMaster $swapped]
+    }
+  }
+  return ""
+}
+
+# Signal input pins at SS above the share of the limit, worst first: {slew pin driver}
+proc slow_pins {} {
+  set threshold [expr {$::final_slew_share * $::final_slew_limit_ps}]
+  set rows {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      lappend rows [list $slew [get_full_name $pin] [lindex $driver 0]]
+    }
+  }
+  return [lsort -decreasing -real -index 0 $rows]
+}
+
+proc hold_slack_ps {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {$slack eq "" ? 1e6 : $slack}]
+}
+
+set report [open $final_dir/slew_swaps.txt w]
+puts $report [format "Slew ECO on the final route: signal pins above %.1f ps at SS (%.0f%% of %.0f ps)" \
+  [expr {$final_slew_share * $final_slew_limit_ps}] [expr {100 * $final_slew_share}] $final_slew_limit_ps]
+set swapped 0
+set reasons [dict create]
+# A swap changes the driver's input load, so the pins are found again after each round
+for {set round 1} {$round <= 3} {incr round} {
+  set rows [slow_pins]
+  puts $report "round $round: [llength $rows] pins"
+  set changed 0
+  set handled {}
+  foreach row $rows {
+    lassign $row slew pin_name driver
+    if {$driver eq ""} {
+      dict set reasons $pin_name "driven by a port"
+      continue
+    }
+    # a driver of several slow pins is swapped once a round
+    if {[get_full_name $driver] in $handled} continue
+    lappend handled [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set reasons $pin_name "driven by the macro [$inst getName]"
+      continue
+    }
+    set target [faster_master [$master getName]]
+    if {$target eq "" || $target eq "NULL"} {
+      dict set reasons $pin_name "driver [$inst getName] ([$master getName]) has no faster flavour"
+      continue
+    }
+    set hold_before [hold_slack_ps $driver]
+    $inst swapMaster $target
+    set hold_after [hold_slack_ps $driver]
+    if {$hold_after < $final_hold_margin_ps && $hold_after < $hold_before} {
+      $inst swapMaster $master
+      dict set reasons $pin_name [format "driver %s kept at %s (hold through it %.1f -> %.1f ps at FF)" \
+        [$inst getName] [$master getName] $hold_before $hold_after]
+      continue
+    }
+    set new_slew [get_property [get_pins $pin_name] slew_max]
+    puts $report [format "  %s %.1f -> %.1f ps: %s %s -> %s (hold through it %.1f -> %.1f ps at FF)" $pin_name $slew \
+      $new_slew [$inst getName] [$master getName] [$target getName] $hold_before $hold_after]
+    incr swapped
+    incr changed
+  }
+  if {!$changed} break
+}
+set rows [slow_pins]
+puts $report "after the swaps: [llength $rows] pins above the share"
+foreach row $rows {
+  lassign $row slew pin_name driver
+  set reason [expr {[dict exists $reasons $pin_name] ? [dict get $reasons $pin_name] : "its driver was swapped"}]
+  puts $report [format "  %s %.1f ps: %s" $pin_name $slew $reason]
+}
+puts $report "drivers swapped: $swapped"
+close $report
+puts [read [open $final_dir/slew_swaps.txt]]
+report_check_types -max_slew -violators
+
+# the database and the DEF for the GDS
+write_def $build_dir/6_final.def
+write_db $build_dir/6_final.odb
