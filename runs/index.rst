@@ -329,3 +329,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,612
+   * - `E6 <e6_slew_eco.rst>`_
+     - R8's final database, flow/final_eco.tcl at 56828ff
+     - slew ECO on the final route (scratch); sign-off electrical and slack only
+     - --
+     - +7.1 (signoff slack, unchanged)
+     - --
+     - +9.5 at FF (signoff slack, unchanged)
+     - --
+     - --
+     - --
