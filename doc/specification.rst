@@ -1539,6 +1539,16 @@ writes the extraction with every net that it made or gave other pins replaced by
 its estimate; the shift session's hold repair and the ECO's closing slack report
 read that.
 
+After the final route, a slew ECO (flow/final_eco.tcl) extracts the final layout
+as the views do and gives the driver of every signal input pin above 90% of the
+320 ps slew limit at SS the next faster flavour of the same cell (R to L, L to
+SL). The flavours share the footprint and pin shapes, so no wire changes. The
+timing ECO's electrical repair reads the first route's extraction, and the final
+route lays every wire anew: on run R8 one net came out 20% heavier and its load
+pin reached 322.2 ps. A swap that would take the hold slack through its driver
+under 20 ps at FF is undone (run E6: four swaps on R8's final database, the
+worst pin at 283.9 ps, hold through the drivers 148 ps or more).
+
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of
 the cell area, and they are counted at the first clock-tree run and after the
