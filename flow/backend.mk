@@ -70,8 +70,10 @@ $(FLOW_BUILD)/6_5_route.odb: $(FLOW_BUILD)/.final.md5
 $(FLOW_BUILD)/.final_eco.md5: $(FLOW_BUILD)/6_5_route.odb FORCE
 	$(call input_stamp,$(FLOW_BUILD)/6_5_route.odb flow/final_eco.tcl $(BACKEND_COMMON))
 
+# the swaps are chosen on the extraction and made on the routed database read afresh (flow/final_eco.tcl)
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.final_eco.md5
-	$(call run_stage,6_6_final_eco,$(BACKEND_OPENROAD) flow/final_eco.tcl)
+	$(call run_stage,6_6_final_eco,env FINAL_ECO_STEP=choose $(BACKEND_OPENROAD) flow/final_eco.tcl)
+	$(call run_stage,6_7_final_apply,env FINAL_ECO_STEP=apply $(BACKEND_OPENROAD) flow/final_eco.tcl)
 
 # GDS with the platform's layer map, cells kept as instances
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -10,8 +10,55 @@
 #
 # The session reads the functional mode: the shift mode times the same data paths on the same clock tree
 # below the clock muxes, and sign-off and the hand-off hold reports judge both modes afterwards.
+#
+# Two sessions (FINAL_ECO_STEP): 'choose' extracts, times and chooses the swaps, and writes them to
+# reports/final_eco/swaps.txt without writing a database; 'apply' reads the routed database afresh, makes the
+# swaps and writes 6_final.odb and .def. A database written after extract_parasitics carries wires that the
+# extractor has reordered: on run R9's final route, the database that the one-session stage wrote had
+# thousands of corner-spacing faults on M2 to M7 in sign-off's routing check and 40 wires missing from its
+# GDS, where the routed database read and written with the same swaps and no extraction had none (run R9).
+set final_step [expr {[info exists ::env(FINAL_ECO_STEP)] ? $::env(FINAL_ECO_STEP) : "choose"}]
+if {$final_step ni {choose apply}} {
+  error "FINAL_ECO_STEP is '$final_step', not choose or apply"
+}
 set session_corners {ss ff}
+if {$final_step eq "apply"} {
+  set session_corners {ss}
+}
 source flow/backend_libraries.tcl
+
+if {$final_step eq "apply"} {
+  read_db $build_dir/6_5_route.odb
+  set block [ord::get_db_block]
+  set swap_file $report_dir/final_eco/swaps.txt
+  set applied 0
+  set input [open $swap_file]
+  foreach line [split [read $input] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3} {
+      error "$swap_file: cannot read the line '$line'"
+    }
+    lassign $line inst_name from_name to_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$swap_file: no instance $inst_name in the routed database"
+    }
+    if {[[$inst getMaster] getName] ne $from_name} {
+      error "$swap_file: $inst_name is a [[$inst getMaster] getName], not a $from_name"
+    }
+    set target [[ord::get_db] findMaster $to_name]
+    if {$target eq "NULL"} {
+      error "$swap_file: no master $to_name"
+    }
+    $inst swapMaster $target
+    incr applied
+  }
+  close $input
+  puts "final ECO: $applied swaps applied from $swap_file"
+  write_def $build_dir/6_final.def
+  write_db $build_dir/6_final.odb
+  exit
+}
 
 # Slew at SS above which a pin's driver is swapped, as a share of the limit: on run R8's final route (run E6),
 # 6 signal pins lay above 90% of the limit, 2 above 95% and 1 above it, behind 4 drivers of L flavour.
@@ -72,6 +119,8 @@ proc hold_slack_ps {pin} {
   return [expr {$slack eq "" ? 1e6 : $slack}]
 }
 
+# the master of each swapped instance in the routed database, and its last master here
+set first_master [dict create]
 set report [open $final_dir/slew_swaps.txt w]
 puts $report [format "Slew ECO on the final route: signal pins above %.1f ps at SS (%.0f%% of %.0f ps)" \
   [expr {$final_slew_share * $final_slew_limit_ps}] [expr {100 * $final_slew_share}] $final_slew_limit_ps]
@@ -105,6 +154,9 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set hold_before [hold_slack_ps $driver]
+    if {![dict exists $first_master [$inst getName]]} {
+      dict set first_master [$inst getName] [$master getName]
+    }
     $inst swapMaster $target
     set hold_after [hold_slack_ps $driver]
     if {$hold_after < $final_hold_margin_ps && $hold_after < $hold_before} {
@@ -133,6 +185,12 @@ close $report
 puts [read [open $final_dir/slew_swaps.txt]]
 report_check_types -max_slew -violators
 
-# the database and the DEF for the GDS
-write_def $build_dir/6_final.def
-write_db $build_dir/6_final.odb
+# the swaps for the apply session; this session's database is not written (see the head of this file)
+set swaps [open $final_dir/swaps.txt w]
+dict for {inst_name from_name} $first_master {
+  set to_name [[[$block findInst $inst_name] getMaster] getName]
+  if {$to_name ne $from_name} {
+    puts $swaps [list $inst_name $from_name $to_name]
+  }
+}
+close $swaps
