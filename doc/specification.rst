@@ -1547,7 +1547,14 @@ timing ECO's electrical repair reads the first route's extraction, and the final
 route lays every wire anew: on run R8 one net came out 20% heavier and its load
 pin reached 322.2 ps. A swap that would take the hold slack through its driver
 under 20 ps at FF is undone (run E6: four swaps on R8's final database, the
-worst pin at 283.9 ps, hold through the drivers 148 ps or more).
+worst pin at 283.9 ps, hold through the drivers 148 ps or more). The swaps are
+chosen in one session and made in another that reads the routed database
+afresh, because a database written after extract_parasitics carries reordered
+wires that fail the routing, DRC and LVS checks (run R9). A net whose driver is
+already SL, or whose slew is set by its wire rather than its driver, is listed
+and left: on R9's final route the SE net of u_config's slot clock gates behind a
+BUFx16f stays at 326.9 ps, and its cure is more buffering of that net before the
+route, not a swap.
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of

@@ -70,3 +70,13 @@ minutes):
 
 Every slew, capacitance and port item passes; setup and hold slack are R8's to the picosecond. The row
 fcj:electrical is removed from signoff/pending. The other checks were not run on this database.
+
+Later: the database that this stage wrote is broken
+---------------------------------------------------
+
+Routing, DRC and LVS were not run on E6's database. In run R9 they were, and the database that this stage
+wrote failed all three: its session had run extract_parasitics before write_db, and a database written after
+the extraction carries wires that the extractor has reordered (run R9 gives the test). From commit 4938a0f
+the stage runs in two sessions: one extracts and chooses the swaps, the other reads the routed database
+afresh, makes them and writes 6_final.odb and the DEF. The swaps and the slew figures above are unchanged by
+this; E6's electrical and slack results stand for the timing, not for the layout that was written.

@@ -339,3 +339,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R9 <r9_slew_eco_split.rst>`_
+     - commit e39dfc6, one clean clone; slew ECO, GDS, views and sign-off redone at 4938a0f in the same build
+     - GDS, sign-off and hand-off
+     - 112,725 placed; 139,246 routed (taps, fill and decap excluded)
+     - met at SS, TT and FF (signoff, +17.6)
+     - 0
+     - -6.0 at FF in the shift mode on 1 endpoint (signoff); func met at every corner
+     - 0
+     - 0 (router); signoff drc, routing and lvs pass after the split
+     - 20,619
