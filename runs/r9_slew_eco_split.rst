@@ -11,7 +11,7 @@ Make's content stamps left every stage up to the final route as it was, and redi
 stages 1 to 6_5 come from e39dfc6 and the rest from 4938a0f, whose changes touch only flow/final_eco.tcl and
 flow/backend.mk. ``make handoff`` (cores 0 to 6) and ``make image`` ran on the final database beside the
 second sign-off. The project's CI (``.ci/run``, empty HOME, cores 0 to 6) passed on clean clones of e39dfc6
-(10:17 to 10:42) and of 4938a0f (14:30 to about 15:00).
+(10:17 to 10:37) and of 4938a0f (14:29 to 14:49).
 
 Stage times:
 

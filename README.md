@@ -35,7 +35,7 @@ clone, brought to 4938a0f, redid the slew ECO, GDS, views, own checks and sign-o
 
 Every other check passed, among them routing, DRC and LVS, lock, rtl, equiv, mutants, power and IR drop.
 Figures: runs/signoff.csv (`--record`). The best run remains R8 (commit 2522c7d: electrical one pin at
-322.2 ps, everything else met, [runs/r8_hold_estimates.rst](runs/r8_hold_estimates.rst)); its databases were
+322.2 ps, every other sign-off check met, [runs/r8_hold_estimates.rst](runs/r8_hold_estimates.rst)); its databases were
 lost with the machine it ran on. The hand-off views of `make handoff` exist for R9 (manifest in the run
 record, commit 4938a0f, tree clean).
 
