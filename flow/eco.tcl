@@ -363,6 +363,41 @@ proc estimated_clock_sinks {} {
   return $sinks
 }
 set clock_estimate_sinks [estimated_clock_sinks]
+# The first register of each scan chain keeps the larger margin too. Its SI path starts at a scan_in port,
+# whose input delay counts from a core register's clock arrival, and at a late leaf of the core tree the
+# final route moves both clocks apart: on runs R7 and R9, u_jam_ba.abts_queue[2][51] SI from scan_in[8] met
+# the 20 ps margin in this session and missed hold in shift mode at FF at sign-off (R9: -6.0 ps).
+proc scan_head_sinks {} {
+  set block [ord::get_db_block]
+  set heads {}
+  foreach port [$block getBTerms] {
+    if {![string match {scan_in*} [$port getName]]} continue
+    set todo [list [$port getNet]]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend todo [$out getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          dict set heads [string map {\\ {}} [$inst getName]] 1
+        }
+      }
+    }
+  }
+  puts "ECO: [dict size $heads] scan chain heads keep the larger hold margin"
+  if {[dict size $heads] != 16} {
+    error "the scan_in ports reach [dict size $heads] SI pins, not 16"
+  }
+  return $heads
+}
+set clock_estimate_sinks [dict merge $clock_estimate_sinks [scan_head_sinks]]
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
   unset_case_analysis [get_ports {scan_en scan_mode}]
