@@ -1534,7 +1534,9 @@ saw a leaf clock 25 ps early and four endpoints missed hold at FF. Nets that the
 electrical and hold repairs make are estimated with M2's wire, the most
 resistive signal layer, since on R6's first route the extracted wire was 1.10
 times the placement estimate at the median and 1.56 times at the 90th
-percentile. Hold is repaired to 20 ps at SS and FF. At its end the func session
+percentile. Hold is repaired to 20 ps at SS and FF, and to 35 ps at the
+endpoints clocked below a split clock driver, whose clock wire is an estimate in
+both sessions (run E5). At its end the func session
 writes the extraction with every net that it made or gave other pins replaced by
 its estimate; the shift session's hold repair and the ECO's closing slack report
 read that.
@@ -1553,8 +1555,26 @@ afresh, because a database written after extract_parasitics carries reordered
 wires that fail the routing, DRC and LVS checks (run R9). A net whose driver is
 already SL, or whose slew is set by its wire rather than its driver, is listed
 and left: on R9's final route the SE net of u_config's slot clock gates behind a
-BUFx16f stays at 326.9 ps, and its cure is more buffering of that net before the
-route, not a swap.
+BUFx16f stayed at 326.9 ps at FF, which no swap reaches.
+
+The scan_en and scan_mode trees are constants in every mode, so no timing repair
+looks at them, and electrical repair buffers them by the wire estimate, which
+reads their wires far lighter than the route lays them: R9's slot-gate SE net
+read 140 ps of slew at SS on the placement estimate, 283 ps on the first route's
+extraction and 326.9 ps at sign-off. After the global-route stage's electrical
+repair, every net of those trees whose loads span more than 40 um (half the
+perimeter of their box) is cut by halving the longer side of the box into groups
+of at most 16 loads within 25 um; each group of three loads or more gets a
+BUFx4f at its centre and the driver keeps the rest. On R9's global-route
+database this split 53 of the trees' 513 nets with 260 buffers.
+
+The SI pin of the first register of each scan chain is repaired to 50 ps. Its
+path runs from a scan_in port through hold buffers and the port's buffer over
+about 100 um of wire, which the ECO times by placement estimates, and the final
+route made it faster: on run R9 scan_in[8] to u_jam_ba.abts_queue[2][51] read
++23.7 ps at FF on the shift session's closing parasitics and -1.4 ps on the final
+extraction (sign-off -6.0 ps); on run R7 the same path read +59.0 and +21.3 ps
+(run E5). Only 16 endpoints take this margin.
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of

@@ -26,6 +26,13 @@ set eco_hold_margin_ps 20
 # 3.5 to 8 ps above zero at sign-off. A margin of 30 ps at every endpoint instead found 26,534 endpoints
 # under it, against 9,865 at 20 ps, and took the hold buffers from 19,848 to 41,000 (over the 10% limit).
 set eco_hold_clock_estimate_margin_ps 35
+# Hold margin at the first register of each scan chain. Its SI path runs from the port through hold buffers
+# and the port's buffer over about 100 um of wire to the chain head, nets that this session times by their
+# placement estimate, and the final route made them faster: on run R9 scan_in[8] to u_jam_ba.abts_queue[2][51]
+# SI at FF read +23.7 ps on the shift session's closing parasitics and -1.4 ps on the final extraction (the
+# data 24.1 ps earlier, mostly the two long nets; sign-off -6.0 ps); on run R7 the same path read +59.0 and
+# +21.3 ps in one session (run E5), 37.7 ps apart. 16 endpoints take the margin, so it costs a few buffers.
+set eco_hold_scan_head_margin_ps 50
 # Setup margin: routing the ECO's netlist again inside the kept guides left 245 endpoints below zero on run
 # R2's layout (run E1, 19 ps on average), and run R3 lost 86 ps or more on the context engine's loop with 20 ps
 set eco_setup_margin_ps 40
@@ -363,10 +370,7 @@ proc estimated_clock_sinks {} {
   return $sinks
 }
 set clock_estimate_sinks [estimated_clock_sinks]
-# The first register of each scan chain keeps the larger margin too. Its SI path starts at a scan_in port,
-# whose input delay counts from a core register's clock arrival, and at a late leaf of the core tree the
-# final route moves both clocks apart: on runs R7 and R9, u_jam_ba.abts_queue[2][51] SI from scan_in[8] met
-# the 20 ps margin in this session and missed hold in shift mode at FF at sign-off (R9: -6.0 ps).
+# The first register of each scan chain, whose SI path comes from a scan_in port, is mended to its own margin
 proc scan_head_sinks {} {
   set block [ord::get_db_block]
   set heads {}
@@ -391,13 +395,13 @@ proc scan_head_sinks {} {
       }
     }
   }
-  puts "ECO: [dict size $heads] scan chain heads keep the larger hold margin"
+  puts "ECO: [dict size $heads] scan chain heads take their own hold margin"
   if {[dict size $heads] != 16} {
     error "the scan_in ports reach [dict size $heads] SI pins, not 16"
   }
   return $heads
 }
-set clock_estimate_sinks [dict merge $clock_estimate_sinks [scan_head_sinks]]
+set scan_heads [scan_head_sinks]
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
   unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -418,18 +422,30 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_set
 # removed buffers for over 370 iterations on one pin. Each endpoint under the margin gets a buffer in front of
 # its pin, one at a time, while its setup slack keeps the repair's setup margin and 40 ps for the buffer (on
 # that layout: 847 buffers, hold +20.0 ps at SS and FF on the ECO's parasitics). An endpoint clocked below a
-# split clock driver keeps the larger margin.
-proc mend_hold {margin_ps clock_margin_ps setup_margin_ps} {
+# split clock driver keeps the larger margin, and a chain head's SI pin its own.
+proc mend_hold {margin_ps clock_margin_ps head_margin_ps setup_margin_ps} {
   set mended 0
   set skipped {}
   for {set round 0} {$round < 8} {incr round} {
     set pins {}
     foreach corner $::session_corners {
-      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-          -endpoint_path_count 1 -slack_max [expr {max($margin_ps, $clock_margin_ps)}]] {
+      # every endpoint under the two common margins, and the chain heads' SI pins under their own
+      set head_pins [get_pins [lmap head [dict keys $::scan_heads] {string cat $head /SI}]]
+      foreach path_end [concat \
+          [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {max($margin_ps, $clock_margin_ps)}]] \
+          [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -to $head_pins -slack_max $head_margin_ps]] {
         set name [get_full_name [get_property $path_end endpoint]]
         regsub {/[^/]*$} $name {} inst
-        if {[get_property $path_end slack] >= $margin_ps && ![dict exists $::clock_estimate_sinks $inst]} {
+        if {[dict exists $::scan_heads $inst]} {
+          set endpoint_margin $head_margin_ps
+        } elseif {[dict exists $::clock_estimate_sinks $inst]} {
+          set endpoint_margin $clock_margin_ps
+        } else {
+          set endpoint_margin $margin_ps
+        }
+        if {[get_property $path_end slack] >= $endpoint_margin} {
           continue
         }
         if {[lsearch -exact $pins $name] < 0 && [lsearch -exact $skipped $name] < 0} {
@@ -469,7 +485,8 @@ proc mend_hold {margin_ps clock_margin_ps setup_margin_ps} {
   puts "ECO: $mended buffers in front of hold endpoints, [llength $skipped] endpoints left for their setup slack"
 }
 set hold_mend_buffer BUFx2_ASAP7_75t_R
-mend_hold $eco_hold_margin_ps $eco_hold_clock_estimate_margin_ps $eco_hold_setup_margin_ps
+mend_hold $eco_hold_margin_ps $eco_hold_clock_estimate_margin_ps $eco_hold_scan_head_margin_ps \
+  $eco_hold_setup_margin_ps
 
 # Let only new and resized cells move while the changes are legalized
 set held {}
