@@ -429,27 +429,29 @@ proc mend_hold {margin_ps clock_margin_ps head_margin_ps setup_margin_ps} {
   for {set round 0} {$round < 8} {incr round} {
     set pins {}
     foreach corner $::session_corners {
-      # every endpoint under the two common margins, and the chain heads' SI pins under their own
+      # every endpoint under the two common margins, and the chain heads' SI pins under their own. Each
+      # query's path ends are read before the next query, which frees them (run R10: signal 11 in
+      # get_property on a path end of the first query read after the second).
       set head_pins [get_pins [lmap head [dict keys $::scan_heads] {string cat $head /SI}]]
-      foreach path_end [concat \
-          [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max [expr {max($margin_ps, $clock_margin_ps)}]] \
-          [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
-            -to $head_pins -slack_max $head_margin_ps]] {
-        set name [get_full_name [get_property $path_end endpoint]]
-        regsub {/[^/]*$} $name {} inst
-        if {[dict exists $::scan_heads $inst]} {
-          set endpoint_margin $head_margin_ps
-        } elseif {[dict exists $::clock_estimate_sinks $inst]} {
-          set endpoint_margin $clock_margin_ps
-        } else {
-          set endpoint_margin $margin_ps
-        }
-        if {[get_property $path_end slack] >= $endpoint_margin} {
-          continue
-        }
-        if {[lsearch -exact $pins $name] < 0 && [lsearch -exact $skipped $name] < 0} {
-          lappend pins $name
+      foreach query [list [list -slack_max [expr {max($margin_ps, $clock_margin_ps)}]] \
+          [list -to $head_pins -slack_max $head_margin_ps]] {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+            -endpoint_path_count 1 {*}$query] {
+          set name [get_full_name [get_property $path_end endpoint]]
+          regsub {/[^/]*$} $name {} inst
+          if {[dict exists $::scan_heads $inst] && [string match */SI $name]} {
+            set endpoint_margin $head_margin_ps
+          } elseif {[dict exists $::clock_estimate_sinks $inst]} {
+            set endpoint_margin $clock_margin_ps
+          } else {
+            set endpoint_margin $margin_ps
+          }
+          if {[get_property $path_end slack] >= $endpoint_margin} {
+            continue
+          }
+          if {[lsearch -exact $pins $name] < 0 && [lsearch -exact $skipped $name] < 0} {
+            lappend pins $name
+          }
         }
       }
     }
