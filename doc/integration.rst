@@ -9,9 +9,9 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-The block is not signed off yet. Its latest full run, R9, ended with the verdict given in the README
-(nine pins of one net over the slew limit by 6.9 ps, and one shift-mode hold endpoint 6.0 ps short at
-FF), and the items that concern you are
+Release 1.0 is not cut yet. The latest full run, R10, gave SIGNOFF PASS on its final database (not
+one clean run of one commit, as the README says), and the core and fab clock trees still miss the
+project's skew and insertion-delay targets. The items that concern you are
 listed under `Open items`_. Figures in this guide name the run that produced them, and figures
 from run R3 will be replaced by those of a later run.
 
@@ -115,7 +115,7 @@ Insertion delay and skew
 
 The table gives each tree's insertion delay, from the block's clock pin to the latest register or
 macro clock pin, and its skew, the spread of the arrivals at its sinks. The figures are from the
-project's own clock-tree check on run R9's routed design with the parasitics extracted at each
+project's own clock-tree check on run R10's routed design with the parasitics extracted at each
 corner. ``core_clk`` and ``fab_clk`` are measured as one set of sinks, because the block balances
 the two trees to one mean arrival.
 
@@ -132,32 +132,32 @@ the two trees to one mean arrival.
      - Run
    * - ``core_clk`` and ``fab_clk``
      - 23,533
-     - 452 / 132
-     - 367 / 117
-     - 324 / 111
+     - 450 / 132
+     - 365 / 117
+     - 322 / 113
      - 350 / 80
-     - R9
+     - R10
    * - ``rxa_clk``
      - 396
-     - 148 / 16
-     - 116 / 16
-     - 100 / 17
+     - 147 / 16
+     - 115 / 16
+     - 99 / 17
      - 350 / 80
-     - R9
+     - R10
    * - ``rxb_clk``
      - 395
      - 141 / 8
-     - 109 / 8
-     - 93 / 7
+     - 109 / 7
+     - 92 / 7
      - 350 / 80
-     - R9
+     - R10
    * - ``tx_clk``
      - 1,273
-     - 205 / 28
-     - 161 / 28
+     - 204 / 28
+     - 161 / 27
      - 140 / 29
      - 350 / 80
-     - R9
+     - R10
    * - ``scan_clk``
      - all
      - not measured
@@ -166,7 +166,7 @@ the two trees to one mean arrival.
      -
      -
 
-The core and fab tree misses both limits in run R9 (best 432 / 113 ps at SS in run R8). The clock pins of the 21 macros take their
+The core and fab tree misses both limits in run R10 (best 432 / 113 ps at SS in run R8). The clock pins of the 21 macros take their
 load from the macros' typical-only Liberty views at every corner, and the arrivals at the macros
 are therefore estimates at SS and FF.
 
@@ -486,7 +486,7 @@ an estimate.
 Open items
 ==========
 
-The block is not signed off. These items stand open after run R9.
+These items stand open after run R10.
 
 .. list-table::
    :header-rows: 1
@@ -495,21 +495,11 @@ The block is not signed off. These items stand open after run R9.
    * - Item
      - State
      - Run
-   * - Slew of one net
-     - 326.9 ps on nine pins of the scan_en net of u_config's slot clock gates, against 320 ps, in
-       both modes. The net carries ``scan_en`` and is held constant in functional operation, so
-       the figure matters at shift entry and exit. Setup is met at SS, TT and FF (+17.6 ps), with
-       hold buffers at 8.13% of the cell area against a limit of 10%.
-     - R9
-   * - Shift-mode hold at FF
-     - -6.0 ps on one endpoint, from ``scan_in[8]`` to ``u_jam_ba.abts_queue[2][51]`` SI. If you
-       drive ``scan_in[8]`` with less hold margin than the shift constraints assume, add it at the
-       chip's scan input. Func-mode hold is met at every corner.
-     - R9
    * - Core and fab clock tree
-     - Skew 132 ps and insertion delay 452 ps at SS, against 80 and 350 ps (best 113 / 432 ps in
-       run R8)
-     - R9
+     - Skew 132 ps and insertion delay 450 ps at SS, against 80 and 350 ps (best 113 / 432 ps in
+       run R8). Setup (+9.8 ps at SS) and hold (+6.9 ps at FF) are met with this tree in both
+       modes at every corner.
+     - R10
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each
        layer), although *Thionville-FCJ specification*, section Floorplan, states that the grid
@@ -533,8 +523,10 @@ The block is not signed off. These items stand open after run R9.
      - The chain list that the stitching writes is not part of the hand-off. The netlist carries
        the chains.
      - none
-   * - First hand-off
-     - ``make handoff`` ran on run R9's final database (24 files, commit 4938a0f). Its hold
-       reports give a worst hold slack of +12.5 ps at FF in the functional mode and -1.4 ps at FF
-       in the shift mode.
-     - R9
+   * - Hand-off
+     - ``make handoff`` ran on run R10's final database (24 files, commit 19bb9e2; the manifest
+       says "tree dirty" because the sign-off's ``--record`` had rewritten runs/signoff.csv in
+       that clone). Its hold reports give a worst hold slack of +6.9 ps at FF in both modes (48
+       endpoints under 10 ps, the same in both modes, 18 of them SI pins), +36.9 / +24.2 ps at SS and
+       +27.3 / +16.1 ps at TT (func / shift), with 22,605 hold buffers, 7.93% of the cell area.
+     - R10

@@ -1566,7 +1566,11 @@ repair, every net of those trees whose loads span more than 40 um (half the
 perimeter of their box) is cut by halving the longer side of the box into groups
 of at most 16 loads within 25 um; each group of three loads or more gets a
 BUFx4f at its centre and the driver keeps the rest. On R9's global-route
-database this split 53 of the trees' 513 nets with 260 buffers.
+database this split 53 of the trees' 513 nets with 260 buffers; in run R10 it
+split 53 of 512 with 257, and no pin of the trees was above 288 ps at SS on the
+final route. A net whose loads stand apart, so that no group of three forms, is
+left to the ECO's electrical repair (R10: 317.2 ps at a request gate's SE pin
+on the first route, 247.0 ps after the ECO).
 
 The SI pin of the first register of each scan chain is repaired to 50 ps. Its
 path runs from a scan_in port through hold buffers and the port's buffer over
@@ -1574,7 +1578,8 @@ about 100 um of wire, which the ECO times by placement estimates, and the final
 route made it faster: on run R9 scan_in[8] to u_jam_ba.abts_queue[2][51] read
 +23.7 ps at FF on the shift session's closing parasitics and -1.4 ps on the final
 extraction (sign-off -6.0 ps); on run R7 the same path read +59.0 and +21.3 ps
-(run E5). Only 16 endpoints take this margin.
+(run E5). Only 16 endpoints take this margin; in run R10 shift-mode hold was
+met at every corner (+6.9 ps at FF, on a functional path).
 
 The macros' 50 ps hold time, and the PHY input ports with a minimum input delay
 of 0, are the main source of hold buffers. Hold buffers may take at most 10% of

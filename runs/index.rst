@@ -349,3 +349,14 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router); signoff drc, routing and lvs pass after the split
      - 20,619
+   * - `R10 <r10_constant_tree_split.rst>`_
+     - commit a55f649, one clean clone; from the ECO on at 43334cf in the same build (the ECO had crashed);
+       sign-off again with the pending rows of 19bb9e2
+     - GDS, sign-off and hand-off
+     - 112,726 placed; 138,852 routed (taps, fill and decap excluded)
+     - met at SS, TT and FF (signoff, +9.8)
+     - 0
+     - met in both modes at SS, TT and FF (signoff, +6.9 at FF)
+     - 0
+     - 0 (router); signoff drc, routing and lvs pass
+     - 20,599
