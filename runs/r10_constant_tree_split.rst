@@ -8,7 +8,8 @@ pull`` and ``make signoff`` was started again at 18:23 in the same build folder.
 stages 1 to 6_2, whose inputs 43334cf does not change, and redid the ECO, the final route, the slew ECO, the
 GDS, the views, the own checks and the sign-off. Final database at 19:39, sign-off at 20:25. This is therefore
 not one clean run of one commit: stages 1 to 6_2 come from a55f649 and the rest from 43334cf, whose change
-touches only flow/eco.tcl.
+touches only flow/eco.tcl. An earlier clone of 2419cf4 (chain heads at 35 ps), started 16:23, was stopped
+in its global placement four minutes in, when R9's path showed a drift of 24 ps (below), and removed.
 
 That sign-off failed only on two pending rows with nothing left under them. Commit 19bb9e2 removes them (and
 the own check_hold row), and ``signoff run signoff/fcj.toml --record`` ran again on the same build folder
@@ -98,7 +99,7 @@ and swapped three drivers; ``_117043_/A1`` stayed at 303.1 ps behind an SL BUFx6
 Sign-off
 --------
 
-First sign-off (clone at 43334cf, 19:46 to 20:25):
+First sign-off (clone at 43334cf, after the views; ended 20:25):
 
 ::
 
