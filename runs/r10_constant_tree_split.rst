@@ -15,7 +15,8 @@ That sign-off failed only on two pending rows with nothing left under them. Comm
 the own check_hold row), and ``signoff run signoff/fcj.toml --record`` ran again on the same build folder
 with the clone at 19bb9e2 (its own --out). ``make handoff`` (cores 0 to 6) and ``make image`` ran beside it.
 The project's CI (``.ci/run``, empty HOME, cores 0 to 6) passed on a clean clone of 2419cf4 (16:23 to 16:41),
-whose flow differs from a55f649 only in the ECO's chain-head margin.
+whose flow differs from a55f649 only in the ECO's chain-head margin, and on clean clones of e255b1c and
+703c2d6, the commits that record R10 (21:07 to 21:27, one on cores 0 to 6 and one on 7 to 14).
 
 Stage times:
 
