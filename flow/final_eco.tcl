@@ -1,4 +1,4 @@
-# Slew ECO on the final route: 6_5_route.odb -> 6_final.odb and .def
+# Slew and setup ECO on the final route: 6_5_route.odb -> 6_final.odb and .def
 #
 # The timing ECO repairs slew against the first route's extraction with a 20% margin, and the final route lays
 # every wire anew. On run R8 that left one pin over the 320 ps limit at SS: _117239_/B at 322.2 ps, behind an
@@ -173,6 +173,98 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {!$changed} break
 }
+
+# Setup on the final route. The timing ECO meets setup on the first route's extraction, and the final route lays
+# every wire anew: on run R11 that left 4 endpoints at SS under zero, -14.5 ps at worst, all from
+# u_context.wdata_zero[5] through an OA211x2 of L flavour and a chain of L and R buffers to the wd_in pins of the
+# way-2 banks, where the ECO's closing report had them met. Each cell on the data path of an endpoint under the
+# margin gets the next faster flavour, as above, with the same hold guard at FF on each of its pins. The
+# clock network ahead of the startpoint is left as it is.
+set final_setup_margin_ps 10
+
+# The data path of each endpoint under the setup margin at SS: {slack endpoint {output pins after the start}}
+proc setup_rows {} {
+  set rows {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::final_setup_margin_ps] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set pins {}
+    set seen_start 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {$name eq $start} {
+        set seen_start 1
+      }
+      if {$seen_start && [get_property $pin direction] eq "output"} {
+        lappend pins $name
+      }
+    }
+    lappend rows [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] $pins]
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+proc worst_hold_ps {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell] {
+    set worst [expr {min($worst, [hold_slack_ps $pin])}]
+  }
+  return $worst
+}
+
+puts $report [format "Setup ECO on the final route: endpoints under %.1f ps at SS" $final_setup_margin_ps]
+for {set round 1} {$round <= 6} {incr round} {
+  set rows [setup_rows]
+  if {![llength $rows]} {
+    puts $report "round $round: no endpoint under the margin"
+    break
+  }
+  puts $report [format "round %d: %d endpoints, worst %.1f ps at %s" $round [llength $rows] \
+    [lindex $rows 0 0] [lindex $rows 0 1]]
+  set changed 0
+  set handled {}
+  foreach row $rows {
+    lassign $row slack endpoint pins
+    foreach pin_name $pins {
+      set cell [get_cells -of_objects [get_pins $pin_name]]
+      set sta_name [get_full_name $cell]
+      if {$sta_name in $handled} continue
+      lappend handled $sta_name
+      set inst [sta::sta_to_db_inst $cell]
+      # the database's name, which the apply session finds (the timer's name drops the escapes of [ and ])
+      set inst_name [$inst getName]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set target [faster_master [$master getName]]
+      if {$target eq "" || $target eq "NULL"} continue
+      set hold_before [worst_hold_ps $cell]
+      if {![dict exists $first_master $inst_name]} {
+        dict set first_master $inst_name [$master getName]
+      }
+      $inst swapMaster $target
+      set hold_after [worst_hold_ps $cell]
+      if {$hold_after < $final_hold_margin_ps && $hold_after < $hold_before} {
+        $inst swapMaster $master
+        puts $report [format "  %s kept at %s (hold at its pins %.1f -> %.1f ps at FF)" $sta_name \
+          [$master getName] $hold_before $hold_after]
+        continue
+      }
+      puts $report [format "  %s %s -> %s for %s (%.1f ps; hold at its pins %.1f -> %.1f ps)" $sta_name \
+        [$master getName] [$target getName] $endpoint $slack $hold_before $hold_after]
+      incr swapped
+      incr changed
+    }
+  }
+  if {!$changed} {
+    puts $report "round $round: no cell left to swap"
+    break
+  }
+}
+set rows [setup_rows]
+puts $report [format "after the setup swaps: %d endpoints under the margin%s" [llength $rows] \
+  [expr {[llength $rows] ? [format ", worst %.1f ps at %s" [lindex $rows 0 0] [lindex $rows 0 1]] : ""}]]
+
 set rows [slow_pins]
 puts $report "after the swaps: [llength $rows] pins above the share"
 foreach row $rows {
