@@ -9,11 +9,14 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-Release 1.0 is not cut yet. The latest full run, R10, gave SIGNOFF PASS on its final database (not
-one clean run of one commit, as the README says), and the core and fab clock trees still miss the
-project's skew and insertion-delay targets. The items that concern you are
-listed under `Open items`_. Figures in this guide name the run that produced them, and figures
-from run R3 will be replaced by those of a later run.
+Release 1.0 is not cut yet. Run R11, one ``make signoff`` in a clean checkout of commit d9714a3,
+passed every sign-off check but setup at SS, which four endpoints inside the context engine miss
+by up to 14.5 ps; the next clean run carries the fix (a setup round in the final-route ECO,
+which took that setup to +21.9 ps on R11's final route in a scratch run, E7). The
+core and fab clock trees also miss the project's skew and insertion-delay targets, which the
+sign-off command does not judge. The items that concern you are listed under `Open items`_.
+Figures in this guide name the run that produced them; the pin pitch and the abstract's shapes are
+quoted from run R3 and were not measured again on R11.
 
 
 Outline and keep-out
@@ -115,7 +118,7 @@ Insertion delay and skew
 
 The table gives each tree's insertion delay, from the block's clock pin to the latest register or
 macro clock pin, and its skew, the spread of the arrivals at its sinks. The figures are from the
-project's own clock-tree check on run R10's routed design with the parasitics extracted at each
+project's own clock-tree check on run R11's routed design with the parasitics extracted at each
 corner. ``core_clk`` and ``fab_clk`` are measured as one set of sinks, because the block balances
 the two trees to one mean arrival.
 
@@ -132,32 +135,32 @@ the two trees to one mean arrival.
      - Run
    * - ``core_clk`` and ``fab_clk``
      - 23,533
-     - 450 / 132
-     - 365 / 117
-     - 322 / 113
+     - 449 / 128
+     - 363 / 110
+     - 320 / 105
      - 350 / 80
-     - R10
+     - R11
    * - ``rxa_clk``
      - 396
-     - 147 / 16
-     - 115 / 16
-     - 99 / 17
+     - 148 / 17
+     - 116 / 17
+     - 101 / 18
      - 350 / 80
-     - R10
+     - R11
    * - ``rxb_clk``
      - 395
      - 141 / 8
      - 109 / 7
      - 92 / 7
      - 350 / 80
-     - R10
+     - R11
    * - ``tx_clk``
      - 1,273
-     - 204 / 28
-     - 161 / 27
-     - 140 / 29
+     - 205 / 28
+     - 161 / 28
+     - 141 / 29
      - 350 / 80
-     - R10
+     - R11
    * - ``scan_clk``
      - all
      - not measured
@@ -166,7 +169,7 @@ the two trees to one mean arrival.
      -
      -
 
-The core and fab tree misses both limits in run R10 (best 432 / 113 ps at SS in run R8). The clock pins of the 21 macros take their
+The core and fab tree misses both limits in run R11 (best 432 / 113 ps at SS in run R8). The clock pins of the 21 macros take their
 load from the macros' typical-only Liberty views at every corner, and the arrivals at the macros
 are therefore estimates at SS and FF.
 
@@ -404,9 +407,9 @@ supply pins.
      - Run
      - Estimate
    * - Power of one copy
-     - 164.7 mW
+     - 167.1 mW
      - TT, functional mode, the testbench's workload activity, glitches left out
-     - R3
+     - R11
      - yes
    * - Of which the 21 macros
      - 39.4 mW
@@ -414,19 +417,19 @@ supply pins.
      - R3
      - yes
    * - Supply current of one copy
-     - about 235 mA
-     - 164.7 mW at 0.70 V
-     - R3
+     - about 239 mA
+     - 167.1 mW at 0.70 V
+     - R11
      - yes
    * - Static IR drop, ``VDD``
-     - 2.39% (16.7 mV)
+     - 1.76% (12.3 mV)
      - 0.70 V supply, ideal supplies on every M9 pin
-     - R3
+     - R11
      - yes
    * - Static IR drop, ``VSS``
-     - 1.72% (12.0 mV)
+     - 1.45% (10.2 mV)
      - As for ``VDD``
-     - R3
+     - R11
      - yes
 
 The power and IR figures rest on the SRAM macros' typical-only views and their stated power, and
@@ -486,7 +489,7 @@ an estimate.
 Open items
 ==========
 
-These items stand open after run R10.
+These items stand open after run R11.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +498,15 @@ These items stand open after run R10.
    * - Item
      - State
      - Run
+   * - Setup at SS
+     - -14.5 ps on 4 of 53,902 endpoints (``wd_in[69]`` and ``wd_in[70]`` of both way-2 banks,
+       from ``u_context.wdata_zero[5]``); met at TT and FF, and every port path met. Internal to
+       the block: no port budget changes.
+     - R11
    * - Core and fab clock tree
-     - Skew 132 ps and insertion delay 450 ps at SS, against 80 and 350 ps (best 113 / 432 ps in
-       run R8). Setup (+9.8 ps at SS) and hold (+6.9 ps at FF) are met with this tree in both
-       modes at every corner.
-     - R10
+     - Skew 128 ps and insertion delay 449 ps at SS, against 80 and 350 ps (best 113 / 432 ps in
+       run R8). Hold (+7.3 ps at FF) is met with this tree in both modes at every corner.
+     - R11
    * - Keep-out and the grid
      - The M8 and M9 mesh crosses the keep-out (two ``VDD`` and two ``VSS`` straps on each
        layer), although *Thionville-FCJ specification*, section Floorplan, states that the grid
@@ -511,7 +518,8 @@ These items stand open after run R10.
      - R3
    * - IR drop conditions
      - *Thionville-FCJ specification*, section Power grid, asks for the IR analysis at SS (0.63 V,
-       18.9 mV a rail), and run R3's analysis used a 0.70 V supply.
+       18.9 mV a rail), and the analyses of run R3 and of run R11 (12.3 mV is 1.76% of 0.70 V)
+       used a 0.70 V supply.
      - R3
    * - Skew between ``core_clk`` and ``fab_clk`` at the pins
      - No chip budget is set yet. Any skew there adds to the block's core-to-fab skew.
@@ -524,9 +532,9 @@ These items stand open after run R10.
        the chains.
      - none
    * - Hand-off
-     - ``make handoff`` ran on run R10's final database (24 files, commit 19bb9e2; the manifest
-       says "tree dirty" because the sign-off's ``--record`` had rewritten runs/signoff.csv in
-       that clone). Its hold reports give a worst hold slack of +6.9 ps at FF in both modes (48
-       endpoints under 10 ps, the same in both modes, 18 of them SI pins), +36.9 / +24.2 ps at SS and
-       +27.3 / +16.1 ps at TT (func / shift), with 22,605 hold buffers, 7.93% of the cell area.
-     - R10
+     - ``make handoff`` ran on run R11's final database (24 files, commit d9714a3, tree clean). Its
+       hold reports give a worst hold slack of +7.3 ps at FF in both modes (one endpoint under 10 ps
+       in func, ``u_editor_ba.write_queue[187]`` SI, and two in shift), +28.6 ps at SS and +20.0 ps
+       at TT in both modes, with 23,274 hold buffers, 8.14% of the cell area. The views carry the
+       setup miss above.
+     - R11

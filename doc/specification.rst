@@ -1557,6 +1557,17 @@ already SL, or whose slew is set by its wire rather than its driver, is listed
 and left: on R9's final route the SE net of u_config's slot clock gates behind a
 BUFx16f stayed at 326.9 ps at FF, which no swap reaches.
 
+The same session then repairs setup in the same way. The timing ECO meets setup
+on the first route's extraction, and on run R11 the final route's wires left 4
+endpoints under zero at SS (-14.5 ps at worst, both way-2 banks' wd_in[69] and
+wd_in[70], from u_context.wdata_zero[5] through an OA211x2 and four buffers of L
+and R flavour). Each cell on the data path of every endpoint under +10 ps at SS,
+the launching register included and the clock network ahead of it left out,
+takes the next faster flavour, with the same hold guard at FF on each of its
+pins; the paths are found again after each round, for up to six rounds. On R11's
+final route (run E7) one round swapped 14 cells on the paths of 5 endpoints and
+left none under +10 ps on the session's extraction.
+
 The scan_en and scan_mode trees are constants in every mode, so no timing repair
 looks at them, and electrical repair buffers them by the wire estimate, which
 reads their wires far lighter than the route lays them: R9's slot-gate SE net
@@ -1655,14 +1666,17 @@ twice that, so the planned size is corrected to the measured one.
 =======================================  ===================  =========================
 Stage, RULES = 4                         Cells                Run
 =======================================  ===================  =========================
-Synthesis                                102,174              R3
-Placement, taps excluded                 111,197              P9c and R3
-Routed, with hold and repair buffers     131,069              R3
+Synthesis                                103,827              R11 (R3: 102,174)
+Placement, taps excluded                 112,725              R11 (R3: 111,197)
+Routed, with hold and repair buffers     139,558              R11 (R3: 131,069)
 =======================================  ===================  =========================
 
 Taps, fill and decap are excluded from the routed count. The original estimate
 of about 48,000 placed cells is kept in the table below for comparison, and the
-planned size is now about 111,000 placed cells at RULES = 4.
+planned size is now about 111,000 placed cells at RULES = 4. Run R11, the run of
+release 1.0, placed 112,725 cells, 1.4% more than R3; the RTL changed after R3
+(commits cfd33dd and 037eb1d), and the share of each change in the difference
+was not measured.
 
 The synthesis report of run R3 is flat and gives only the total. The unit
 figures below come from a synthesis of commit ae7372a with the steps of
@@ -1672,22 +1686,22 @@ because a flat synthesis propagates constants and shares logic across the unit
 boundaries. Each unit figure is therefore an upper bound on the unit's share of
 the flat netlist. Macros are not counted.
 
-=====================================  ===============  ============  =======
-Unit                                   Plan, RULES = 8  Cells         Flops
-=====================================  ===============  ============  =======
-Receive buffers, each                  1,500            3,530         851
-Parsers, each                          2,500            4,625         911
-Context engine                         5,000            18,231        2,765
-Jam engines, each                      10,000           10,106        1,743
-Editors, each                          4,000            15,825        3,460
-Transmit buffers, each                 1,500            5,650         1,184
-Counters                               800              1,751         336
-Configuration                          see note         10,554        4,537
-Events                                 see note         5,587         2,171
-Clock muxes and reset synchronizers    not estimated    35            10
-Total                                  47,800           115,675       26,117
-Placed, taps excluded                  about 48,000     111,197 (R3)
-=====================================  ===============  ============  =======
+=====================================  ===============  ==============  =======
+Unit                                   Plan, RULES = 8  Cells           Flops
+=====================================  ===============  ==============  =======
+Receive buffers, each                  1,500            3,530           851
+Parsers, each                          2,500            4,625           911
+Context engine                         5,000            18,231          2,765
+Jam engines, each                      10,000           10,106          1,743
+Editors, each                          4,000            15,825          3,460
+Transmit buffers, each                 1,500            5,650           1,184
+Counters                               800              1,751           336
+Configuration                          see note         10,554          4,537
+Events                                 see note         5,587           2,171
+Clock muxes and reset synchronizers    not estimated    35              10
+Total                                  47,800           115,675         26,117
+Placed, taps excluded                  about 48,000     112,725 (R11)
+=====================================  ===============  ==============  =======
 
 The plan counted 3,000 cells for configuration and events together, and the
 rule slots under the jam engines. In the RTL the slots are fab-domain flops of
@@ -1714,8 +1728,37 @@ Size ceiling
 
 The locked limits give a ceiling of cells = 96,000, twice the plan's 48,000.
 It applies to synthesized cells, and the size check allows 1.5 times it, which
-is 144,000 cells. Run R3's netlist passes at 102,153 cells as the check counts
-them. The check therefore does not hold the design to the planned size.
+is 144,000 cells. Run R11's netlist passes at 103,806 cells as the check counts
+them (R3's at 102,153). The check therefore does not hold the design to the
+planned size.
+
+Figures of run R11
+------------------
+
+Run R11 is one ``make signoff`` in a clean checkout of commit d9714a3 (runs/r11_release.rst). It is
+not release 1.0: sign-off failed on setup at SS, -14.5 ps on 4 endpoints, and passed every other
+check. Its figures against this specification's targets:
+
+====================================  ======================================  ==================
+Figure                                R11                                     Target
+====================================  ======================================  ==================
+Core and fab clock tree at SS         449.4 ps insertion, 128.1 ps skew       350 ps, 80 ps
+Same at TT, FF                        363.1 / 110.3 ps, 319.9 / 104.6 ps
+rxa, rxb, tx trees at SS              at most 204.7 ps, 27.8 ps of skew       350 ps, 80 ps
+Clock slew at TT                      50.0 ps                                 60 ps
+Setup at SS, TT, FF                   -14.5, +183.2, +268.4 ps                met
+Hold, func and shift, SS, TT, FF      worst +7.3 ps at FF                     met
+Hold buffers                          23,274, 8.14% of the cell area          10%
+Utilization, routed                   53.53%                                  53% +/- 2
+SLVT share                            1.54% of 139,558 cells                  28%
+Cells: synthesis, placed, routed      103,827, 112,725, 139,558               about 111,000
+Static IR drop, VDD / VSS             1.76% (12.3 mV) / 1.45% (10.2 mV)       3%
+Power, TT                             167.1 mW                                --
+====================================  ======================================  ==================
+
+The clock-tree figures are the project's own check on the extracted final layout; the rest are
+sign-off's, except utilization, SLVT share and the hold-buffer share, which are the own checks', and
+the synthesized count, which is the synthesis report's (sign-off counts 103,806).
 
 Departures from the architecture
 ================================

@@ -360,3 +360,23 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router); signoff drc, routing and lvs pass
      - 20,599
+   * - `R11 <r11_release.rst>`_
+     - commit d9714a3, one clean clone, no stage restarted; ``--release`` from a second clean clone of d9714a3
+     - GDS, sign-off, ``--release`` and hand-off
+     - 112,725 placed; 139,558 routed (taps, fill and decap excluded)
+     - setup -14.5 at SS on 4 endpoints (signoff), met at TT and FF
+     - -0.030 (signoff)
+     - met in both modes at SS, TT and FF (signoff, +7.3 at FF)
+     - 0
+     - 0 (router); signoff drc, routing and lvs pass
+     - 20,653
+   * - `E7 <e7_final_setup.rst>`_
+     - R11's final route, flow/final_eco.tcl with the setup round
+     - final-route ECO again (scratch); sign-off slack and electrical only
+     - --
+     - +21.9 at SS (signoff slack; R11 -14.5)
+     - 0
+     - +7.3 at FF (signoff slack, unchanged)
+     - --
+     - --
+     - --

@@ -8,38 +8,37 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Final layout of run R10 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
+*Final layout of run R11 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
 clock trunks of all five trees on M6 (horizontal) and M7 (vertical). Signal and supply nets and the other
 layers are hidden.*
 
 ## Status
 
-Release 1.0 is not cut: no single clean run of one commit has given SIGNOFF PASS yet. The latest run, R10
-([runs/r10_constant_tree_split.rst](runs/r10_constant_tree_split.rst)), ran `make signoff` in one clean
-clone of commit a55f649. Its timing ECO stopped with signal 11 in a procedure of a55f649; commit 43334cf
-mends it, and the clone, brought to 43334cf, redid the ECO, the final route, the slew ECO, GDS, views, own
-checks and sign-off in the same build folder (make's content stamps kept stages 1 to 6_2, whose inputs
-43334cf does not change). That sign-off failed only on the pending rows fcj:slack and fcj:electrical, which
-had nothing left under them; commit 19bb9e2 removes them, and `signoff run --record` ran again on the same
-database with the clone at 19bb9e2. R10's figures are therefore from stages 1 to 6_2 of a55f649, the rest of
-43334cf and the pending file of 19bb9e2.
+Release 1.0 is not cut. Run R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the first run that is one
+`make signoff` in a clean checkout of one commit, d9714a3, with no stage restarted, and its sign-off fails on
+setup at SS alone:
 
-`signoff` on R10 with the pending file of 19bb9e2: **SIGNOFF PASS**, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record.
+`signoff` on R11 (commit d9714a3): **SIGNOFF FAIL**, 26 passed; failed: slack (setup/func/SS -14.5 ps on 4 of
+53,902 endpoints); not applicable: lock, frozen, antenna, rebuilt, levels, faults, record. `signoff run
+--release` on the same results, from a second clean clone of d9714a3, fails on the same item and on record
+(R11's setup slack against the R10 figure that d9714a3's runs/signoff.csv holds).
 
-Every sign-off check passes on R10's database: setup at SS, TT and FF (worst +9.8 ps at SS), hold in both
-modes at every corner (worst +6.9 ps at FF), data-pin slew (worst 303.1 ps at SS against 320 ps), clock slew
-(51.4 ps at TT against 60 ps), routing, DRC, LVS, IR drop (1.77%), power (167.1 mW) and the rest.
-Figures: runs/signoff.csv (`--record`). What R10 changed, each at its cause (run R9's two misses):
+The four endpoints are two data pins of each way-2 bank of the context table, all reached from one register,
+`u_context.wdata_zero[5]`, through an OA211x2 and four buffers of L and R flavour. The timing ECO had them met
+on its parasitics, and the final route's wires took the path under zero. Every other check passes on R11:
+setup at TT and FF, hold in both modes at every corner (worst +7.3 ps at FF), data-pin slew (worst 298.5 ps
+at SS against 320 ps), clock slew (50.0 ps at TT against 60 ps), routing, DRC, LVS, IR drop (1.76%), power
+(167.1 mW) and the rest. Figures: runs/signoff.csv (`--record` of R11).
 
-- electrical: the scan_en and scan_mode trees are constants that no timing repair looks at, and the
-  estimate read R9's slot-gate SE net at 140 ps against 327 ps at sign-off. The global-route stage now cuts
-  each of their nets whose loads span over 40 um into groups behind BUFx4f buffers (53 nets, 257 buffers).
-- slack: the first register of each scan chain is mended to 50 ps of hold in the ECO (R9's
-  `scan_in[8]` path read +23.7 ps there and -6.0 ps at sign-off).
+The fix is a setup round in the final-route ECO (flow/final_eco.tcl, run E7 on R11's final route): each cell
+on the data path of an endpoint under +10 ps at SS takes the next faster flavour of its footprint, with the
+slew round's hold guard at FF, so that no wire changes. On R11's final route it swapped 14 cells (one register, three OA211x2, ten buffers), and sign-off's slack and electrical checks then passed, setup +21.9 ps at SS ([runs/e7_final_setup.rst](runs/e7_final_setup.rst); a scratch run, not a full sign-off). Release 1.0 needs one clean `make signoff`
+of the commit that carries it, then `--release`.
 
-Still open: the core and fab clock trees' skew and insertion delay (own check, row check_clock_tree of
-signoff/pending), and the release itself, which needs one clean `make signoff` of one commit. The
-hand-off views of `make handoff` exist for R10 (manifest in the run record, commit 19bb9e2).
+Still open: the setup miss above until that run, and the core and fab clock trees' skew and insertion delay
+(own check, row check_clock_tree of signoff/pending). The setup miss has no pending row, since the committed
+flow is expected to meet it and a row with nothing under it fails the next sign-off (as in run R10). The hand-off of `make handoff` exists for R11
+(commit d9714a3, tree clean; manifest in the run record).
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it) and
@@ -48,53 +47,56 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 
 ### What `signoff` has judged
 
-| Check | Run R10, commits a55f649, 43334cf and 19bb9e2 | Run R9, commits e39dfc6 and 4938a0f |
+| Check | Run R11, commit d9714a3 (one clean run) | Run R10, commits a55f649, 43334cf and 19bb9e2 |
 |---|---|---|
-| lock | pass | pass |
+| lock | not applicable in the run's clone (no locked limits outside the checkout to compare with); passes in `make ci` on main | pass |
 | design, bench, coverage, mutants | pass; `FIGURE line_rate_pct 100`; mutants catch 29 of 30 | pass; mutants catch 29 of 30 |
-| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 167.1 mW; IR drop 1.77% (12.4 mV) | pass; power 167.1 mW; IR drop 1.73% (12.1 mV) |
-| routing, goals | pass; 1.211 m of wire, 0 router violations | pass; 1.214 m of wire |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 167.1 mW; IR drop 1.76% (12.3 mV) | pass; power 167.1 mW; IR drop 1.77% (12.4 mV) |
+| routing, goals | pass; 1.213 m of wire, 0 router violations | pass; 1.211 m of wire |
 | crossings, rtl | pass | pass |
 | constrained, exceptions, sdc | pass | pass |
-| clocks | pass, 19 of 19: clock slew at most 51.4 ps | pass; at most 50.0 ps |
-| electrical | pass, 13 of 13: worst slew 303.1 ps at SS (limit 320) | fail: 9 pins at 326.9 ps, one scan_en net |
-| slack | pass, 36 of 36: setup +9.8 ps at SS, hold +6.9 ps at FF | fail: shift hold -6.0 ps at FF on 1 endpoint |
+| clocks | pass, 19 of 19: clock slew at most 50.0 ps | pass; at most 51.4 ps |
+| electrical | pass, 13 of 13: worst slew 298.5 ps at SS (limit 320) | pass; 303.1 ps |
+| slack | **fail**, 35 of 36: setup -14.5 ps at SS on 4 endpoints (+183.2 at TT, +268.4 at FF); hold +7.3 ps at FF | pass: setup +9.8 ps at SS, hold +6.9 ps at FF |
 | early (CI, on the stitched global placement) | pass | pass |
 
-The project's own checks on R10's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+The project's own checks on R11's routed database, with the SPEF that flow/views.tcl extracted at each corner:
 
-| Own check | Result on R10 | R9 |
+| Own check | Result on R11 | R10 |
 |---|---|---|
-| check_clock_tree | FAIL: core and fab skew 132.1 ps, insertion 450.2 ps at SS (117.1 / 365.2 at TT, 112.7 / 322.4 at FF); rxa 16, rxb 8, tx 28 ps of skew, at most 204 ps of insertion | FAIL: 131.9 / 452.3 ps |
-| check_hold, func and shift | PASS at SS, TT and FF in both modes; 22,605 hold buffers, 7.93% of cell area (limit 10%) | shift FAIL (-1.7 ps at FF); 8.13% |
-| check_slvt | PASS: 1.54% of 138,852 cells (limit 28%) | PASS: 1.52% |
-| check_utilization | PASS: 53.45% (53 +/- 2) | PASS: 53.48% |
+| check_clock_tree | FAIL: core and fab skew 128.1 ps, insertion 449.4 ps at SS (110.3 / 363.1 at TT, 104.6 / 319.9 at FF); rxa 17, rxb 8, tx 28 ps of skew, at most 205 ps of insertion | FAIL: 132.1 / 450.2 ps |
+| check_hold, func and shift | PASS at SS, TT and FF in both modes; 23,274 hold buffers, 8.14% of cell area (limit 10%) | PASS; 7.93% |
+| check_slvt | PASS: 1.54% of 139,558 cells (limit 28%) | PASS: 1.54% |
+| check_utilization | PASS: 53.53% (53 +/- 2) | PASS: 53.45% |
 | scan_shift | PASS: 16 chains of the final netlist | PASS |
-| xcheck (Icarus four-state) | PASS: 824 samples, no unknown control output | PASS |
+| xcheck (Icarus four-state) | PASS: no unknown control output after reset | PASS |
 
 The shift-mode checks free scan_en (scripts/load_final.tcl, and the flow's tree stage and ECO): with scan_en
 held at 1, OpenSTA passes no clock edge through the ICGs and would leave the gated registers untimed.
 
-Closed in R10: every sign-off check on one database (above), among them data-pin slew and shift-mode hold,
-R9's two misses. Closed earlier and met again in R10: setup at every corner, func-mode hold at every corner,
-clock slew on every clock pin, DRC, LVS and routing as sign-off judges them, static IR drop, utilization and the
-SLVT share; placed timing on every clock, port budgets, no global-route overflow, the rtl pairing of every
-register, the four-state check, the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst
-marks what is still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
+Closed in R11, on one clean run of one commit: every sign-off check but setup at SS (above). Met before and
+again in R11: hold in both modes at every corner, setup at TT and FF, clock slew on every clock pin, data-pin
+slew, DRC, LVS and routing as sign-off judges them, static IR drop, utilization and the SLVT share; placed
+timing on every clock, port budgets, no global-route overflow, the rtl pairing of every register, the
+four-state check, the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is
+still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
 
-Open, with its figure in [signoff/pending](signoff/pending): the core and fab trees' skew (132.1 ps in R10,
-best 112.5 ps in R8) and insertion delay (450.2 ps in R10, best 432.3 ps in R8, at SS), against 80 and 350 ps.
+Open: setup at SS on R11 (-14.5 ps on 4 endpoints; above, with its fix), and so release 1.0. Open, with its
+figure in [signoff/pending](signoff/pending): the core and fab trees' skew (128.1 ps in R11, best 112.5 ps in
+R8) and insertion delay (449.4 ps in R11, best 432.3 ps in R8, at SS), against 80 and 350 ps.
 The insertion-delay target has missed in three different attempts, each recorded: the tree builder with the
 clock gates split and its clusters and spacing set from the stage walk (C1, best 427 ps on the estimate), a
 designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), and a balance of every leaf
 driver to its domain's mean (C1, L1 to L3, ran away). What limits it is the core tree's depth, 9 to 10 buffer
 stages after a mux output already at 94 ps (75 um of port wire from the clock channel); on R6's trees the core
-register tree alone spans 105 ps of skew (C2). Timing is met with this tree in both modes at every corner. A
-timing ECO on the final route with the other wires kept is not an option with this router (run E2: two
-million violations). Also open: release 1.0, which needs one clean `make signoff` of one commit with SIGNOFF
-PASS; R10 is not one (above). A weakness stays listed: the scan-tree split leaves a net whose loads stand
-apart to the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps
-after the ECO).
+register tree alone spans 105 ps of skew (C2). Timing is met with this tree at every corner but the R11 setup
+miss above, which lies on a data path. A timing ECO on the final route that changes wires while keeping the
+others is not an option with this router (run E2: two million violations), which is why the final-route
+ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
+the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
+ECO); and two runs of commit d9714a3 at eight threads on two machines parted at the global route (53 against
+52 split scan nets) and the first route (setup -111.3 against -123.5 ps), so a run's figures repeat only on
+one machine, if at all (not traced).
 
 The two mutants that the bench does not catch are argued equivalent: `u_counters.push` with `!clearing` stuck
 at 1 only differs when a counter update arrives during the counters' clear after a core reset, and the context
@@ -103,27 +105,27 @@ only with four events queued, and the accepted lookups of both directions raise 
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | signoff setup met at SS, TT and FF (worst +9.8 ps, signoff's setup slack figure) | R10, 43334cf | yes |
+| Core clock at SS | 1.0 GHz, setup met | setup -14.5 ps at SS on 4 endpoints, met at TT (+183.2) and FF (+268.4) (signoff slack); best: met at +9.8 ps in R10 (a55f649, 43334cf, not one clean run) | R11, d9714a3 | no |
 | Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | core_clk -1.6 ps on 5 endpoints, every other clock met (global-route parasitics) | R4, ae7372a | yes |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack) | R10, 43334cf | yes |
-| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +6.9 ps at FF (signoff slack; own check_hold) | R10, 43334cf | yes |
-| Hold buffers | 10% of cell area | 7.93% routed (22,605 buffers, the ECO's hold-mend buffers included) | R10, 43334cf | yes |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack; the 4 missing endpoints are core_clk's) | R11, d9714a3 | yes |
+| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +7.3 ps at FF (signoff slack; own check_hold) | R11, d9714a3 | yes |
+| Hold buffers | 10% of cell area | 8.14% routed (23,274 buffers, the ECO's hold-mend buffers included) | R11, d9714a3 | yes |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | R7, CI | yes |
-| PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R10, CI | yes |
-| AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew passes | R10, CI | yes |
-| Utilization (routed) | 53% | 53.45% (own check) | R10, 43334cf | yes |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 132.1 ps at SS (best 112.5 ps, R8); rxa 16, rxb 8, tx 28 (extracted) | R10, 43334cf | no; rx and tx yes |
-| Insertion delay per domain | 350 ps | core and fab 450.2 ps at SS (best 432.3 ps, R8); rx and tx at most 204 (extracted); missed by three attempts | R10, 43334cf | no; rx and tx yes |
-| Clock slew | 60 ps at TT | met on every clock pin, at most 51.4 ps (signoff clocks) | R10, 43334cf | yes |
-| Data-pin slew | 320 ps (the cell libraries' max_transition) | met, worst 303.1 ps at SS (signoff electrical) | R10, 43334cf | yes |
-| SLVT share of cells | 28% | 1.54% | R10, 43334cf | yes |
-| Static IR drop per rail | 3% | 1.77% (12.4 mV), worst rail | R10, 43334cf | yes |
+| PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R11, CI | yes |
+| AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew passes | R11, CI | yes |
+| Utilization (routed) | 53% | 53.53% (own check) | R11, d9714a3 | yes |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 128.1 ps at SS (best 112.5 ps, R8); rxa 17, rxb 8, tx 28 (extracted) | R11, d9714a3 | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 449.4 ps at SS (best 432.3 ps, R8); rx and tx at most 205 (extracted); missed by three attempts | R11, d9714a3 | no; rx and tx yes |
+| Clock slew | 60 ps at TT | met on every clock pin, at most 50.0 ps (signoff clocks) | R11, d9714a3 | yes |
+| Data-pin slew | 320 ps (the cell libraries' max_transition) | met, worst 298.5 ps at SS (signoff electrical) | R11, d9714a3 | yes |
+| SLVT share of cells | 28% | 1.54% | R11, d9714a3 | yes |
+| Static IR drop per rail | 3% | 1.76% (12.3 mV) on VDD, 1.45% on VSS | R11, d9714a3 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 112,726 | R10, a55f649 | yes against the corrected plan |
+| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 112,725 | R11, d9714a3 | yes against the corrected plan |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R10, 43334cf | yes |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R10, 43334cf | yes |
+| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R11, d9714a3 | yes |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R11, d9714a3 | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
 Open items stand in [signoff/pending](signoff/pending), one row each with its figure.
@@ -139,7 +141,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, the test of the ECO's parasitics helper (tests/spef_merge/run.sh) and `signoff run --early` on the stitched database | about 20 min (24 min on 7 cores, commit 3457645) |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
-| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS, kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 10 min to 5 h (run R10: 2 h 55 min of stages to the final database, views 10 min, then sign-off 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
+| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 10 min to 5 h 15 min (run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
 | `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt; builds `views` and `gds` first | about 10 min after views |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
