@@ -1673,8 +1673,8 @@ Routed, with hold and repair buffers     139,558              R11 (R3: 131,069)
 
 Taps, fill and decap are excluded from the routed count. The original estimate
 of about 48,000 placed cells is kept in the table below for comparison, and the
-planned size is now about 111,000 placed cells at RULES = 4. Run R11, the run of
-release 1.0, placed 112,725 cells, 1.4% more than R3; the RTL changed after R3
+planned size is now about 111,000 placed cells at RULES = 4. Run R11, one clean
+run of commit d9714a3, placed 112,725 cells, 1.4% more than R3; the RTL changed after R3
 (commits cfd33dd and 037eb1d), and the share of each change in the difference
 was not measured.
 

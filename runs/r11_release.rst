@@ -1,11 +1,12 @@
-R11: release run, one clean ``make signoff`` of commit d9714a3
-==============================================================
+R11: one clean ``make signoff`` of commit d9714a3, the intended release run
+===========================================================================
 
 ``make signoff BACKEND_CPUS=7-14`` in one clean clone of commit d9714a3 (build folder of its own, back end on
 cores 7 to 14 at eight threads), started 00:33:59 and not interrupted: no stage was restarted by hand and no
 file of the clone was changed before the sign-off. The project's CI (``.ci/run``, empty HOME, cores 0 to 6)
-passed on another clean clone of d9714a3 beside the run's first stages (00:34 to 00:59, exit 0); it shared the
-machine with synthesis and global placement, which are slower here than in R10 (below).
+passed on another clean clone of d9714a3 beside the run's first stages (00:34 to 00:59, exit 0), so the run's
+synthesis and global placement shared the machine with it. CI passed again on a clean clone of cb63f43, the
+commit that records R11 (06:00 to 06:26, cores 0 to 6, exit 0).
 
 A run of the same commit began the previous session and reached the final route (6_5) before the machine was
 stopped; its build folder did not survive, and nothing of it is used here. Its first route read setup
