@@ -8,9 +8,11 @@
 # global_route -start_incremental and -end_incremental, so that the routing stage lays the wires again inside
 # the same guides and the parasitics that the ECO repaired against change little (run R2, whose second pass
 # routed globally afresh, lost 103 ps of setup between the ECO's estimate and sign-off). The routing stage
-# routes every wire anew: detailed routing with the untouched nets' wires kept failed twice, on run R1's layout
-# (14,928 nets whose kept wires left their new guides: "checkConnectivity break", "pin not visited") and on
-# run R2's with the guides kept as well (over 3 million violations at half of the first pass).
+# routes every wire anew: detailed routing with the untouched nets' wires kept failed three times: on run R1's
+# layout (14,928 nets whose kept wires left their new guides: "checkConnectivity break", "pin not visited"),
+# on run R2's with the guides kept as well (over 3 million violations at half of the first pass), and on run
+# R12's (run E8: 29,873 of 141,458 nets to route, 4,605,895 violations at the end of the first pass,
+# then "checkConnectivity break, net scan_clk" and a crash).
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
@@ -156,6 +158,33 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# The signal nets of two pins or more on the cells that the repair gave a master of another width, or that
+# moved. Such a cell moves when the changes are legalized, its pins leave the global-route cells that its nets'
+# guides cover, and the incremental global route guides those nets anew, on whatever layers it finds free. On
+# run R12 the setup repair took place14314 from BUFx5 to BUFx12f and place13769 from BUFx6f to BUFx12f; both
+# moved by one or two rows, and the incremental global route moved their input nets from a 66 um trunk on M6 to
+# M2, M3 and M4. The ECO timed both nets with their first-route extraction (188 and 234 ps at the far pins at
+# SS), and the final route, inside the new guides, gave them twice the resistance and 40% more capacitance:
+# 476 and 409 ps, over the 320 ps limit (R12's sign-off). These nets are timed by their placement estimate,
+# on M2 at SS, as the nets that the repair makes are.
+proc refooted_nets {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before_insts $name]} continue
+    lassign [dict get $::before_insts $name] master_name location
+    set before_master [[ord::get_db] findMaster $master_name]
+    if {[[$inst getMaster] getWidth] == [$before_master getWidth] && [$inst getLocation] eq $location} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
 # Keep the first route's guides: the global router starts from them, and routes only the nets that change
 set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
@@ -197,6 +226,23 @@ if {$eco_mode eq "func"} {
     -endpoint_path_count 1 -format end -digits 1}
   tee -quiet -append -file $report_dir/eco/paths_func_sized.txt {report_checks -path_delay max -digits 1 \
     -fields {cap fanout}}
+  # The nets of the cells that this repair gave another width: their placement estimate, merged into a copy of
+  # the extraction (refooted_nets above), so that the electrical, setup and hold repairs below see them so
+  set refooted [refooted_nets]
+  set names_file [open $report_dir/eco/refooted_func.txt w]
+  puts -nonewline $names_file [join $refooted \n]
+  close $names_file
+  puts "ECO: [llength $refooted] nets on cells of another width, timed by their placement estimate"
+  if {[llength $refooted]} {
+    # the estimate is written as estimate_refooted_CORNER.spef, one file a corner
+    estimate_parasitics -placement -spef_file $report_dir/eco/estimate_refooted.spef
+    foreach corner $session_corners {
+      exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
+        $report_dir/eco/estimate_refooted_$corner.spef $report_dir/eco/refooted_func.txt \
+        $report_dir/eco/refooted_$corner.spef >@ stdout 2>@ stderr
+    }
+    set spef_file $report_dir/eco/refooted_%C.spef
+  }
   estimate_and_read_extraction
 }
 
@@ -554,7 +600,8 @@ puts "ECO: $added cells added, $changed nets touched, $reguided of them for new 
 report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
 # The same figures on the session's parasitics (the extraction, and for the shift session the func session's
 # estimates), with every net that this session made or gave other pins timed by its placement estimate.
-# Resized and moved cells' nets get their extracted wire back, at the old places. The func session writes
+# So are the nets of cells given a master of another width or moved (refooted_nets); a cell swapped to another
+# flavour of the same width keeps its place and its nets their extracted wire. The func session writes
 # these parasitics for the shift session.
 set names {}
 foreach net [$block getNets] {
@@ -565,6 +612,16 @@ foreach net [$block getNets] {
     lappend names $name
   }
 }
+# and the nets of cells that either session gave another width or moved (refooted_nets); in the func session
+# this takes in those of the setup repair above
+set refooted 0
+foreach name [refooted_nets] {
+  if {[lsearch -exact $names $name] < 0} {
+    lappend names $name
+    incr refooted
+  }
+}
+puts "ECO: $refooted nets with their pins unchanged on cells of another width or place"
 set names_file [open $report_dir/eco/changed_nets_$eco_mode.txt w]
 puts $names_file [join $names \n]
 close $names_file
