@@ -58,6 +58,7 @@ file mkdir $report_dir/eco
 set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
   file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
+    $report_dir/eco/refooted_*.spef \
     $report_dir/eco/*_end_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -355,8 +356,9 @@ if {$eco_mode eq "func"} {
     # the estimate is written as estimate_CORNER.spef, one file a corner
     estimate_parasitics -placement -spef_file $report_dir/eco/estimate.spef
     foreach corner $session_corners {
-      exec python3 flow/spef_merge.py $spef_file $report_dir/eco/estimate_$corner.spef \
-        $report_dir/eco/split_nets.txt $report_dir/eco/merged_$corner.spef >@ stdout 2>@ stderr
+      exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
+        $report_dir/eco/estimate_$corner.spef $report_dir/eco/split_nets.txt $report_dir/eco/merged_$corner.spef \
+        >@ stdout 2>@ stderr
     }
     set spef_file $report_dir/eco/merged_%C.spef
     read_extraction
