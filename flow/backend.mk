@@ -1,12 +1,11 @@
 # Thionville-FCJ back end: clock trees, routing, views, ECO and own checks
 
-# One back-end run at a time on cores 1 to 14, with 14 threads, core 0 left to the system: the detailed
-# router holds up to 26 GB of the machine's 47 GB (run R12), so two runs cannot route side by side, and the
-# two detailed routes take about half of a run (R12, at 8 threads: 1 h 26 min and 1 h 53 min; the final
-# route's first three passes kept 7.6 threads busy, 52 of its 103 minutes). The thread count is fixed: the
-# router's result depends on it.
-BACKEND_CPUS ?= 1-14
-BACKEND_THREADS := 14
+# One back-end run at a time, on cores 7 to 14 at 8 threads: the detailed router holds up to 26 GB of the
+# machine's 47 GB (run R12), so two runs cannot route side by side. More threads do not help: at 14 threads
+# on cores 1 to 14 (run R13c) the final route's first pass took 21 min 15 s with 7.6 threads busy on average,
+# as at 8 (R12: 19 min 44 s, 7.6). The thread count is fixed: the router's result depends on it.
+BACKEND_CPUS ?= 7-14
+BACKEND_THREADS := 8
 BACKEND_OPENROAD := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_THREADS)
 BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/backend_libraries.tcl $(CONSTRAINTS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -401,3 +401,14 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,653
+   * - `E8 <e8_refooted_nets.rst>`_
+     - R12's databases and extractions; flow/eco.tcl's shift session with the untouched wires kept, then the
+       final route (scratch)
+     - diagnosis; final route stopped in its first pass (4,605,895 violations, crash)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
