@@ -186,6 +186,24 @@ proc refooted_nets {} {
   return [dict keys $names]
 }
 
+# The nets that the session times by their placement estimate: every signal net that the repairs made or gave
+# other pins, and the nets of cells of another width or place (refooted_nets)
+proc estimated_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [$net getName]
+    if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+      dict set names $name 1
+    }
+  }
+  foreach name [refooted_nets] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
 # Keep the first route's guides: the global router starts from them, and routes only the nets that change
 set_routing_layers -signal $route_signal_layers -clock [join $trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
@@ -227,23 +245,6 @@ if {$eco_mode eq "func"} {
     -endpoint_path_count 1 -format end -digits 1}
   tee -quiet -append -file $report_dir/eco/paths_func_sized.txt {report_checks -path_delay max -digits 1 \
     -fields {cap fanout}}
-  # The nets of the cells that this repair gave another width: their placement estimate, merged into a copy of
-  # the extraction (refooted_nets above), so that the electrical, setup and hold repairs below see them so
-  set refooted [refooted_nets]
-  set names_file [open $report_dir/eco/refooted_func.txt w]
-  puts -nonewline $names_file [join $refooted \n]
-  close $names_file
-  puts "ECO: [llength $refooted] nets on cells of another width, timed by their placement estimate"
-  if {[llength $refooted]} {
-    # the estimate is written as estimate_refooted_CORNER.spef, one file a corner
-    estimate_parasitics -placement -spef_file $report_dir/eco/estimate_refooted.spef
-    foreach corner $session_corners {
-      exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
-        $report_dir/eco/estimate_refooted_$corner.spef $report_dir/eco/refooted_func.txt \
-        $report_dir/eco/refooted_$corner.spef >@ stdout 2>@ stderr
-    }
-    set spef_file $report_dir/eco/refooted_%C.spef
-  }
   estimate_and_read_extraction
 }
 
@@ -455,6 +456,29 @@ if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
   set_false_path -from [get_ports {scan_en scan_mode}]
+  # First on the extraction: a net whose loads the setup repair enlarged keeps its guides when its pins stay in
+  # their global-route cells, and the extraction is its wire. On run R13c place16849 (BUFx3) drove 202 um of
+  # first-route wire to two loads that the setup repair took from BUFx2 to BUFx6f; the placement estimate gave
+  # the net less wire than that, the repair saw it under the limit, and the final route, inside the same
+  # guides, gave 359 ps at SS.
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  # Then with the nets of cells of another width or place, and every net that a repair made or gave other
+  # pins, on their placement estimate (refooted_nets, estimated_nets), merged into a copy of the session's
+  # SPEF: a net whose pins left their cells is guided anew, on layers that the extraction does not know.
+  set names [estimated_nets]
+  set names_file [open $report_dir/eco/refooted_func.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
+  puts "ECO: [llength $names] nets timed by their placement estimate for the second electrical repair"
+  # the estimate is written as estimate_refooted_CORNER.spef, one file a corner
+  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_refooted.spef
+  foreach corner $session_corners {
+    exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
+      $report_dir/eco/estimate_refooted_$corner.spef $report_dir/eco/refooted_func.txt \
+      $report_dir/eco/refooted_$corner.spef >@ stdout 2>@ stderr
+  }
+  set spef_file $report_dir/eco/refooted_%C.spef
+  estimate_and_read_extraction
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   # Setup again by size and flavour: the electrical repair's buffers lengthen some paths. On run R6's first
@@ -605,25 +629,7 @@ report_corners $report_dir/eco/slack_${eco_mode}_repaired.txt
 # So are the nets of cells given a master of another width or moved (refooted_nets); a cell swapped to another
 # flavour of the same width keeps its place and its nets their extracted wire. The func session writes
 # these parasitics for the shift session.
-set names {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    lappend names $name
-  }
-}
-# and the nets of cells that either session gave another width or moved (refooted_nets); in the func session
-# this takes in those of the setup repair above
-set refooted 0
-foreach name [refooted_nets] {
-  if {[lsearch -exact $names $name] < 0} {
-    lappend names $name
-    incr refooted
-  }
-}
-puts "ECO: $refooted nets with their pins unchanged on cells of another width or place"
+set names [estimated_nets]
 set names_file [open $report_dir/eco/changed_nets_$eco_mode.txt w]
 puts $names_file [join $names \n]
 close $names_file
