@@ -412,3 +412,14 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R13c <r13c_refooted_eco.rst>`_
+     - commit d7f44f7, clean clone; stages up to the first route taken from R12 by their input stamps; not a
+       clean run
+     - ECO, final route, GDS, sign-off
+     - --
+     - +16.1 at SS (signoff)
+     - 0
+     - +12.0 (signoff)
+     - 0
+     - 0 (router)
+     - 20,654

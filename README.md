@@ -14,22 +14,36 @@ layers are hidden.*
 
 ## Status
 
-Release 1.0 is not cut, and the design is not signed off. Run R12 ([runs/r12_release.rst](runs/r12_release.rst)),
-one `make signoff` in a clean checkout of commit 739b782 with no stage restarted, meets setup at SS (+13.1 ps)
-and hold (+13.1 ps), and its sign-off fails on data-pin slew alone:
+Release 1.0 is not cut, and the design is not signed off. The last clean run is R12
+([runs/r12_release.rst](runs/r12_release.rst)): one `make signoff` in a clean checkout of commit 739b782 with no
+stage restarted. It meets setup at SS (+13.1 ps) and hold (+13.1 ps), and its sign-off fails on data-pin slew
+alone:
 
 `signoff` on R12 (commit 739b782): **SIGNOFF FAIL**, 26 passed; failed: electrical (9 pins over 320 ps at SS,
-worst 466.8 ps on eight B pins behind one BUFx5 driver, place14315, that the final-route ECO could only swap to
-SL); not applicable: lock, frozen, antenna, rebuilt, levels, faults, record. The fix needs a larger driver or a
-split of that net before the final route; it was not made. `--release` was not run on R12.
+worst 466.8 ps behind place14315, BUFx5); not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record. `--release` was not run on R12.
 
-The run R11 below (commit d9714a3) failed on setup at SS alone, which the setup round of the final-route ECO
-(e4046d6) cured in R12. runs/signoff.csv still holds R11's figures with E7's setup slack (commit 5c1d650), not
-R12's. A fourth attempt at the core and fab trees, run C3 at the tree stage only, is on branch c3-macro-taps
-([runs/c3_macro_taps.rst](runs/c3_macro_taps.rst)).
+Run E8 ([runs/e8_refooted_nets.rst](runs/e8_refooted_nets.rst)) found the cause: the timing ECO's setup repair
+upsized a load on each of the two nets, the cells moved, the incremental global route guided the nets anew
+from an M6 trunk to M2-M4, and the ECO kept timing them on their first-route extraction (188 and 234 ps). Commit
+34153de (with d7f44f7) times such nets by their placement estimate. Run R13c
+([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)), `make signoff` of d7f44f7 in a clean clone whose
+build folder held R12's results up to the first route (so not a clean run), cured R12's nine pins and met
+timing (setup +16.1 ps at SS, hold +12.0 ps), and failed on two others:
 
-Still open: the slew miss above, and the core and fab clock trees' skew and insertion delay (own check, row
-check_clock_tree of signoff/pending; R12: 128.6 ps and 446.6 ps at SS). The tables below give R11's figures.
+`signoff` on R13c (commit d7f44f7, R12's first route): **SIGNOFF FAIL**, 26 passed; failed: electrical (2 pins
+at 359.2 and 358.6 ps at SS behind place16849, BUFx3, whose loads the setup repair upsized while the net kept
+its guides and whose placement estimate was shorter than its routed wire).
+
+Commit e943c0a repairs slew twice in the ECO, on the extraction and then on the estimates; on R12's first
+route its ECO buffers all three nets (97 to 252 ps at SS in its closing view). It has not been through a final
+route and sign-off in a full run. runs/signoff.csv holds R13c's figures, the record for the next run. E8 also
+tried a third time to route only the nets that the ECO changed, with the other wires kept: the router counted
+4.6 million violations in its first pass and crashed, so the final route still lays every wire anew.
+
+Still open: data-pin slew (above), and the core and fab clock trees' skew and insertion delay (own check, row
+check_clock_tree of signoff/pending; R13c: 127.0 ps and 444.3 ps at SS). The tables below give R11's figures,
+the last run whose hand-off and picture were made.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it) and
