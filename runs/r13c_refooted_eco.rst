@@ -92,3 +92,10 @@ Own checks
   check_utilization  PASS  53.53%
   scan_shift         PASS  16 chains, every flop and lockup latch
   xcheck             PASS  no unknown control output in 824 samples after reset
+
+After R13c
+----------
+
+Commit e943c0a's ECO (func and shift sessions) was run on R12's first route in a scratch folder (cores 0 to 6),
+and its final route started on cores 7 to 14 at 19:24 beside a CI run; it had finished its first pass (49,084
+violations) and not the route when this record was written, and no final-route ECO or sign-off ran on it.

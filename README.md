@@ -37,7 +37,10 @@ its guides and whose placement estimate was shorter than its routed wire).
 
 Commit e943c0a repairs slew twice in the ECO, on the extraction and then on the estimates; on R12's first
 route its ECO buffers all three nets (97 to 252 ps at SS in its closing view). It has not been through a final
-route and sign-off in a full run. runs/signoff.csv holds R13c's figures, the record for the next run. E8 also
+route and sign-off: a scratch final route of that ECO on R12's first route had finished its first pass (49,084
+violations) and not the route when this status was written. The next step is one clean `make signoff` of the
+head commit, about six hours on this machine, with `signoff run --release` from a second clone of the same
+commit on its build beside the sign-off part. runs/signoff.csv holds R13c's figures, the record for the next run. E8 also
 tried a third time to route only the nets that the ECO changed, with the other wires kept: the router counted
 4.6 million violations in its first pass and crashed, so the final route still lays every wire anew.
 
