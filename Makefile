@@ -35,6 +35,7 @@ own-checks: views
 	  $(MAKE) backend-checks || status=1; \
 	  scripts/xcheck.sh || status=1; \
 	  scripts/scan_shift.sh $(FLOW_BUILD)/views/fcj.v $(FLOW_BUILD)/scan_chains.json || status=1; \
+	  tclsh scripts/check_models.tcl $(FLOW_BUILD)/views || status=1; \
 	  exit $$status
 
 # Full sign-off from a clean checkout: GDS and views of the routed database after the timing ECO, then the

@@ -166,6 +166,9 @@ handoff: views gds $(HOLD_REPORTS)
 # check the netlist for fill and decap
 	@! grep -qE '^ *(FILLER|DECAP)[^ ]* ' $(HANDOFF)/fcj.v || { echo "handoff: fill or decap cells in fcj.v"; exit 1; }
 
+# check the Liberty models' arcs on the scan and interface ports
+	@tclsh scripts/check_models.tcl $(HANDOFF)
+
 # write the manifest
 	@set -eo pipefail; commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
 	  run=$$(realpath $(FLOW_BUILD)); \
