@@ -462,7 +462,10 @@ they come from one database.
      - Timing model of the block in functional mode at SS, TT and FF, for chip timing with the
        block as one cell
    * - ``fcj_shift_ss.lib``, ``fcj_shift_tt.lib``, ``fcj_shift_ff.lib``
-     - Timing model in shift mode at each corner, for timing the scan paths
+     - Timing model in shift mode at each corner, for timing the scan paths. It is written with
+       scan_en free instead of held at 1, so that the clock gates pass scan_clk to the registers
+       behind them. Every scan_in pin has a setup and a hold arc on scan_clk and every scan_out
+       pin a clock-to-output arc. scan_en itself has no arc, as in the mode's SDC, which holds it.
    * - ``fcj.v``
      - Final netlist with the scan chains stitched, without fill and decap, for flat chip timing,
        equivalence and pattern generation
@@ -482,7 +485,8 @@ they come from one database.
      - Commit, run folder and file list of the hand-off
 
 Each Liberty model was written with the ports' driving cells removed, so your chip timing adds the
-real drivers. Timing through the macros rests on their typical-only views at every corner and is
+real drivers. ``make handoff`` fails when a model lacks one of these arcs, or a functional model
+loses a setup, hold or clock-to-output arc on a link or stream port (``scripts/check_models.tcl``). Timing through the macros rests on their typical-only views at every corner and is
 an estimate.
 
 

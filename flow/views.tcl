@@ -34,10 +34,25 @@ read_mode_sdc $view_mode
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so with scan_en held every gated
+# register is unclocked and the chains that start or end on one get scan_in and scan_out pins without arcs.
+# Free scan_en while the shift model is written, as sign-off times shift mode. Its paths stay false, as with
+# the value held, and its input delay stays the mode's, so that the SDC below is the mode's own again.
+if {$view_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 # the mode's timing model
 write_timing_model -library_name ${design_top}_${view_mode}_$view_corner -cell_name $design_top \
   $view_dir/${design_top}_${view_mode}_$view_corner.lib
 puts "views: wrote ${design_top}_${view_mode}_$view_corner.lib"
+
+# hold scan_en again
+if {$view_mode eq "shift"} {
+  unset_path_exceptions -from [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # The abstract, netlist and constraints are the same at every corner: write them with the slow one
 if {$view_corner eq "ss"} {
