@@ -423,3 +423,14 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router)
      - 20,654
+   * - `M1 <m1_shift_models.rst>`_
+     - make place at commit e7f450e; the views' model step of e7f450e and of d0ae341 on its database, without
+       parasitics (scratch)
+     - Liberty models of both modes at SS, TT and FF
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

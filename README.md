@@ -78,9 +78,13 @@ The project's own checks on R11's routed database, with the SPEF that flow/views
 | check_utilization | PASS: 53.53% (53 +/- 2) | PASS: 53.45% |
 | scan_shift | PASS: 16 chains of the final netlist | PASS |
 | xcheck (Icarus four-state) | PASS: no unknown control output after reset | PASS |
+| check_models (Liberty arcs) | not run on R11 (the check is newer); on a placed database, run M1: FAIL with R11's way of writing the shift models (8 of 16 scan_in and 11 of 16 scan_out pins with arcs), PASS as they are written now | not run |
 
-The shift-mode checks free scan_en (scripts/load_final.tcl, and the flow's tree stage and ECO): with scan_en
-held at 1, OpenSTA passes no clock edge through the ICGs and would leave the gated registers untimed.
+The shift-mode checks and the shift-mode Liberty models free scan_en (scripts/load_final.tcl, flow/views.tcl,
+and the flow's tree stage and ECO): with scan_en held at 1, OpenSTA passes no clock edge through the ICGs and
+would leave the gated registers untimed. R11's hand-off wrote its shift models with scan_en held, so they can
+lack arcs on the scan pins of chains that start or end on a gated register (run
+[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). The next hand-off's models have them.
 
 Closed in R11, on one clean run of one commit: every sign-off check but setup at SS (above). Met before and
 again in R11: hold in both modes at every corner, setup at TT and FF, clock slew on every clock pin, data-pin
@@ -150,7 +154,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
 | `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 10 min to 5 h 15 min (run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
-| `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt; builds `views` and `gds` first | about 10 min after views |
+| `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt, and fails when a model lacks an arc on a scan, link or stream port (scripts/check_models.tcl); builds `views` and `gds` first | about 10 min after views |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
@@ -163,7 +167,7 @@ A stage is rebuilt only when the content of its inputs changes. `build/` may be 
 | model/ | Murphi models and their Makefile |
 | constraints/ | `func.sdc` and `shift.sdc` with the shared `fcj_common.sdc` |
 | flow/ | One Yosys or OpenROAD script per stage, settings by stage, and the make rules |
-| scripts/ | The project's own checks: floorplan targets, four-state simulation, scan shift, clock tree, hold share, SLVT share, utilization |
+| scripts/ | The project's own checks: floorplan targets, four-state simulation, scan shift, clock tree, hold share, SLVT share, utilization, Liberty model arcs |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, design review |
 | runs/ | Table of runs and a record of each run that decided something |
