@@ -687,6 +687,11 @@ bits 47:40 of the data then give the number of occurrences since the source's pr
 that code, saturating at 255. The other fields describe the last occurrence. An editor merges
 repeats into one event without a count. The data of each code is as follows.
 
+A pair can end two frames, when an SOF in word 0 ends the open frame and word 1 (an SOF or an EOF)
+ends the frame that word 0 began. Each of the two frames raises ``EV_CRC_ERROR``. The parser
+collects such second frames apart from the others, so their events carry a count of their own and
+may leave after later ``EV_CRC_ERROR`` events of the direction.
+
 .. list-table:: Event data
    :header-rows: 1
    :widths: 26 10 64

@@ -147,6 +147,9 @@ module fcj_parser
   logic            end_cut;
   logic            restart;
   logic            eof_before_restart;
+  logic            second_end;
+  logic [3:0]      second_end_id;
+  logic            second_end_missing;
   logic [3:0]      pair_frame_id;
 
   always_comb begin
@@ -166,6 +169,9 @@ module fcj_parser
     end_cut            = 1'b0;
     restart            = 1'b0;
     eof_before_restart = 1'b0;
+    second_end         = 1'b0;
+    second_end_id      = frame_id;
+    second_end_missing = 1'b0;
 
     // End an open frame cut by a reset
     if (a_cut && in_frame) begin
@@ -175,6 +181,9 @@ module fcj_parser
       in_frame_next = 1'b0;
     end
 
+    // A pair ends at most two frames. The second is always the frame begun by an SOF in lane 0
+    // and ended in lane 1, which has no words, so no header waits for its verdict and it is
+    // only reported.
     for (int lane = 0; lane < 2; lane++) begin
       if (a_valid && a_present[lane]) begin
         if (a_sof[lane]) begin
@@ -184,6 +193,10 @@ module fcj_parser
             end_frame_id = frame_id_next;
             end_error    = frame_error_next;
             end_missing  = 1'b1;
+          end else if (in_frame_next) begin
+            second_end         = 1'b1;
+            second_end_id      = frame_id_next;
+            second_end_missing = 1'b1;
           end
           in_frame_next    = 1'b1;
           position_next    = 3'd0;
@@ -197,6 +210,9 @@ module fcj_parser
             end_error          = frame_error_next;
             end_short          = (position_next != 3'd7);
             eof_before_restart = !restart;
+          end else begin
+            second_end    = 1'b1;
+            second_end_id = frame_id_next;
           end
           in_frame_next = 1'b0;
         end else if (in_frame_next) begin
@@ -252,6 +268,9 @@ module fcj_parser
   logic             b_end_cut;
   logic             b_eof_first;
   logic [1:0]       b_code_error;
+  logic             b_second_end;
+  logic [3:0]       b_second_id;
+  logic             b_second_missing;
 
   // Register the frame view; a cut becomes an EOFa on the output
   always_ff @(posedge clk) begin
@@ -271,6 +290,8 @@ module fcj_parser
     b_end_missing  <= end_missing;
     b_end_cut      <= end_cut;
     b_eof_first    <= eof_before_restart;
+    b_second_id      <= second_end_id;
+    b_second_missing <= second_end_missing;
     if (a_cut && in_frame) begin
       b_pair            <= '0;
       b_pair.lane_valid <= 2'b01;
@@ -284,11 +305,13 @@ module fcj_parser
       b_seventh    <= 1'b0;
       b_end        <= 1'b0;
       b_code_error <= 2'b00;
+      b_second_end <= 1'b0;
     end else begin
       b_valid      <= a_valid || (a_cut && in_frame);
       b_seventh    <= |lane_seventh;
       b_end        <= frame_end;
       b_code_error <= a_valid ? a_error : 2'b00;
+      b_second_end <= second_end;
     end
   end
 
@@ -357,6 +380,9 @@ module fcj_parser
   logic        c_end_short;
   logic        c_end_missing;
   logic        c_end_cut;
+  logic        c_second_end;
+  logic [3:0]  c_second_id;
+  logic        c_second_missing;
 
   logic [31:0] single_part;
   logic [31:0] double_part;
@@ -379,12 +405,16 @@ module fcj_parser
     c_end_short     <= b_end_short;
     c_end_missing   <= b_end_missing;
     c_end_cut       <= b_end_cut;
+    c_second_id      <= b_second_id;
+    c_second_missing <= b_second_missing;
     if (!rst_n) begin
-      c_restart <= 1'b0;
-      c_end     <= 1'b0;
+      c_restart    <= 1'b0;
+      c_end        <= 1'b0;
+      c_second_end <= 1'b0;
     end else begin
-      c_restart <= b_valid && b_restart;
-      c_end     <= b_end;
+      c_restart    <= b_valid && b_restart;
+      c_end        <= b_end;
+      c_second_end <= b_second_end;
     end
   end
 
@@ -398,6 +428,9 @@ module fcj_parser
   logic        d_end_short;
   logic        d_end_missing;
   logic        d_end_cut;
+  logic        d_second_end;
+  logic [3:0]  d_second_id;
+  logic        d_second_missing;
 
   logic [31:0] advanced_one;
   logic [31:0] advanced_two;
@@ -425,10 +458,15 @@ module fcj_parser
     d_end_short   <= c_end_short;
     d_end_missing <= c_end_missing;
     d_end_cut     <= c_end_cut;
-    if (!rst_n)
-      d_end <= 1'b0;
-    else
-      d_end <= c_end;
+    d_second_id      <= c_second_id;
+    d_second_missing <= c_second_missing;
+    if (!rst_n) begin
+      d_end        <= 1'b0;
+      d_second_end <= 1'b0;
+    end else begin
+      d_end        <= c_end;
+      d_second_end <= c_second_end;
+    end
   end
 
   // Give the verdict
@@ -450,9 +488,10 @@ module fcj_parser
     end
   end
 
-  // Report bad frames, cuts and code errors
-  logic [2:0]       event_pulse;
-  logic [2:0][39:0] event_detail;
+  // Report bad frames, cuts and code errors. The second frame of a pair is collected as a
+  // kind of its own, because the first can raise the same code in the same cycle.
+  logic [3:0]       event_pulse;
+  logic [3:0][39:0] event_detail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -461,18 +500,20 @@ module fcj_parser
       event_pulse[0] <= d_end && !d_end_cut && !(crc_match && !d_end_error && !d_end_short && !d_end_missing);
       event_pulse[1] <= d_end && d_end_cut;
       event_pulse[2] <= |b_code_error;
+      event_pulse[3] <= d_second_end;
     end
     event_detail[0] <= {28'd0, !crc_match, d_end_error, d_end_short, d_end_missing, 4'd0, d_end_id};
     event_detail[1] <= {32'd0, 4'd0, d_end_id};
     event_detail[2] <= {30'd0, 4'd0, b_frame_id, b_code_error};
+    event_detail[3] <= {28'd0, 1'b1, 1'b0, !d_second_missing, d_second_missing, 4'd0, d_second_id};
   end
 
   fcj_event_pick #(
-    .KINDS (3)
+    .KINDS (4)
   ) u_events (
     .clk      (clk),
     .rst_n    (rst_n),
-    .codes    ({fcj_pkg::EV_CODE_ERROR, fcj_pkg::EV_FRAME_CUT, fcj_pkg::EV_CRC_ERROR}),
+    .codes    ({fcj_pkg::EV_CRC_ERROR, fcj_pkg::EV_CODE_ERROR, fcj_pkg::EV_FRAME_CUT, fcj_pkg::EV_CRC_ERROR}),
     .pulse    (event_pulse),
     .detail   (event_detail),
     .ev_valid (ev_valid),
