@@ -88,7 +88,9 @@ module fcj_config
     S_CLEAR_WAIT,
     S_CLEAR_START,
     S_CLEAR_RUN,
-    S_INJECT
+    S_INJECT,
+    S_INJECT_SENT,
+    S_CONFIRM
   } state_t;
 
   state_t state_q;
@@ -421,8 +423,7 @@ module fcj_config
             rsp_data_q[1] <= dbg_rdata[63:0];
             rsp_data_q[2] <= dbg_rdata[127:64];
             rsp_beats_q   <= dbg_write ? 2'd1 : 2'd3;
-            rsp_valid_q   <= 1'b1;
-            state_q       <= S_RECEIVE;
+            state_q       <= S_CONFIRM;
           end
         end
 
@@ -434,8 +435,7 @@ module fcj_config
           end else if (cnt_idle) begin
             rsp_data_q[1] <= cnt_rdata;
             rsp_beats_q   <= 2'd2;
-            rsp_valid_q   <= 1'b1;
-            state_q       <= S_RECEIVE;
+            state_q       <= S_CONFIRM;
           end
         end
 
@@ -452,14 +452,32 @@ module fcj_config
             if (ctx_clear_busy)
               state_q <= S_CLEAR_RUN;
           end else if (!ctx_clear_busy) begin
-            rsp_valid_q <= 1'b1;
-            state_q     <= S_RECEIVE;
+            state_q <= S_CONFIRM;
           end
         end
 
-        default: begin
-          if (!core_running)
+        // A transmit buffer takes the request one core edge after the toggle, which may be the
+        // first edge of a core reset, so the answer waits one fab cycle more.
+        S_INJECT, S_INJECT_SENT: begin
+          if (!core_running) begin
             rsp_data_q[0] <= response_header(ST_CORE_RESET);
+            rsp_valid_q   <= 1'b1;
+            state_q       <= S_RECEIVE;
+          end else if (state_q == S_INJECT) begin
+            state_q <= S_INJECT_SENT;
+          end else begin
+            state_q <= S_CONFIRM;
+          end
+        end
+
+        // Answer one fab cycle after the core side looked done. The core units can see their
+        // reset one fab edge before core_running does, and it clears their acknowledge toggles
+        // and read data, so an access that a core reset interrupts can look finished here.
+        default: begin
+          if (!core_running) begin
+            rsp_data_q[0] <= response_header(ST_CORE_RESET);
+            rsp_beats_q   <= 2'd1;
+          end
           rsp_valid_q <= 1'b1;
           state_q     <= S_RECEIVE;
         end
