@@ -17,13 +17,16 @@ module fcj_elastic_reset (
     ZERO = 2'd2
   } state_t;
 
-  localparam logic [2:0] DWELL = 3'd4;
+  localparam logic [3:0] DWELL      = 4'd4;
+  localparam logic [3:0] HOLD_LIMIT = 4'd14;
 
   state_t     state;
   state_t     state_next;
+  state_t     state_load;
   logic       peer_run;
   logic       peer_run_q;
-  logic [2:0] dwell;
+  logic [3:0] dwell;
+  logic       hold_over;
   logic       seen_zero;
 
   // Bring in the other side's run flag
@@ -37,6 +40,11 @@ module fcj_elastic_reset (
   // Hold the pointer until the other side is in reset, then zero it. A side leaves reset
   // only after it has seen the other side's pointer at zero, and never before DWELL cycles
   // in ZERO, so that its run flag stays low long enough to pass the other synchronizer.
+  // A side in RUN leaves only on a fall of the other flag, so one that never saw this side's
+  // flag high keeps its own flag high and its pointer at zero. HOLD therefore also ends after
+  // HOLD_LIMIT cycles, which is longer than any other side that saw the flag needs to drop its own.
+  assign hold_over = (state == HOLD) && (dwell == HOLD_LIMIT);
+
   always_comb begin
     state_next = state;
     case (state)
@@ -45,11 +53,11 @@ module fcj_elastic_reset (
           state_next = HOLD;
       end
       HOLD: begin
-        if (!peer_run)
+        if (!peer_run || hold_over)
           state_next = ZERO;
       end
       ZERO: begin
-        if (seen_zero && dwell == DWELL)
+        if (seen_zero && dwell >= DWELL)
           state_next = RUN;
       end
       default: begin
@@ -58,32 +66,34 @@ module fcj_elastic_reset (
     endcase
   end
 
-  // Step the handshake
-  always_ff @(posedge clk) begin
-    peer_run_q <= peer_run;
+  always_comb begin
     if (!rst_n) begin
-      run_out <= 1'b0;
-      if (state == ZERO || !peer_run)
-        state <= ZERO;
+      if (state == ZERO || !peer_run || hold_over)
+        state_load = ZERO;
       else
-        state <= HOLD;
+        state_load = HOLD;
     end else begin
-      run_out <= (state_next == RUN);
-      state   <= state_next;
+      state_load = state_next;
     end
   end
 
-  // Count the dwell and watch for the zero pointer
+  // Step the handshake
   always_ff @(posedge clk) begin
-    if (state != ZERO) begin
-      dwell     <= '0;
+    peer_run_q <= peer_run;
+    state      <= state_load;
+    run_out    <= rst_n && (state_next == RUN);
+  end
+
+  // Count the cycles in HOLD and ZERO and watch for the zero pointer
+  always_ff @(posedge clk) begin
+    if (state_load != state)
+      dwell <= '0;
+    else if (state != RUN && dwell != HOLD_LIMIT)
+      dwell <= dwell + 4'd1;
+    if (state != ZERO)
       seen_zero <= 1'b0;
-    end else begin
-      if (dwell != DWELL)
-        dwell <= dwell + 3'd1;
-      if (dwell >= 3'd2 && peer_pointer_zero)
-        seen_zero <= 1'b1;
-    end
+    else if (dwell >= 4'd2 && peer_pointer_zero)
+      seen_zero <= 1'b1;
   end
 
   assign active       = (state == RUN) && peer_run;
