@@ -224,8 +224,11 @@ reset, and the lengths count cycles of the clock named.
      - Empties both transmit buffers. IDLE is sent on both links while the transmit side is in
        reset.
 
-After a reset longer than the minimum, a buffer is usable about 3 cycles of each of its clocks
-after the release. A reset of one domain is never seen as a request by another. In shift mode
+Counted from the reset pin's rising edge, a buffer keeps every input word from the 5th edge of its
+write clock when the reset is on its write side (``rst_rxa_n``, ``rst_rxb_n``, or ``rst_core_n`` for
+a transmit buffer), and after 4 cycles of its read clock and then 5 cycles of its write clock when
+the reset is on its read side (``rst_core_n`` for a receive buffer, ``rst_tx_n``). This holds for a
+reset of at least 24 ns. A shorter reset counts as if it had risen 24 ns after its falling edge. A reset of one domain is never seen as a request by another. In shift mode
 ``scan_mode`` holds every synchronized reset inactive. *External interface*, section Resets during
 transfers, gives the outcome of each reset for a transfer in progress.
 

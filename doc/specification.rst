@@ -1091,12 +1091,18 @@ RUN    It has seen the other pointer at zero, has      Moves      Works while th
        reset has ended                                            also seen high
 HOLD   Its own domain reset, or the other run flag     Held       Cleared
        falls
-ZERO   It sees the other run flag low                  Zero       Cleared
+ZERO   It sees the other run flag low, or has spent    Zero       Cleared
+       14 cycles in HOLD
 =====  ==============================================  =========  ==================
 
 A side therefore keeps its Gray pointer unchanged until the other side is in
 reset, so a pointer never moves by more than one code step at a sampler that
-uses it. The read side shows nothing until both sides are in RUN. A read side
+uses it. A side in RUN leaves only when the other run flag falls, so one that
+never saw the flag high (after a flag pulse too short to sample, or at power-up)
+keeps its own flag high, its pointer at zero and its logic idle. HOLD therefore
+also ends after 14 cycles. A side that did see the flag drops its own flag within
+about 11 cycles of the side in HOLD (two path bounds and four edges of each clock),
+so the limit only ends the wait for a side that will never answer. The read side shows nothing until both sides are in RUN. A read side
 that leaves RUN while its output is inside a frame gives one ``rd_cut`` pulse,
 unless its own domain is being reset. Once a side has entered HOLD the
 handshake completes on its own, so a buffer needs no long reset, but it needs
@@ -1156,9 +1162,27 @@ rst_fab_n     4 fab_clk cycles     No buffer is reset
 ============  ===================  ===============================================
 
 Every clock must run throughout, and lengths count from the port's falling edge
-to its rising edge. After a longer reset a buffer is usable about 3 cycles of
-its own clock and 3 cycles of the other clock after the release. After the core
-reset the table clear adds 256 core cycles before the first lookup.
+to its rising edge. Counted from the port's rising edge, a buffer keeps every
+input word presented from the following edge on.
+
+* When the reset is on the buffer's write side, from the 5th rising edge of the
+  write clock. Two synchronizer stages, one more edge if the first stage goes
+  metastable and the step to RUN take 4 edges, and the write side is active at
+  the next one.
+* When the reset is on the read side, after 4 cycles of the read clock, in which
+  the read side reaches RUN, and then 5 cycles of the write clock, in which the
+  run flag crosses its 1.0 ns path and the write side's synchronizer. With
+  ``rst_core_n`` this is 4 core cycles and 5 rx cycles for a receive buffer, and
+  with ``rst_tx_n`` 4 tx cycles and 5 core cycles for a transmit buffer.
+
+These figures need a reset of at least 24 ns, in which the other side finishes
+its part of the handshake (HOLD, ZERO and its own RUN). A shorter reset, down to
+the minimum, counts as if it had risen 24 ns after its falling edge. In a
+simulation of 600 single resets at random clock phases and lengths up to 64 ns,
+the write side was active from the 4th edge after a write-side reset, from the
+6th rx edge or the 7th core edge after a read-side reset, and within 31 ns of
+the falling edge of a reset shorter than 24 ns. After the core reset the table
+clear adds 256 core cycles before the first lookup.
 
 .. open: the core minimum covers the buffers and the configuration side; the
    context engine, jam engines, editors and counters have not yet stated theirs.
