@@ -694,7 +694,10 @@ Hold buffer
 
 Each direction's hold buffer is two 256 x 64 macros, one pair per memory word,
 written or read one row (two pairs at one address, the even pair in
-``u_hold_even``) per cycle. When both a write and a read wait, they alternate.
+``u_hold_even``) per cycle. When both a write and a read wait, they alternate,
+except that the write goes first while its 4-pair queue holds 3 pairs or more.
+The flag row written after each block takes one of the write's turns, and at
+line rate the queue would otherwise overflow.
 
 =========  ===========================================================================
 Rows       Content

@@ -717,6 +717,7 @@ module fcj_editor
   logic        flags_from_read;
   logic        flags_from_write;
   logic        want_write;
+  logic        write_urgent;
   logic        want_data_write;
   logic        want_read;
   logic        do_write;
@@ -736,8 +737,11 @@ module fcj_editor
   assign want_read       = mode == MODE_FIFO && rows_used != 8'd0 && !flags_in_flight
                            && 4'(read_count) + (data_in_flight ? 4'd2 : 4'd0) <= 4'd2;
 
-  // Share the two macros between one row write and one row read a cycle, alternating when both wait
-  assign do_write      = want_write && (!want_read || !phase);
+  // Share the two macros between one row write and one row read a cycle, alternating when both wait.
+  // The write goes first while its queue holds 3 pairs or more, because the flag row after every 32nd
+  // data row takes one of its turns, and at line rate the queue would then overflow.
+  assign write_urgent  = write_count >= 3'd3;
+  assign do_write      = want_write && (!want_read || !phase || write_urgent);
   assign do_read       = want_read && !do_write;
   assign do_flag_write = do_write && flag_pending;
   assign do_data_write = do_write && !flag_pending;
