@@ -328,9 +328,10 @@ module fcj_editor
   decision_t  incoming;
   decision_t  [1:0] decisions;
   logic [1:0] decision_count;
-  logic [3:0] decision_age;
+  logic [3:0] passed_frame_id;
+  logic [3:0] incoming_age;
+  logic       incoming_late;
   logic       head_match;
-  logic       head_stale;
   logic       bypass_match;
   logic       have_decision;
   decision_t  decision;
@@ -346,15 +347,26 @@ module fcj_editor
   assign incoming.rewrite_word = dec_rewrite_word;
   assign incoming.rewrite      = dec_rewrite;
 
-  // Match the head by frame number; an older head is stale and a younger one waits
-  assign decision_age  = out_line.frame_id - decisions[0].frame_id;
-  assign head_match    = decision_count != 2'd0 && decision_age == 4'd0;
-  assign head_stale    = decision_count != 2'd0 && decision_age != 4'd0 && !decision_age[3];
+  // Drop a decision whose SOF has already passed, so that it never blocks the next frame's
+  assign incoming_age  = passed_frame_id - dec_frame_id;
+  assign incoming_late = !incoming_age[3];
+
+  // Match the head by frame number; a younger head waits
+  assign head_match    = decision_count != 2'd0 && decisions[0].frame_id == out_line.frame_id;
   assign bypass_match  = decision_count == 2'd0 && dec_valid && dec_frame_id == out_line.frame_id;
   assign have_decision = sof_here && (head_match || bypass_match);
   assign decision      = head_match ? decisions[0] : incoming;
-  assign decision_pop  = sof_here && (head_match || head_stale);
-  assign decision_push = dec_valid && !(sof_here && bypass_match);
+  assign decision_pop  = sof_here && head_match;
+  assign decision_push = dec_valid && !incoming_late && !(sof_here && bypass_match);
+
+  // Keep the number of the last frame whose SOF passed. The parser numbers the first frame after
+  // a reset 1, so the reset value 0 counts as passed.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      passed_frame_id <= 4'd0;
+    else if (sof_here)
+      passed_frame_id <= out_line.frame_id;
+  end
 
   logic [1:0] decision_slot;
 
