@@ -113,7 +113,8 @@
       "+test=events",
       "+test=resets",
       "+test=reset_lengths +seed=3",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=hold_drain"
     ]
   },
   "spec": "doc/specification.rst",

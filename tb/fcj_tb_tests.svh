@@ -1225,6 +1225,55 @@
       port_b.send(frame);
   endtask
 
+  // a frame from the originator on the sending link, with the given CS_CTL
+  function automatic tb_frame cs_ctl_frame(int direction, bit [7:0] cs_ctl, bit [15:0] ox_id,
+                                           int unsigned payload_words);
+    tb_frame frame;
+    frame = exchange_frame(direction, direction == DIR_AB ? 0 : 1, 3, ox_id, payload_words);
+    frame.header[1][31:24] = cs_ctl;
+    frame.seal();
+    return frame;
+  endfunction
+
+  // A held frame released at its own EOF drains through the hold buffer while the frames behind it queue
+  // there at line rate. The buffer then holds little more than the held frame's 269 pairs, far below its 448,
+  // so no word may be dropped and no EV_OVERFLOW raised.
+  task automatic test_hold_drain();
+    bit [191:0] value;
+    bit [191:0] mask;
+    tb_frame frame;
+    int unsigned rounds;
+    watchdog_ns = 40000.0;
+    bring_up();
+
+    // return no R_RDYs from port B, so that nothing enters on link B
+    port_b.credit_hold = 1;
+
+    // hold CS_CTL 1 on AB until its own EOF
+    value = '0;
+    mask = '0;
+    value[32 + 24 +: 8] = 8'h01;
+    mask[32 + 24 +: 8] = 8'hFF;
+    rule_write(DIR_AB, 0, rule(ACT_REORDER), value, mask);
+    wait_responses();
+
+    // largest held frames with three frames of 9 to 209 words behind, then 1 us of fill words
+    rounds = 12;
+    for (int round = 0; round < rounds; round++) begin
+      port_a.send(cs_ctl_frame(DIR_AB, 8'h01, 16'(16'h800 + 4 * round), 528));
+      for (int i = 1; i < 4; i++) begin
+        frame = cs_ctl_frame(DIR_AB, 8'h00, 16'(16'h800 + 4 * round + i), rng.below(201));
+        if (i == 3)
+          frame.gap_after = 1700;
+        port_a.send(frame);
+      end
+    end
+    note($sformatf("hold drain: %0d held 537-word frames, each with three frames of 9 to 209 words behind it", rounds));
+    drain(30000.0);
+    check_registers();
+    finish_run();
+  endtask
+
   // line-rate injection: an ABTS asked for on every frame, and a largest frame held and released
   task automatic test_injection();
     bit [191:0] value;
@@ -2208,6 +2257,7 @@
       "resets":       test_resets();
       "reset_lengths": test_reset_lengths();
       "reset_sweep":  test_reset_sweep();
+      "hold_drain":   test_hold_drain();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
