@@ -18,6 +18,8 @@ package fcj_link_partner_pkg;
     tb_frame      tx_frames[$];
     bit [31:0]    tx_words[$];
     tb_frame      tx_current;
+    int unsigned  word_position;
+    int unsigned  stalls_done;
     int unsigned  gap_min;
     int unsigned  gap_max;
     int unsigned  gap_target;
@@ -73,6 +75,8 @@ package fcj_link_partner_pkg;
       name = name_in;
       rng = new(seed);
       tx_current = null;
+      word_position = 0;
+      stalls_done = 0;
       gap_min = 6;
       gap_max = 6;
       gap_target = 6;
@@ -175,6 +179,8 @@ package fcj_link_partner_pkg;
         tx_current = tx_frames.pop_front();
         tx_current.words(tx_words);
         tx_current.in_time = now + rx_period;
+        word_position = 1;
+        stalls_done = 0;
         if (credit_on)
           credit--;
         frames_sent++;
@@ -195,6 +201,7 @@ package fcj_link_partner_pkg;
       bit [31:0] word;
       if (tx_words.size() > 0) begin
         word = tx_words.pop_front();
+        word_position++;
         flags = tx_words.size() == 0 && !tx_current.no_eof ? CTRL_OS : 4'b0000;
         if (tx_current.ordered_word != 32'h0 && word == tx_current.ordered_word)
           flags = CTRL_OS;
@@ -215,6 +222,16 @@ package fcj_link_partner_pkg;
     function void drive(realtime now, output bit [63:0] data, output bit [7:0] ctrl, output bit valid);
       bit [3:0] flags0;
       bit [3:0] flags1;
+
+      // stall before a listed word of the frame in progress, in either lane of the next pair
+      if (tx_current != null && stalls_done < tx_current.stalls.size() &&
+          tx_current.stalls[stalls_done] <= word_position + 1) begin
+        stalls_done++;
+        data = {2{OS_IDLE}};
+        ctrl = {CTRL_OS, CTRL_OS};
+        valid = 0;
+        return;
+      end
       if (invalid_percent > 0 && rng.chance(invalid_percent)) begin
         data = {2{OS_IDLE}};
         ctrl = {CTRL_OS, CTRL_OS};

@@ -355,6 +355,11 @@ package fcj_ref_model_pkg;
       if (looked_up && swap_on[direction] && input_frame.in_time >= swap_from[direction] &&
           input_frame.in_time <= swap_to[direction])
         expect_either_version(direction, input_frame, out);
+
+      // A stall in the header can bring the decision after the SOF has passed the editor's decision stage,
+      // where it is discarded and the frame passes as received. The jam engine still reports its action.
+      if (input_frame.header_stalled())
+        out.either_edit = 1;
       if (out != null)
         check.expect_item(out);
     endfunction

@@ -384,7 +384,8 @@ package fcj_scoreboard_pkg;
     endfunction
 
     // The transmit side starts a frame once its EOF is written or 8 entries are buffered, so a frame of
-    // more than 5 pairs may wait for up to 3 more pairs at the receive rate.
+    // more than 5 pairs may wait for up to 3 more pairs at the receive rate. Each cycle that the sender
+    // stalls inside the frame adds one receive cycle.
     real pair_ns;
 
     function real bound_extra(tb_frame frame);
@@ -392,7 +393,7 @@ package fcj_scoreboard_pkg;
       pairs = (frame.size() + 1) / 2;
       if (pairs > 8)
         pairs = 8;
-      return pairs > 5 ? (pairs - 5) * pair_ns : 0.0;
+      return (pairs > 5 ? (pairs - 5) * pair_ns : 0.0) + frame.stalls.size() * pair_ns;
     endfunction
 
     // what is still owed at the end of a run

@@ -137,6 +137,7 @@ package fcj_tb_pkg;
     bit          no_eof;        // sent without its EOF, so the frame stays open until the next SOF
     int          gap_after;     // fill words after the frame, or -1 for the link partner's own choice
     bit [31:0]   ordered_word;  // a payload word of this value is sent as an ordered set (flags 1000)
+    int unsigned stalls[$];     // word positions, SOF at 0 and ascending, each with one cycle of valid low before it
     int unsigned body_words;
     realtime     in_time;
     realtime     out_time;
@@ -190,10 +191,19 @@ package fcj_tb_pkg;
       other.no_eof = no_eof;
       other.gap_after = gap_after;
       other.ordered_word = ordered_word;
+      other.stalls = stalls;
       other.body_words = body_words;
       other.in_time = in_time;
       other.out_time = out_time;
       return other;
+    endfunction
+
+    // a stall before the word after the header delays the header, and so the frame's decision
+    function bit header_stalled();
+      foreach (stalls[i])
+        if (stalls[i] <= 7)
+          return 1;
+      return 0;
     endfunction
 
     function int unsigned size();
