@@ -114,7 +114,8 @@
       "+test=resets",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
-      "+test=hold_drain"
+      "+test=hold_drain",
+      "+test=late_decision"
     ]
   },
   "spec": "doc/specification.rst",

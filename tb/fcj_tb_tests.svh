@@ -1274,6 +1274,82 @@
     finish_run();
   endtask
 
+  // count the frames of link A's output log that left with RX_ID FFFF, by CS_CTL, and empty the log
+  task automatic count_unedited(inout int unsigned stalled, inout int unsigned whole);
+    foreach (stream[DIR_BA].seen_log[i])
+      if (stream[DIR_BA].seen_log[i].rx_id() == 16'hFFFF) begin
+        if (stream[DIR_BA].seen_log[i].header[1][31:24] == 8'h01) begin
+          if (stalled == 0)
+            note($sformatf("late decision: the stalled frame of OX_ID %04h left unedited",
+                           stream[DIR_BA].seen_log[i].ox_id()));
+          stalled++;
+        end else begin
+          whole++;
+        end
+      end
+    stream[DIR_BA].seen_log.delete();
+  endtask
+
+  // One late decision is discarded with its frame, and every later frame must still get its own. BA slot 0
+  // rewrites RX_ID of CS_CTL 1 to ABCD and slot 1 that of CS_CTL 2 to 1234. Frames of 11 words alternate, 213
+  // receive cycles apart: CS_CTL 1 with one stalled cycle before each of header words 1 to 5, whose decision
+  // may come late, and CS_CTL 2 with none. Receive clock B runs 22 ppm slow, so that each stalled frame meets
+  // core_clk 13 ps earlier than the one before, and the sweep goes on until some stalled frame leaves unedited
+  // and eight pairs more have passed.
+  task automatic test_late_decision();
+    bit [191:0] value;
+    bit [191:0] mask;
+    tb_frame frame;
+    int unsigned pairs;
+    int unsigned late;
+    int unsigned after_late;
+    int unsigned whole_unedited;
+    watchdog_ns = 60000.0;
+    rxb_ppm = 22.0;
+    bring_up();
+
+    // rewrite RX_ID by CS_CTL
+    value = '0;
+    mask = '0;
+    mask[32 + 24 +: 8] = 8'hFF;
+    value[32 + 24 +: 8] = 8'h01;
+    rule_write(DIR_BA, 0, rule(ACT_REWRITE, COND_ANY, 3'd4), value, mask, {32'h0000_FFFF, 32'h0000_ABCD});
+    value[32 + 24 +: 8] = 8'h02;
+    rule_write(DIR_BA, 1, rule(ACT_REWRITE, COND_ANY, 3'd4), value, mask, {32'h0000_FFFF, 32'h0000_1234});
+    wait_responses();
+    stream[DIR_BA].log_on = 1;
+    note("late decision: BA slots 0 and 1 rewrite RX_ID of CS_CTL 1 and 2, stalled and whole frames alternate");
+
+    // send a pair at a time, as long as no stalled frame has left unedited, and then eight pairs more
+    late = 0;
+    whole_unedited = 0;
+    after_late = 0;
+    pairs = 0;
+    while (pairs < 80 && after_late < 8) begin
+      frame = cs_ctl_frame(DIR_BA, 8'h01, 16'(16'hA00 + 2 * pairs), 2);
+      frame.stalls = '{2, 3, 4, 5, 6};
+      frame.gap_after = 2 * (213 - 5) - 11;
+      port_b.send(frame);
+      frame = cs_ctl_frame(DIR_BA, 8'h02, 16'(16'hA01 + 2 * pairs), 2);
+      frame.gap_after = 2 * 213 - 11;
+      port_b.send(frame);
+      pairs++;
+      while (port_b.tx_frames.size() > 1)
+        @(posedge core_clk);
+      if (late > 0)
+        after_late++;
+      count_unedited(late, whole_unedited);
+    end
+    drain(3000.0);
+    count_unedited(late, whole_unedited);
+    note($sformatf("late decision: %0d pairs sent, %0d stalled and %0d whole frames left unedited", pairs, late,
+                   whole_unedited));
+    if (late == 0)
+      fail("late decision: no stalled frame left unedited, so no decision came late and the case was not reached");
+    check_registers();
+    finish_run();
+  endtask
+
   // line-rate injection: an ABTS asked for on every frame, and a largest frame held and released
   task automatic test_injection();
     bit [191:0] value;
@@ -2258,6 +2334,7 @@
       "reset_lengths": test_reset_lengths();
       "reset_sweep":  test_reset_sweep();
       "hold_drain":   test_hold_drain();
+      "late_decision": test_late_decision();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
