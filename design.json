@@ -113,7 +113,9 @@
       "+test=events",
       "+test=resets",
       "+test=reset_lengths +seed=3",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=hold_drain",
+      "+test=late_decision"
     ]
   },
   "spec": "doc/specification.rst",
