@@ -1058,14 +1058,15 @@ shift  1          1        Every tree driven by scan_clk
 =====  =========  =======  ============================
 
 Timing is signed off in both modes at three corners. The supplies are those of
-the kit's Liberty headers.
+the kit's Liberty headers. The kit has one set of RC rules, so every corner uses
+the same extracted RC, with the 5% derate.
 
 ======  ==========  ===========  =================================
 Corner  Supply      Temperature  Checks
 ======  ==========  ===========  =================================
-SS      0.63 V      100 C        Setup and hold, maximum RC, IR drop
+SS      0.63 V      100 C        Setup and hold, IR drop
 TT      0.70 V      25 C         Hold
-FF      0.77 V      0 C          Setup and hold, minimum RC
+FF      0.77 V      0 C          Setup and hold
 ======  ==========  ===========  =================================
 
 Resets
