@@ -634,7 +634,8 @@ Credit and R_RDY removal
 before any removal. It saturates at 0 and 255. An R_RDY is removed from a stream
 by the editor of the opposite direction, which carries that receiver's R_RDYs
 back toward the sender. The jam engine asks for one removal at a time, the ABTS
-at the head of its queue first, then credit withholding. The editor counts up to
+at the head of its queue first, then credit withholding. An ABTS behind the head
+asks only once the ABTS ahead of it has left. The editor counts up to
 3 requests, removes the next R_RDY that enters it (lane 0 first, one a cycle),
 and answers one cycle later. The removed word becomes an empty lane.
 
