@@ -697,8 +697,9 @@ repeats into one event without a count. The data of each code is as follows.
    * - EV_CRC_ERROR
      - 0, 1
      - Bits 47:40 = frames. Bit 11 = CRC mismatch, bit 10 = code error inside the frame, bit 9 = EOF
-       before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. The
-       parser numbers the frames of its direction from 1 after the core reset, modulo 16.
+       before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. Bit
+       11 is judged on the words received also when bit 8, 9 or 10 is set. The parser numbers the
+       frames of its direction from 1 after the core reset, modulo 16.
    * - EV_FRAME_CUT
      - 0, 1
      - Bits 47:40 = frames, bits 3:0 = frame number
