@@ -308,6 +308,10 @@ taken from bits 31:24 down to bits 7:0, and each byte least significant bit firs
 starts at ``FFFFFFFF``, and the CRC word carries the complement of the final state with its least
 significant byte in bits 31:24.
 
+A frame that the next SOF ends with no EOF leaves with EOFa, and its transmit buffer raises
+``EV_FRAME_CUT`` (source 9 or 10), either at that SOF or earlier, when the buffer runs dry before
+that SOF arrives.
+
 .. list-table:: Header words
    :header-rows: 1
    :widths: 10 90
@@ -656,6 +660,7 @@ The core units raise events, and each event leaves as one event packet of two be
    * - ``0A``
      - EV_FRAME_CUT
      - A frame is cut by a reset, or by a transmit buffer whose input falls behind inside a frame
+       or that meets an SOF inside a frame
    * - ``10``
      - EV_ECC_CORRECTED
      - An elastic buffer corrects a single-bit error

@@ -203,7 +203,11 @@ keeps its lane.
      - The frame is ended with EOFa, the rest of it is dropped up to its EOF or
        the next SOF, and EV_FRAME_CUT is reported
    * - SOF inside a frame
-     - The open frame is ended with EOFa first
+     - The open frame is ended with EOFa first, and EV_FRAME_CUT is reported
+
+A frame that the next SOF ends with no EOF therefore leaves with EOFa and is
+reported by its transmit buffer (EV_FRAME_CUT, source 9 or 10), either at that
+SOF or earlier, when its input falls behind before that SOF arrives.
 
 ``tx_fill_two`` is set by the editor while its hold buffer holds queued traffic
 or while the link's ``fill_two`` configuration bit is set. Sending two fill words
