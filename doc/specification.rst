@@ -312,7 +312,9 @@ Bits     Field            Meaning
 =======  ===============  =========================================================
 
 Every lookup carries a use stamp from a 16-bit counter that advances by one per
-lookup (AB before BA in a round), and the written entry takes it. A miss
+lookup (AB before BA in a round), and the written entry takes it. The counter is
+0 after the core reset, so the first lookup's stamp is 0, and TABLE_CLEAR does
+not change it. A miss
 allocates the lowest invalid way, or else the least recently used way: the
 lowest way w such that no other way has a stamp earlier than w's, where a is
 earlier than b when a - b is negative in 16-bit two's complement. If the stamps
