@@ -385,7 +385,9 @@ rules below are applied to the found or fresh entry.
      - Entry freed
 
 A miss allocates only when the updated entry stays valid and the frame is not an
-answer. An answer that finds no abort outstanding is never reported, because an
+answer. An entry that a frame frees is written with that frame's update and
+valid = 0, into its way or into the kept victim that held it. A restart writes a
+fresh entry, with reserved bits 0. An answer that finds no abort outstanding is never reported, because an
 eviction or a restore can drop an abort's record. The injected ABTS travels in
 the direction of the frame that triggered it and carries that frame's side, so
 the answer is expected from the other side. The sequence initiative bit
