@@ -641,7 +641,10 @@ The core units raise events, and each event leaves as one event packet of two be
      - A frame passes unedited during a table clear
    * - ``04``
      - EV_RULE_ACTION
-     - A rule action is taken
+     - A rule action is taken. This includes an action whose decision reaches the editor after
+       the frame's SOF, which may happen when the word after header word 5 comes more than 4
+       pair times after the SOF. The jam count and the entry's act fields then record the action
+       and an ABTS or credit action is carried out, but the frame passes without rewrite or hold.
    * - ``05``
      - EV_ABTS_DROP
      - An ABTS action is refused and no ABTS is sent (see Rule slots)

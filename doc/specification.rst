@@ -619,13 +619,18 @@ decision as soon as it heads the 4-entry decision queue. The CRC verdict goes to
 the context engine in the cycle after the response when the frame's EOF has been
 seen, or else in the cycle after the EOF.
 
-The editor's delay line has 16 stages. The word that completes the header is at
-most 4 pairs after the SOF, and leaves the parser at most 6 cycles after it
-(one entry per 1.176 ns, with one more cycle for synchronizer jitter). The
-decision then comes at most 6 + 10 = 16 cycles after the SOF left the parser,
-which is when the SOF reaches the decision stage, and that stage also takes
-``dec_valid`` of the same cycle. A decision that arrives later is discarded, and
-the frame passes as it is.
+The editor's delay line has 16 stages. It covers a header whose completing word
+comes at most 4 pair times (4.7 ns) after the SOF, idle receive cycles included.
+That word leaves the parser at most 6 cycles after the SOF (one entry per
+1.176 ns, with one more cycle for synchronizer jitter), and the decision comes at
+most 6 + 10 = 16 cycles after the SOF left the parser, which is when the SOF
+reaches the decision stage. That stage also takes ``dec_valid`` of the same
+cycle. A header completed later may get its decision late. A decision that
+arrives after its SOF has passed that stage is discarded, and the frame passes as
+it is. An action taken by such a decision is still reported by EV_RULE_ACTION and
+recorded in the jam count and the entry's act fields, and an ABTS or credit
+action is carried out as for any act, but the editor applies no rewrite or hold
+to the frame.
 
 A request that is still waiting 6 cycles after ``hdr_valid`` (behind a restore,
 or when a table clear starts while it waits) is withdrawn before the context
