@@ -682,7 +682,8 @@ The core units raise events, and each event leaves as one event packet of two be
      - Events were lost (see below)
 
 Each source holds one event while it waits for the event queue. An event is lost when its source
-raises another one before the waiting event has entered the queue. Lost events add to the
+raises another one before the waiting event has entered the queue. The waiting event is kept and
+the new one is lost. Lost events add to the
 ``EVENT_LOST`` register and are reported by an ``EV_LOST`` record (source 15), which enters the
 queue like any other event. Its data gives the number of events lost since the previous
 ``EV_LOST`` record in bits 31:0 (saturating at 2\ :sup:`32` - 1) and, in bits 42:32, one bit per
