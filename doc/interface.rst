@@ -691,10 +691,12 @@ source that lost an event in that time. Its timestamp is the cycle in which the 
 queue. Events raised while either the core or the fabric domain is in reset are discarded and not
 counted, and a reset of either domain discards the events that wait in the queue.
 
-The parsers and the elastic buffers collect repeats of one code until they can raise the event, and
-bits 47:40 of the data then give the number of occurrences since the source's previous event of
-that code, saturating at 255. The other fields describe the last occurrence. An editor merges
-repeats into one event without a count. The data of each code is as follows.
+A source raises at most one event every 2 core cycles. The parsers and the elastic buffers count
+the repeats of one code in between, and bits 47:40 of the data give the number of occurrences
+since the source's previous event of that code, saturating at 255. The other fields describe the
+last occurrence. An editor merges repeats into one event without a count. A source does not wait
+for the queue, so an event that it raises while its previous event still waits for the queue is
+lost and counted in ``EVENT_LOST``. The data of each code is as follows.
 
 .. list-table:: Event data
    :header-rows: 1
@@ -750,7 +752,7 @@ repeats into one event without a count. The data of each code is as follows.
      - 15
      - See above
 
-An elastic buffer collects repeated ECC results of one kind until it can raise the event, so one
+An elastic buffer counts repeated ECC results of one kind between two of its events, so one
 ``EV_ECC_CORRECTED`` or ``EV_ECC_UNCORRECTED`` event can stand for several pairs. The data of
 these two events has the following layout.
 
