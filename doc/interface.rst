@@ -844,8 +844,8 @@ the table is answered with status ADDRESS.
      - 0
      - Frames whose lookup was accepted with slot *s* of direction *d* (0 AB, 1 BA) as the
        winning slot, for *s* below ``RULES``, whether or not the action was taken. A frame that
-       passes without lookup is not counted. Wraps at 2\ :sup:`32` and is cleared by the core
-       reset.
+       passes without lookup is not counted. Wraps at 2\ :sup:`32`, is cleared by the core reset
+       and is kept through a fabric reset.
 
 .. list-table:: LINK_CONTROL
    :header-rows: 1

@@ -811,7 +811,7 @@ the ports is given in `interface <interface.rst>`_.
 
 After a core reset the counters clear all 256 entries, one per cycle, in the 256
 cycles after the reset ends. Updates in those cycles are not counted, and an AXI
-access waits for the clear.
+access waits for the clear. A fabric reset keeps the counts.
 
 Only frames that get a lookup are counted. A frame that passes untracked, or
 during a table clear, is not.
