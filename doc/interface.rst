@@ -1154,7 +1154,12 @@ Resets during transfers
    * - Fabric reset while a command waits for its response
      - No response is sent. A table or counter access already passed to the core is still carried
        out there, and ``cfg_tready`` stays 0 after the reset until it has finished. A table clear
-       or error injection already requested is carried out.
+       or error injection already requested is carried out. It counts as requested on the third
+       ``fab_clk`` edge after the edge that accepted its last beat, or later while the response of
+       the command before it still waits to leave and, for a table clear, while another clear
+       runs. If the fabric domain enters reset before that edge, the command is dropped. A
+       command whose last beat was accepted on the edge on which the fabric domain enters reset,
+       or up to 2 ``fab_clk`` cycles before it, is therefore always dropped.
    * - Fabric reset during an event stream packet
      - The packet is cut, and ``evt_tvalid`` is 0 from the first cycle of the reset.
    * - Core reset during a configuration packet
