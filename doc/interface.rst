@@ -335,7 +335,9 @@ A frame belongs to the exchange with key {originator ID, OX_ID}. The originator 
 F_CTL bit 23 is 0 (the frame comes from the originator) and D_ID when it is 1. The counter index
 of a frame is bits 7:0 of its originator ID.
 
-On ``rxa_valid`` = 0 the cycle carries nothing. The transmit ports carry a pair in every
+On ``rxa_valid`` (or ``rxb_valid``) = 0 the cycle carries nothing. A frame is carried whole with
+at most 5 such cycles inside it in all. With more, the transmit buffer may run dry and end the
+frame with EOFa (``EV_FRAME_CUT``, source 9 or 10). The transmit ports carry a pair in every
 ``tx_clk`` cycle, with six fill words between frames, or two while ``fill_two`` of the direction is
 set or the transmit buffer is filling.
 
