@@ -308,6 +308,10 @@ taken from bits 31:24 down to bits 7:0, and each byte least significant bit firs
 starts at ``FFFFFFFF``, and the CRC word carries the complement of the final state with its least
 significant byte in bits 31:24.
 
+A frame that the next SOF ends with no EOF leaves with EOFa, and its transmit buffer raises
+``EV_FRAME_CUT`` (source 9 or 10), either at that SOF or earlier, when the buffer runs dry before
+that SOF arrives.
+
 .. list-table:: Header words
    :header-rows: 1
    :widths: 10 90
@@ -331,7 +335,9 @@ A frame belongs to the exchange with key {originator ID, OX_ID}. The originator 
 F_CTL bit 23 is 0 (the frame comes from the originator) and D_ID when it is 1. The counter index
 of a frame is bits 7:0 of its originator ID.
 
-On ``rxa_valid`` = 0 the cycle carries nothing. The transmit ports carry a pair in every
+On ``rxa_valid`` (or ``rxb_valid``) = 0 the cycle carries nothing. A frame is carried whole with
+at most 5 such cycles inside it in all. With more, the transmit buffer may run dry and end the
+frame with EOFa (``EV_FRAME_CUT``, source 9 or 10). The transmit ports carry a pair in every
 ``tx_clk`` cycle, with six fill words between frames, or two while ``fill_two`` of the direction is
 set or the transmit buffer is filling.
 
@@ -637,7 +643,10 @@ The core units raise events, and each event leaves as one event packet of two be
      - A frame passes unedited during a table clear
    * - ``04``
      - EV_RULE_ACTION
-     - A rule action is taken
+     - A rule action is taken. This includes an action whose decision reaches the editor after
+       the frame's SOF, which may happen when the word after header word 5 comes more than 4
+       pair times after the SOF. The jam count and the entry's act fields then record the action
+       and an ABTS or credit action is carried out, but the frame passes without rewrite or hold.
    * - ``05``
      - EV_ABTS_DROP
      - An ABTS action is refused and no ABTS is sent (see Rule slots)
@@ -656,6 +665,7 @@ The core units raise events, and each event leaves as one event packet of two be
    * - ``0A``
      - EV_FRAME_CUT
      - A frame is cut by a reset, or by a transmit buffer whose input falls behind inside a frame
+       or that meets an SOF inside a frame
    * - ``10``
      - EV_ECC_CORRECTED
      - An elastic buffer corrects a single-bit error
@@ -674,7 +684,8 @@ The core units raise events, and each event leaves as one event packet of two be
      - Events were lost (see below)
 
 Each source holds one event while it waits for the event queue. An event is lost when its source
-raises another one before the waiting event has entered the queue. Lost events add to the
+raises another one before the waiting event has entered the queue. The waiting event is kept and
+the new one is lost. Lost events add to the
 ``EVENT_LOST`` register and are reported by an ``EV_LOST`` record (source 15), which enters the
 queue like any other event. Its data gives the number of events lost since the previous
 ``EV_LOST`` record in bits 31:0 (saturating at 2\ :sup:`32` - 1) and, in bits 42:32, one bit per
@@ -682,10 +693,12 @@ source that lost an event in that time. Its timestamp is the cycle in which the 
 queue. Events raised while either the core or the fabric domain is in reset are discarded and not
 counted, and a reset of either domain discards the events that wait in the queue.
 
-The parsers and the elastic buffers collect repeats of one code until they can raise the event, and
-bits 47:40 of the data then give the number of occurrences since the source's previous event of
-that code, saturating at 255. The other fields describe the last occurrence. An editor merges
-repeats into one event without a count. The data of each code is as follows.
+A source raises at most one event every 2 core cycles. The parsers and the elastic buffers count
+the repeats of one code in between, and bits 47:40 of the data give the number of occurrences
+since the source's previous event of that code, saturating at 255. The other fields describe the
+last occurrence. An editor merges repeats into one event without a count. A source does not wait
+for the queue, so an event that it raises while its previous event still waits for the queue is
+lost and counted in ``EVENT_LOST``. The data of each code is as follows.
 
 A pair can end two frames, when an SOF in word 0 ends the open frame and word 1 (an SOF or an EOF)
 ends the frame that word 0 began. Each of the two frames raises ``EV_CRC_ERROR``. The parser
@@ -702,8 +715,9 @@ may leave after later ``EV_CRC_ERROR`` events of the direction.
    * - EV_CRC_ERROR
      - 0, 1
      - Bits 47:40 = frames. Bit 11 = CRC mismatch, bit 10 = code error inside the frame, bit 9 = EOF
-       before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. The
-       parser numbers the frames of its direction from 1 after the core reset, modulo 16.
+       before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. Bit
+       11 is judged on the words received also when bit 8, 9 or 10 is set. The parser numbers the
+       frames of its direction from 1 after the core reset, modulo 16.
    * - EV_FRAME_CUT
      - 0, 1
      - Bits 47:40 = frames, bits 3:0 = frame number
@@ -745,7 +759,7 @@ may leave after later ``EV_CRC_ERROR`` events of the direction.
      - 15
      - See above
 
-An elastic buffer collects repeated ECC results of one kind until it can raise the event, so one
+An elastic buffer counts repeated ECC results of one kind between two of its events, so one
 ``EV_ECC_CORRECTED`` or ``EV_ECC_UNCORRECTED`` event can stand for several pairs. The data of
 these two events has the following layout.
 
@@ -837,8 +851,8 @@ the table is answered with status ADDRESS.
      - 0
      - Frames whose lookup was accepted with slot *s* of direction *d* (0 AB, 1 BA) as the
        winning slot, for *s* below ``RULES``, whether or not the action was taken. A frame that
-       passes without lookup is not counted. Wraps at 2\ :sup:`32` and is cleared by the core
-       reset.
+       passes without lookup is not counted. Wraps at 2\ :sup:`32`, is cleared by the core reset
+       and is kept through a fabric reset.
 
 .. list-table:: LINK_CONTROL
    :header-rows: 1
@@ -1147,7 +1161,12 @@ Resets during transfers
    * - Fabric reset while a command waits for its response
      - No response is sent. A table or counter access already passed to the core is still carried
        out there, and ``cfg_tready`` stays 0 after the reset until it has finished. A table clear
-       or error injection already requested is carried out.
+       or error injection already requested is carried out. It counts as requested on the third
+       ``fab_clk`` edge after the edge that accepted its last beat, or later while the response of
+       the command before it still waits to leave and, for a table clear, while another clear
+       runs. If the fabric domain enters reset before that edge, the command is dropped. A
+       command whose last beat was accepted on the edge on which the fabric domain enters reset,
+       or up to 2 ``fab_clk`` cycles before it, is therefore always dropped.
    * - Fabric reset during an event stream packet
      - The packet is cut, and ``evt_tvalid`` is 0 from the first cycle of the reset.
    * - Core reset during a configuration packet

@@ -203,7 +203,11 @@ keeps its lane.
      - The frame is ended with EOFa, the rest of it is dropped up to its EOF or
        the next SOF, and EV_FRAME_CUT is reported
    * - SOF inside a frame
-     - The open frame is ended with EOFa first
+     - The open frame is ended with EOFa first, and EV_FRAME_CUT is reported
+
+A frame that the next SOF ends with no EOF therefore leaves with EOFa and is
+reported by its transmit buffer (EV_FRAME_CUT, source 9 or 10), either at that
+SOF or earlier, when its input falls behind before that SOF arrives.
 
 ``tx_fill_two`` is set by the editor while its hold buffer holds queued traffic
 or while the link's ``fill_two`` configuration bit is set. Sending two fill words
@@ -308,7 +312,9 @@ Bits     Field            Meaning
 =======  ===============  =========================================================
 
 Every lookup carries a use stamp from a 16-bit counter that advances by one per
-lookup (AB before BA in a round), and the written entry takes it. A miss
+lookup (AB before BA in a round), and the written entry takes it. The counter is
+0 after the core reset, so the first lookup's stamp is 0, and TABLE_CLEAR does
+not change it. A miss
 allocates the lowest invalid way, or else the least recently used way: the
 lowest way w such that no other way has a stamp earlier than w's, where a is
 earlier than b when a - b is negative in 16-bit two's complement. If the stamps
@@ -379,7 +385,9 @@ rules below are applied to the found or fresh entry.
      - Entry freed
 
 A miss allocates only when the updated entry stays valid and the frame is not an
-answer. An answer that finds no abort outstanding is never reported, because an
+answer. An entry that a frame frees is written with that frame's update and
+valid = 0, into its way or into the kept victim that held it. A restart writes a
+fresh entry, with reserved bits 0. An answer that finds no abort outstanding is never reported, because an
 eviction or a restore can drop an abort's record. The injected ABTS travels in
 the direction of the frame that triggered it and carries that frame's side, so
 the answer is expected from the other side. The sequence initiative bit
@@ -611,13 +619,18 @@ decision as soon as it heads the 4-entry decision queue. The CRC verdict goes to
 the context engine in the cycle after the response when the frame's EOF has been
 seen, or else in the cycle after the EOF.
 
-The editor's delay line has 16 stages. The word that completes the header is at
-most 4 pairs after the SOF, and leaves the parser at most 6 cycles after it
-(one entry per 1.176 ns, with one more cycle for synchronizer jitter). The
-decision then comes at most 6 + 10 = 16 cycles after the SOF left the parser,
-which is when the SOF reaches the decision stage, and that stage also takes
-``dec_valid`` of the same cycle. A decision that arrives later is discarded, and
-the frame passes as it is.
+The editor's delay line has 16 stages. It covers a header whose completing word
+comes at most 4 pair times (4.7 ns) after the SOF, idle receive cycles included.
+That word leaves the parser at most 6 cycles after the SOF (one entry per
+1.176 ns, with one more cycle for synchronizer jitter), and the decision comes at
+most 6 + 10 = 16 cycles after the SOF left the parser, which is when the SOF
+reaches the decision stage. That stage also takes ``dec_valid`` of the same
+cycle. A header completed later may get its decision late. A decision that
+arrives after its SOF has passed that stage is discarded, and the frame passes as
+it is. An action taken by such a decision is still reported by EV_RULE_ACTION and
+recorded in the jam count and the entry's act fields, and an ABTS or credit
+action is carried out as for any act, but the editor applies no rewrite or hold
+to the frame.
 
 A request that is still waiting 6 cycles after ``hdr_valid`` (behind a restore,
 or when a table clear starts while it waits) is withdrawn before the context
@@ -634,7 +647,8 @@ Credit and R_RDY removal
 before any removal. It saturates at 0 and 255. An R_RDY is removed from a stream
 by the editor of the opposite direction, which carries that receiver's R_RDYs
 back toward the sender. The jam engine asks for one removal at a time, the ABTS
-at the head of its queue first, then credit withholding. The editor counts up to
+at the head of its queue first, then credit withholding. An ABTS behind the head
+asks only once the ABTS ahead of it has left. The editor counts up to
 3 requests, removes the next R_RDY that enters it (lane 0 first, one a cycle),
 and answers one cycle later. The removed word becomes an empty lane.
 
@@ -800,7 +814,7 @@ the ports is given in `interface <interface.rst>`_.
 
 After a core reset the counters clear all 256 entries, one per cycle, in the 256
 cycles after the reset ends. Updates in those cycles are not counted, and an AXI
-access waits for the clear.
+access waits for the clear. A fabric reset keeps the counts.
 
 Only frames that get a lookup are counted. A frame that passes untracked, or
 during a table clear, is not.
@@ -1061,14 +1075,15 @@ shift  1          1        Every tree driven by scan_clk
 =====  =========  =======  ============================
 
 Timing is signed off in both modes at three corners. The supplies are those of
-the kit's Liberty headers.
+the kit's Liberty headers. The kit has one set of RC rules, so every corner uses
+the same extracted RC, with the 5% derate.
 
 ======  ==========  ===========  =================================
 Corner  Supply      Temperature  Checks
 ======  ==========  ===========  =================================
-SS      0.63 V      100 C        Setup and hold, maximum RC, IR drop
+SS      0.63 V      100 C        Setup and hold, IR drop
 TT      0.70 V      25 C         Hold
-FF      0.77 V      0 C          Setup and hold, minimum RC
+FF      0.77 V      0 C          Setup and hold
 ======  ==========  ===========  =================================
 
 Resets
