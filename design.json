@@ -105,17 +105,13 @@
       "+test=workload",
       "+test=short_frames",
       "+test=rules",
-      "+test=injection",
-      "+test=table",
-      "+test=counters",
-      "+test=ecc",
-      "+test=sequences",
-      "+test=events",
+      "+test=injection,table",
+      "+test=counters,ecc",
+      "+test=sequences,events",
       "+test=resets",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
-      "+test=hold_drain",
-      "+test=late_decision"
+      "+test=hold_drain,late_decision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,11 +115,16 @@ module fcj_tb;
       period_ns = 1.0;
     rx_period_nominal = 1.176 * period_ns;
     drive_delay = 0.25 * period_ns;
+    core_cycles = 0;
+    rng = new(64'(seed) * 64'h1000_0001 + 64'd17);
+    new_bench();
+  end
+
+  // link partners, streams, model and clock offsets, fresh for each test of a run
+  function automatic void new_bench();
     rxa_ppm = 0.0;
     rxb_ppm = 0.0;
     tx_ppm = 0.0;
-    core_cycles = 0;
-    rng = new(64'(seed) * 64'h1000_0001 + 64'd17);
     port_a = new("port A", rng.next());
     port_b = new("port B", rng.next());
     port_a.rx_period = rx_period_nominal;
@@ -131,7 +136,7 @@ module fcj_tb;
     model = new(rng.next());
     model.streams[DIR_AB] = stream[DIR_AB];
     model.streams[DIR_BA] = stream[DIR_BA];
-  end
+  endfunction
 
   // core_clk and fab_clk from one process, so that their rising edges fall in one time step
   initial begin
@@ -400,12 +405,13 @@ module fcj_tb;
         $display("%0t ps evt beat %016h last %b", $time, evt_tdata_seen, evt_tlast_seen);
     end
 
-  // watchdog
-  real watchdog_ns = 20000.0;
+  // watchdog, counted from the start of the test
+  real     watchdog_ns = 20000.0;
+  realtime test_start = 0.0;
 
   initial begin
     #(1.0);
-    while ($realtime < watchdog_ns)
+    while ($realtime - test_start < watchdog_ns)
       #(100.0);
     fail($sformatf("watchdog: the run %s passed %.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL");

@@ -180,6 +180,10 @@
       fail($sformatf("receive buffer overruns: port A %0d, port B %0d", port_a.overruns, port_b.overruns));
     note($sformatf("core cycles %0d, port A sent %0d frames and %0d R_RDYs, port B sent %0d frames and %0d R_RDYs",
                    core_cycles, port_a.frames_sent, port_a.rrdy_sent, port_b.frames_sent, port_b.rrdy_sent));
+    if (tests_follow) begin
+      note($sformatf("test %s done, %0d errors so far", current_test, errors));
+      return;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2316,11 +2320,44 @@
     finish_run();
   endtask
 
-  // run selection
-  initial begin
-    #(0.01);
-    note($sformatf("run %s, seed %0d, core period %.3f ns", test_name, seed, period_ns));
-    case (test_name)
+  // Run selection. A run may name several tests, separated by commas, which run one after the other on
+  // fresh bench objects; the DUT is reset by each test's own bring-up.
+  string test_list[$];
+  string current_test;
+  bit    tests_follow = 0;
+
+  function automatic void split_tests(string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // stop the drivers and checkers and start the next test from the bench's defaults
+  task automatic next_test();
+    drive_on = 0;
+    monitor_on = 0;
+    evt_check_on = 0;
+    repeat (20) @(posedge fab_clk);
+    evt_beats.delete();
+    evt_keeps.delete();
+    evt_in_packet = 0;
+    evt_offered = 0;
+    cfg_gap_percent = 0;
+    evt_ready_percent = 100;
+    reset_core_cycles = 4;
+    reset_fab_cycles = 4;
+    reset_phy_cycles = 2;
+    sequence_counts.delete();
+    new_bench();
+    watchdog_ns = 20000.0;
+    test_start = $realtime;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "short_frames": test_short_frames();
       "rules":        test_rules();
@@ -2336,9 +2373,22 @@
       "hold_drain":   test_hold_drain();
       "late_decision": test_late_decision();
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", name));
         $display("BENCH FAIL");
         $finish;
       end
     endcase
+  endtask
+
+  initial begin
+    #(0.01);
+    split_tests(test_name);
+    foreach (test_list[i]) begin
+      if (i > 0)
+        next_test();
+      current_test = test_list[i];
+      tests_follow = i + 1 < test_list.size();
+      note($sformatf("run %s, seed %0d, core period %.3f ns", current_test, seed, period_ns));
+      run_test(current_test);
+    end
   end
