@@ -1170,13 +1170,14 @@ more cycle of internal reset. It must also see the core reset at one fab edge,
 which takes 2 fab cycles of core reset.
 
 ============  ===================  ===============================================
-Reset port    Minimum low time     Buffer usable again (measured, 1 to 3 cycles)
+Reset port    Minimum low time     Buffer sides reset
 ============  ===================  ===============================================
-rst_rxa_n     2 rxa_clk cycles     Within 17 ns of the assertion
-rst_rxb_n     2 rxb_clk cycles     Within 17 ns of the assertion
-rst_tx_n      2 tx_clk cycles      About as the receive case (not measured)
-rst_core_n    4 core_clk cycles    Within 15.2 ns (receive buffers)
-rst_fab_n     4 fab_clk cycles     No buffer is reset
+rst_rxa_n     2 rxa_clk cycles     Write side of receive buffer A
+rst_rxb_n     2 rxb_clk cycles     Write side of receive buffer B
+rst_tx_n      2 tx_clk cycles      Read sides of both transmit buffers
+rst_core_n    4 core_clk cycles    Read sides of both receive buffers and write
+                                   sides of both transmit buffers
+rst_fab_n     4 fab_clk cycles     None
 ============  ===================  ===============================================
 
 Every clock must run throughout, and lengths count from the port's falling edge
