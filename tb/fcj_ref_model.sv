@@ -144,6 +144,11 @@ package fcj_ref_model_pkg;
     int unsigned   events_matched;
     int unsigned   events_extra;
     int unsigned   seen_from[16][256];
+
+    // A parser collects repeats of one code into one event whose bits 47:40 count them, so each frame that
+    // ends badly adds to the occurrences of its parser's EV_CRC_ERROR, one event or many.
+    int unsigned   crc_error_occurrences[2];
+    bit [47:0]     crc_error_data[2][$];
     bit [31:0]     last_timestamp[16];
     bit            timestamp_seen[16];
     bit            timestamp_restart[16];
@@ -206,6 +211,8 @@ package fcj_ref_model_pkg;
       policy[EV_RULE_ACTION] = POLICY_EXACT;
       policy[EV_ECC_CORRECTED] = POLICY_EXACT;
       policy[EV_ECC_UNCORRECTED] = POLICY_EXACT;
+      foreach (crc_error_occurrences[d])
+        crc_error_occurrences[d] = 0;
       foreach (last_timestamp[i]) begin
         last_timestamp[i] = 0;
         timestamp_seen[i] = 0;
@@ -299,7 +306,8 @@ package fcj_ref_model_pkg;
       if (out.either_edit || item.may_lose || item.may_cut)
         table_exact = 0;
 
-      if (!input_frame.crc_ok() && !item.may_lose)
+      // a frame ended by the next SOF with no EOF is reported like a bad CRC
+      if ((!input_frame.crc_ok() || input_frame.no_eof) && !item.may_lose)
         expect_event(EV_CRC_ERROR, SOURCE_PARSER + direction, '0, '0, item.may_cut || input_frame.truncated);
 
       // a frame needs a header and one more word before the EOF to be looked up
@@ -826,6 +834,10 @@ package fcj_ref_model_pkg;
       end
       timestamp_seen[source] = 1;
       last_timestamp[source] = beats[0][31:0];
+      if (code == EV_CRC_ERROR && source < 2) begin
+        crc_error_occurrences[source] += beats[1][47:40];
+        crc_error_data[source].push_back(beats[1][47:0]);
+      end
       if (code == EV_LOST) begin
         if (source != SOURCE_LOST)
           fail($sformatf("EV_LOST from source %0d", source));

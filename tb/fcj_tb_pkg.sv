@@ -135,6 +135,7 @@ package fcj_tb_pkg;
     bit          crc_bad;
     bit          truncated;
     bit          no_eof;        // sent without its EOF, so the frame stays open until the next SOF
+    bit          bare;          // an SOF and its EOF with no word between them
     int          gap_after;     // fill words after the frame, or -1 for the link partner's own choice
     bit [31:0]   ordered_word;  // a payload word of this value is sent as an ordered set (flags 1000)
     int unsigned body_words;
@@ -148,6 +149,7 @@ package fcj_tb_pkg;
       crc_bad = 0;
       truncated = 0;
       no_eof = 0;
+      bare = 0;
       gap_after = -1;
       ordered_word = 32'h0;
       body_words = 0;
@@ -188,6 +190,7 @@ package fcj_tb_pkg;
       other.crc_bad = crc_bad;
       other.truncated = truncated;
       other.no_eof = no_eof;
+      other.bare = bare;
       other.gap_after = gap_after;
       other.ordered_word = ordered_word;
       other.body_words = body_words;
@@ -197,18 +200,22 @@ package fcj_tb_pkg;
     endfunction
 
     function int unsigned size();
+      if (bare)
+        return 2;
       return truncated ? 8 : 9 + payload.size();
     endfunction
 
     function void words(ref bit [31:0] list[$]);
       list.delete();
       list.push_back(sof);
-      foreach (header[i])
-        list.push_back(header[i]);
-      foreach (payload[i])
-        list.push_back(payload[i]);
-      if (!truncated)
-        list.push_back(crc);
+      if (!bare) begin
+        foreach (header[i])
+          list.push_back(header[i]);
+        foreach (payload[i])
+          list.push_back(payload[i]);
+        if (!truncated)
+          list.push_back(crc);
+      end
       if (!no_eof)
         list.push_back(eof);
     endfunction
