@@ -113,7 +113,8 @@
       "+test=events",
       "+test=resets",
       "+test=reset_lengths +seed=3",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=parser_pair_ends"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2208,6 +2208,7 @@
       "resets":       test_resets();
       "reset_lengths": test_reset_lengths();
       "reset_sweep":  test_reset_sweep();
+      "parser_pair_ends": test_parser_pair_ends();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2215,3 +2216,75 @@
       end
     endcase
   end
+
+  // Two frame ends in one pair on link A, with tracking off: a frame with no EOF whose last word is in lane 1,
+  // then a pair with an SOF in lane 0 and an EOF in lane 1. The SOF ends the first frame and the EOF ends the
+  // second before its CRC word, so the parser of direction AB must report both, in two EV_CRC_ERROR events or
+  // in one whose count covers both, and then the next bad frame as frame 3.
+  task automatic test_parser_pair_ends();
+    tb_frame open_frame;
+    tb_frame bare_frame;
+    tb_frame bad_frame;
+    int unsigned reported;
+    bit second_seen;
+    bit [47:0] data;
+    watchdog_ns = 6000.0;
+    bring_up(0);
+
+    // the transmit side ends the open frame with EOFa when the next SOF reaches it, and may report the cut
+    model.expect_event(EV_FRAME_CUT, SOURCE_TX + DIR_AB, '0, '0, 1);
+
+    // an even number of words without the EOF, so that the next frame starts a pair
+    open_frame = exchange_frame(DIR_AB, 0, 1, 16'h0D10, 2);
+    open_frame.no_eof = 1;
+    open_frame.gap_after = 0;
+    bare_frame = new();
+    bare_frame.tag = next_tag++;
+    bare_frame.sof = OS_SOFN3;
+    bare_frame.eof = OS_EOFN;
+    bare_frame.bare = 1;
+    bare_frame.truncated = 1;
+    bare_frame.crc = 32'h0;
+    bad_frame = exchange_frame(DIR_AB, 0, 1, 16'h0D11, 0, 8'h06, 1'b1);
+
+    // start the first frame in lane 0 of a pair
+    port_a.paused = 1;
+    port_a.send(open_frame);
+    port_a.send(bare_frame);
+    port_a.send(bad_frame);
+    @(negedge rxa_clk);
+    port_a.paused = 0;
+    note("parser pair ends: a frame without its EOF, then SOF and EOF in one pair, then a bad CRC");
+
+    // check the stimulus on the port: the first SOF in lane 0, the pair of SOF and EOF five pairs later
+    @(posedge rxa_clk);
+    #(drive_delay + 0.05);
+    if (rxa_data[31:0] != open_frame.sof || rxa_ctrl[3:0] != CTRL_OS)
+      fail($sformatf("parser pair ends: stimulus starts with %016h, not an SOF in lane 0", rxa_data));
+    repeat (5) @(posedge rxa_clk);
+    #(drive_delay + 0.05);
+    if (rxa_data != {bare_frame.eof, bare_frame.sof} || rxa_ctrl != {CTRL_OS, CTRL_OS})
+      fail($sformatf("parser pair ends: stimulus pair %016h flags %02h, expected SOF in lane 0 and EOF in lane 1",
+                     rxa_data, rxa_ctrl));
+    drain(1500.0);
+    wait_responses();
+    repeat (200) @(posedge core_clk);
+
+    // count the reported frames and look for the second one
+    reported = model.crc_error_occurrences[DIR_AB];
+    second_seen = 0;
+    foreach (model.crc_error_data[DIR_AB][i]) begin
+      data = model.crc_error_data[DIR_AB][i];
+      note($sformatf("parser pair ends: EV_CRC_ERROR of direction AB, data %012h", data));
+      if (data[9] && data[3:0] == 4'd2)
+        second_seen = 1;
+    end
+    if (reported != 3)
+      fail($sformatf("parser pair ends: EV_CRC_ERROR of direction AB counts %0d frames, expected 3", reported));
+    if (!second_seen)
+      fail("parser pair ends: no EV_CRC_ERROR describes frame 2 (EOF before the CRC word, bit 9)");
+    if (model.crc_error_data[DIR_AB].size() > 0 && model.crc_error_data[DIR_AB][0][3:0] != 4'd1)
+      fail($sformatf("parser pair ends: the first EV_CRC_ERROR names frame %0d, expected 1",
+                     model.crc_error_data[DIR_AB][0][3:0]));
+    finish_run();
+  endtask
