@@ -114,7 +114,8 @@
       "+test=resets",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
-      "+test=parser_pair_ends"
+      "+test=parser_pair_ends",
+      "+test=reads_across_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2209,6 +2209,7 @@
       "reset_lengths": test_reset_lengths();
       "reset_sweep":  test_reset_sweep();
       "parser_pair_ends": test_parser_pair_ends();
+      "reads_across_reset": test_reads_across_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2286,5 +2287,80 @@
     if (model.crc_error_data[DIR_AB].size() > 0 && model.crc_error_data[DIR_AB][0][3:0] != 4'd1)
       fail($sformatf("parser pair ends: the first EV_CRC_ERROR names frame %0d, expected 1",
                      model.crc_error_data[DIR_AB][0][3:0]));
+    finish_run();
+  endtask
+
+  // Table and counter commands cut by a core reset of 6 ns that falls a few ns after the packet's last beat.
+  // Each must be answered with CORE_RESET, or with OK and the data from before the reset, never with OK and
+  // data that the reset cleared. The table read is the second access since the previous core reset, so its
+  // request toggle has returned to 0.
+  task automatic test_reads_across_reset();
+    tb_response response;
+    bit [63:0] beats[$];
+    bit [63:0] none[$];
+    bit [127:0] entry;
+    bit [10:0] place;
+    int node;
+    bit [7:0] index;
+    watchdog_ns = 30000.0;
+    bring_up();
+
+    // table write, then a read with the reset 0 to 16 ns after its last beat
+    for (int step = 0; step <= 16; step++) begin
+      place = 11'(rng.next());
+      entry = {rng.next(), rng.next(), rng.next(), rng.next()};
+      beats.delete();
+      beats.push_back(entry[63:0]);
+      beats.push_back(entry[127:64]);
+      cfg_command(OP_TABLE_WRITE, 16'(place), 32'h0, beats, STATUS_OK, response);
+      wait_responses();
+      cfg_command(OP_TABLE_READ, 16'(place), 32'h0, none, STATUS_OK, response);
+      response.data = beats;
+      response.status_may_reset = 1;
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: table read, reset %0d ns after the last beat, status %02h", step,
+                     response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
+
+    // counter reads of two counted frames, the second read with the reset 0 to 10 ns after its last beat
+    for (int step = 0; step <= 10; step++) begin
+      node = 16'h30 + step;
+      index = 8'(node_id(0, node));
+      for (int i = 0; i < 2; i++)
+        port_a.send(exchange_frame(DIR_AB, 0, node, 16'(16'h0E00 + 4 * step + i), 0));
+      drain(1000.0);
+      counter_read(index, 0);
+      wait_responses();
+      cfg_command(step % 2 == 0 ? OP_COUNTER_READ : OP_COUNTER_READ_CLEAR, 16'(index), 32'h0, none, STATUS_OK,
+                  response);
+      response.check = DATA_COUNTER;
+      response.counter_index = index;
+      response.counter_clear = step % 2;
+      response.low = model.counted_before(index, $realtime);
+      response.status_may_reset = 1;
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: counter %02h read, reset %0d ns after the last beat, status %02h", index,
+                     step, response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
+
+    // a table clear cannot finish within the reset, so it must be answered with CORE_RESET
+    for (int step = 0; step <= 8; step++) begin
+      cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_CORE_RESET, response);
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: table clear, reset %0d ns after the last beat, status %02h", step,
+                     response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
     finish_run();
   endtask
