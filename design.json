@@ -115,7 +115,8 @@
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
       "+test=parser_pair_ends",
-      "+test=reads_across_reset"
+      "+test=reads_across_reset",
+      "+test=buffer_power_up +verilator+rand+reset+2 +verilator+seed+2262"
     ]
   },
   "spec": "doc/specification.rst",

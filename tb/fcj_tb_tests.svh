@@ -2210,6 +2210,7 @@
       "reset_sweep":  test_reset_sweep();
       "parser_pair_ends": test_parser_pair_ends();
       "reads_across_reset": test_reads_across_reset();
+      "buffer_power_up": test_buffer_power_up();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2362,5 +2363,47 @@
                      response.received_status));
       repeat (clear_cycles + 20) @(posedge core_clk);
     end
+    finish_run();
+  endtask
+
+  // The core reset alone from a random power-up state of every flop, as +verilator+rand+reset+2 and a seed
+  // give it. rst_core_n and rst_fab_n are held low for 40 ns from power-up while rst_rxa_n, rst_rxb_n and
+  // rst_tx_n stay high, so each buffer is reset from its core side alone and must become usable on both sides.
+  task automatic test_buffer_power_up();
+    logic [63:0] power_up_word;
+    watchdog_ns = 6000.0;
+    rst_rxa_n = 1'b1;
+    rst_rxb_n = 1'b1;
+    rst_tx_n = 1'b1;
+    // The transmit and event data ports come from flops, so before any clock edge they show the power-up state.
+    power_up_word = txa_data | txb_data | evt_tdata;
+    if (power_up_word === 64'h0 || $isunknown(power_up_word))
+      fail("buffer power-up: the output flops started at zero; run with +verilator+rand+reset+2 and a seed");
+    note($sformatf("buffer power-up: start word %016h, core and fabric reset alone for 40 ns", power_up_word));
+
+    // release the core and fabric resets together
+    #(40.0);
+    @(posedge fab_clk);
+    #(0.1);
+    rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+
+    // bring the ports up without any other reset
+    wait_ready();
+    drive_on = 1;
+    monitor_on = 1;
+    evt_check_on = 1;
+    stream[DIR_AB].latency_bound_ns = latency_bound() * period_ns;
+    stream[DIR_BA].latency_bound_ns = latency_bound() * period_ns;
+    reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+    configure_links(8'd32, 1'b1, 1'b0);
+
+    // frames in both directions must pass every buffer
+    steady_traffic(10);
+    drain(2000.0);
+    for (int d = 0; d < 2; d++)
+      if (stream[d].pending_frames() > 0)
+        fail($sformatf("buffer power-up: %s still owes %0d of 10 frames after the core reset", stream[d].name,
+                       stream[d].pending_frames()));
     finish_run();
   endtask
