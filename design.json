@@ -111,7 +111,9 @@
       "+test=resets",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
-      "+test=hold_drain,late_decision"
+      "+test=hold_drain,late_decision",
+      "+test=parser_pair_ends,reads_across_reset",
+      "+test=buffer_power_up +verilator+rand+reset+2 +verilator+seed+2262"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2372,6 +2372,9 @@
       "reset_sweep":  test_reset_sweep();
       "hold_drain":   test_hold_drain();
       "late_decision": test_late_decision();
+      "parser_pair_ends": test_parser_pair_ends();
+      "reads_across_reset": test_reads_across_reset();
+      "buffer_power_up": test_buffer_power_up();
       default: begin
         fail($sformatf("unknown test %s", name));
         $display("BENCH FAIL");
@@ -2392,3 +2395,192 @@
       run_test(current_test);
     end
   end
+
+  // Two frame ends in one pair on link A, with tracking off: a frame with no EOF whose last word is in lane 1,
+  // then a pair with an SOF in lane 0 and an EOF in lane 1. The SOF ends the first frame and the EOF ends the
+  // second before its CRC word, so the parser of direction AB must report both, in two EV_CRC_ERROR events or
+  // in one whose count covers both, and then the next bad frame as frame 3.
+  task automatic test_parser_pair_ends();
+    tb_frame open_frame;
+    tb_frame bare_frame;
+    tb_frame bad_frame;
+    int unsigned reported;
+    bit second_seen;
+    bit [47:0] data;
+    watchdog_ns = 6000.0;
+    bring_up(0);
+
+    // the transmit side ends the open frame with EOFa when the next SOF reaches it, and may report the cut
+    model.expect_event(EV_FRAME_CUT, SOURCE_TX + DIR_AB, '0, '0, 1);
+
+    // an even number of words without the EOF, so that the next frame starts a pair
+    open_frame = exchange_frame(DIR_AB, 0, 1, 16'h0D10, 2);
+    open_frame.no_eof = 1;
+    open_frame.gap_after = 0;
+    bare_frame = new();
+    bare_frame.tag = next_tag++;
+    bare_frame.sof = OS_SOFN3;
+    bare_frame.eof = OS_EOFN;
+    bare_frame.bare = 1;
+    bare_frame.truncated = 1;
+    bare_frame.crc = 32'h0;
+    bad_frame = exchange_frame(DIR_AB, 0, 1, 16'h0D11, 0, 8'h06, 1'b1);
+
+    // start the first frame in lane 0 of a pair
+    port_a.paused = 1;
+    port_a.send(open_frame);
+    port_a.send(bare_frame);
+    port_a.send(bad_frame);
+    @(negedge rxa_clk);
+    port_a.paused = 0;
+    note("parser pair ends: a frame without its EOF, then SOF and EOF in one pair, then a bad CRC");
+
+    // check the stimulus on the port: the first SOF in lane 0, the pair of SOF and EOF five pairs later
+    @(posedge rxa_clk);
+    #(drive_delay + 0.05);
+    if (rxa_data[31:0] != open_frame.sof || rxa_ctrl[3:0] != CTRL_OS)
+      fail($sformatf("parser pair ends: stimulus starts with %016h, not an SOF in lane 0", rxa_data));
+    repeat (5) @(posedge rxa_clk);
+    #(drive_delay + 0.05);
+    if (rxa_data != {bare_frame.eof, bare_frame.sof} || rxa_ctrl != {CTRL_OS, CTRL_OS})
+      fail($sformatf("parser pair ends: stimulus pair %016h flags %02h, expected SOF in lane 0 and EOF in lane 1",
+                     rxa_data, rxa_ctrl));
+    drain(1500.0);
+    wait_responses();
+    repeat (200) @(posedge core_clk);
+
+    // count the reported frames and look for the second one
+    reported = model.crc_error_occurrences[DIR_AB];
+    second_seen = 0;
+    foreach (model.crc_error_data[DIR_AB][i]) begin
+      data = model.crc_error_data[DIR_AB][i];
+      note($sformatf("parser pair ends: EV_CRC_ERROR of direction AB, data %012h", data));
+      if (data[9] && data[3:0] == 4'd2)
+        second_seen = 1;
+    end
+    if (reported != 3)
+      fail($sformatf("parser pair ends: EV_CRC_ERROR of direction AB counts %0d frames, expected 3", reported));
+    if (!second_seen)
+      fail("parser pair ends: no EV_CRC_ERROR describes frame 2 (EOF before the CRC word, bit 9)");
+    if (model.crc_error_data[DIR_AB].size() > 0 && model.crc_error_data[DIR_AB][0][3:0] != 4'd1)
+      fail($sformatf("parser pair ends: the first EV_CRC_ERROR names frame %0d, expected 1",
+                     model.crc_error_data[DIR_AB][0][3:0]));
+    finish_run();
+  endtask
+
+  // Table and counter commands cut by a core reset of 6 ns that falls a few ns after the packet's last beat.
+  // Each must be answered with CORE_RESET, or with OK and the data from before the reset, never with OK and
+  // data that the reset cleared. The table read is the second access since the previous core reset, so its
+  // request toggle has returned to 0.
+  task automatic test_reads_across_reset();
+    tb_response response;
+    bit [63:0] beats[$];
+    bit [63:0] none[$];
+    bit [127:0] entry;
+    bit [10:0] place;
+    int node;
+    bit [7:0] index;
+    watchdog_ns = 30000.0;
+    bring_up();
+
+    // table write, then a read with the reset 0 to 16 ns after its last beat
+    for (int step = 0; step <= 16; step++) begin
+      place = 11'(rng.next());
+      entry = {rng.next(), rng.next(), rng.next(), rng.next()};
+      beats.delete();
+      beats.push_back(entry[63:0]);
+      beats.push_back(entry[127:64]);
+      cfg_command(OP_TABLE_WRITE, 16'(place), 32'h0, beats, STATUS_OK, response);
+      wait_responses();
+      cfg_command(OP_TABLE_READ, 16'(place), 32'h0, none, STATUS_OK, response);
+      response.data = beats;
+      response.status_may_reset = 1;
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: table read, reset %0d ns after the last beat, status %02h", step,
+                     response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
+
+    // counter reads of two counted frames, the second read with the reset 0 to 10 ns after its last beat
+    for (int step = 0; step <= 10; step++) begin
+      node = 16'h30 + step;
+      index = 8'(node_id(0, node));
+      for (int i = 0; i < 2; i++)
+        port_a.send(exchange_frame(DIR_AB, 0, node, 16'(16'h0E00 + 4 * step + i), 0));
+      drain(1000.0);
+      counter_read(index, 0);
+      wait_responses();
+      cfg_command(step % 2 == 0 ? OP_COUNTER_READ : OP_COUNTER_READ_CLEAR, 16'(index), 32'h0, none, STATUS_OK,
+                  response);
+      response.check = DATA_COUNTER;
+      response.counter_index = index;
+      response.counter_clear = step % 2;
+      response.low = model.counted_before(index, $realtime);
+      response.status_may_reset = 1;
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: counter %02h read, reset %0d ns after the last beat, status %02h", index,
+                     step, response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
+
+    // a table clear cannot finish within the reset, so it must be answered with CORE_RESET
+    for (int step = 0; step <= 8; step++) begin
+      cfg_command(OP_TABLE_CLEAR, 16'h0, 32'h0, none, STATUS_CORE_RESET, response);
+      #(1.0 * step);
+      mark_reset("core", $realtime, $realtime + 6.0);
+      pulse_reset("core", 6.0);
+      wait_responses();
+      note($sformatf("reads across reset: table clear, reset %0d ns after the last beat, status %02h", step,
+                     response.received_status));
+      repeat (clear_cycles + 20) @(posedge core_clk);
+    end
+    finish_run();
+  endtask
+
+  // The core reset alone from a random power-up state of every flop, as +verilator+rand+reset+2 and a seed
+  // give it. rst_core_n and rst_fab_n are held low for 40 ns from power-up while rst_rxa_n, rst_rxb_n and
+  // rst_tx_n stay high, so each buffer is reset from its core side alone and must become usable on both sides.
+  task automatic test_buffer_power_up();
+    logic [63:0] power_up_word;
+    watchdog_ns = 6000.0;
+    rst_rxa_n = 1'b1;
+    rst_rxb_n = 1'b1;
+    rst_tx_n = 1'b1;
+    // The transmit and event data ports come from flops, so before any clock edge they show the power-up state.
+    power_up_word = txa_data | txb_data | evt_tdata;
+    if (power_up_word === 64'h0 || $isunknown(power_up_word))
+      fail("buffer power-up: the output flops started at zero; run with +verilator+rand+reset+2 and a seed");
+    note($sformatf("buffer power-up: start word %016h, core and fabric reset alone for 40 ns", power_up_word));
+
+    // release the core and fabric resets together
+    #(40.0);
+    @(posedge fab_clk);
+    #(0.1);
+    rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+
+    // bring the ports up without any other reset
+    wait_ready();
+    drive_on = 1;
+    monitor_on = 1;
+    evt_check_on = 1;
+    stream[DIR_AB].latency_bound_ns = latency_bound() * period_ns;
+    stream[DIR_BA].latency_bound_ns = latency_bound() * period_ns;
+    reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+    configure_links(8'd32, 1'b1, 1'b0);
+
+    // frames in both directions must pass every buffer
+    steady_traffic(10);
+    drain(2000.0);
+    for (int d = 0; d < 2; d++)
+      if (stream[d].pending_frames() > 0)
+        fail($sformatf("buffer power-up: %s still owes %0d of 10 frames after the core reset", stream[d].name,
+                       stream[d].pending_frames()));
+    finish_run();
+  endtask
