@@ -97,6 +97,9 @@ module fcj_elastic_reset (
   end
 
   assign active       = (state == RUN) && peer_run;
-  assign zero_pointer = (state == ZERO);
+  // A side in RUN whose copy of the other flag is low is not active, so its pointer is zero in normal
+  // operation. Power-up can leave it there with any pointer, and the other side's ZERO would then wait
+  // for a zero pointer forever, so the pointer is zeroed there too.
+  assign zero_pointer = (state == ZERO) || (state == RUN && !peer_run);
 
 endmodule
