@@ -14,43 +14,50 @@ layers are hidden.*
 
 ## Status
 
-Release 1.0 is not cut, and the design is not signed off. The last clean run is R12
-([runs/r12_release.rst](runs/r12_release.rst)): one `make signoff` in a clean checkout of commit 739b782 with no
-stage restarted. It meets setup at SS (+13.1 ps) and hold (+13.1 ps), and its sign-off fails on data-pin slew
-alone:
+Release 1.0 is not cut, and the design is not signed off. The RTL now carries five mends, each with a bench
+test that fails on the RTL before it and passes after it:
 
-`signoff` on R12 (commit 739b782): **SIGNOFF FAIL**, 26 passed; failed: electrical (9 pins over 320 ps at SS,
-worst 466.8 ps behind place14315, BUFx5); not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record. `--release` was not run on R12.
+| Unit | Mend | Commit | Bench test |
+|---|---|---|---|
+| Editor, hold buffer | a row write goes ahead of a read while its 4-pair queue holds 3 pairs or more, so the queue no longer overflows while the buffer drains | a93d363 | hold_drain |
+| Editor, decisions | a decision that arrives after its frame's SOF has passed is dropped, so it no longer blocks the decisions of the frames behind it | 36395f0 | late_decision |
+| Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
+| Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
+| Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up |
 
-Run E8 ([runs/e8_refooted_nets.rst](runs/e8_refooted_nets.rst)) found the cause: the timing ECO's setup repair
-upsized a load on each of the two nets, the cells moved, the incremental global route guided the nets anew
-from an M6 trunk to M2-M4, and the ECO kept timing them on their first-route extraction (188 and 234 ps). Commit
-34153de (with d7f44f7) times such nets by their placement estimate. Run R13c
-([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)), `make signoff` of d7f44f7 in a clean clone whose
-build folder held R12's results up to the first route (so not a clean run), cured R12's nine pins and met
-timing (setup +16.1 ps at SS, hold +12.0 ps), and failed on two others:
+The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
+fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-`signoff` on R13c (commit d7f44f7, R12's first route): **SIGNOFF FAIL**, 26 passed; failed: electrical (2 pins
-at 359.2 and 358.6 ps at SS behind place16849, BUFx3, whose loads the setup repair upsized while the net kept
-its guides and whose placement estimate was shorter than its routed wire).
+No layout of the mended RTL has finished yet. Run R14 ([runs/r14_mended_rtl.rst](runs/r14_mended_rtl.rst)),
+one `make signoff` of the mended RTL in a clean clone, had passed placement (core_clk -2.1 ps, fab_clk -1.8 ps,
+no overflow) and the global route with setup repair (met, +0.4 ps at SS) when this status was written, and
+was stopped with the session before its final route. Every layout and sign-off figure below comes from the
+RTL before the mends (runs R11 to R13c); they show where the flow stands, and none of them is a result of the
+present RTL.
 
-Commit e943c0a repairs slew twice in the ECO, on the extraction and then on the estimates; on R12's first
-route its ECO buffers all three nets (97 to 252 ps at SS in its closing view). It has not been through a final
-route and sign-off: a scratch final route of that ECO on R12's first route had finished its first pass (49,084
-violations) and not the route when this status was written. The next step is one clean `make signoff` of the
-head commit, about six hours on this machine, with `signoff run --release` from a second clone of the same
-commit on its build beside the sign-off part. runs/signoff.csv holds R13c's figures, the record for the next run. E8 also
-tried a third time to route only the nets that the ECO changed, with the other wires kept: the router counted
-4.6 million violations in its first pass and crashed, so the final route still lays every wire anew.
+The last clean run is R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782: setup +13.1 ps at
+SS, hold +13.1 ps, and **SIGNOFF FAIL** on data-pin slew alone (9 pins over 320 ps at SS, worst 466.8 ps
+behind place14315, BUFx5). Run E8 ([runs/e8_refooted_nets.rst](runs/e8_refooted_nets.rst)) traced it to nets
+whose loads the ECO's setup repair upsized and moved, re-guided from an M6 trunk to M2-M4 while the ECO kept
+timing them on the first route's extraction. Run R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
+commit d7f44f7 on R12's first route (not a clean run), cured those nine pins, met timing (setup +16.1 ps at SS,
+hold +12.0 ps) and gave **SIGNOFF FAIL** on two other pins (359.2 and 358.6 ps at SS behind place16849, BUFx3).
+Commit e943c0a repairs slew twice in the ECO, on the extraction and then on the placement estimates; on R12's
+first route its ECO buffered all three nets (97 to 252 ps at SS in its closing view). It has not been through
+a final route and sign-off. runs/signoff.csv holds R13c's figures. E8 also tried a third time to route only
+the nets that the ECO changed: the router counted 4.6 million violations in its first pass and crashed, so the
+final route still lays every wire anew.
+
+The next step is one clean `make signoff` of the head commit (about six hours on this machine) with
+`signoff run --release` from a second clone of the same commit on its build beside the sign-off part.
 
 Still open: data-pin slew (above), and the core and fab clock trees' skew and insertion delay (own check, row
 check_clock_tree of signoff/pending; R13c: 127.0 ps and 444.3 ps at SS). The tables below give R11's figures,
 the last run whose hand-off and picture were made.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
-the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it) and
-037eb1d (SPEC-8). The outline is fixed at 309.744 x 221.400 um (1.4:1) in flow/settings.tcl, the size that run
+the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it),
+037eb1d (SPEC-8) and the five mends in the table above. The outline is fixed at 309.744 x 221.400 um (1.4:1) in flow/settings.tcl, the size that run
 R2's measured growth of 1.19 gave; the specification's floorplan section derives it.
 
 ### What `signoff` has judged
