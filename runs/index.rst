@@ -434,3 +434,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R14 <r14_mended_rtl.rst>`_
+     - commit 8e976f4 (the five mends before 73657f5), clean clone, empty build
+     - timing ECO (func); stopped in the shift ECO or the final route
+     - 112,923 placed
+     - -2.1 / -1.8 placed; -69.6 first route; -28.8 at the ECO's close (estimate)
+     - --
+     - met at the ECO's close
+     - 0
+     - 0 (first route)
+     - --

@@ -29,11 +29,12 @@ The shift-mode Liberty models are now written with scan_en free (d0ae341), and s
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
 No layout of the mended RTL has finished yet. Run R14 ([runs/r14_mended_rtl.rst](runs/r14_mended_rtl.rst)),
-one `make signoff` of the mended RTL in a clean clone, had passed placement (core_clk -2.1 ps, fab_clk -1.8 ps,
-no overflow) and the global route with setup repair (met, +0.4 ps at SS) when this status was written, and
-was stopped with the session before its final route. Every layout and sign-off figure below comes from the
-RTL before the mends (runs R11 to R13c); they show where the flow stands, and none of them is a result of the
-present RTL.
+one `make signoff` of commit 8e976f4 (the mends before 73657f5) in a clean clone, met placed timing
+(core_clk -2.1 ps, fab_clk -1.8 ps, no overflow) and the global route's setup (+0.4 ps at SS), routed with
+0 violations, and closed its func ECO with hold met and setup -28.8 ps at SS on 2 endpoints on the placement
+estimate of the nets it changed. It was stopped with the session during the final route. Every layout and
+sign-off figure below comes from the RTL before the mends (runs R11 to R13c); they show where the flow stands,
+and none of them is a result of the present RTL.
 
 The last clean run is R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782: setup +13.1 ps at
 SS, hold +13.1 ps, and **SIGNOFF FAIL** on data-pin slew alone (9 pins over 320 ps at SS, worst 466.8 ps
