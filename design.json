@@ -113,7 +113,7 @@
       "+test=reset_sweep",
       "+test=hold_drain,late_decision",
       "+test=parser_pair_ends,reads_across_reset",
-      "+test=buffer_power_up +verilator+rand+reset+2 +verilator+seed+2262"
+      "+test=buffer_power_up +verilator+rand+reset+2 +verilator+seed+304"
     ]
   },
   "spec": "doc/specification.rst",
