@@ -118,7 +118,23 @@ ECO); and two runs of commit d9714a3 at eight threads on two machines parted at 
 52 split scan nets) and the first route (setup -111.3 against -123.5 ps), so a run's figures repeat only on
 one machine, if at all (not traced).
 
-The two mutants that the bench does not catch are argued equivalent: `u_counters.push` with `!clearing` stuck
+Limits of the new bench tests, listed as weaknesses: buffer_power_up reaches its dead start state through
+Verilator's seeded power-up values (seed 304, chosen from a scan of seeds 1 to 600 on this RTL and bench, in
+which 9 seeds left a buffer dead before the mends), so a change to the RTL or the bench can move that state
+and the test would still pass without reaching it; it resets the core side alone, not the transmit side
+alone. From some power-up states (seed 2262 in the coverage build) the assertion on `event_lost` in
+fcj_jam.sv fires in the two core cycles before the core reset reaches the jam engine. late_decision checks
+that rewrites are kept; a lost hold on a lone frame is not told apart by the reference model. parser_pair_ends
+sends an SOF and an EOF in one pair, not an SOF in both lanes. check_models has run on a placed database
+only (run M1), not yet on a routed hand-off.
+
+Mutants: in `make ci` at commit ba9be3b, the bench caught 29 of 30 in the draw over all modules and 17 of 20 in
+the control draw (both bars met). Two of the four survivors are in the mends and have no test that catches them
+yet, a miss to be answered by a better test: survivor 91, `fcj_elastic_reset.sv:72`, the condition that loads
+ZERO when a side is reset, stuck at 0 (the bench's reset tests never reset a side whose copy of the other
+flag is low); and survivor 105, `fcj_config.sv:431`, the CORE_RESET test in the counter-read wait state stuck
+at 1 (the confirming state one fab cycle later answers CORE_RESET in the cases that the bench makes). The other
+two are argued equivalent: `u_counters.push` with `!clearing` stuck
 at 1 only differs when a counter update arrives during the counters' clear after a core reset, and the context
 engine accepts no lookup until its own clear, which ends on the same edge; `u_context.event_count[2]` is set
 only with four events queued, and the accepted lookups of both directions raise at most three in any window.
