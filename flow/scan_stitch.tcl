@@ -287,8 +287,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
   }
+  # Where both lengths end next to a first stage, bring the nearest other flop of the domain to the cut. A
+  # domain never begins or ends on a first stage, so the flop moved stays inside its domain.
   if {$cut eq ""} {
-    error "chain $chain can only end next to a synchronizer first stage"
+    set cut [lindex $lengths 0]
+    set last_index [expr {$start + $cut - 1}]
+    if {[dict exists $first_stage [lindex $chain_sequence $last_index]]} {
+      set from $last_index
+      while {$from > $start && [dict exists $first_stage [lindex $chain_sequence $from]]} {
+        incr from -1
+      }
+      set moved [lindex $chain_sequence $from]
+      set chain_sequence [linsert [lreplace $chain_sequence $from $from] $last_index $moved]
+    }
+    set next_index [expr {$last_index + 1}]
+    if {$next_index < $total && [dict exists $first_stage [lindex $chain_sequence $next_index]]} {
+      set from $next_index
+      while {$from < $total - 1 && [dict exists $first_stage [lindex $chain_sequence $from]]} {
+        incr from
+      }
+      set moved [lindex $chain_sequence $from]
+      set chain_sequence [linsert [lreplace $chain_sequence $from $from] $next_index $moved]
+    }
+    set last [lindex $chain_sequence $last_index]
+    set next [lindex $chain_sequence $next_index]
+    if {[dict exists $first_stage $last] || ($next ne "" && [dict exists $first_stage $next])} {
+      error "chain $chain can only end next to a synchronizer first stage"
+    }
+    puts "Chain $chain: flops moved to keep its end off synchronizer first stages"
   }
   lappend chains [lrange $chain_sequence $start [expr {$start + $cut - 1}]]
   incr start $cut
