@@ -108,7 +108,7 @@
       "+test=injection,table",
       "+test=counters,ecc",
       "+test=sequences,events",
-      "+test=resets",
+      "+test=resets,buffer_reset_bound",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
       "+test=hold_drain,late_decision",

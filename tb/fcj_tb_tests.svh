@@ -2375,6 +2375,7 @@
       "parser_pair_ends": test_parser_pair_ends();
       "reads_across_reset": test_reads_across_reset();
       "buffer_power_up": test_buffer_power_up();
+      "buffer_reset_bound": test_buffer_reset_bound();
       default: begin
         fail($sformatf("unknown test %s", name));
         $display("BENCH FAIL");
@@ -2582,5 +2583,82 @@
       if (stream[d].pending_frames() > 0)
         fail($sformatf("buffer power-up: %s still owes %0d of 10 frames after the core reset", stream[d].name,
                        stream[d].pending_frames()));
+    finish_run();
+  endtask
+
+  // Write-side resets of both receive buffers, held 24 to 40 ns so that the read side has seen the run flag fall
+  // and finished its part of the handshake while the write side is still in reset. A frame whose SOF is sampled
+  // on the 5th rising edge of the write clock after the reset port rises must then be kept whole and leave within
+  // the port-to-port bound. The write pointer is left away from zero before each reset.
+  task automatic test_buffer_reset_bound();
+    tb_link_partner port;
+    tb_frame        frame;
+    realtime        start_ns;
+    realtime        end_ns;
+    realtime        fifth_edge_ns;
+    real            length_ns;
+    int             direction;
+    watchdog_ns = 8000.0;
+    allow_reset_events();
+    bring_up();
+    for (int round = 0; round < 8; round++) begin
+      direction = round % 2 == 0 ? DIR_AB : DIR_BA;
+      port = direction == DIR_AB ? port_a : port_b;
+
+      // move the write pointer
+      for (int i = 0; i < 3; i++)
+        port.send(exchange_frame(direction, direction, 5, 16'(16'h0F00 + 4 * round + i), 0));
+      drain(1000.0);
+
+      // hold the write side in reset and release it inside a write clock cycle
+      port.paused = 1;
+      length_ns = 24.0 + rng.below(16000) * 0.001;
+      start_ns = $realtime;
+      if (direction == DIR_AB)
+        rst_rxa_n = 1'b0;
+      else
+        rst_rxb_n = 1'b0;
+      #(length_ns);
+      if (direction == DIR_AB)
+        @(posedge rxa_clk);
+      else
+        @(posedge rxb_clk);
+      #(0.05 + rng.below(1000) * 0.001);
+      end_ns = $realtime;
+      if (direction == DIR_AB)
+        rst_rxa_n = 1'b1;
+      else
+        rst_rxb_n = 1'b1;
+      stream[direction].mark_window(start_ns - latency_bound() - 20.0, end_ns);
+      model.forget_events();
+
+      // Start the frame on the 4th edge after the release, so that its SOF is sampled on the 5th.
+      frame = exchange_frame(direction, direction, 5, 16'(16'h0F03 + 4 * round), 0);
+      port.send(frame);
+      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+        if (direction == DIR_AB)
+          @(posedge rxa_clk);
+        else
+          @(posedge rxb_clk);
+        if (edge_count == 3) begin
+          #(0.1);
+          port.gap_count = port.gap_target;
+          port.paused = 0;
+        end
+      end
+      fifth_edge_ns = $realtime;
+      note($sformatf("buffer reset bound: %s reset for %.3f ns, SOF of tag %0d sampled %.3f ns after the release",
+                     direction == DIR_AB ? "rst_rxa_n" : "rst_rxb_n", end_ns - start_ns, frame.tag,
+                     frame.in_time - end_ns));
+
+      // check the stimulus, then the frame
+      if (frame.in_time < fifth_edge_ns - 0.01 || frame.in_time > fifth_edge_ns + 0.01)
+        fail($sformatf("buffer reset bound: SOF sampled at %.3f ns, not on the 5th edge at %.3f ns", frame.in_time,
+                       fifth_edge_ns));
+      drain(1000.0);
+      if (stream[direction].pending_frames() > 0)
+        fail($sformatf("buffer reset bound: %s still owes %0d frames after the write-side reset (tag %0d on the 5th edge)",
+                       stream[direction].name, stream[direction].pending_frames(), frame.tag));
+    end
     finish_run();
   endtask
