@@ -103,7 +103,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=short_frames",
+      "+test=transmit_power_up,short_frames +verilator+rand+reset+2 +verilator+seed+304",
       "+test=rules",
       "+test=injection,table",
       "+test=counters,ecc",

@@ -2376,6 +2376,7 @@
       "reads_across_reset": test_reads_across_reset();
       "buffer_power_up": test_buffer_power_up();
       "buffer_reset_bound": test_buffer_reset_bound();
+      "transmit_power_up": test_transmit_power_up();
       default: begin
         fail($sformatf("unknown test %s", name));
         $display("BENCH FAIL");
@@ -2660,5 +2661,53 @@
         fail($sformatf("buffer reset bound: %s still owes %0d frames after the write-side reset (tag %0d on the 5th edge)",
                        stream[direction].name, stream[direction].pending_frames(), frame.tag));
     end
+    finish_run();
+  endtask
+
+  // The transmit reset alone from a random power-up state, as +verilator+rand+reset+2 and a seed give it. The core
+  // and fabric resets are held only for the fabric's minimum, so that the transmit buffers' handshake is still near
+  // its power-up state when rst_tx_n falls just after their release. rst_tx_n is then held for its minimum, and
+  // rst_rxa_n and rst_rxb_n stay high. Both directions must pass frames afterwards within the port-to-port bound.
+  task automatic test_transmit_power_up();
+    logic [63:0] power_up_word;
+    realtime     start_ns;
+    watchdog_ns = 6000.0;
+    rst_rxa_n = 1'b1;
+    rst_rxb_n = 1'b1;
+    rst_tx_n = 1'b1;
+    // The transmit and event data ports come from flops, so before any clock edge they show the power-up state.
+    power_up_word = txa_data | txb_data | evt_tdata;
+    if (power_up_word === 64'h0 || $isunknown(power_up_word))
+      fail("transmit power-up: the output flops started at zero; run with +verilator+rand+reset+2 and a seed");
+
+    // release the core and fabric resets together, then pulse the transmit reset
+    #(minimum_reset_ns("fab"));
+    @(posedge fab_clk);
+    #(0.1);
+    rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+    #(0.1);
+    start_ns = $realtime;
+    note($sformatf("transmit power-up: start word %016h, core and fabric reset until %.3f ns, then rst_tx_n alone for %.3f ns",
+                   power_up_word, start_ns - 0.1, minimum_reset_ns("tx")));
+    pulse_reset("tx", minimum_reset_ns("tx"));
+
+    // bring the ports up without any other reset
+    wait_ready();
+    drive_on = 1;
+    monitor_on = 1;
+    evt_check_on = 1;
+    stream[DIR_AB].latency_bound_ns = latency_bound() * period_ns;
+    stream[DIR_BA].latency_bound_ns = latency_bound() * period_ns;
+    reg_read(REG_ID, {24'h46434A, 8'(MODEL_RULES)});
+    configure_links(8'd32, 1'b1, 1'b0);
+
+    // frames in both directions must pass both transmit buffers
+    steady_traffic(10);
+    drain(2000.0);
+    for (int d = 0; d < 2; d++)
+      if (stream[d].pending_frames() > 0)
+        fail($sformatf("transmit power-up: %s still owes %0d of 10 frames after the transmit reset", stream[d].name,
+                       stream[d].pending_frames()));
     finish_run();
   endtask
