@@ -23,7 +23,7 @@ test that fails on the RTL before it and passes after it:
 | Editor, decisions | a decision that arrives after its frame's SOF has passed is dropped, so it no longer blocks the decisions of the frames behind it | 36395f0 | late_decision |
 | Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
 | Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
-| Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up |
+| Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up, buffer_reset_bound, transmit_power_up |
 
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
@@ -121,19 +121,29 @@ one machine, if at all (not traced).
 Limits of the new bench tests, listed as weaknesses: buffer_power_up reaches its dead start state through
 Verilator's seeded power-up values (seed 304, chosen from a scan of seeds 1 to 600 on this RTL and bench, in
 which 9 seeds left a buffer dead before the mends), so a change to the RTL or the bench can move that state
-and the test would still pass without reaching it; it resets the core side alone, not the transmit side
-alone. From some power-up states (seed 2262 in the coverage build) the assertion on `event_lost` in
-fcj_jam.sv fires in the two core cycles before the core reset reaches the jam engine. late_decision checks
-that rewrites are kept; a lost hold on a lone frame is not told apart by the reference model. parser_pair_ends
-sends an SOF and an EOF in one pair, not an SOF in both lanes. check_models has run on a placed database
-only (run M1), not yet on a routed hand-off.
+and the test would still pass without reaching it. transmit_power_up (commit b8750a1) resets the transmit side
+alone from a seeded power-up state (seed 304) and checks that both directions pass frames within the
+port-to-port bound; on the RTL before the mends (e7f450e) it fails at seed 304, but the same way with the
+transmit reset left out, and in seeds 1 to 400 no start state was left dead by the transmit reset alone, so
+the transmit-reset-alone case of the handshake defect is not reached by any bench test (by reasoning the
+seeded start cannot reach it: the core reset that must come first puts the core side in HOLD or ZERO). From
+some power-up states the assertion on `event_lost` in fcj_jam.sv fires in the two core cycles before the core
+reset reaches the jam engine (seed 2262 in the coverage build; 117 of seeds 1 to 400 in transmit_power_up),
+and seed 257 trips an assertion in fcj_context.sv at 2 ns. late_decision checks that rewrites are kept; a
+lost hold on a lone frame is not told apart by the reference model. parser_pair_ends sends an SOF and an EOF
+in one pair, not an SOF in both lanes. check_models has run on a placed database only (run M1), not yet on a
+routed hand-off.
 
-Mutants: in `make ci` at commit ba9be3b, the bench caught 29 of 30 in the draw over all modules and 17 of 20 in
-the control draw (both bars met). Two of the four survivors are in the mends and have no test that catches them
-yet, a miss to be answered by a better test: survivor 91, `fcj_elastic_reset.sv:72`, the condition that loads
-ZERO when a side is reset, stuck at 0 (the bench's reset tests never reset a side whose copy of the other
-flag is low); and survivor 105, `fcj_config.sv:431`, the CORE_RESET test in the counter-read wait state stuck
-at 1 (the confirming state one fab cycle later answers CORE_RESET in the cases that the bench makes). The other
+Mutants: `signoff run --only mutants` on commit b8750a1 caught 29 of 30 in the draw over all modules and 18 of
+20 in the control draw (both bars met). Survivor 91 of the mends (`fcj_elastic_reset.sv:72`, the ZERO load of
+a side in reset stuck at 0) is now caught by buffer_reset_bound (commit 508c347), which sends a frame on the
+fifth write-clock edge after a receive reset and requires it whole within the bound. Survivor 105
+(`fcj_config.sv:431`, `core_running` stuck at 1 in the counter-read wait state) stays a survivor with no
+test: in the mutated netlist it changes only the next value of the response's second word in that state,
+while the state, the beat count and the CORE_RESET header keep the unmutated condition, so the response is
+the one-beat CORE_RESET that the interface asks for; the changed word reaches `evt_tdata` only while
+`evt_tvalid` is 0, which the interface leaves undefined. That argument comes from reading the mutated
+netlist, not from a proof or a simulation. The other
 two are argued equivalent: `u_counters.push` with `!clearing` stuck
 at 1 only differs when a counter update arrives during the counters' clear after a core reset, and the context
 engine accepts no lookup until its own clear, which ends on the same edge; `u_context.event_count[2]` is set
