@@ -444,3 +444,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (first route)
      - --
+   * - `R15 <r15_mended_signoff.rst>`_
+     - commit 68cfd94 (the five mends and the scan-stitching mend), clean clone, empty build
+     - sign-off: SIGNOFF FAIL on electrical, slack and clocks
+     - 113,099 placed; 139,239 final
+     - -25.4 / 0.0 placed; -24.2 first route; -16.2 sign-off
+     - -0.161 placed
+     - met in both modes at SS, TT and FF (sign-off)
+     - 0
+     - 0 (router); signoff drc passes
+     - 20,832.7 (final)

@@ -8,7 +8,7 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Final layout of run R11 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
+*Final layout of run R15 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
 clock trunks of all five trees on M6 (horizontal) and M7 (vertical). Signal and supply nets and the other
 layers are hidden.*
 
@@ -23,38 +23,50 @@ test that fails on the RTL before it and passes after it:
 | Editor, decisions | a decision that arrives after its frame's SOF has passed is dropped, so it no longer blocks the decisions of the frames behind it | 36395f0 | late_decision |
 | Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
 | Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
-| Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up, buffer_reset_bound, transmit_power_up |
+| Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up (later also buffer_reset_bound, for the reset bound, and transmit_power_up, for the transmit reset alone) |
 
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-No layout of the mended RTL has finished yet. Run R14 ([runs/r14_mended_rtl.rst](runs/r14_mended_rtl.rst)),
-one `make signoff` of commit 8e976f4 (the mends before 73657f5) in a clean clone, met placed timing
-(core_clk -2.1 ps, fab_clk -1.8 ps, no overflow) and the global route's setup (+0.4 ps at SS), routed with
-0 violations, and closed its func ECO with hold met and setup -28.8 ps at SS on 2 endpoints on the placement
-estimate of the nets it changed. It was stopped with the session during the final route. Every layout and
-sign-off figure below comes from the RTL before the mends (runs R11 to R13c); they show where the flow stands,
-and none of them is a result of the present RTL.
+Run R15 ([runs/r15_mended_signoff.rst](runs/r15_mended_signoff.rst)) is the first layout of the present RTL
+to reach sign-off: one `make signoff` of commit 68cfd94 in a clean clone with an empty build folder (22:02 to
+03:10 on this machine). It gave **SIGNOFF FAIL** on three checks, from two nets:
 
-The last clean run is R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782: setup +13.1 ps at
-SS, hold +13.1 ps, and **SIGNOFF FAIL** on data-pin slew alone (9 pins over 320 ps at SS, worst 466.8 ps
-behind place14315, BUFx5). Run E8 ([runs/e8_refooted_nets.rst](runs/e8_refooted_nets.rst)) traced it to nets
-whose loads the ECO's setup repair upsized and moved, re-guided from an M6 trunk to M2-M4 while the ECO kept
-timing them on the first route's extraction. Run R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
-commit d7f44f7 on R12's first route (not a clean run), cured those nine pins, met timing (setup +16.1 ps at SS,
-hold +12.0 ps) and gave **SIGNOFF FAIL** on two other pins (359.2 and 358.6 ps at SS behind place16849, BUFx3).
-Commit e943c0a repairs slew twice in the ECO, on the extraction and then on the placement estimates; on R12's
-first route its ECO buffered all three nets (97 to 252 ps at SS in its closing view). It has not been through
-a final route and sign-off. runs/signoff.csv holds R13c's figures. E8 also tried a third time to route only
-the nets that the ECO changed: the router counted 4.6 million violations in its first pass and crashed, so the
-final route still lays every wire anew.
+- electrical: 3 pins over the 320 ps slew limit, worst place12804/A at 489.5 ps at SS, all loads of net19783,
+  a 143 um net from a BUFx16f;
+- slack: setup -16.2 ps at SS on 5 of 54,024 endpoints, worst `u_context.halves_q[17]` to
+  `u_context.kept_entry_q[73]`, a path through that net;
+- clocks: clock slew 82.2 ps at TT (limit 60) on 3 pins of clknet_leaf_23_clk_fab_regs, the three registers
+  that the ECO's split of that leaf net left 52 um west of its driver (`u_config.commit_q`,
+  `u_config.commit_slot[2]` and `[3]`).
 
-The next step is one clean `make signoff` of the head commit (about six hours on this machine) with
-`signoff run --release` from a second clone of the same commit on its build beside the sign-off part.
+Every other check that sign-off makes passed on R15 (table below), among them hold in both modes at SS, TT
+and FF, DRC, LVS, IR drop, equivalence, the gate-level runs and the mutants. The own checks
+passed but check_clock_tree: the core and fab trees' skew and insertion delay were 167.4 ps and 472.5 ps at
+SS, worse than R13c's 127.0 and 444.3 ps. check_models passed on the routed hand-off's six models (16 of 16
+scan_in and scan_out pins with arcs in each shift model).
 
-Still open: data-pin slew (above), and the core and fab clock trees' skew and insertion delay (own check, row
-check_clock_tree of signoff/pending; R13c: 127.0 ps and 444.3 ps at SS). The tables below give R11's figures,
-the last run whose hand-off and picture were made.
+Cause of the first two: the func ECO moved net19783's driver and so timed the net by its placement estimate, which gave it
+27.9 fF and 253 ps, just under the electrical repair's 20% margin; the final route laid 54.4 fF. Over the
+26,764 nets that the ECO timed by estimate, the final extraction's capacitance was 1.18 times the estimate at
+the 90th percentile and 1.73 times at the 99th, so a 20% margin on the estimate does not hold the tail. The
+next change is an ECO repair of long estimated nets that does not rest on the estimate (for example a maximum
+wire length for them); it is not written yet, and R15's stages up to the first route can be reused for it.
+Cause of the third: the ECO splits a clock leaf net over 60 ps at SS by giving a copy of the driver the sinks
+beyond the median and leaves the driver where it stands, so sinks far on the driver's own side keep their long
+wire; here 3 of the 12 sinks that stayed lie 52 um from it. The split needs to place both halves by their own
+sinks; not written yet.
+
+Earlier runs of the RTL before the mends: R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the last whose
+hand-off was made (`make handoff` has not run on R15); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782, the last
+clean one, failed on data-pin slew alone (9 pins, 466.8 ps); R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
+on R12's first route, met timing (setup +16.1 ps, hold +12.0 ps) and failed on two pins at 359 ps. Run E8
+tried a third time to route only the nets that the ECO changed: the router counted 4.6 million violations in
+its first pass and crashed, so the final route lays every wire anew.
+
+runs/signoff.csv holds R15's figures. Still open: data-pin slew, setup at SS and clock slew on R15 (above,
+each a row of signoff/pending from this run on), and so release 1.0; the core and fab clock trees' skew and
+insertion delay (own check, row check_clock_tree of signoff/pending). The picture above is R15's.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it),
@@ -63,54 +75,59 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 
 ### What `signoff` has judged
 
-| Check | Run R11, commit d9714a3 (one clean run) | Run R10, commits a55f649, 43334cf and 19bb9e2 |
+| Check | Run R15, commit 68cfd94 (present RTL, one clean run) | Run R11, commit d9714a3 (RTL before the mends, one clean run) |
 |---|---|---|
-| lock | not applicable in the run's clone (no locked limits outside the checkout to compare with); passes in `make ci` on main | pass |
-| design, bench, coverage, mutants | pass; `FIGURE line_rate_pct 100`; mutants catch 29 of 30 | pass; mutants catch 29 of 30 |
-| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 167.1 mW; IR drop 1.76% (12.3 mV) | pass; power 167.1 mW; IR drop 1.77% (12.4 mV) |
-| routing, goals | pass; 1.213 m of wire, 0 router violations | pass; 1.211 m of wire |
+| lock | pass | not applicable in the run's clone (no locked limits outside the checkout to compare with); passes in `make ci` on main |
+| design, bench, coverage, mutants | pass; mutants catch 29 of 30, 17 of 20 in the control draw (bench of 68cfd94; with the bench of 436fcbd, 18 of 20) | pass; mutants catch 29 of 30 |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 166.8 mW; IR drop 1.75% (12.3 mV) | pass; power 167.1 mW; IR drop 1.76% (12.3 mV) |
+| routing, goals | pass; 1.207 m of wire, 0 router violations | pass; 1.213 m of wire, 0 router violations |
 | crossings, rtl | pass | pass |
 | constrained, exceptions, sdc | pass | pass |
-| clocks | pass, 19 of 19: clock slew at most 50.0 ps | pass; at most 51.4 ps |
-| electrical | pass, 13 of 13: worst slew 298.5 ps at SS (limit 320) | pass; 303.1 ps |
-| slack | **fail**, 35 of 36: setup -14.5 ps at SS on 4 endpoints (+183.2 at TT, +268.4 at FF); hold +7.3 ps at FF | pass: setup +9.8 ps at SS, hold +6.9 ps at FF |
-| early (CI, on the stitched global placement) | pass | pass |
+| clocks | **fail**, 17 of 19: clock slew 82.2 ps at TT on 3 pins of one split clock net (u_config.commit_q and two commit_slot registers), in both modes | pass, 19 of 19: clock slew at most 50.0 ps |
+| electrical | **fail**, 7 of 13: 3 pins over 320 ps at every corner in both modes, worst place12804/A 489.5 ps at SS, all on net19783 | pass, 13 of 13: worst slew 298.5 ps at SS (limit 320) |
+| slack | **fail**, 35 of 36: setup -16.2 ps at SS on 5 of 54,024 endpoints (`u_context.halves_q[17]` to `u_context.kept_entry_q[73]`, through net19783); +173.3 ps at TT, +265.9 at FF; hold met in both modes at SS, TT and FF, worst +4.8 ps at FF | **fail**, 35 of 36: setup -14.5 ps at SS on 4 endpoints (+183.2 at TT, +268.4 at FF); hold +7.3 ps at FF |
+| early (CI, on the stitched global placement) | pass (local CI of 436fcbd) | pass |
 
-The project's own checks on R11's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+The gate-level runs of the bench of commit 436fcbd (with buffer_reset_bound and transmit_power_up) passed on
+R15's synthesis netlist and final database (`signoff run --only gatesim`, 24 of 24 items).
 
-| Own check | Result on R11 | R10 |
+The project's own checks on R15's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+
+| Own check | Result on R15 | R11 |
 |---|---|---|
-| check_clock_tree | FAIL: core and fab skew 128.1 ps, insertion 449.4 ps at SS (110.3 / 363.1 at TT, 104.6 / 319.9 at FF); rxa 17, rxb 8, tx 28 ps of skew, at most 205 ps of insertion | FAIL: 132.1 / 450.2 ps |
-| check_hold, func and shift | PASS at SS, TT and FF in both modes; 23,274 hold buffers, 8.14% of cell area (limit 10%) | PASS; 7.93% |
-| check_slvt | PASS: 1.54% of 139,558 cells (limit 28%) | PASS: 1.54% |
-| check_utilization | PASS: 53.53% (53 +/- 2) | PASS: 53.45% |
+| check_clock_tree | FAIL: core and fab skew 167.4 ps, insertion 472.5 ps at SS (137.6 / 376.4 at TT, 122.7 / 326.3 at FF); rxa 20, rxb 10, tx 41 ps of skew, at most 213 ps of insertion | FAIL: 128.1 / 449.4 ps |
+| check_hold, func and shift | PASS at SS, TT and FF; 22,865 hold buffers, 8.00% of cell area (limit 10%) | PASS; 8.14% |
+| check_slvt | PASS: 1.63% of 139,239 cells (limit 28%) | PASS: 1.54% |
+| check_utilization | PASS: 53.52% (53 +/- 2) | PASS: 53.53% |
 | scan_shift | PASS: 16 chains of the final netlist | PASS |
 | xcheck (Icarus four-state) | PASS: no unknown control output after reset | PASS |
-| check_models (Liberty arcs) | not run on R11 (the check is newer); on a placed database, run M1: FAIL with R11's way of writing the shift models (8 of 16 scan_in and 11 of 16 scan_out pins with arcs), PASS as they are written now | not run |
+| check_models (Liberty arcs) | PASS: 6 models; each shift model has setup and hold arcs on 16 of 16 scan_in pins and clock-to-output arcs on 16 of 16 scan_out pins | not run (the check is newer); run M1 showed R11's way of writing the shift models FAIL on a placed database |
 
 The shift-mode checks and the shift-mode Liberty models free scan_en (scripts/load_final.tcl, flow/views.tcl,
 and the flow's tree stage and ECO): with scan_en held at 1, OpenSTA passes no clock edge through the ICGs and
 would leave the gated registers untimed. R11's hand-off wrote its shift models with scan_en held, so they can
 lack arcs on the scan pins of chains that start or end on a gated register (run
-[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). The next hand-off's models have them.
+[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's models have them (check_models).
 
-Closed in R11, on one clean run of one commit: every sign-off check but setup at SS (above). Met before and
-again in R11: hold in both modes at every corner, setup at TT and FF, clock slew on every clock pin, data-pin
-slew, DRC, LVS and routing as sign-off judges them, static IR drop, utilization and the SLVT share; placed
-timing on every clock, port budgets, no global-route overflow, the rtl pairing of every register, the
-four-state check, the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is
-still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
+Closed in R15, on one clean run of the present RTL: every sign-off check but electrical, slack (setup at SS)
+and clocks (above). Met there: hold in both modes at every corner, setup at TT and FF, DRC, LVS and routing
+as sign-off judges them, static IR drop, equivalence, the gate-level runs, utilization and the SLVT share;
+placed timing on every clock, port budgets, no global-route overflow, the rtl pairing of every register, the
+four-state check, and the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what
+is still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
 
-Open: setup at SS on R11 (-14.5 ps on 4 endpoints; above, with its fix), and so release 1.0. Open, with its
-figure in [signoff/pending](signoff/pending): the core and fab trees' skew (128.1 ps in R11, best 112.5 ps in
-R8) and insertion delay (449.4 ps in R11, best 432.3 ps in R8, at SS), against 80 and 350 ps.
+Open: data-pin slew, setup at SS and clock slew on R15, each from one net that the timing ECO made or left
+(the R15 record gives both causes), and so release 1.0. Open, with its figure in
+[signoff/pending](signoff/pending): the core and fab trees' skew (167.4 ps in R15, 128.1 ps in R11, best
+112.5 ps in R8) and insertion delay (472.5 ps in R15, 449.4 ps in R11, best 432.3 ps in R8, at SS), against 80
+and 350 ps.
 The insertion-delay target has missed in three different attempts, each recorded: the tree builder with the
 clock gates split and its clusters and spacing set from the stage walk (C1, best 427 ps on the estimate), a
 designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), and a balance of every leaf
 driver to its domain's mean (C1, L1 to L3, ran away). What limits it is the core tree's depth, 9 to 10 buffer
 stages after a mux output already at 94 ps (75 um of port wire from the clock channel); on R6's trees the core
-register tree alone spans 105 ps of skew (C2). Timing is met with this tree at every corner but the R11 setup
-miss above, which lies on a data path. A timing ECO on the final route that changes wires while keeping the
+register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10 and R13c; the setup misses of R11 and R15 lie on data
+paths. A timing ECO on the final route that changes wires while keeping the
 others is not an option with this router (run E2: two million violations), which is why the final-route
 ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
 the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
@@ -151,27 +168,27 @@ only with four events queued, and the accepted lookups of both directions raise 
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | setup -14.5 ps at SS on 4 endpoints, met at TT (+183.2) and FF (+268.4) (signoff slack); best: met at +9.8 ps in R10 (a55f649, 43334cf, not one clean run) | R11, d9714a3 | no |
+| Core clock at SS | 1.0 GHz, setup met | setup -16.2 ps at SS on 5 endpoints, met at TT (+173.3) and FF (+265.9) (signoff slack); RTL before the mends: -14.5 ps in R11, met at +16.1 ps in R13c (not a clean run) | R15, 68cfd94 | no |
 | Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | core_clk -1.6 ps on 5 endpoints, every other clock met (global-route parasitics) | R4, ae7372a | yes |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack; the 4 missing endpoints are core_clk's) | R11, d9714a3 | yes |
-| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +7.3 ps at FF (signoff slack; own check_hold) | R11, d9714a3 | yes |
-| Hold buffers | 10% of cell area | 8.14% routed (23,274 buffers, the ECO's hold-mend buffers included) | R11, d9714a3 | yes |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack; the 5 missing endpoints are core_clk's) | R15, 68cfd94 | yes |
+| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +4.8 ps at FF (signoff slack; own check_hold) | R15, 68cfd94 | yes |
+| Hold buffers | 10% of cell area | 8.00% routed (22,865 buffers, the ECO's hold-mend buffers included) | R15, 68cfd94 | yes |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | R7, CI | yes |
 | PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R11, CI | yes |
 | AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew passes | R11, CI | yes |
-| Utilization (routed) | 53% | 53.53% (own check) | R11, d9714a3 | yes |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 128.1 ps at SS (best 112.5 ps, R8); rxa 17, rxb 8, tx 28 (extracted) | R11, d9714a3 | no; rx and tx yes |
-| Insertion delay per domain | 350 ps | core and fab 449.4 ps at SS (best 432.3 ps, R8); rx and tx at most 205 (extracted); missed by three attempts | R11, d9714a3 | no; rx and tx yes |
-| Clock slew | 60 ps at TT | met on every clock pin, at most 50.0 ps (signoff clocks) | R11, d9714a3 | yes |
-| Data-pin slew | 320 ps (the cell libraries' max_transition) | met, worst 298.5 ps at SS (signoff electrical) | R11, d9714a3 | yes |
-| SLVT share of cells | 28% | 1.54% | R11, d9714a3 | yes |
-| Static IR drop per rail | 3% | 1.76% (12.3 mV) on VDD, 1.45% on VSS | R11, d9714a3 | yes |
+| Utilization (routed) | 53% | 53.52% (own check) | R15, 68cfd94 | yes |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 167.4 ps at SS (R11 128.1 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 41 (extracted) | R15, 68cfd94 | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 472.5 ps at SS (R11 449.4 ps; best 432.3 ps, R8); rx and tx at most 213 (extracted); missed by three attempts | R15, 68cfd94 | no; rx and tx yes |
+| Clock slew | 60 ps at TT | 82.2 ps at TT on 3 pins of one split leaf net, every other clock pin met (signoff clocks); R11: at most 50.0 ps | R15, 68cfd94 | no |
+| Data-pin slew | 320 ps (the cell libraries' max_transition) | 3 pins over, worst 489.5 ps at SS, all on net19783 (signoff electrical); R11: met, 298.5 ps | R15, 68cfd94 | no |
+| SLVT share of cells | 28% | 1.63% | R15, 68cfd94 | yes |
+| Static IR drop per rail | 3% | 1.75% (12.3 mV) on VDD, 1.53% on VSS | R15, 68cfd94 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 112,725 | R11, d9714a3 | yes against the corrected plan |
+| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 113,099 | R15, 68cfd94 | yes against the corrected plan |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R11, d9714a3 | yes |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R11, d9714a3 | yes |
+| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R15, 68cfd94 | yes |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R15, 68cfd94 | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
 Open items stand in [signoff/pending](signoff/pending), one row each with its figure.
@@ -187,7 +204,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, the test of the ECO's parasitics helper (tests/spef_merge/run.sh) and `signoff run --early` on the stitched database | about 20 min (24 min on 7 cores, commit 3457645) |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
-| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 10 min to 5 h 15 min (run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
+| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 4 h 10 min to 5 h 15 min (run R15: 4 h 05 min of stages to the final database and GDS, views 15 min, sign-off 48 min beside the own checks; run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
 | `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt, and fails when a model lacks an arc on a scan, link or stream port (scripts/check_models.tcl); builds `views` and `gds` first | about 10 min after views |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
