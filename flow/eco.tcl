@@ -261,6 +261,15 @@ proc sink_point {iterm} {
   }
   return [list $x $y]
 }
+proc sink_centre {sinks} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  return [list [expr {round($sx / [llength $sinks])}] [expr {round($sy / [llength $sinks])}]]
+}
 proc split_clock_net {net} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
@@ -286,14 +295,13 @@ proc split_clock_net {net} {
   # the driver keeps the half on its own side
   set driver_coordinate [lindex [$driver_inst getLocation] [expr {$axis - 1}]]
   set moved [expr {$driver_coordinate <= [lindex $sorted $half $axis] ? $high : $low}]
-  set sx 0.0
-  set sy 0.0
-  foreach sink $moved {
-    set sx [expr {$sx + [lindex $sink 1]}]
-    set sy [expr {$sy + [lindex $sink 2]}]
-  }
-  set cx [expr {round($sx / [llength $moved])}]
-  set cy [expr {round($sy / [llength $moved])}]
+  set kept [expr {$driver_coordinate <= [lindex $sorted $half $axis] ? $low : $high}]
+  lassign [sink_centre $moved] cx cy
+  # The driver moves to the centre of the half that it keeps. Left where it stood, it kept sinks up to the
+  # far end of its half: on run R15 clkbuf_leaf_23_clk_fab_regs (x = 202.5 um) kept 12 sinks from x = 150.6 to
+  # 204 um, and the three westmost read 82.2 ps of clock slew at TT at sign-off (limit 60 ps).
+  lassign [sink_centre $kept] kx ky
+  $driver_inst setLocation $kx $ky
   set name [$driver_inst getName]_split
   set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
   $copy setLocation $cx $cy
@@ -562,12 +570,12 @@ set hold_mend_buffer BUFx2_ASAP7_75t_R
 mend_hold $eco_hold_margin_ps $eco_hold_clock_estimate_margin_ps $eco_hold_scan_head_margin_ps \
   $eco_hold_setup_margin_ps
 
-# Let only new and resized cells move while the changes are legalized
+# Let only new, resized and moved cells move while the changes are legalized
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [lindex [dict get $before_insts $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

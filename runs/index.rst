@@ -454,3 +454,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router); signoff drc passes
      - 20,832.7 (final)
+   * - `E9 <e9_split_driver.rst>`_
+     - commit 9a6f88a with the split-driver change to flow/eco.tcl, on R15's first route
+     - timing ECO (func and shift)
+     - 14,423 added
+     - -91.6 at the ECO's close (estimate)
+     - --
+     - met at the ECO's close
+     - --
+     - --
+     - --

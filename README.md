@@ -54,8 +54,10 @@ next change is an ECO repair of long estimated nets that does not rest on the es
 wire length for them); it is not written yet, and R15's stages up to the first route can be reused for it.
 Cause of the third: the ECO splits a clock leaf net over 60 ps at SS by giving a copy of the driver the sinks
 beyond the median and leaves the driver where it stands, so sinks far on the driver's own side keep their long
-wire; here 3 of the 12 sinks that stayed lie 52 um from it. The split needs to place both halves by their own
-sinks; not written yet.
+wire; here 3 of the 12 sinks that stayed lie 52 um from it. The ECO now moves the driver to the centre of the
+half that it keeps; on R15's first route (run [E9](runs/e9_split_driver.rst)) that took commit_q's clock slew
+at SS from 54.2 to 34.0 ps on the ECO's estimate, which reads well below the final route (85.7 ps on R15).
+E9 has not been through a final route or sign-off.
 
 Earlier runs of the RTL before the mends: R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the last whose
 hand-off was made (`make handoff` has not run on R15); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782, the last
