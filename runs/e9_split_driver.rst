@@ -1,5 +1,5 @@
 E9: the clock split that moves the kept half's driver, on R15's first route
-==========================================================================
+===========================================================================
 
 E9 is ``make eco`` in a clone of commit 9a6f88a with the change to flow/eco.tcl that the next commit carries
 (the split driver moves to the centre of the sinks that it keeps, and a moved cell is legalized), on a copy of
