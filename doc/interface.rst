@@ -716,8 +716,9 @@ may leave after later ``EV_CRC_ERROR`` events of the direction.
      - 0, 1
      - Bits 47:40 = frames. Bit 11 = CRC mismatch, bit 10 = code error inside the frame, bit 9 = EOF
        before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. Bit
-       11 is judged on the words received also when bit 8, 9 or 10 is set. The parser numbers the
-       frames of its direction from 1 after the core reset, modulo 16.
+       11 is judged on the words received when bits 8 and 9 are 0; with bit 8 or 9 set its value
+       carries no meaning. The parser numbers the frames of its direction from 1 after the core
+       reset, modulo 16.
    * - EV_FRAME_CUT
      - 0, 1
      - Bits 47:40 = frames, bits 3:0 = frame number

@@ -1196,12 +1196,8 @@ input word presented from the following edge on.
 
 These figures need a reset of at least 24 ns, in which the other side finishes
 its part of the handshake (HOLD, ZERO and its own RUN). A shorter reset, down to
-the minimum, counts as if it had risen 24 ns after its falling edge. In a
-simulation of 600 single resets at random clock phases and lengths up to 64 ns,
-the write side was active from the 4th edge after a write-side reset, from the
-6th rx edge or the 7th core edge after a read-side reset, and within 31 ns of
-the falling edge of a reset shorter than 24 ns. After the core reset the table
-clear adds 256 core cycles before the first lookup.
+the minimum, counts as if it had risen 24 ns after its falling edge. After the
+core reset the table clear adds 256 core cycles before the first lookup.
 
 .. open: the core minimum covers the buffers and the configuration side; the
    context engine, jam engines, editors and counters have not yet stated theirs.

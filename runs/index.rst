@@ -434,6 +434,16 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `T1 <t1_buffer_reset_bounds.rst>`_
+     - commit 0bcf437, scratch bench of the elastic buffers
+     - simulation of 600 single resets
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `R14 <r14_mended_rtl.rst>`_
      - commit 8e976f4 (the five mends before 73657f5), clean clone, empty build
      - timing ECO (func); stopped in the shift ECO or the final route
