@@ -57,7 +57,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/.route.md5
 # timing ECO on the routed database with its extracted parasitics, func then shift; the routing stage then
 # routes the repaired netlist afresh, fills it and writes the final database
 $(FLOW_BUILD)/.eco.md5: $(FLOW_BUILD)/6_2_route.odb FORCE
-	$(call input_stamp,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/spef_merge.py $(BACKEND_COMMON))
+	$(call input_stamp,$(FLOW_BUILD)/6_2_route.odb flow/eco.tcl flow/clock_tree.tcl flow/spef_merge.py $(BACKEND_COMMON))
 
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/.eco.md5
 	$(call run_stage,6_3_eco_func,env ECO_MODE=func $(BACKEND_OPENROAD) flow/eco.tcl)

@@ -16,6 +16,7 @@
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set session_corners {ss ff}
 source flow/backend_libraries.tcl
+source flow/clock_tree.tcl
 # Hold margin at SS and FF: sign-off also checks TT, which this session does not load, and the routing pass
 # after the ECO lays every wire anew (run R3 lost 19 ps at FF on u_config's header registers with 10 ps; in
 # run R6, with 15 ps, 60 endpoints ended under 10 ps at FF)
@@ -47,6 +48,20 @@ set eco_clock_slew_split_ps 60
 # Slew and load margins of the electrical repair, in percent: run R3's final route put 71 pins up to 387 ps
 # over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
 set eco_electrical_margin 20
+# Capacitance scale of the SS signal wire for the electrical repair of the nets timed by their placement
+# estimate (the repair's second pass), above the 99th percentile of run R15's final-to-estimate ratio (1.73)
+set eco_estimate_cap_scale 1.75
+# Set one corner's signal wire to a layer's resistance and its capacitance times a scale, as set_wire_rc
+# -layer does with the scale at 1
+proc scale_signal_wire {corner layer_name scale} {
+  array set keys [list -corner $corner]
+  set scene [sta::parse_scene_or_null keys]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set resistance [est::layer_resistance $layer $scene]
+  set capacitance [expr {[est::layer_capacitance $layer $scene] * $scale}]
+  est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+  est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+}
 set eco_input [expr {$eco_mode eq "func" ? "$build_dir/6_2_route.odb" : "$build_dir/6_3_eco.odb"}]
 set eco_output [expr {$eco_mode eq "func" ? "$build_dir/6_3_eco" : "$build_dir/6_4_eco"}]
 read_db $eco_input
@@ -58,8 +73,8 @@ file mkdir $report_dir/eco
 set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
   file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
-    $report_dir/eco/refooted_*.spef \
-    $report_dir/eco/*_end_*.spef]
+    $report_dir/eco/refooted_*.spef $report_dir/eco/repaired_*.spef $report_dir/eco/balanced_*.spef \
+    $report_dir/eco/balance_estimate_*.spef $report_dir/eco/*_end_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
@@ -228,6 +243,211 @@ global_route -start_incremental
 remove_fillers
 set_dont_use $repair_dont_use
 
+# Balance the core and fab trees again on the first route's extraction. The tree stage balances them on a
+# placement estimate that takes every clock wire for M5, and the router lays them otherwise: on run R15 the
+# core and fab skew went from 101.2 ps at SS after the tree stage to 173.6 ps on the first route's extraction
+# (the rest of the ECO and the final route then moved it to 167.4 ps at sign-off), while the spread between
+# the 1st and 99th percentile stayed at 86 ps. The ends moved: four table macros' clocks came 40 to 60 ps
+# earlier (clknet_macro_3, 81 um on M6: 1.07 kOhm extracted, 3.8 kOhm estimated), and the 67 registers behind
+# one fab branch 47 ps later (net28534, 119 um between two pins: 32.7 fF routed against 20.4 fF estimated,
+# its guides running 40 um past both ends; 148.8 ps of slew at wire20688/A at sign-off). Three mends, each on
+# the extraction and judged by the common skew:
+#   1. a buffer of the tree on the clock path of a sink later than the 99th percentile whose loads see a slower
+#      edge than the clock split threshold takes the largest tree buffer (the ECO's later setup, electrical
+#      and hold repairs time its nets by their placement estimate, as for every resized cell);
+#   2. a domain whose root carries the tree stage's balance buffers loses them from the root's end while the
+#      common skew that the removal predicts (each removed buffer's measured delay off every sink of the
+#      domain) falls by more than the balance tolerance;
+#   3. a buffer-driven clock net whose latest sink lies more than half a balance step below the group's 1st
+#      percentile (after mend 2's shift) gets balance buffers in front of its driver, one a step.
+# Nets whose pins change (the root's net, each pad's nets) are timed by their placement estimate from here on,
+# as a split clock net's are, and their sinks take the split nets' hold margin.
+set balance_nets {}
+# Each register and macro clock pin of some clocks, by the name that clock_sink_arrivals gives it (a name with
+# brackets is no pattern for get_pins)
+proc clock_sink_pins {clock_names} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock_names]] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  return $pins
+}
+proc balance_clock_trees {} {
+  set block [ord::get_db_block]
+  set report [open $::report_dir/eco/clock_balance.txt w]
+  set largest [lindex $::cts_buffers end]
+  set pin_objects [clock_sink_pins $::balanced_clocks]
+  set arrivals [clock_sink_arrivals $::balanced_clocks ss]
+  lassign [arrival_summary $arrivals] sinks low high mean skew
+  puts $report [format "extraction: %d sinks, first %.1f, last %.1f, skew %.1f ps at SS" $sinks $low $high $skew]
+
+  # 1. slow edges on the paths to the latest sinks
+  set late [lsort -real [dict values $arrivals]]
+  set late_limit [lindex $late [expr {int(0.99 * ([llength $late] - 1))}]]
+  set upsized {}
+  dict for {pin_name time} $arrivals {
+    if {$time <= $late_limit} continue
+    set pin [dict get $pin_objects $pin_name]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![string match BUF* $master]} break
+      set slowest 0.0
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew > $slowest} {
+          set slowest $slew
+        }
+      }
+      set name [get_full_name $cell]
+      if {$slowest > $::eco_clock_slew_split_ps && $master ne $largest && [lsearch -exact $upsized $name] < 0} {
+        replace_cell $cell $largest
+        lappend upsized $name
+        puts $report [format "upsized %s from %s: its loads saw %.1f ps of slew" $name $master $slowest]
+      }
+      set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    }
+  }
+  set arrivals [clock_sink_arrivals $::balanced_clocks ss]
+  lassign [arrival_summary $arrivals] sinks low high mean skew
+  puts $report [format "after %d upsized: first %.1f, last %.1f, skew %.1f ps" [llength $upsized] $low $high $skew]
+
+  # 2. the root balance buffers of each domain, from the root's end
+  set shifted $arrivals
+  foreach clock $::balanced_clocks {
+    set mux [dict get $::clock_domains $clock]
+    set chain {}
+    set net [mux_net $mux]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ${clock}_balance_* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} break
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+    if {![llength $chain]} continue
+    set own [dict keys [clock_sink_arrivals $clock ss]]
+    # a buffer's delay: from its input to the input that it drives
+    set delays {}
+    foreach buffer $chain {
+      set input_time [pin_clock_arrival [get_pins [$buffer getName]/A] $clock ss]
+      set load ""
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      lappend delays [expr {[pin_clock_arrival [get_pins [$load getName]/A] $clock ss] - $input_time}]
+    }
+    set best 0
+    set best_skew [lindex [arrival_summary $shifted] 4]
+    set shift 0.0
+    for {set count 1} {$count <= [llength $chain]} {incr count} {
+      set shift [expr {$shift + [lindex $delays end-[expr {$count - 1}]]}]
+      set trial $shifted
+      foreach pin_name $own {
+        dict set trial $pin_name [expr {[dict get $shifted $pin_name] - $shift}]
+      }
+      set trial_skew [lindex [arrival_summary $trial] 4]
+      if {$trial_skew < $best_skew - $::balance_tolerance_ps} {
+        set best $count
+        set best_skew $trial_skew
+        set best_shift $shift
+      }
+    }
+    puts $report [format "%s: %d root balance buffers, delays %s ps; %d removed" $clock [llength $chain] \
+      [join [lmap delay $delays {format %.1f $delay}] " "] $best]
+    if {!$best} continue
+    foreach pin_name $own {
+      dict set shifted $pin_name [expr {[dict get $shifted $pin_name] - $best_shift}]
+    }
+    foreach buffer [lrange $chain end-[expr {$best - 1}] end] {
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm connect $input_net
+      }
+      odb::dbNet_destroy $output_net
+      lappend ::balance_nets [$input_net getName]
+    }
+  }
+
+  # 3. pads in front of the drivers of early nets
+  set times [lsort -real [dict values $shifted]]
+  set early_limit [lindex $times [expr {int(0.01 * ([llength $times] - 1))}]]
+  set latest_on {}
+  dict for {pin_name time} $shifted {
+    set net [get_nets -of_objects [dict get $pin_objects $pin_name]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set key [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $latest_on $key] || [dict get $latest_on $key] < $time} {
+      dict set latest_on $key $time
+    }
+  }
+  set pads 0
+  dict for {name time} $latest_on {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set count [expr {int(($early_limit - $time) / $::balance_step_ps + 0.5)}]
+    if {$count < 1} continue
+    lassign [box_center [$driver getBBox]] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set pad_name eco_clock_pad_$pads
+      insert_buffer -buffer_cell $::balance_buffer -net [[[$driver findITerm A] getNet] getName] \
+        -load_pins [get_pins $name/A] -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name $pad_name
+      incr pads
+    }
+    puts $report [format "%s: latest sink %.1f ps, 1st percentile %.1f ps: %d pads" $name $time $early_limit $count]
+  }
+  # the pads' nets, which are estimated
+  foreach inst [$block getInsts] {
+    if {[string match eco_clock_pad_* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      lappend ::balance_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  lassign [arrival_summary $shifted] sinks low high mean skew
+  puts $report [format "predicted after the shift and %d pads (pads not counted): first %.1f, last %.1f, skew %.1f ps" \
+    $pads $low $high $skew]
+  close $report
+  puts [read [open $::report_dir/eco/clock_balance.txt]]
+}
+if {$eco_mode eq "func"} {
+  balance_clock_trees
+  set balance_nets [lsort -unique $balance_nets]
+  set names_file [open $report_dir/eco/balance_nets.txt w]
+  puts -nonewline $names_file [join $balance_nets \n]
+  close $names_file
+  if {[llength $balance_nets]} {
+    # the estimate is written as balance_estimate_CORNER.spef, one file a corner
+    estimate_parasitics -placement -spef_file $report_dir/eco/balance_estimate.spef
+    foreach corner $session_corners {
+      exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
+        $report_dir/eco/balance_estimate_$corner.spef $report_dir/eco/balance_nets.txt \
+        $report_dir/eco/balanced_$corner.spef >@ stdout 2>@ stderr
+    }
+    set spef_file $report_dir/eco/balanced_%C.spef
+    read_extraction
+  }
+  report_corners $report_dir/eco/slack_func_balanced.txt
+}
+
 if {$eco_mode eq "func"} {
   # Setup first, by cell size and threshold voltage alone, which keep every net's pins, and on the extraction
   # alone, so that each resized cell's nets keep their extracted wire. On run R6's first route this repair
@@ -357,6 +577,12 @@ if {$eco_mode eq "func"} {
       }
     }
   }
+  # the balance's nets are estimated too, and their sinks take the same hold margin
+  foreach name $balance_nets {
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
   # the list is written when nothing is split too: the shift session reads it
   set names_file [open $report_dir/eco/split_nets.txt w]
   puts -nonewline $names_file [join $names \n]
@@ -473,11 +699,19 @@ if {$eco_mode eq "func"} {
   # Then with the nets of cells of another width or place, and every net that a repair made or gave other
   # pins, on their placement estimate (refooted_nets, estimated_nets), merged into a copy of the session's
   # SPEF: a net whose pins left their cells is guided anew, on layers that the extraction does not know.
+  # This repair sees those nets at SS with their wire's capacitance scaled by eco_estimate_cap_scale, and
+  # buffers them by the same wire: over the 26,764 nets that run R15's ECO timed by their placement estimate,
+  # the final extraction's capacitance was 0.86 times the estimate at the median, 1.18 times at the 90th and
+  # 1.73 times at the 99th percentile, and the one net that broke the slew limit at sign-off (net19783, 143 um
+  # from a BUFx16f whose driver the repair had moved) read 27.9 fF and 253 ps on the estimate and was laid with
+  # 54.4 fF (489.5 ps at place12804/A), so a 20% slew margin on the estimate does not hold the tail. The later
+  # repairs read the same nets on the unscaled estimate.
   set names [estimated_nets]
   set names_file [open $report_dir/eco/refooted_func.txt w]
   puts -nonewline $names_file [join $names \n]
   close $names_file
   puts "ECO: [llength $names] nets timed by their placement estimate for the second electrical repair"
+  scale_signal_wire ss M2 $eco_estimate_cap_scale
   # the estimate is written as estimate_refooted_CORNER.spef, one file a corner
   estimate_parasitics -placement -spef_file $report_dir/eco/estimate_refooted.spef
   foreach corner $session_corners {
@@ -485,9 +719,24 @@ if {$eco_mode eq "func"} {
       $report_dir/eco/estimate_refooted_$corner.spef $report_dir/eco/refooted_func.txt \
       $report_dir/eco/refooted_$corner.spef >@ stdout 2>@ stderr
   }
+  set unscaled_spef_file $spef_file
   set spef_file $report_dir/eco/refooted_%C.spef
   estimate_and_read_extraction
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  tee -quiet -file $report_dir/eco/electrical_func_scaled.txt {report_check_types -max_slew -max_capacitance -violators}
+  set_wire_rc -corner ss -signal -layer M2
+  set names [estimated_nets]
+  set names_file [open $report_dir/eco/repaired_func.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
+  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_repaired.spef
+  foreach corner $session_corners {
+    exec python3 flow/spef_merge.py [string map [list %C $corner] $unscaled_spef_file] \
+      $report_dir/eco/estimate_repaired_$corner.spef $report_dir/eco/repaired_func.txt \
+      $report_dir/eco/repaired_$corner.spef >@ stdout 2>@ stderr
+  }
+  set spef_file $report_dir/eco/repaired_%C.spef
+  estimate_and_read_extraction
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   # Setup again by size and flavour: the electrical repair's buffers lengthen some paths. On run R6's first
   # route its buffers on a reset synchronizer's enable net to the editor's clock gates took those paths from
