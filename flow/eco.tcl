@@ -248,20 +248,19 @@ set_dont_use $repair_dont_use
 # core and fab skew went from 101.2 ps at SS after the tree stage to 173.6 ps on the first route's extraction
 # (the rest of the ECO and the final route then moved it to 167.4 ps at sign-off), while the spread between
 # the 1st and 99th percentile stayed at 86 ps. The ends moved: four table macros' clocks came 40 to 60 ps
-# earlier (clknet_macro_3, 81 um on M6: 1.07 kOhm extracted, 3.8 kOhm estimated), and the 67 registers behind
+# earlier (clknet_macro_3, 81 um on M6: 1.07 kOhm extracted, 3.8 kOhm in the placement estimate that this session writes), and the 67 registers behind
 # one fab branch 47 ps later (net28534, 119 um between two pins: 32.7 fF routed against 20.4 fF estimated,
-# its guides running 40 um past both ends; 148.8 ps of slew at wire20688/A at sign-off). Three mends, each on
-# the extraction and judged by the common skew:
-#   1. a buffer of the tree on the clock path of a sink later than the 99th percentile whose loads see a slower
-#      edge than the clock split threshold takes the largest tree buffer (the ECO's later setup, electrical
-#      and hold repairs time its nets by their placement estimate, as for every resized cell);
-#   2. a domain whose root carries the tree stage's balance buffers loses them from the root's end while the
+# its guides running 40 um past both ends). Two mends, each on the extraction and judged by the common skew:
+#   1. a domain whose root carries the tree stage's balance buffers loses them from the root's end while the
 #      common skew that the removal predicts (each removed buffer's measured delay off every sink of the
 #      domain) falls by more than the balance tolerance;
-#   3. a buffer-driven clock net whose latest sink lies more than half a balance step below the group's 1st
-#      percentile (after mend 2's shift) gets balance buffers in front of its driver, one a step.
-# Nets whose pins change (the root's net, each pad's nets) are timed by their placement estimate from here on,
-# as a split clock net's are, and their sinks take the split nets' hold margin.
+#   2. a buffer-driven clock net whose latest sink lies more than the balance tolerance below the group's 1st
+#      percentile (after mend 1's shift) is delayed: by balance buffers in front of its driver, one a step,
+#      where the driver alone takes a short feed; otherwise by a slower flavour of the driver, which keeps its
+#      footprint and both nets' extraction (a pad there would put a trunk net's pins, and with them every
+#      sink below it, on the placement estimate).
+# The nets whose pins change (the root's net, each pad's nets) are timed by their placement estimate from here
+# on, as a split clock net's are, and their sinks take the split nets' hold margin.
 set balance_nets {}
 # Each register and macro clock pin of some clocks, by the name that clock_sink_arrivals gives it (a name with
 # brackets is no pattern for get_pins)
@@ -275,47 +274,12 @@ proc clock_sink_pins {clock_names} {
 proc balance_clock_trees {} {
   set block [ord::get_db_block]
   set report [open $::report_dir/eco/clock_balance.txt w]
-  set largest [lindex $::cts_buffers end]
   set pin_objects [clock_sink_pins $::balanced_clocks]
   set arrivals [clock_sink_arrivals $::balanced_clocks ss]
   lassign [arrival_summary $arrivals] sinks low high mean skew
   puts $report [format "extraction: %d sinks, first %.1f, last %.1f, skew %.1f ps at SS" $sinks $low $high $skew]
 
-  # 1. slow edges on the paths to the latest sinks
-  set late [lsort -real [dict values $arrivals]]
-  set late_limit [lindex $late [expr {int(0.99 * ([llength $late] - 1))}]]
-  set upsized {}
-  dict for {pin_name time} $arrivals {
-    if {$time <= $late_limit} continue
-    set pin [dict get $pin_objects $pin_name]
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set net [get_nets -of_objects $pin]
-      set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-      if {$driver eq ""} break
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {![string match BUF* $master]} break
-      set slowest 0.0
-      foreach load [get_pins -of_objects $net -filter "direction==input"] {
-        set slew [get_property $load slew_max]
-        if {$slew ne "" && $slew > $slowest} {
-          set slowest $slew
-        }
-      }
-      set name [get_full_name $cell]
-      if {$slowest > $::eco_clock_slew_split_ps && $master ne $largest && [lsearch -exact $upsized $name] < 0} {
-        replace_cell $cell $largest
-        lappend upsized $name
-        puts $report [format "upsized %s from %s: its loads saw %.1f ps of slew" $name $master $slowest]
-      }
-      set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
-    }
-  }
-  set arrivals [clock_sink_arrivals $::balanced_clocks ss]
-  lassign [arrival_summary $arrivals] sinks low high mean skew
-  puts $report [format "after %d upsized: first %.1f, last %.1f, skew %.1f ps" [llength $upsized] $low $high $skew]
-
-  # 2. the root balance buffers of each domain, from the root's end
+  # 1. the root balance buffers of each domain, from the root's end
   set shifted $arrivals
   foreach clock $::balanced_clocks {
     set mux [dict get $::clock_domains $clock]
@@ -386,7 +350,7 @@ proc balance_clock_trees {} {
     }
   }
 
-  # 3. pads in front of the drivers of early nets
+  # 2. early nets
   set times [lsort -real [dict values $shifted]]
   set early_limit [lindex $times [expr {int(0.01 * ([llength $times] - 1))}]]
   set latest_on {}
@@ -395,31 +359,85 @@ proc balance_clock_trees {} {
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} continue
     set key [get_full_name [get_cells -of_objects $driver]]
-    if {![dict exists $latest_on $key] || [dict get $latest_on $key] < $time} {
-      dict set latest_on $key $time
+    if {![dict exists $latest_on $key] || [lindex [dict get $latest_on $key] 0] < $time} {
+      dict set latest_on $key [list $time $pin_name]
     }
   }
   set pads 0
-  dict for {name time} $latest_on {
+  dict for {name latest} $latest_on {
+    lassign $latest time sink
     set driver [$block findInst $name]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set count [expr {int(($early_limit - $time) / $::balance_step_ps + 0.5)}]
-    if {$count < 1} continue
-    lassign [box_center [$driver getBBox]] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set pad_name eco_clock_pad_$pads
-      insert_buffer -buffer_cell $::balance_buffer -net [[[$driver findITerm A] getNet] getName] \
-        -load_pins [get_pins $name/A] -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-        -buffer_name $pad_name
-      incr pads
+    set deficit [expr {$early_limit - $time}]
+    if {$deficit <= $::balance_tolerance_ps} continue
+    # the feed: pads go in front of a driver whose input net it has alone, from a driver within 10 um (a pad
+    # of the tree stage); a shared or long feed is a trunk whose extraction stays, so the driver takes a
+    # slower flavour of its own footprint instead, and its nets keep their extraction
+    set feed [[$driver findITerm A] getNet]
+    set loads 0
+    set feed_driver NULL
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set feed_driver [$iterm getInst]
+      }
     }
-    puts $report [format "%s: latest sink %.1f ps, 1st percentile %.1f ps: %d pads" $name $time $early_limit $count]
+    set near 0
+    if {$feed_driver ne "NULL"} {
+      lassign [box_center [$driver getBBox]] x y
+      lassign [box_center [$feed_driver getBBox]] fx fy
+      set near [expr {abs($x - $fx) + abs($y - $fy) < 10 * $::dbu}]
+    }
+    set count [expr {int($deficit / $::balance_step_ps + 0.5)}]
+    if {$loads == 1 && $near && $count >= 1} {
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $::balance_buffer -net [[[$driver findITerm A] getNet] getName] \
+          -load_pins [get_pins $name/A] -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+          -buffer_name eco_clock_pad_$pads
+        incr pads
+      }
+      lappend ::balance_nets [$feed getName]
+      puts $report [format "%s: latest sink %.1f ps, 1st percentile %.1f ps: %d pads" $name $time $early_limit $count]
+      continue
+    }
+    # the slowest flavour that leaves the net's latest sink no later than the 1st percentile and the tolerance,
+    # by the change that each flavour makes to the timed arrival
+    set sink_pin [dict get $pin_objects $sink]
+    set clocks $::balanced_clocks
+    sta::worst_slack_cmd max
+    set before [pin_clock_arrival $sink_pin $clocks ss]
+    set original [[$driver getMaster] getName]
+    regexp {^(.*_)([A-Z]+)$} $original -> stem flavour
+    set chosen $original
+    foreach vt $::vt_tags {
+      set master $stem$vt
+      if {$master eq $original || [[ord::get_db] findMaster $master] eq "NULL"} continue
+      replace_cell [get_cells $name] $master
+      sta::worst_slack_cmd max
+      set after [pin_clock_arrival $sink_pin $clocks ss]
+      if {$time + $after - $before <= $early_limit + $::balance_tolerance_ps} {
+        set chosen $master
+        set delta [expr {$after - $before}]
+        break
+      }
+    }
+    if {$chosen ne [[$driver getMaster] getName]} {
+      replace_cell [get_cells $name] $chosen
+    }
+    if {$chosen ne $original} {
+      puts $report [format "%s: latest sink %.1f ps, 1st percentile %.1f ps: %s to %s, %+.1f ps" $name $time \
+        $early_limit $original $chosen $delta]
+    } else {
+      replace_cell [get_cells $name] $original
+      puts $report [format "%s: latest sink %.1f ps, 1st percentile %.1f ps: kept" $name $time $early_limit]
+    }
   }
   # the pads' nets, which are estimated
   foreach inst [$block getInsts] {
     if {[string match eco_clock_pad_* [$inst getName]]} {
       [[$inst findITerm Y] getNet] setSigType CLOCK
-      lappend ::balance_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+      lappend ::balance_nets [[[$inst findITerm Y] getNet] getName]
     }
   }
   lassign [arrival_summary $shifted] sinks low high mean skew
@@ -445,6 +463,10 @@ if {$eco_mode eq "func"} {
     set spef_file $report_dir/eco/balanced_%C.spef
     read_extraction
   }
+  lassign [arrival_summary [clock_sink_arrivals $balanced_clocks ss]] sinks low high mean skew
+  set report [open $report_dir/eco/clock_balance.txt a]
+  puts $report [format "after the balance: first %.1f, last %.1f, skew %.1f ps at SS" $low $high $skew]
+  close $report
   report_corners $report_dir/eco/slack_func_balanced.txt
 }
 
