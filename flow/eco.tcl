@@ -260,7 +260,11 @@ set_dont_use $repair_dont_use
 #      footprint and both nets' extraction (a pad there would put a trunk net's pins, and with them every
 #      sink below it, on the placement estimate).
 # The nets whose pins change (the root's net, each pad's nets) are timed by their placement estimate from here
-# on, as a split clock net's are, and their sinks take the split nets' hold margin.
+# on, as a split clock net's are. Their sinks do not take the split nets' hold margin: each of these nets
+# spans a few microns (a pad sits at its driver, and the root's net runs from the mux to the next buffer),
+# where the estimate's error is a fraction of a picosecond. On R15's first route the margin on the sinks below
+# the fab root's net put 6,885 endpoints between 20 and 35 ps of hold slack into the ECO's last hold mend
+# (2,941 on R15), whose 8,584 buffers then failed to legalize (DPL-0036).
 set balance_nets {}
 # Each register and macro clock pin of some clocks, by the name that clock_sink_arrivals gives it (a name with
 # brackets is no pattern for get_pins)
@@ -597,12 +601,6 @@ if {$eco_mode eq "func"} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names [$net getName]] < 0} {
         lappend names [$net getName]
       }
-    }
-  }
-  # the balance's nets are estimated too, and their sinks take the same hold margin
-  foreach name $balance_nets {
-    if {[lsearch -exact $names $name] < 0} {
-      lappend names $name
     }
   }
   # the list is written when nothing is split too: the shift session reads it
