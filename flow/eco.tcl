@@ -849,10 +849,31 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# The repairs place a repeater on its net's route, which may cross an SRAM: one such repeater lay more than
+# 27 um (the legalizer's default reach) from any free site, and legalization failed (DPL-0036). The reach is
+# 100 um; a cell finds its nearest free site first, so only such cells go further. Cells moved more than
+# 10 um are listed, since their nets are timed at the new place only by the closing view.
+set unheld_locations {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dict set unheld_locations [$inst getName] [$inst getLocation]
+  }
+}
+detailed_placement -max_displacement {100 100}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+set far_moves 0
+dict for {name location} $unheld_locations {
+  set inst [$block findInst $name]
+  set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) \
+    + abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 10.0} {
+    incr far_moves
+    puts [format "ECO: legalization moved %s (%s) %.1f um" $name [[$inst getMaster] getName] $moved]
+  }
+}
+puts "ECO: $far_moves cells moved more than 10 um by legalization"
 file delete -force $report_dir/eco/congestion_$eco_mode.rpt
 global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
 if {[file exists $report_dir/eco/congestion_$eco_mode.rpt]} {
