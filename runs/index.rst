@@ -474,3 +474,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
      - --
      - --
+   * - `R16 <r16_clock_balance.rst>`_
+     - commits e4d9e8d and eaa332c (the ECO's clock balance, scaled electrical repair and wider legalization), clean clone, empty build
+     - sign-off: SIGNOFF FAIL on electrical (13 pins) and on two emptied pending rows
+     - 113,099 placed; 139,561 final
+     - -25.4 / 0.0 placed; -24.2 first route; +21.4 sign-off
+     - -0.161 placed
+     - met in both modes at SS, TT and FF (sign-off)
+     - 0
+     - 0 (router); signoff drc passes
+     - 20,863.2 (final)

@@ -1,16 +1,16 @@
 name,figure,value
 fcj,bench_cycles,3411
 fcj,bench_line_rate_pct,100
-fcj,cell_area_um2,20651.1
+fcj,cell_area_um2,20681.6
 fcj,core_area_um2,68577.3
 fcj,die_area_um2,68577.3
 fcj,excepted_endpoints,214
 fcj,exceptions,20
-fcj,hold_slack_ns,0.004845
+fcj,hold_slack_ns,0.009896
 fcj,max_delays_ns,1
 fcj,period_ns,1
-fcj,power_mw,166.758
-fcj,setup_slack_ns,-0.016163
+fcj,power_mw,166.756
+fcj,setup_slack_ns,0.021385
 fcj,synth_cells,104458
 fcj,timed_endpoints,108477
-fcj,wire_length_um,1.2069e+06
+fcj,wire_length_um,1.20754e+06

@@ -8,7 +8,7 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Final layout of run R15 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
+*Final layout of run R16 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
 clock trunks of all five trees on M6 (horizontal) and M7 (vertical). Signal and supply nets and the other
 layers are hidden.*
 
@@ -28,47 +28,47 @@ test that fails on the RTL before it and passes after it:
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-Run R15 ([runs/r15_mended_signoff.rst](runs/r15_mended_signoff.rst)) is the first layout of the present RTL
-to reach sign-off: one `make signoff` of commit 68cfd94 in a clean clone with an empty build folder (22:02 to
-03:10 on this machine). It gave **SIGNOFF FAIL** on three checks, from two nets:
+Run R16 ([runs/r16_clock_balance.rst](runs/r16_clock_balance.rst)) is the latest layout of the present RTL
+(that of commit 68cfd94): one `make signoff` in a clean clone with an empty build folder, at commit e4d9e8d up
+to the first route and eaa332c from the timing ECO on (eaa332c changes the ECO alone; 14:22 to 19:31 on this
+machine). Against R15 its timing ECO balances the core and fab trees again on the first route's extraction,
+repairs slew on estimated nets at 1.75 times their SS capacitance, moves a split clock leaf's driver to its
+own sinks, and legalizes with a 100 um reach. It gave **SIGNOFF FAIL**, from one open check and two pending
+rows left with nothing under them:
 
-- electrical: 3 pins over the 320 ps slew limit, worst place12804/A at 489.5 ps at SS, all loads of net19783,
-  a 143 um net from a BUFx16f;
-- slack: setup -16.2 ps at SS on 5 of 54,024 endpoints, worst `u_context.halves_q[17]` to
-  `u_context.kept_entry_q[73]`, a path through that net;
-- clocks: clock slew 82.2 ps at TT (limit 60) on 3 pins of clknet_leaf_23_clk_fab_regs, the three registers
-  that the ECO's split of that leaf net left 52 um west of its driver (`u_config.commit_q`,
-  `u_config.commit_slot[2]` and `[3]`).
+- electrical (open): 13 pins over the 320 ps slew limit at every corner, worst `_166323_/A1` at 362.2 ps at
+  SS: 12 loads of net18719 (a BUFx5 with 12 of its 18 loads 50 to 55 um away) and wire30690/A on net18420
+  (a BUFx5 driving a repeater that legalization moved 26.1 um after the electrical repair). The ECO timed
+  both by their placement estimate (14.0 and 23.7 fF); the final route laid 31.5 and 46.8 fF;
+- slack and clocks: every item passes (setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF; hold met in both
+  modes at SS, TT and FF, worst +9.9 ps at FF in shift mode; clock slew at most 52.2 ps at TT), and each
+  failed only on its R15 pending row, which sign-off asks to remove. The rows are removed; sign-off has not
+  been run again without them.
 
-Every other check that sign-off makes passed on R15 (table below), among them hold in both modes at SS, TT
-and FF, DRC, LVS, IR drop, equivalence, the gate-level runs and the mutants. The own checks
-passed but check_clock_tree: the core and fab trees' skew and insertion delay were 167.4 ps and 472.5 ps at
-SS, worse than R13c's 127.0 and 444.3 ps. check_models passed on the routed hand-off's six models (16 of 16
-scan_in and scan_out pins with arcs in each shift model).
+Every other check that sign-off makes passed on R16 (table below), among them DRC, LVS, IR drop,
+equivalence, the gate-level runs and the mutants. The own checks passed but check_clock_tree: the core and
+fab trees' skew and insertion delay were 119.5 ps and 421.3 ps at SS (R15: 167.4 / 472.5; R13c: 127.0 /
+444.3), still over 80 and 350 ps. check_models passed on the routed hand-off's six models.
 
-Cause of the first two: the func ECO moved net19783's driver and so timed the net by its placement estimate, which gave it
-27.9 fF and 253 ps, just under the electrical repair's 20% margin; the final route laid 54.4 fF. Over the
-26,764 nets that the ECO timed by estimate, the final extraction's capacitance was 1.18 times the estimate at
-the 90th percentile and 1.73 times at the 99th, so a 20% margin on the estimate does not hold the tail. The
-next change is an ECO repair of long estimated nets that does not rest on the estimate (for example a maximum
-wire length for them); it is not written yet, and R15's stages up to the first route can be reused for it.
-Cause of the third: the ECO splits a clock leaf net over 60 ps at SS by giving a copy of the driver the sinks
-beyond the median and leaves the driver where it stands, so sinks far on the driver's own side keep their long
-wire; here 3 of the 12 sinks that stayed lie 52 um from it. The ECO now moves the driver to the centre of the
-half that it keeps; on R15's first route (run [E9](runs/e9_split_driver.rst)) that took commit_q's clock slew
-at SS from 54.2 to 34.0 ps on the ECO's estimate, which reads well below the final route (85.7 ps on R15).
-E9 has not been through a final route or sign-off.
+Cause of the slew miss: the ECO's second electrical repair runs before its hold mend and legalization, and
+legalization moved 68 cells more than 10 um, 64 of them repeaters of the repairs; together with the estimate's
+low capacitance on long nets (2.0 to 2.25 times on these two) that leaves a few long nets over the limit,
+and the final-route ECO, which only swaps flavours, had no faster flavour for either driver. The next change,
+not yet written, is a repair of the nets of the cells that legalization moves, on the scaled estimate. The
+former misses of R15 are gone: setup at SS is met, and clock slew is met at 52.2 ps.
 
-Earlier runs of the RTL before the mends: R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the last whose
-hand-off was made (`make handoff` has not run on R15); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782, the last
-clean one, failed on data-pin slew alone (9 pins, 466.8 ps); R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
-on R12's first route, met timing (setup +16.1 ps, hold +12.0 ps) and failed on two pins at 359 ps. Run E8
-tried a third time to route only the nets that the ECO changed: the router counted 4.6 million violations in
-its first pass and crashed, so the final route lays every wire anew.
+Earlier runs: R15 ([runs/r15_mended_signoff.rst](runs/r15_mended_signoff.rst)), commit 68cfd94, the same RTL,
+failed on data-pin slew (3 pins, 489.5 ps), setup at SS (-16.2 ps) and clock slew (82.2 ps). Of the RTL before
+the mends, R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the last whose hand-off was made (`make
+handoff` has not run on R15 or R16); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782,
+failed on data-pin slew alone (9 pins, 466.8 ps); R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
+on R12's first route, met timing and failed on two pins at 359 ps. Run E8 tried a third time to route only
+the nets that the ECO changed: the router counted 4.6 million violations in its first pass and crashed, so
+the final route lays every wire anew.
 
-runs/signoff.csv holds R15's figures. Still open: data-pin slew, setup at SS and clock slew on R15 (above,
-each a row of signoff/pending from this run on), and so release 1.0; the core and fab clock trees' skew and
-insertion delay (own check, row check_clock_tree of signoff/pending). The picture above is R15's.
+runs/signoff.csv holds R16's figures. Still open: data-pin slew on R16 (row fcj:electrical of
+signoff/pending), and so release 1.0; the core and fab clock trees' skew and insertion delay (own check, row
+check_clock_tree). The picture above is R16's.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it),
@@ -77,59 +77,60 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 
 ### What `signoff` has judged
 
-| Check | Run R15, commit 68cfd94 (present RTL, one clean run) | Run R11, commit d9714a3 (RTL before the mends, one clean run) |
+| Check | Run R16, commits e4d9e8d and eaa332c (present RTL, one clean build) | Run R15, commit 68cfd94 (present RTL, one clean run) |
 |---|---|---|
-| lock | pass | not applicable in the run's clone (no locked limits outside the checkout to compare with); passes in `make ci` on main |
-| design, bench, coverage, mutants | pass; mutants catch 29 of 30, 17 of 20 in the control draw (bench of 68cfd94; with the bench of 436fcbd, 18 of 20) | pass; mutants catch 29 of 30 |
-| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 166.8 mW; IR drop 1.75% (12.3 mV) | pass; power 167.1 mW; IR drop 1.76% (12.3 mV) |
-| routing, goals | pass; 1.207 m of wire, 0 router violations | pass; 1.213 m of wire, 0 router violations |
+| lock | pass | pass |
+| design, bench, coverage, mutants | pass; mutants: survivor 5 in the draw over all modules, 100 and 105 in the control draw | pass; mutants catch 29 of 30, 17 of 20 in the control draw (bench of 68cfd94) |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 166.8 mW; IR drop 1.62% (11.4 mV) | pass; power 166.8 mW; IR drop 1.75% (12.3 mV) |
+| routing, goals | pass; 1.208 m of wire, 0 router violations | pass; 1.207 m of wire, 0 router violations |
 | crossings, rtl | pass | pass |
 | constrained, exceptions, sdc | pass | pass |
-| clocks | **fail**, 17 of 19: clock slew 82.2 ps at TT on 3 pins of one split clock net (u_config.commit_q and two commit_slot registers), in both modes | pass, 19 of 19: clock slew at most 50.0 ps |
-| electrical | **fail**, 7 of 13: 3 pins over 320 ps at every corner in both modes, worst place12804/A 489.5 ps at SS, all on net19783 | pass, 13 of 13: worst slew 298.5 ps at SS (limit 320) |
-| slack | **fail**, 35 of 36: setup -16.2 ps at SS on 5 of 54,024 endpoints (`u_context.halves_q[17]` to `u_context.kept_entry_q[73]`, through net19783); +173.3 ps at TT, +265.9 at FF; hold met in both modes at SS, TT and FF, worst +4.8 ps at FF | **fail**, 35 of 36: setup -14.5 ps at SS on 4 endpoints (+183.2 at TT, +268.4 at FF); hold +7.3 ps at FF |
-| early (CI, on the stitched global placement) | pass (local CI of 436fcbd) | pass |
+| clocks | every item passes (clock slew at most 52.2 ps at TT, port skew within limits); **fail** only on R15's pending row, now removed | **fail**, 17 of 19: clock slew 82.2 ps at TT on 3 pins of one split clock net |
+| electrical | **open**: 13 pins over 320 ps at every corner in both modes, worst `_166323_/A1` 362.2 ps at SS, on net18719 and net18420 | **fail**: 3 pins over 320 ps, worst place12804/A 489.5 ps at SS, on net19783 |
+| slack | every item passes: setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF; hold met in both modes at SS, TT and FF, worst +9.9 ps at FF; **fail** only on R15's pending row, now removed | **fail**: setup -16.2 ps at SS on 5 of 54,024 endpoints; hold met, worst +4.8 ps at FF |
+| early (CI, on the stitched global placement) | pass (local CI of e4d9e8d) | pass (local CI of 436fcbd) |
 
-The gate-level runs of the bench of commit 436fcbd (with buffer_reset_bound and transmit_power_up) passed on
-R15's synthesis netlist and final database (`signoff run --only gatesim`, 24 of 24 items).
+The gate-level runs (gatesim, 24 of 24 items) passed within R16's sign-off run.
 
-The project's own checks on R15's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+The project's own checks on R16's routed database, with the SPEF that flow/views.tcl extracted at each corner:
 
-| Own check | Result on R15 | R11 |
+| Own check | Result on R16 | R15 |
 |---|---|---|
-| check_clock_tree | FAIL: core and fab skew 167.4 ps, insertion 472.5 ps at SS (137.6 / 376.4 at TT, 122.7 / 326.3 at FF); rxa 20, rxb 10, tx 41 ps of skew, at most 213 ps of insertion | FAIL: 128.1 / 449.4 ps |
-| check_hold, func and shift | PASS at SS, TT and FF; 22,865 hold buffers, 8.00% of cell area (limit 10%) | PASS; 8.14% |
-| check_slvt | PASS: 1.63% of 139,239 cells (limit 28%) | PASS: 1.54% |
-| check_utilization | PASS: 53.52% (53 +/- 2) | PASS: 53.53% |
+| check_clock_tree | FAIL: core and fab skew 119.5 ps, insertion 421.3 ps at SS (100.1 / 338.5 at TT, 90.2 / 296.4 at FF); rxa 20, rxb 10, tx 40 ps of skew, at most 213 ps of insertion | FAIL: 167.4 / 472.5 ps |
+| check_hold, func and shift | PASS at SS, TT and FF; 23,131 hold buffers, 8.08% of cell area (limit 10%) | PASS; 8.00% |
+| check_slvt | PASS: 1.51% of 139,561 cells (limit 28%) | PASS: 1.63% |
+| check_utilization | PASS: 53.57% (53 +/- 2) | PASS: 53.52% |
 | scan_shift | PASS: 16 chains of the final netlist | PASS |
 | xcheck (Icarus four-state) | PASS: no unknown control output after reset | PASS |
-| check_models (Liberty arcs) | PASS: 6 models; each shift model has setup and hold arcs on 16 of 16 scan_in pins and clock-to-output arcs on 16 of 16 scan_out pins | not run (the check is newer); run M1 showed R11's way of writing the shift models FAIL on a placed database |
+| check_models (Liberty arcs) | PASS: 6 models; each shift model has setup and hold arcs on 16 of 16 scan_in pins and clock-to-output arcs on 16 of 16 scan_out pins | PASS |
 
 The shift-mode checks and the shift-mode Liberty models free scan_en (scripts/load_final.tcl, flow/views.tcl,
 and the flow's tree stage and ECO): with scan_en held at 1, OpenSTA passes no clock edge through the ICGs and
 would leave the gated registers untimed. R11's hand-off wrote its shift models with scan_en held, so they can
 lack arcs on the scan pins of chains that start or end on a gated register (run
-[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's models have them (check_models).
+[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's and R16's models have them (check_models).
 
-Closed in R15, on one clean run of the present RTL: every sign-off check but electrical, slack (setup at SS)
-and clocks (above). Met there: hold in both modes at every corner, setup at TT and FF, DRC, LVS and routing
+Closed in R16, on one clean build of the present RTL: every sign-off check but electrical (above; slack and
+clocks failed only on emptied pending rows). Met there: setup at SS, TT and FF, clock slew, hold in both modes
+at every corner, DRC, LVS and routing
 as sign-off judges them, static IR drop, equivalence, the gate-level runs, utilization and the SLVT share;
 placed timing on every clock, port budgets, no global-route overflow, the rtl pairing of every register, the
 four-state check, and the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what
 is still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
 
-Open: data-pin slew, setup at SS and clock slew on R15, each from one net that the timing ECO made or left
-(the R15 record gives both causes), and so release 1.0. Open, with its figure in
-[signoff/pending](signoff/pending): the core and fab trees' skew (167.4 ps in R15, 128.1 ps in R11, best
-112.5 ps in R8) and insertion delay (472.5 ps in R15, 449.4 ps in R11, best 432.3 ps in R8, at SS), against 80
-and 350 ps.
+Open: data-pin slew on R16, on two nets that the timing ECO timed by their placement estimate (the R16 record
+gives the cause), and so release 1.0. Open, with its figure in [signoff/pending](signoff/pending): the core
+and fab trees' skew (119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay (421.3 ps in
+R16, 472.5 ps in R15, at SS), against 80 and 350 ps. In R16 the extraction after the final route read the
+trees within 1.6 ps of the timing ECO's balance; what is left comes from the tree stage, which estimates clock
+wires on M5 while the router lays the trunks on M6 and M7 (the R16 record traces it).
 The insertion-delay target has missed in three different attempts, each recorded: the tree builder with the
 clock gates split and its clusters and spacing set from the stage walk (C1, best 427 ps on the estimate), a
 designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), and a balance of every leaf
 driver to its domain's mean (C1, L1 to L3, ran away). What limits it is the core tree's depth, 9 to 10 buffer
 stages after a mux output already at 94 ps (75 um of port wire from the clock channel); on R6's trees the core
-register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10 and R13c; the setup misses of R11 and R15 lie on data
-paths. A timing ECO on the final route that changes wires while keeping the
+register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10, R13c and R16; the setup misses of R11 and R15 lay on
+data paths. A timing ECO on the final route that changes wires while keeping the
 others is not an option with this router (run E2: two million violations), which is why the final-route
 ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
 the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
@@ -170,27 +171,27 @@ only with four events queued, and the accepted lookups of both directions raise 
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | setup -16.2 ps at SS on 5 endpoints, met at TT (+173.3) and FF (+265.9) (signoff slack); RTL before the mends: -14.5 ps in R11, met at +16.1 ps in R13c (not a clean run) | R15, 68cfd94 | no |
+| Core clock at SS | 1.0 GHz, setup met | met: setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF (signoff slack); R15: -16.2 ps at SS | R16, eaa332c | yes |
 | Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | core_clk -1.6 ps on 5 endpoints, every other clock met (global-route parasitics) | R4, ae7372a | yes |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack; the 5 missing endpoints are core_clk's) | R15, 68cfd94 | yes |
-| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +4.8 ps at FF (signoff slack; own check_hold) | R15, 68cfd94 | yes |
-| Hold buffers | 10% of cell area | 8.00% routed (22,865 buffers, the ECO's hold-mend buffers included) | R15, 68cfd94 | yes |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack) | R16, eaa332c | yes |
+| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +9.9 ps at FF (signoff slack; own check_hold) | R16, eaa332c | yes |
+| Hold buffers | 10% of cell area | 8.08% routed (23,131 buffers, the ECO's hold-mend buffers included) | R16, eaa332c | yes |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | R7, CI | yes |
 | PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R11, CI | yes |
 | AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew passes | R11, CI | yes |
-| Utilization (routed) | 53% | 53.52% (own check) | R15, 68cfd94 | yes |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 167.4 ps at SS (R11 128.1 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 41 (extracted) | R15, 68cfd94 | no; rx and tx yes |
-| Insertion delay per domain | 350 ps | core and fab 472.5 ps at SS (R11 449.4 ps; best 432.3 ps, R8); rx and tx at most 213 (extracted); missed by three attempts | R15, 68cfd94 | no; rx and tx yes |
-| Clock slew | 60 ps at TT | 82.2 ps at TT on 3 pins of one split leaf net, every other clock pin met (signoff clocks); R11: at most 50.0 ps | R15, 68cfd94 | no |
-| Data-pin slew | 320 ps (the cell libraries' max_transition) | 3 pins over, worst 489.5 ps at SS, all on net19783 (signoff electrical); R11: met, 298.5 ps | R15, 68cfd94 | no |
-| SLVT share of cells | 28% | 1.63% | R15, 68cfd94 | yes |
-| Static IR drop per rail | 3% | 1.75% (12.3 mV) on VDD, 1.53% on VSS | R15, 68cfd94 | yes |
+| Utilization (routed) | 53% | 53.57% (own check) | R16, eaa332c | yes |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 119.5 ps at SS (R15 167.4 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 40 (extracted) | R16, eaa332c | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 421.3 ps at SS (R15 472.5 ps); rx and tx at most 213 (extracted); missed by three attempts | R16, eaa332c | no; rx and tx yes |
+| Clock slew | 60 ps at TT | at most 52.2 ps at TT (signoff clocks); R15: 82.2 ps on 3 pins | R16, eaa332c | yes |
+| Data-pin slew | 320 ps (the cell libraries' max_transition) | 13 pins over, worst 362.2 ps at SS, on net18719 and net18420 (signoff electrical); R15: 3 pins, 489.5 ps | R16, eaa332c | no |
+| SLVT share of cells | 28% | 1.51% | R16, eaa332c | yes |
+| Static IR drop per rail | 3% | 1.62% (11.4 mV) on VDD, 1.44% on VSS | R16, eaa332c | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 113,099 | R15, 68cfd94 | yes against the corrected plan |
+| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 113,099 | R16, eaa332c | yes against the corrected plan |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R15, 68cfd94 | yes |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R15, 68cfd94 | yes |
+| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R16, eaa332c | yes |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R16, eaa332c | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
 Open items stand in [signoff/pending](signoff/pending), one row each with its figure.
