@@ -49,8 +49,14 @@ set eco_clock_slew_split_ps 60
 # over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
 set eco_electrical_margin 20
 # Capacitance scale of the SS signal wire for the electrical repair of the nets timed by their placement
-# estimate (the repair's second pass), above the 99th percentile of run R15's final-to-estimate ratio (1.73)
-set eco_estimate_cap_scale 1.75
+# estimate (the repair's second pass and the pass after legalization). Over the 1,266 nets that run R16's
+# second pass estimated, the final extraction's capacitance was 1.17 times the estimate at the median, 1.92
+# times at the 90th and 3.46 times at the 99th percentile; over the 509 of them estimated above 10 fF, where
+# the wire sets the slew, 1.29, 1.90 and 2.42 times. The two nets that broke the slew limit at R16's sign-off
+# read 2.24 times (net18719, 14.0 fF estimated, 31.5 fF laid: 362.2 ps at SS) and 2.48 times (net18420,
+# whose repeater legalization then moved 26.1 um). Run R15's 26,764 estimated nets, mostly short, put the
+# 99th percentile at 1.73.
+set eco_estimate_cap_scale 2.5
 # Set one corner's signal wire to a layer's resistance and its capacitance times a scale, as set_wire_rc
 # -layer does with the scale at 1
 proc scale_signal_wire {corner layer_name scale} {
@@ -74,6 +80,7 @@ set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
   file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
     $report_dir/eco/refooted_*.spef $report_dir/eco/repaired_*.spef $report_dir/eco/balanced_*.spef \
+    $report_dir/eco/legalized_*.spef \
     $report_dir/eco/balance_estimate_*.spef $report_dir/eco/*_end_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -705,6 +712,45 @@ proc scan_head_sinks {} {
   return $heads
 }
 set scan_heads [scan_head_sinks]
+
+# Electrical repair of the nets that the session times by their placement estimate (estimated_nets), with
+# the SS wire's capacitance scaled by eco_estimate_cap_scale, on a copy of the session's base SPEF
+# (unscaled_spef_file) with those nets' scaled estimate merged in; afterwards the same nets, and those that
+# the repair made, are read on their unscaled estimate. The tag names the files: TAG_func.txt lists the nets,
+# estimate_TAG_CORNER.spef and TAG_CORNER.spef hold the estimate and the merge, and
+# electrical_func_TAG.txt the violators that the repair leaves on the scaled wire.
+proc repair_estimated_scaled {tag} {
+  set dir $::report_dir/eco
+  set names [estimated_nets]
+  set names_file [open $dir/${tag}_func.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
+  puts "ECO: [llength $names] nets timed by their placement estimate for the electrical repair '$tag'"
+  scale_signal_wire ss M2 $::eco_estimate_cap_scale
+  # the estimate is written as estimate_TAG_CORNER.spef, one file a corner
+  estimate_parasitics -placement -spef_file $dir/estimate_$tag.spef
+  foreach corner $::session_corners {
+    exec python3 flow/spef_merge.py [string map [list %C $corner] $::unscaled_spef_file] \
+      $dir/estimate_${tag}_$corner.spef $dir/${tag}_func.txt $dir/${tag}_$corner.spef >@ stdout 2>@ stderr
+  }
+  set ::spef_file $dir/${tag}_%C.spef
+  estimate_and_read_extraction
+  repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin
+  tee -quiet -file $dir/electrical_func_$tag.txt {report_check_types -max_slew -max_capacitance -violators}
+  set_wire_rc -corner ss -signal -layer M2
+  set names [estimated_nets]
+  set names_file [open $dir/${tag}_repaired_func.txt w]
+  puts -nonewline $names_file [join $names \n]
+  close $names_file
+  estimate_parasitics -placement -spef_file $dir/estimate_${tag}_repaired.spef
+  foreach corner $::session_corners {
+    exec python3 flow/spef_merge.py [string map [list %C $corner] $::unscaled_spef_file] \
+      $dir/estimate_${tag}_repaired_$corner.spef $dir/${tag}_repaired_func.txt \
+      $dir/${tag}_repaired_$corner.spef >@ stdout 2>@ stderr
+  }
+  set ::spef_file $dir/${tag}_repaired_%C.spef
+  estimate_and_read_extraction
+}
 if {$eco_mode eq "func"} {
   # scan_en and scan_mode are constants in both modes: free them for electrical repair alone
   unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -720,43 +766,12 @@ if {$eco_mode eq "func"} {
   # pins, on their placement estimate (refooted_nets, estimated_nets), merged into a copy of the session's
   # SPEF: a net whose pins left their cells is guided anew, on layers that the extraction does not know.
   # This repair sees those nets at SS with their wire's capacitance scaled by eco_estimate_cap_scale, and
-  # buffers them by the same wire: over the 26,764 nets that run R15's ECO timed by their placement estimate,
-  # the final extraction's capacitance was 0.86 times the estimate at the median, 1.18 times at the 90th and
-  # 1.73 times at the 99th percentile, and the one net that broke the slew limit at sign-off (net19783, 143 um
-  # from a BUFx16f whose driver the repair had moved) read 27.9 fF and 253 ps on the estimate and was laid with
-  # 54.4 fF (489.5 ps at place12804/A), so a 20% slew margin on the estimate does not hold the tail. The later
-  # repairs read the same nets on the unscaled estimate.
-  set names [estimated_nets]
-  set names_file [open $report_dir/eco/refooted_func.txt w]
-  puts -nonewline $names_file [join $names \n]
-  close $names_file
-  puts "ECO: [llength $names] nets timed by their placement estimate for the second electrical repair"
-  scale_signal_wire ss M2 $eco_estimate_cap_scale
-  # the estimate is written as estimate_refooted_CORNER.spef, one file a corner
-  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_refooted.spef
-  foreach corner $session_corners {
-    exec python3 flow/spef_merge.py [string map [list %C $corner] $spef_file] \
-      $report_dir/eco/estimate_refooted_$corner.spef $report_dir/eco/refooted_func.txt \
-      $report_dir/eco/refooted_$corner.spef >@ stdout 2>@ stderr
-  }
+  # buffers them by the same wire (repair_estimated_scaled): on run R15 the one net that broke the slew limit
+  # at sign-off (net19783, 143 um from a BUFx16f whose driver the repair had moved) read 27.9 fF and 253 ps on
+  # the unscaled estimate and was laid with 54.4 fF (489.5 ps at place12804/A), so a 20% slew margin on the
+  # estimate does not hold the tail. The later repairs read the same nets on the unscaled estimate.
   set unscaled_spef_file $spef_file
-  set spef_file $report_dir/eco/refooted_%C.spef
-  estimate_and_read_extraction
-  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-  tee -quiet -file $report_dir/eco/electrical_func_scaled.txt {report_check_types -max_slew -max_capacitance -violators}
-  set_wire_rc -corner ss -signal -layer M2
-  set names [estimated_nets]
-  set names_file [open $report_dir/eco/repaired_func.txt w]
-  puts -nonewline $names_file [join $names \n]
-  close $names_file
-  estimate_parasitics -placement -spef_file $report_dir/eco/estimate_repaired.spef
-  foreach corner $session_corners {
-    exec python3 flow/spef_merge.py [string map [list %C $corner] $unscaled_spef_file] \
-      $report_dir/eco/estimate_repaired_$corner.spef $report_dir/eco/repaired_func.txt \
-      $report_dir/eco/repaired_$corner.spef >@ stdout 2>@ stderr
-  }
-  set spef_file $report_dir/eco/repaired_%C.spef
-  estimate_and_read_extraction
+  repair_estimated_scaled refooted
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   # Setup again by size and flavour: the electrical repair's buffers lengthen some paths. On run R6's first
   # route its buffers on a reset synchronizer's enable net to the editor's clock gates took those paths from
@@ -839,41 +854,65 @@ set hold_mend_buffer BUFx2_ASAP7_75t_R
 mend_hold $eco_hold_margin_ps $eco_hold_clock_estimate_margin_ps $eco_hold_scan_head_margin_ps \
   $eco_hold_setup_margin_ps
 
-# Let only new, resized and moved cells move while the changes are legalized
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [lindex [dict get $before_insts $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Legalize the changes: only the cells that are new, or whose master or place differs from the reference (a
+# dict of instance name to {master location}), may move. The repairs place a repeater on its net's route,
+# which may cross an SRAM: one such repeater lay more than 27 um (the legalizer's default reach) from any free
+# site, and legalization failed (DPL-0036). The reach is 100 um; a cell finds its nearest free site first, so
+# only such cells go further. Cells moved more than 10 um are listed, and their number is returned.
+proc legalize_changes {reference} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [lindex [dict get $reference $name] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $reference $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-}
-# The repairs place a repeater on its net's route, which may cross an SRAM: one such repeater lay more than
-# 27 um (the legalizer's default reach) from any free site, and legalization failed (DPL-0036). The reach is
-# 100 um; a cell finds its nearest free site first, so only such cells go further. Cells moved more than
-# 10 um are listed, since their nets are timed at the new place only by the closing view.
-set unheld_locations {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    dict set unheld_locations [$inst getName] [$inst getLocation]
+  set unheld_locations {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dict set unheld_locations [$inst getName] [$inst getLocation]
+    }
   }
-}
-detailed_placement -max_displacement {100 100}
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set far_moves 0
-dict for {name location} $unheld_locations {
-  set inst [$block findInst $name]
-  set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) \
-    + abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double([$block getDbUnitsPerMicron])}]
-  if {$moved > 10.0} {
-    incr far_moves
-    puts [format "ECO: legalization moved %s (%s) %.1f um" $name [[$inst getMaster] getName] $moved]
+  detailed_placement -max_displacement {100 100}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
+  set far_moves 0
+  dict for {name location} $unheld_locations {
+    set inst [$::block findInst $name]
+    set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) \
+      + abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double($::dbu)}]
+    if {$moved > 10.0} {
+      incr far_moves
+      puts [format "ECO: legalization moved %s (%s) %.1f um" $name [[$inst getMaster] getName] $moved]
+    }
+  }
+  puts "ECO: $far_moves cells moved more than 10 um by legalization"
+  return $far_moves
 }
-puts "ECO: $far_moves cells moved more than 10 um by legalization"
+proc placement_record {} {
+  set record {}
+  foreach inst [$::block getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $record
+}
+legalize_changes $before_insts
+# The func session repairs again, on the scaled estimate, the nets that it times by their placement estimate,
+# now with the cells where legalization put them, and legalizes that repair's changes. On run R16 the second
+# pass had buffered net18420 with a BUFx16f (wire30690) 106 um from its BUFx5 driver; legalization moved the
+# repeater 26.1 um, and the final route laid the net with 46.8 fF against 18.8 fF estimated before the move
+# (356.4 ps at wire30690/A at sign-off, over the 320 ps limit). scan_en and scan_mode are freed for this
+# repair, as for the first ones. The shift session adds hold buffers alone and does not repeat it.
+if {$eco_mode eq "func"} {
+  set legalized_insts [placement_record]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_estimated_scaled legalized
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  legalize_changes $legalized_insts
+}
 file delete -force $report_dir/eco/congestion_$eco_mode.rpt
 global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
 if {[file exists $report_dir/eco/congestion_$eco_mode.rpt]} {
