@@ -49,13 +49,16 @@ set eco_clock_slew_split_ps 60
 # over the 320 ps limit at SS, mostly inputs of repair buffers on long nets
 set eco_electrical_margin 20
 # Capacitance scale of the SS signal wire for the electrical repair of the nets timed by their placement
-# estimate (the repair's second pass and the pass after legalization). Over the 1,266 nets that run R16's
+# estimate (the repair's second pass). Over the 1,266 nets that run R16's
 # second pass estimated, the final extraction's capacitance was 1.17 times the estimate at the median, 1.92
 # times at the 90th and 3.46 times at the 99th percentile; over the 509 of them estimated above 10 fF, where
 # the wire sets the slew, 1.29, 1.90 and 2.42 times. The two nets that broke the slew limit at R16's sign-off
 # read 2.24 times (net18719, 14.0 fF estimated, 31.5 fF laid: 362.2 ps at SS) and 2.48 times (net18420,
 # whose repeater legalization then moved 26.1 um). Run R15's 26,764 estimated nets, mostly short, put the
-# 99th percentile at 1.73.
+# 99th percentile at 1.73. A third pass on the same scale after legalization (run R17's first try, commit
+# 59c1529) found 92 violators among 27,257 estimated nets and put 189 repeaters on them; legalization moved 25
+# of those 19 to 76 um off the macros that their nets cross, and the closing view read -156.8 ps of setup at
+# SS on a path to u_context.u_way0_bank1's addr_in[7] through them (R16: -29.1 ps), so it is not run.
 set eco_estimate_cap_scale 2.5
 # Set one corner's signal wire to a layer's resistance and its capacitance times a scale, as set_wire_rc
 # -layer does with the scale at 1
@@ -80,7 +83,6 @@ set spef_file $report_dir/eco/routed.spef
 if {$eco_mode eq "func"} {
   file delete -force {*}[glob -nocomplain $report_dir/eco/merged_*.spef $report_dir/eco/estimate_*.spef \
     $report_dir/eco/refooted_*.spef $report_dir/eco/repaired_*.spef $report_dir/eco/balanced_*.spef \
-    $report_dir/eco/legalized_*.spef \
     $report_dir/eco/balance_estimate_*.spef $report_dir/eco/*_end_*.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -892,27 +894,7 @@ proc legalize_changes {reference} {
   puts "ECO: $far_moves cells moved more than 10 um by legalization"
   return $far_moves
 }
-proc placement_record {} {
-  set record {}
-  foreach inst [$::block getInsts] {
-    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $record
-}
 legalize_changes $before_insts
-# The func session repairs again, on the scaled estimate, the nets that it times by their placement estimate,
-# now with the cells where legalization put them, and legalizes that repair's changes. On run R16 the second
-# pass had buffered net18420 with a BUFx16f (wire30690) 106 um from its BUFx5 driver; legalization moved the
-# repeater 26.1 um, and the final route laid the net with 46.8 fF against 18.8 fF estimated before the move
-# (356.4 ps at wire30690/A at sign-off, over the 320 ps limit). scan_en and scan_mode are freed for this
-# repair, as for the first ones. The shift session adds hold buffers alone and does not repeat it.
-if {$eco_mode eq "func"} {
-  set legalized_insts [placement_record]
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_estimated_scaled legalized
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  legalize_changes $legalized_insts
-}
 file delete -force $report_dir/eco/congestion_$eco_mode.rpt
 global_route -end_incremental -congestion_report_file $report_dir/eco/congestion_$eco_mode.rpt
 if {[file exists $report_dir/eco/congestion_$eco_mode.rpt]} {
