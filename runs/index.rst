@@ -484,3 +484,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router); signoff drc passes
      - 20,863.2 (final)
+   * - `R17 <r17_estimate_scale.rst>`_
+     - commit 461fac6 (second electrical repair at 2.5 times the estimated capacitance), clean clone with R16's build up to the first route
+     - sign-off: SIGNOFF FAIL on clock slew (3 pins, 61.2 ps at TT) and on the emptied electrical pending row
+     - 113,099 placed; 139,638 final
+     - -25.4 / 0.0 placed; -24.2 first route; +10.3 sign-off
+     - -0.161 placed
+     - met in both modes at SS, TT and FF (sign-off)
+     - 0
+     - 0 (router); signoff drc passes
+     - 20,881.0 (final)

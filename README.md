@@ -8,7 +8,7 @@ reorders frames through a hold buffer or injects an ABTS abort. Configuration ar
 
 ![Routed layout](doc/images/route.png)
 
-*Final layout of run R16 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
+*Final layout of run R17 (`make image`): the 21 macros (labelled), the keep-out at the south-west corner, and the
 clock trunks of all five trees on M6 (horizontal) and M7 (vertical). Signal and supply nets and the other
 layers are hidden.*
 
@@ -28,47 +28,51 @@ test that fails on the RTL before it and passes after it:
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-Run R16 ([runs/r16_clock_balance.rst](runs/r16_clock_balance.rst)) is the latest layout of the present RTL
-(that of commit 68cfd94): one `make signoff` in a clean clone with an empty build folder, at commit e4d9e8d up
-to the first route and eaa332c from the timing ECO on (eaa332c changes the ECO alone; 14:22 to 19:31 on this
-machine). Against R15 its timing ECO balances the core and fab trees again on the first route's extraction,
-repairs slew on estimated nets at 1.75 times their SS capacitance, moves a split clock leaf's driver to its
-own sinks, and legalizes with a 100 um reach. It gave **SIGNOFF FAIL**, from one open check and two pending
-rows left with nothing under them:
+Run R17 ([runs/r17_estimate_scale.rst](runs/r17_estimate_scale.rst)) is the latest layout of the present RTL
+(that of commit 68cfd94): `make signoff` in a clean clone of commit 461fac6 whose build folder was a copy of
+R16's, so that it shares R16's netlist, placement, clock trees and first route (their inputs are unchanged
+since R16) and redoes the timing ECO and every stage after it (21:03 to 23:40 on this machine). Against R16
+the ECO's second electrical repair sees the nets that it times by their placement estimate at 2.5 times their
+SS wire capacitance, not 1.75. It gave **SIGNOFF FAIL**, on one check and one pending row left with nothing
+under it:
 
-- electrical (open): 13 pins over the 320 ps slew limit at every corner, worst `_166323_/A1` at 362.2 ps at
-  SS: 12 loads of net18719 (a BUFx5 with 12 of its 18 loads 50 to 55 um away) and wire30690/A on net18420
-  (a BUFx5 driving a repeater that legalization moved 26.1 um after the electrical repair). The ECO timed
-  both by their placement estimate (14.0 and 23.7 fF); the final route laid 31.5 and 46.8 fF;
-- slack and clocks: every item passes (setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF; hold met in both
-  modes at SS, TT and FF, worst +9.9 ps at FF in shift mode; clock slew at most 52.2 ps at TT), and each
-  failed only on its R15 pending row, which sign-off asks to remove. The rows are removed; sign-off has not
-  been run again without them.
+- clocks (fail): clock slew 61.2 ps at TT, limit 60, on 3 pins of clknet_leaf_23_clk_fab_regs
+  (u_config.commit_q, commit_slot[2] and commit_slot[3]), in both modes; R16 read 52.2 ps and R15 82.2 ps on
+  the same pins. The ECO splits that leaf net at its median sink, and the half that the driver keeps holds
+  these three at x = 151 um and eight sinks at x = 196 to 205 um; the driver sits 36 um from the three. A
+  split at the widest gap between sinks is the next change; it has not been written or run;
+- electrical: every slew and load item passes (no signal pin over 320 ps; worst 310.7 ps at SS; R16: 13
+  pins, 362.2 ps), and the check failed only on R16's pending row, which sign-off asks to remove. The row is
+  removed.
 
-Every other check that sign-off makes passed on R16 (table below), among them DRC, LVS, IR drop,
-equivalence, the gate-level runs and the mutants. The own checks passed but check_clock_tree: the core and
-fab trees' skew and insertion delay were 119.5 ps and 421.3 ps at SS (R15: 167.4 / 472.5; R13c: 127.0 /
-444.3), still over 80 and 350 ps. check_models passed on the routed hand-off's six models.
+Slack passes: setup +10.3 ps at SS, +193.1 at TT, +286.2 at FF; hold met in both modes at SS, TT and FF,
+worst +13.7 ps at FF in shift mode. Every other check that sign-off makes passed on R17 (table below), among
+them DRC, LVS, IR drop, equivalence, the gate-level runs and the mutants. The own checks passed but
+check_clock_tree: the core and fab trees' skew and insertion delay were 118.5 ps and 421.9 ps at SS (R16:
+119.5 / 421.3; R15: 167.4 / 472.5; R13c: 127.0 / 444.3), still over 80 and 350 ps. check_models passed on
+the routed hand-off's six models.
 
-Cause of the slew miss: the ECO's second electrical repair runs before its hold mend and legalization, and
-legalization moved 68 cells more than 10 um, 64 of them repeaters of the repairs; together with the estimate's
-low capacitance on long nets (2.0 to 2.25 times on these two) that leaves a few long nets over the limit,
-and the final-route ECO, which only swaps flavours, had no faster flavour for either driver. The next change,
-not yet written, is a repair of the nets of the cells that legalization moves, on the scaled estimate. The
-former misses of R15 are gone: setup at SS is met, and clock slew is met at 52.2 ps.
+Of R16's two slew nets, net18420 was buffered otherwise by the second pass (its repeater now 48 um from the
+driver; 24.5 fF extracted against 46.8 fF). net18719 is unchanged, and its slew is met because the final
+route laid it with 21.6 fF (R16: 31.5 fF); at 2.5 times its 14.0 fF estimate the repair left it unbuffered,
+and why has not been traced (R17 record). A third repair pass after legalization was tried on the same
+first route and dropped: its repeaters, pushed 19 to 76 um off the macros that their nets cross, took the
+ECO's closing setup to -156.8 ps at SS.
 
-Earlier runs: R15 ([runs/r15_mended_signoff.rst](runs/r15_mended_signoff.rst)), commit 68cfd94, the same RTL,
+Earlier runs: R16 ([runs/r16_clock_balance.rst](runs/r16_clock_balance.rst)), commits e4d9e8d and eaa332c
+from an empty build, the same RTL, failed on data-pin slew alone (13 pins, 362.2 ps; two pending rows left
+empty aside). R15 ([runs/r15_mended_signoff.rst](runs/r15_mended_signoff.rst)), commit 68cfd94, the same RTL,
 failed on data-pin slew (3 pins, 489.5 ps), setup at SS (-16.2 ps) and clock slew (82.2 ps). Of the RTL before
 the mends, R11 ([runs/r11_release.rst](runs/r11_release.rst)) is the last whose hand-off was made (`make
-handoff` has not run on R15 or R16); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782,
+handoff` has not run on R15, R16 or R17); R12 ([runs/r12_release.rst](runs/r12_release.rst)), commit 739b782,
 failed on data-pin slew alone (9 pins, 466.8 ps); R13c ([runs/r13c_refooted_eco.rst](runs/r13c_refooted_eco.rst)),
 on R12's first route, met timing and failed on two pins at 359 ps. Run E8 tried a third time to route only
 the nets that the ECO changed: the router counted 4.6 million violations in its first pass and crashed, so
 the final route lays every wire anew.
 
-runs/signoff.csv holds R16's figures. Still open: data-pin slew on R16 (row fcj:electrical of
-signoff/pending), and so release 1.0; the core and fab clock trees' skew and insertion delay (own check, row
-check_clock_tree). The picture above is R16's.
+runs/signoff.csv holds R17's figures. Still open: clock slew on R17 (row fcj:clocks of signoff/pending), and so
+release 1.0; the core and fab clock trees' skew and insertion delay (own check, row check_clock_tree). The
+picture above is R17's.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it),
@@ -77,29 +81,29 @@ R2's measured growth of 1.19 gave; the specification's floorplan section derives
 
 ### What `signoff` has judged
 
-| Check | Run R16, commits e4d9e8d and eaa332c (present RTL, one clean build) | Run R15, commit 68cfd94 (present RTL, one clean run) |
+| Check | Run R17, commit 461fac6 (present RTL; R16's stages to the first route) | Run R16, commits e4d9e8d and eaa332c (present RTL, one clean build) |
 |---|---|---|
 | lock | pass | pass |
-| design, bench, coverage, mutants | pass; mutants: survivor 5 in the draw over all modules, 100 and 105 in the control draw | pass; mutants catch 29 of 30, 17 of 20 in the control draw (bench of 68cfd94) |
-| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 166.8 mW; IR drop 1.62% (11.4 mV) | pass; power 166.8 mW; IR drop 1.75% (12.3 mV) |
-| routing, goals | pass; 1.208 m of wire, 0 router violations | pass; 1.207 m of wire, 0 router violations |
+| design, bench, coverage, mutants | pass; mutants: survivor 5 in the draw over all modules, 100 and 105 in the control draw | pass; the same survivors |
+| size, placement, grid, lvs, equiv, power, parasitics, corners, macros, gatesim, structure, drc, ir | pass; power 166.75 mW; IR drop 1.62% (11.4 mV) | pass; power 166.8 mW; IR drop 1.62% (11.4 mV) |
+| routing, goals | pass; 1.206 m of wire, 0 router violations | pass; 1.208 m of wire, 0 router violations |
 | crossings, rtl | pass | pass |
 | constrained, exceptions, sdc | pass | pass |
-| clocks | every item passes (clock slew at most 52.2 ps at TT, port skew within limits); **fail** only on R15's pending row, now removed | **fail**, 17 of 19: clock slew 82.2 ps at TT on 3 pins of one split clock net |
-| electrical | **open**: 13 pins over 320 ps at every corner in both modes, worst `_166323_/A1` 362.2 ps at SS, on net18719 and net18420 | **fail**: 3 pins over 320 ps, worst place12804/A 489.5 ps at SS, on net19783 |
-| slack | every item passes: setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF; hold met in both modes at SS, TT and FF, worst +9.9 ps at FF; **fail** only on R15's pending row, now removed | **fail**: setup -16.2 ps at SS on 5 of 54,024 endpoints; hold met, worst +4.8 ps at FF |
-| early (CI, on the stitched global placement) | pass (local CI of e4d9e8d) | pass (local CI of 436fcbd) |
+| clocks | **fail**, 17 of 19: clock slew 61.2 ps at TT on 3 pins of clknet_leaf_23_clk_fab_regs, both modes | every item passes (clock slew at most 52.2 ps at TT); **fail** only on R15's pending row, since removed |
+| electrical | every slew and load item passes (worst signal pin 310.7 ps at SS); **fail** only on R16's pending row, now removed | **open**: 13 pins over 320 ps, worst `_166323_/A1` 362.2 ps at SS, on net18719 and net18420 |
+| slack | pass: setup +10.3 ps at SS, +193.1 at TT, +286.2 at FF; hold met in both modes at SS, TT and FF, worst +13.7 ps at FF | every item passes: setup +21.4 ps at SS; hold worst +9.9 ps at FF; **fail** only on R15's pending row, since removed |
+| early (CI, on the stitched global placement) | pass (local CI of 461fac6) | pass (local CI of e4d9e8d) |
 
-The gate-level runs (gatesim, 24 of 24 items) passed within R16's sign-off run.
+The gate-level runs (gatesim, 24 of 24 items) passed within R17's sign-off run.
 
-The project's own checks on R16's routed database, with the SPEF that flow/views.tcl extracted at each corner:
+The project's own checks on R17's routed database, with the SPEF that flow/views.tcl extracted at each corner:
 
-| Own check | Result on R16 | R15 |
+| Own check | Result on R17 | R16 |
 |---|---|---|
-| check_clock_tree | FAIL: core and fab skew 119.5 ps, insertion 421.3 ps at SS (100.1 / 338.5 at TT, 90.2 / 296.4 at FF); rxa 20, rxb 10, tx 40 ps of skew, at most 213 ps of insertion | FAIL: 167.4 / 472.5 ps |
-| check_hold, func and shift | PASS at SS, TT and FF; 23,131 hold buffers, 8.08% of cell area (limit 10%) | PASS; 8.00% |
-| check_slvt | PASS: 1.51% of 139,561 cells (limit 28%) | PASS: 1.63% |
-| check_utilization | PASS: 53.57% (53 +/- 2) | PASS: 53.52% |
+| check_clock_tree | FAIL: core and fab skew 118.5 ps, insertion 421.9 ps at SS (98.8 / 339.5 at TT, 89.1 / 297.5 at FF); rxa 20, rxb 10, tx 40 ps of skew, at most 213 ps of insertion | FAIL: 119.5 / 421.3 ps |
+| check_hold, func and shift | PASS at SS, TT and FF; 23,133 hold buffers, 8.08% of cell area (limit 10%) | PASS; 8.08% |
+| check_slvt | PASS: 1.48% of 139,638 cells (limit 28%) | PASS: 1.51% |
+| check_utilization | PASS: 53.59% (53 +/- 2) | PASS: 53.57% |
 | scan_shift | PASS: 16 chains of the final netlist | PASS |
 | xcheck (Icarus four-state) | PASS: no unknown control output after reset | PASS |
 | check_models (Liberty arcs) | PASS: 6 models; each shift model has setup and hold arcs on 16 of 16 scan_in pins and clock-to-output arcs on 16 of 16 scan_out pins | PASS |
@@ -108,28 +112,30 @@ The shift-mode checks and the shift-mode Liberty models free scan_en (scripts/lo
 and the flow's tree stage and ECO): with scan_en held at 1, OpenSTA passes no clock edge through the ICGs and
 would leave the gated registers untimed. R11's hand-off wrote its shift models with scan_en held, so they can
 lack arcs on the scan pins of chains that start or end on a gated register (run
-[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's and R16's models have them (check_models).
+[M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's, R16's and R17's models have them (check_models).
 
-Closed in R16, on one clean build of the present RTL: every sign-off check but electrical (above; slack and
-clocks failed only on emptied pending rows). Met there: setup at SS, TT and FF, clock slew, hold in both modes
-at every corner, DRC, LVS and routing
-as sign-off judges them, static IR drop, equivalence, the gate-level runs, utilization and the SLVT share;
-placed timing on every clock, port budgets, no global-route overflow, the rtl pairing of every register, the
-four-state check, and the review's findings DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what
-is still open there, among them SPEC-6 and the clock-tree rows CT-1 and CT-2).
+Closed in R17, on the present RTL with R16's stages to the first route: every sign-off check but clocks
+(above; electrical failed only on an emptied pending row). Met there: setup at SS, TT and FF, data-pin slew,
+hold in both modes at every corner, DRC, LVS and routing as sign-off judges them, static IR drop,
+equivalence, the gate-level runs, utilization and the SLVT share; placed timing on every clock, port budgets,
+no global-route overflow, the rtl pairing of every register, the four-state check, and the review's findings
+DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is still open there, among them SPEC-6 and
+the clock-tree rows CT-1 and CT-2). R16, one clean build, met clock slew (52.2 ps) and missed data-pin slew;
+no one layout of the present RTL has met both.
 
-Open: data-pin slew on R16, on two nets that the timing ECO timed by their placement estimate (the R16 record
-gives the cause), and so release 1.0. Open, with its figure in [signoff/pending](signoff/pending): the core
-and fab trees' skew (119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay (421.3 ps in
-R16, 472.5 ps in R15, at SS), against 80 and 350 ps. In R16 the extraction after the final route read the
-trees within 1.6 ps of the timing ECO's balance; what is left comes from the tree stage, which estimates clock
-wires on M5 while the router lays the trunks on M6 and M7 (the R16 record traces it).
+Open: clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT (the R17 record gives
+the cause), and so release 1.0. Open, with its figure in [signoff/pending](signoff/pending): the core and fab
+trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay
+(421.9 ps in R17, 421.3 ps in R16, 472.5 ps in R15, at SS), against 80 and 350 ps. In R16 and R17 the
+extraction after the final route read the trees within 1.6 ps of the timing ECO's balance; what is left comes
+from the tree stage, which estimates clock wires on M5 while the router lays the trunks on M6 and M7 (the R16
+record traces it).
 The insertion-delay target has missed in three different attempts, each recorded: the tree builder with the
 clock gates split and its clusters and spacing set from the stage walk (C1, best 427 ps on the estimate), a
 designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), and a balance of every leaf
 driver to its domain's mean (C1, L1 to L3, ran away). What limits it is the core tree's depth, 9 to 10 buffer
 stages after a mux output already at 94 ps (75 um of port wire from the clock channel); on R6's trees the core
-register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10, R13c and R16; the setup misses of R11 and R15 lay on
+register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10, R13c, R16 and R17; the setup misses of R11 and R15 lay on
 data paths. A timing ECO on the final route that changes wires while keeping the
 others is not an option with this router (run E2: two million violations), which is why the final-route
 ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
@@ -171,27 +177,27 @@ only with four events queued, and the accepted lookups of both directions raise 
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | met: setup +21.4 ps at SS, +179.8 at TT, +261.8 at FF (signoff slack); R15: -16.2 ps at SS | R16, eaa332c | yes |
+| Core clock at SS | 1.0 GHz, setup met | met: setup +10.3 ps at SS, +193.1 at TT, +286.2 at FF (signoff slack); R16: +21.4 ps at SS | R17, 461fac6 | yes |
 | Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | core_clk -1.6 ps on 5 endpoints, every other clock met (global-route parasitics) | R4, ae7372a | yes |
-| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack) | R16, eaa332c | yes |
-| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +9.9 ps at FF (signoff slack; own check_hold) | R16, eaa332c | yes |
-| Hold buffers | 10% of cell area | 8.08% routed (23,131 buffers, the ECO's hold-mend buffers included) | R16, eaa332c | yes |
+| fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack) | R17, 461fac6 | yes |
+| Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +13.7 ps at FF (signoff slack; own check_hold) | R17, 461fac6 | yes |
+| Hold buffers | 10% of cell area | 8.08% routed (23,133 buffers, the ECO's hold-mend buffers included) | R17, 461fac6 | yes |
 | Setup uncertainty, hold uncertainty | 3% of each period, 8 ps | in both SDCs; sdc passes | R7, CI | yes |
 | PHY port budgets | 470 ps of 1,176 | in func.sdc from the mean clock arrival; sdc passes | R11, CI | yes |
 | AXI4-Stream port budgets | 1,000 ps | in func.sdc; sdc passes; port-register skew passes | R11, CI | yes |
-| Utilization (routed) | 53% | 53.57% (own check) | R16, eaa332c | yes |
-| Clock skew per domain, core and fab together | 80 ps | core and fab 119.5 ps at SS (R15 167.4 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 40 (extracted) | R16, eaa332c | no; rx and tx yes |
-| Insertion delay per domain | 350 ps | core and fab 421.3 ps at SS (R15 472.5 ps); rx and tx at most 213 (extracted); missed by three attempts | R16, eaa332c | no; rx and tx yes |
-| Clock slew | 60 ps at TT | at most 52.2 ps at TT (signoff clocks); R15: 82.2 ps on 3 pins | R16, eaa332c | yes |
-| Data-pin slew | 320 ps (the cell libraries' max_transition) | 13 pins over, worst 362.2 ps at SS, on net18719 and net18420 (signoff electrical); R15: 3 pins, 489.5 ps | R16, eaa332c | no |
-| SLVT share of cells | 28% | 1.51% | R16, eaa332c | yes |
-| Static IR drop per rail | 3% | 1.62% (11.4 mV) on VDD, 1.44% on VSS | R16, eaa332c | yes |
+| Utilization (routed) | 53% | 53.59% (own check) | R17, 461fac6 | yes |
+| Clock skew per domain, core and fab together | 80 ps | core and fab 118.5 ps at SS (R16 119.5 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 40 (extracted) | R17, 461fac6 | no; rx and tx yes |
+| Insertion delay per domain | 350 ps | core and fab 421.9 ps at SS (R16 421.3 ps); rx and tx at most 213 (extracted); missed by three attempts | R17, 461fac6 | no; rx and tx yes |
+| Clock slew | 60 ps at TT | 61.2 ps at TT on 3 pins of clknet_leaf_23_clk_fab_regs (signoff clocks); R16: at most 52.2 ps | R17, 461fac6 | no |
+| Data-pin slew | 320 ps (the cell libraries' max_transition) | at most 310.7 ps at SS (signoff electrical); R16: 13 pins over, 362.2 ps | R17, 461fac6 | yes |
+| SLVT share of cells | 28% | 1.48% | R17, 461fac6 | yes |
+| Static IR drop per rail | 3% | 1.62% (11.4 mV) on VDD, 1.44% on VSS | R17, 461fac6 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
 | Frame latency through the core | 24 cycles | 21 cycles, checked on every frame by the bench | bench | yes |
-| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 113,099 | R16, eaa332c | yes against the corrected plan |
+| Placed cells | about 48,000 in the requirements; the specification's corrected plan is about 111,000 at RULES = 4 | 113,099 | R17, 461fac6 (placement of R16) | yes against the corrected plan |
 | Keep-out, pin sides, macro orientation, layers M1 to M7 | as specified | floorplan check passes | CI | yes |
-| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R16, eaa332c | yes |
-| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R16, eaa332c | yes |
+| DRC | clean | signoff drc and routing pass (drc on the windows it draws); router 0 violations | R17, 461fac6 | yes |
+| LVS | clean | signoff lvs passes (metal and vias traced to pins; the kit has no LVS deck) | R17, 461fac6 | yes |
 
 The figures come from the runs named in the table; each run has a record in [runs/](runs/index.rst).
 Open items stand in [signoff/pending](signoff/pending), one row each with its figure.
