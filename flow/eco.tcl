@@ -506,9 +506,10 @@ if {$eco_mode eq "func"} {
 # Split the clock nets whose sinks see too slow an edge. Sign-off limits the clock slew to 60 ps at TT; on a
 # leaf net the slew is mostly the wire's, so SS reads only a little above TT (run R4: 75.9 against 71.3 ps on
 # its worst net), and a gate copy's net reads higher at SS (87.0 against 68.5 ps). In run R4 every net over
-# 55 ps at TT was over 60 ps at SS, 53 nets in all. The net's driver is copied, its copy placed at the centre
-# of the sinks on the far side of the median along the net's longer side, and those sinks moved to it. Both
-# drivers hang from the same input nets, so both halves keep the tree's arrival within a few picoseconds.
+# 55 ps at TT was over 60 ps at SS, 53 nets in all. The net's driver is copied, the sinks sorted along the
+# net's longer side are cut in two groups (split_point), the copy is placed at the centre of the group on the
+# far side from the driver, and those sinks are moved to it. Both drivers hang from the same input nets, so
+# both halves keep the tree's arrival within a few picoseconds.
 proc sink_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -524,6 +525,35 @@ proc sink_centre {sinks} {
     set sy [expr {$sy + [lindex $sink 2]}]
   }
   return [list [expr {round($sx / [llength $sinks])}] [expr {round($sy / [llength $sinks])}]]
+}
+# The largest distance (Manhattan) of a group's sinks from its centre, where split_clock_net puts its driver
+proc sink_reach {sinks} {
+  lassign [sink_centre $sinks] cx cy
+  set reach 0
+  foreach sink $sinks {
+    set reach [expr {max($reach, abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy))}]
+  }
+  return $reach
+}
+# The index in the sorted sinks at which they are cut: of the cuts that leave two sinks or more on each side,
+# the one whose groups' larger reach (sink_reach) is least, and of equal ones the one nearest the median.
+# The cut at the median alone left clknet_leaf_23_clk_fab_regs's driver with three sinks at x = 151 um and
+# eight at x = 196 to 205 um: from the centre of its group the three lay 36 um away, and they read 82.2,
+# 52.2 and 61.2 ps of clock slew at TT at the sign-off of runs R15 (the driver unmoved), R16 and R17, against
+# a limit of 60 ps.
+proc split_point {sorted} {
+  set count [llength $sorted]
+  set best [expr {$count / 2}]
+  set best_reach [expr {max([sink_reach [lrange $sorted 0 [expr {$best - 1}]]], \
+    [sink_reach [lrange $sorted $best end]])}]
+  for {set cut 2} {$cut <= $count - 2} {incr cut} {
+    set reach [expr {max([sink_reach [lrange $sorted 0 [expr {$cut - 1}]]], [sink_reach [lrange $sorted $cut end]])}]
+    if {$reach < $best_reach || ($reach == $best_reach && abs($cut - $count / 2) < abs($best - $count / 2))} {
+      set best $cut
+      set best_reach $reach
+    }
+  }
+  return $best
 }
 proc split_clock_net {net} {
   set block [ord::get_db_block]
@@ -544,7 +574,7 @@ proc split_clock_net {net} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
+  set half [split_point $sorted]
   set low [lrange $sorted 0 [expr {$half - 1}]]
   set high [lrange $sorted $half end]
   # the driver keeps the half on its own side
