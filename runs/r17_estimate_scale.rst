@@ -116,8 +116,14 @@ clkload60). The driver moves to the centre of its half, x = 187 um, 36 um from t
 laid the net with 22.2 fF of wire, and the three read 61.0 to 61.2 ps at TT where the other eight read 22.8
 to 24.6 ps (scratch session on the final database with the TT SPEF of flow/views.tcl). R16, from the same
 first route and the same split, read 52.2 ps on the same pins: the net's route differs between the two final
-routes, and the split leaves it within 8 ps of the limit in both. A split at the widest gap between the sinks
-along the axis would give the three their own driver; that is the next change, not yet written or run.
+routes, and the split leaves it within 8 ps of the limit in both.
+
+Commit 4f6f7ed, after this run, cuts the sorted sinks where the larger of the two groups reaches least far
+from its centre, where its driver goes, and of equal cuts takes the one nearest the median. A scratch session
+that ran the procedures of flow/eco.tcl on the 49 split nets of this first route's placement gave
+clknet_leaf_23_clk_fab_regs a cut after the three westmost sinks (their own driver), with the farthest sink
+30.7 um from its group's centre against 37.1 um at the median, and no net a longer reach than at the median.
+That is geometry alone: the change has not been through a route or sign-off.
 
 The core and fab trees read 118.5 ps of skew and 421.9 ps of insertion delay at SS, within 1 ps of R16 and of
 the ECO's prediction; the causes that R16's record gives stand.

@@ -39,8 +39,9 @@ under it:
 - clocks (fail): clock slew 61.2 ps at TT, limit 60, on 3 pins of clknet_leaf_23_clk_fab_regs
   (u_config.commit_q, commit_slot[2] and commit_slot[3]), in both modes; R16 read 52.2 ps and R15 82.2 ps on
   the same pins. The ECO splits that leaf net at its median sink, and the half that the driver keeps holds
-  these three at x = 151 um and eight sinks at x = 196 to 205 um; the driver sits 36 um from the three. A
-  split at the widest gap between sinks is the next change; it has not been written or run;
+  these three at x = 151 um and eight sinks at x = 196 to 205 um; the driver sits 36 um from the three.
+  Commit 4f6f7ed cuts the sinks where the larger group reaches least far from its centre, which gives the
+  three their own driver; it has been checked on the first route's placement alone, not run through a route;
 - electrical: every slew and load item passes (no signal pin over 320 ps; worst 310.7 ps at SS; R16: 13
   pins, 362.2 ps), and the check failed only on R16's pending row, which sign-off asks to remove. The row is
   removed.
