@@ -71,7 +71,18 @@ Figures written to runs/signoff.csv: setup slack +0.010346 ns, hold slack +0.013
 wire 1.2059e+06 um, cell area 20,699 um2, 108,477 timed endpoints.
 
 The row fcj:electrical is removed and a row fcj:clocks added in the commit that adds this record (signoff/pending;
-its cause is below).
+its cause is below). With those rows, ``signoff run signoff/fcj.toml --only clocks,electrical -j 6`` on R17's
+results (build/signoff/pending_rows, cores 0 to 6) gave:
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  OPEN  clocks       17 of 19: slew/func/TT and slew/shift/TT 61.235 ps (at most 60) at
+        u_config.commit_q/CLK, 3 of 25,666 pins over, under the row fcj:clocks
+  SIGNOFF PARTIAL fcj (not signed off): 1 passed; open: clocks
+
+So R17's full sign-off, with the present rows, would end with clocks open and every other check passing;
+that full run has not been made.
 
 Own checks
 ----------

@@ -44,7 +44,8 @@ under it:
   three their own driver; it has been checked on the first route's placement alone, not run through a route;
 - electrical: every slew and load item passes (no signal pin over 320 ps; worst 310.7 ps at SS; R16: 13
   pins, 362.2 ps), and the check failed only on R16's pending row, which sign-off asks to remove. The row is
-  removed.
+  removed; `signoff run --only clocks,electrical` on R17's results with the present rows then gave electrical
+  PASS and clocks OPEN under the row fcj:clocks.
 
 Slack passes: setup +10.3 ps at SS, +193.1 at TT, +286.2 at FF; hold met in both modes at SS, TT and FF,
 worst +13.7 ps at FF in shift mode. Every other check that sign-off makes passed on R17 (table below), among
