@@ -872,10 +872,14 @@ module fcj_editor
       // Read a data row, or first the flag row of its block
       data_in_flight  <= do_data_read;
       flags_in_flight <= do_flag_read;
+      // The read-side flag copy belongs to the block being read: it is dropped when the reader leaves that
+      // block, so that it is never taken for the same block's rows of a later round.
       if (do_data_read) begin
         read_row <= read_row + 5'd1;
-        if (read_row == 5'd31)
-          read_block <= (read_block == 3'd6) ? 3'd0 : read_block + 3'd1;
+        if (read_row == 5'd31) begin
+          read_block       <= (read_block == 3'd6) ? 3'd0 : read_block + 3'd1;
+          read_flags_valid <= 1'b0;
+        end
       end
       if (flags_in_flight) begin
         read_flags_valid <= 1'b1;
