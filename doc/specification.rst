@@ -712,10 +712,11 @@ written or read one row (two pairs at one address, the even pair in
 except that the write goes first while its 4-pair queue holds 3 pairs or more.
 The flag row written after each block takes one of the write's turns, and at
 line rate the queue would otherwise overflow. A data row is read with the flags
-of its block: from the write side while the writer is still in that block,
-otherwise from a read-side copy that the block's flag-row write or a flag-row
-read loads. The copy names its block and is dropped when the reader leaves that
-block, so a block's flags are never used for its rows of a later round.
+of its block: from the write side while the rows in the buffer end inside that
+block (the writer is in the same block and round), otherwise from a read-side
+copy that the block's flag-row write or a flag-row read loads. The copy names
+its block and is dropped when the reader leaves that block, so a block's flags
+are never used for its rows of a later round.
 
 =========  ===========================================================================
 Rows       Content

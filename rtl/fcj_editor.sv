@@ -743,7 +743,9 @@ module fcj_editor
   assign write_push      = fifo_any;
   assign write_overflow  = write_push && write_count == 3'(QUEUE_DEPTH) && !write_bypass && !do_data_write;
   assign flags_from_read  = read_flags_valid && read_flags_block == read_block;
-  assign flags_from_write = flags_block == read_block;
+  // The writer's block number alone does not give its round: its flags are the reader's only while the rows
+  // in the buffer end inside the reader's block.
+  assign flags_from_write = flags_block == read_block && 9'(rows_used) + 9'(read_row) <= 9'd32;
   assign want_data_write = write_count >= 3'd2 && !write_bypass && rows_used != 8'(DATA_ROWS);
   assign want_write      = flag_pending || want_data_write;
   assign want_read       = mode == MODE_FIFO && rows_used != 8'd0 && !flags_in_flight
