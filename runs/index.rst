@@ -494,3 +494,13 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (router); signoff drc passes
      - 20,881.0 (final)
+   * - `R18 <r18_flag_rounds.rst>`_
+     - commit 6285599 (the hold buffer's two flag mends; the ECO's clock split of 4f6f7ed), clean clone, empty build
+     - final detailed route, stopped (412 violations after its 14th iteration)
+     - 113,473 placed
+     - -18.5 / 0.0 placed; -178.4 first route; met at the ECO's close (estimate)
+     - -0.160 placed
+     - met at the ECO's close (estimate)
+     - 0
+     - 0 (first route)
+     - --

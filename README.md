@@ -14,8 +14,8 @@ layers are hidden.*
 
 ## Status
 
-Release 1.0 is not cut, and the design is not signed off. The RTL now carries five mends, each with a bench
-test that fails on the RTL before it and passes after it:
+Release 1.0 is not cut, and the design is not signed off. The RTL now carries seven mends; each of the first five
+has a bench test that fails on the RTL before it and passes after it:
 
 | Unit | Mend | Commit | Bench test |
 |---|---|---|---|
@@ -24,12 +24,21 @@ test that fails on the RTL before it and passes after it:
 | Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
 | Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
 | Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up (later also buffer_reset_bound, for the reset bound, and transmit_power_up, for the transmit reset alone) |
+| Editor, hold buffer | the read-side copy of a block's flags is dropped when the reader leaves that block, so a block's rows are never read with the flags of its previous round | 7b1b3a2 | none yet: a bench test of the failing case (BA hold released at its own EOF, 160 frames behind it at line rate with two or three fill words, rxb_clk 100 ppm slow and tx_clk 100 ppm fast) is written but has not been shown to fail on the RTL before the mend, and has not landed |
+| Editor, hold buffer | the write side's flags serve a read only while the rows in the buffer end inside the reader's block, since the block number alone does not give the writer's round | 6285599 | none: the case needs the reader stalled for about 194 row writes, which only a stopped tx_clk outside reset gives (a unit-level simulation of the editor, not committed, showed 23 of 1,036 words wrong before the change and none after) |
 
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-Run R17 ([runs/r17_estimate_scale.rst](runs/r17_estimate_scale.rst)) is the latest layout of the present RTL
-(that of commit 68cfd94): `make signoff` in a clean clone of commit 461fac6 whose build folder was a copy of
+No layout of the present RTL (commit 6285599) has been completed. Run R18
+([runs/r18_flag_rounds.rst](runs/r18_flag_rounds.rst)), `make signoff` of commit 6285599 from an empty build,
+was stopped in its final detailed route by the session's end. Its timing ECO closed setup and hold at SS and
+FF on its estimate, but its core and fab trees came out at 151.6 ps of skew and 480.5 ps of insertion delay at
+SS after the ECO's balance, worse than the figures listed before the mends (127.0 / 444.3 ps): the late sinks
+sit behind clock gates on the west side of the core, which the ECO's balance does not speed up (R18 record).
+
+Run R17 ([runs/r17_estimate_scale.rst](runs/r17_estimate_scale.rst)) is the latest completed layout, of the RTL
+before the two hold-buffer flag mends (that of commit 68cfd94): `make signoff` in a clean clone of commit 461fac6 whose build folder was a copy of
 R16's, so that it shares R16's netlist, placement, clock trees and first route (their inputs are unchanged
 since R16) and redoes the timing ECO and every stage after it (21:03 to 23:40 on this machine). Against R16
 the ECO's second electrical repair sees the nets that it times by their placement estimate at 2.5 times their
@@ -72,13 +81,13 @@ on R12's first route, met timing and failed on two pins at 359 ps. Run E8 tried 
 the nets that the ECO changed: the router counted 4.6 million violations in its first pass and crashed, so
 the final route lays every wire anew.
 
-runs/signoff.csv holds R17's figures. Still open: clock slew on R17 (row fcj:clocks of signoff/pending), and so
-release 1.0; the core and fab clock trees' skew and insertion delay (own check, row check_clock_tree). The
+runs/signoff.csv holds R17's figures. Still open: a signed-off layout of the present RTL, and so release 1.0;
+clock slew on R17 (row fcj:clocks of signoff/pending); the core and fab clock trees' skew and insertion delay (own check, row check_clock_tree). The
 picture above is R17's.
 
 **RTL freeze:** commit 942ee08, then changes with a reason from a report or a review: 6ba90a5 (a fifth copy of
 the slot-2 entry's read fields, run P9b), cfd33dd (the same copy rewritten so that Icarus compiles it),
-037eb1d (SPEC-8) and the five mends in the table above. The outline is fixed at 309.744 x 221.400 um (1.4:1) in flow/settings.tcl, the size that run
+037eb1d (SPEC-8) and the seven mends in the table above. The outline is fixed at 309.744 x 221.400 um (1.4:1) in flow/settings.tcl, the size that run
 R2's measured growth of 1.19 gave; the specification's floorplan section derives it.
 
 ### What `signoff` has judged
@@ -116,19 +125,21 @@ would leave the gated registers untimed. R11's hand-off wrote its shift models w
 lack arcs on the scan pins of chains that start or end on a gated register (run
 [M1](runs/m1_shift_models.rst) found 13 such pins on a placed database). R15's, R16's and R17's models have them (check_models).
 
-Closed in R17, on the present RTL with R16's stages to the first route: every sign-off check but clocks
+Closed in R17, on the RTL before the hold-buffer flag mends, with R16's stages to the first route: every sign-off check but clocks
 (above; electrical failed only on an emptied pending row). Met there: setup at SS, TT and FF, data-pin slew,
 hold in both modes at every corner, DRC, LVS and routing as sign-off judges them, static IR drop,
 equivalence, the gate-level runs, utilization and the SLVT share; placed timing on every clock, port budgets,
 no global-route overflow, the rtl pairing of every register, the four-state check, and the review's findings
 DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is still open there, among them SPEC-6 and
 the clock-tree rows CT-1 and CT-2). R16, one clean build, met clock slew (52.2 ps) and missed data-pin slew;
-no one layout of the present RTL has met both.
+no one layout has met both, and no layout of the present RTL has been completed.
 
-Open: clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT (the R17 record gives
-the cause), and so release 1.0. Open, with its figure in [signoff/pending](signoff/pending): the core and fab
+Open: a completed and signed-off layout of the present RTL (R18 was stopped in its final route), and so release
+1.0; clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT (the R17 record gives
+the cause; commit 4f6f7ed, in R18's flow, splits that net otherwise, and has not yet been through a sign-off). Open, with its figure in [signoff/pending](signoff/pending): the core and fab
 trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay
-(421.9 ps in R17, 421.3 ps in R16, 472.5 ps in R15, at SS), against 80 and 350 ps. In R16 and R17 the
+(421.9 ps in R17, 421.3 ps in R16, 472.5 ps in R15, at SS), against 80 and 350 ps; R18's timing ECO left them
+at 151.6 and 480.5 ps at SS on its estimate, its late end behind clock gates on the west side of the core. In R16 and R17 the
 extraction after the final route read the trees within 1.6 ps of the timing ECO's balance; what is left comes
 from the tree stage, which estimates clock wires on M5 while the router lays the trunks on M6 and M7 (the R16
 record traces it).
@@ -144,7 +155,10 @@ ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a ne
 the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
 ECO); and two runs of commit d9714a3 at eight threads on two machines parted at the global route (53 against
 52 split scan nets) and the first route (setup -111.3 against -123.5 ps), so a run's figures repeat only on
-one machine, if at all (not traced).
+one machine, if at all (not traced). The specification's reset section says that while one side's clock is stopped the other
+side stays in reset. By a reading of the RTL that is not so when tx_clk stops after both sides of a transmit
+buffer have reached RUN: the core side stays in RUN and the editor's hold buffer fills (no bench test; tx_clk
+must run throughout by the interface).
 
 Limits of the new bench tests, listed as weaknesses: buffer_power_up reaches its dead start state through
 Verilator's seeded power-up values (seed 304, chosen from a scan of seeds 1 to 600 on this RTL and bench, in
