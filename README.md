@@ -24,7 +24,7 @@ has a bench test that fails on the RTL before it and passes after it:
 | Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
 | Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
 | Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up (later also buffer_reset_bound, for the reset bound, and transmit_power_up, for the transmit reset alone) |
-| Editor, hold buffer | the read-side copy of a block's flags is dropped when the reader leaves that block, so a block's rows are never read with the flags of its previous round | 7b1b3a2 | none yet: a bench test of the failing case (BA hold released at its own EOF, 160 frames behind it at line rate with two or three fill words, rxb_clk 100 ppm slow and tx_clk 100 ppm fast) is written but has not been shown to fail on the RTL before the mend, and has not landed |
+| Editor, hold buffer | the read-side copy of a block's flags is dropped when the reader leaves that block, so a block's rows are never read with the flags of its previous round | 7b1b3a2 | none yet: no bench test of the failing case (BA hold released at its own EOF, 160 frames behind it at line rate with two or three fill words, rxb_clk 100 ppm slow and tx_clk 100 ppm fast) has yet been shown to fail on the RTL before the mend |
 | Editor, hold buffer | the write side's flags serve a read only while the rows in the buffer end inside the reader's block, since the block number alone does not give the writer's round | 6285599 | none: the case needs the reader stalled for about 194 row writes, which only a stopped tx_clk outside reset gives (a unit-level simulation of the editor, not committed, showed 23 of 1,036 words wrong before the change and none after) |
 
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
