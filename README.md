@@ -32,7 +32,7 @@ fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1
 
 No layout of the present RTL (commit 6285599) has been completed. Run R18
 ([runs/r18_flag_rounds.rst](runs/r18_flag_rounds.rst)), `make signoff` of commit 6285599 from an empty build,
-was stopped in its final detailed route by the session's end. Its timing ECO closed setup and hold at SS and
+was stopped in its final detailed route, about 1 h 30 min short of sign-off, so that this work could land. Its timing ECO closed setup and hold at SS and
 FF on its estimate, but its core and fab trees came out at 151.6 ps of skew and 480.5 ps of insertion delay at
 SS after the ECO's balance, worse than the figures listed before the mends (127.0 / 444.3 ps): the late sinks
 sit behind clock gates on the west side of the core, which the ECO's balance does not speed up (R18 record).
