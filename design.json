@@ -111,7 +111,7 @@
       "+test=resets,buffer_reset_bound",
       "+test=reset_lengths +seed=3",
       "+test=reset_sweep",
-      "+test=hold_drain,late_decision",
+      "+test=hold_drain,late_decision,hold_block_flags",
       "+test=parser_pair_ends,reads_across_reset",
       "+test=buffer_power_up +verilator+rand+reset+2 +verilator+seed+304"
     ]

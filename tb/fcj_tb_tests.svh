@@ -1278,6 +1278,71 @@
     finish_run();
   endtask
 
+  // A 9-word frame held on BA and released at its own EOF sends all of link B's traffic through the hold buffer,
+  // and 160 frames of 109 words follow at line rate with two fill words, each of a new exchange; then 3 us of
+  // IDLE drain the buffer, and the round repeats. rxb_clk runs 100 ppm below 850 MHz and tx_clk 100 ppm above,
+  // so the reader stays a row or so behind the writer and often reads a block's last row before that block's
+  // flag row is written. Every row must still be read with the flags of its own round: each frame leaves link A
+  // whole and unchanged, and no EV_OVERFLOW is raised. Every start state tried reached the failing case in the
+  // first round, so the second round is margin.
+  task automatic test_hold_block_flags();
+    bit [191:0] value;
+    bit [191:0] mask;
+    tb_frame frame;
+    int unsigned rounds;
+    int unsigned frames;
+    int unsigned idle_words;
+    bit [15:0] ox_id;
+    rounds = 2;
+    frames = 160;
+    watchdog_ns = 40000.0;
+
+    // set rxb_clk 100 ppm slow and tx_clk 100 ppm fast against 850 MHz; the next test's bench starts nominal
+    rxb_ppm = 1.0e6 * (1.0e3 / 850.0 * (1.0 + 100.0e-6) * period_ns / rx_period_nominal - 1.0);
+    tx_ppm = 1.0e6 * (1.0e3 / 850.0 * (1.0 - 100.0e-6) * period_ns / rx_period_nominal - 1.0);
+    port_b.rx_period = rx_period_nominal * (1.0 + rxb_ppm * 1.0e-6);
+    port_a.tx_period = rx_period_nominal * (1.0 + tx_ppm * 1.0e-6);
+    bring_up(1, 8'd16);
+
+    // Keep every frame at port A and return no R_RDY, so that link A carries only IDLE. Its buffer count is
+    // raised above the run's frames, because credit plays no part here.
+    port_a.credit_hold = 1;
+    port_a.buffers = 2 * rounds * (frames + 1);
+
+    // hold CS_CTL 1 on BA until its own EOF
+    value = '0;
+    mask = '0;
+    value[32 + 24 +: 8] = 8'h01;
+    mask[32 + 24 +: 8] = 8'hFF;
+    rule_write(DIR_BA, 0, rule(ACT_REORDER), value, mask);
+    wait_responses();
+    note($sformatf("hold block flags: rxb_clk %.3f ps, tx_clk %.3f ps, %0d rounds of a held frame and %0d frames",
+                   1.0e3 * port_b.rx_period, 1.0e3 * port_a.tx_period, rounds, frames));
+
+    // send each round: the held frame, the long frames, 3 us of IDLE
+    idle_words = int'(3000.0 * period_ns / (port_b.rx_period / 2.0));
+    ox_id = 16'h1000;
+    for (int round = 0; round < rounds; round++) begin
+      frame = cs_ctl_frame(DIR_BA, 8'h01, ox_id++, 0);
+      frame.gap_after = 2;
+      port_b.send(frame);
+      for (int i = 0; i < frames; i++) begin
+        frame = cs_ctl_frame(DIR_BA, 8'h00, ox_id++, 100);
+        frame.gap_after = i + 1 < frames ? 2 : idle_words;
+        port_b.send(frame);
+      end
+
+      // wait until the round's last frame has started on link B
+      while (port_b.tx_frames.size() > 0)
+        @(posedge core_clk);
+      note($sformatf("hold block flags: round %0d on link B, %0d frames out on link A, %0d errors so far", round + 1,
+                     port_a.frames_received, errors));
+    end
+    drain(6000.0);
+    check_registers();
+    finish_run();
+  endtask
+
   // count the frames of link A's output log that left with RX_ID FFFF, by CS_CTL, and empty the log
   task automatic count_unedited(inout int unsigned stalled, inout int unsigned whole);
     foreach (stream[DIR_BA].seen_log[i])
@@ -2372,6 +2437,7 @@
       "reset_sweep":  test_reset_sweep();
       "hold_drain":   test_hold_drain();
       "late_decision": test_late_decision();
+      "hold_block_flags": test_hold_block_flags();
       "parser_pair_ends": test_parser_pair_ends();
       "reads_across_reset": test_reads_across_reset();
       "buffer_power_up": test_buffer_power_up();

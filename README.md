@@ -14,7 +14,7 @@ layers are hidden.*
 
 ## Status
 
-Release 1.0 is not cut, and the design is not signed off. The RTL now carries seven mends; each of the first five
+Release 1.0 is not cut, and the design is not signed off. The RTL now carries seven mends; each of the first six
 has a bench test that fails on the RTL before it and passes after it:
 
 | Unit | Mend | Commit | Bench test |
@@ -24,7 +24,7 @@ has a bench test that fails on the RTL before it and passes after it:
 | Parser | a pair ends up to two frames, and each raises its own EV_CRC_ERROR | cc097ca | parser_pair_ends |
 | Configuration | a table, counter, clear or injection command is answered one fab cycle after the core side looks done, so that a core reset during it gives CORE_RESET | c533bd4 | reads_across_reset |
 | Elastic buffers | HOLD also ends after 14 cycles, and a side in RUN whose copy of the other run flag is low zeroes its pointer, so a side reset alone never leaves a buffer dead from a power-up state | 0bcf437, 73657f5 | buffer_power_up (later also buffer_reset_bound, for the reset bound, and transmit_power_up, for the transmit reset alone) |
-| Editor, hold buffer | the read-side copy of a block's flags is dropped when the reader leaves that block, so a block's rows are never read with the flags of its previous round | 7b1b3a2 | none yet: no bench test of the failing case (BA hold released at its own EOF, 160 frames behind it at line rate with two or three fill words, rxb_clk 100 ppm slow and tx_clk 100 ppm fast) has yet been shown to fail on the RTL before the mend |
+| Editor, hold buffer | the read-side copy of a block's flags is dropped when the reader leaves that block, so a block's rows are never read with the flags of its previous round | 7b1b3a2 | hold_block_flags (BA hold released at its own EOF, 160 frames of 109 words behind it at line rate with two fill words, rxb_clk 100 ppm slow and tx_clk 100 ppm fast, two rounds) |
 | Editor, hold buffer | the write side's flags serve a read only while the rows in the buffer end inside the reader's block, since the block number alone does not give the writer's round | 6285599 | none: the case needs the reader stalled for about 194 row writes, which only a stopped tx_clk outside reset gives (a unit-level simulation of the editor, not committed, showed 23 of 1,036 words wrong before the change and none after) |
 
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
@@ -172,9 +172,12 @@ seeded start cannot reach it: the core reset that must come first puts the core 
 some power-up states the assertion on `event_lost` in fcj_jam.sv fires in the two core cycles before the core
 reset reaches the jam engine (seed 2262 in the coverage build; 117 of seeds 1 to 400 in transmit_power_up),
 and seed 257 trips an assertion in fcj_context.sv at 2 ns. late_decision checks that rewrites are kept; a
-lost hold on a lone frame is not told apart by the reference model. parser_pair_ends sends an SOF and an EOF
-in one pair, not an SOF in both lanes. check_models has run on a placed database only (run M1), not yet on a
-routed hand-off.
+lost hold on a lone frame is not told apart by the reference model. hold_block_flags reached its failing case
+in the first round from each of 20 seeds on the editor of 4f207a1, but it depends on the order of row turns, so
+a change to the editor can move the case out of reach while the test still passes; after a merged frame the
+stream check stays one frame out of step, so every later frame of that direction counts as an error.
+parser_pair_ends sends an SOF and an EOF in one pair, not an SOF in both lanes. check_models has run on a
+placed database only (run M1), not yet on a routed hand-off.
 
 Mutants: `signoff run --only mutants` on commit b8750a1 caught 29 of 30 in the draw over all modules and 18 of
 20 in the control draw (both bars met). Survivor 91 of the mends (`fcj_elastic_reset.sv:72`, the ZERO load of
