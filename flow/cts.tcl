@@ -185,6 +185,81 @@ foreach {clock mux} $clock_domains {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${clock}_root
 }
 
+# Give the far sinks of each core and fab tree net buffers of their own, one per group of at most twice the
+# buffer distance across, with a repeater every twice that distance on the way. The builder's upper levels
+# leave single nets that reach 100 to 190 um from their driver: on run R19's tree stage one such net of the
+# gate tree (clkbuf_2_1_0_clk_core, 13 sinks over 183 um) put its far leaves on the west side 70 ps after
+# its near ones, and the registers behind their clock gates came out the latest of the core tree.
+proc bisect_sinks {sinks limit} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || $width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+set reach [expr {$cts_buffer_distance * $dbu}]
+set reach_buffer [lindex $cts_buffers end]
+set reach_buffers 0
+foreach clock $balanced_clocks {
+  lassign [tree_nets [mux_net [dict get $clock_domains $clock]]] leaves gated trunks
+  foreach net [concat $trunks $leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    foreach group [bisect_sinks $far [expr {2 * $reach}]] {
+      set pins {}
+      set x 0
+      set y 0
+      foreach sink $group {
+        lappend pins [lindex $sink 0]
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set stages [expr {max(1, int(ceil($distance / (2.0 * $reach))))}]
+
+      # Place the group's buffer first, then each repeater in front of the last one, back towards the driver. A
+      # lone sink takes no buffer of its own, which would only add a stage beside it.
+      set loads [get_pins $pins]
+      set last [expr {[llength $group] > 1 ? $stages : $stages - 1}]
+      for {set stage $last} {$stage >= 1} {incr stage -1} {
+        set share [expr {double($stage) / $stages}]
+        lassign [nearest_row_point [expr {$driver_x + ($x - $driver_x) * $share}] \
+          [expr {$driver_y + ($y - $driver_y) * $share}]] row_x row_y
+        insert_buffer -buffer_cell $reach_buffer -net [$net getName] -load_pins $loads \
+          -location [list [expr {$row_x / double($dbu)}] [expr {$row_y / double($dbu)}]] \
+          -buffer_name clkbuf_reach_${reach_buffers}_
+        set buffer [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+        set loads [get_pins [[$buffer getInst] getName]/A]
+        incr reach_buffers
+      }
+    }
+  }
+}
+detailed_placement -max_displacement {40 20}
+puts "Tree buffers added for far sinks: $reach_buffers"
+
 # Clock each macro from its own buffer at the row nearest its clock pin, fed from the net that feeds the
 # nearest leaf buffer of its own tree ahead of any clock gate, so that the macro is clocked with the registers
 # around it. A table macro's clock pin lies at its north end, some 80 um from the nearest row, and a leaf net
