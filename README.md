@@ -30,17 +30,29 @@ has a bench test that fails on the RTL before it and passes after it:
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-No layout of the present RTL (commit 6285599) has been completed. Run R18
-([runs/r18_flag_rounds.rst](runs/r18_flag_rounds.rst)), `make signoff` of commit 6285599 from an empty build,
-was stopped in its final detailed route, about 1 h 30 min short of sign-off, so that this work could land. Its timing ECO closed setup and hold at SS and
-FF on its estimate, but its core and fab trees came out at 151.6 ps of skew and 480.5 ps of insertion delay at
-SS after the ECO's balance, worse than the figures listed before the mends (127.0 / 444.3 ps): the late sinks
-sit behind clock gates on the west side of the core, which the ECO's balance does not speed up (R18 record).
+No layout of the present RTL has been completed. Run R19 ([runs/r19_far_sinks.rst](runs/r19_far_sinks.rst)),
+`make signoff` from an empty build with the tree stage of commit a8712b3, had reached its first detailed route
+(6_2_route) when this work landed, and has no timing ECO, final route, hand-off or sign-off yet. On this
+machine the flow runs 1.3 to 2 times slower than on the one that made R18, so a whole run takes about nine
+hours. Run R17, of commit 461fac6, is the latest completed layout; it is of the RTL before the two
+hold-buffer flag mends.
+
+Commit a8712b3 mends the late end of the core and fab trees at the tree stage. The tree builder left nets of
+its upper levels that reach 100 to 190 um from their driver, and the registers behind the far leaves of
+one such net (the clock gates of u_jam_ab, u_jam_ba, u_parser_ab, u_parser_ba and u_editor_ba on the west
+side) came out the latest of the core tree. The stage now gives the far sinks of each such net buffers of
+their own, with repeaters on the way. On R19's tree stage the core and fab trees read 445.9 ps of insertion
+delay and 94.4 ps of skew at SS, against 472.2 and 127.1 ps with the same placement before the change
+(R16: 433.6 and 101.2 ps). These are the stage's own placement estimates, not a routed figure.
+
+Run R18 ([runs/r18_flag_rounds.rst](runs/r18_flag_rounds.rst)), `make signoff` of commit 6285599 from an
+empty build, was stopped in its final detailed route and has no sign-off. Its timing ECO left the trees at
+151.6 ps of skew and 480.5 ps of insertion delay at SS on its estimate.
 
 Run R17 ([runs/r17_estimate_scale.rst](runs/r17_estimate_scale.rst)) is the latest completed layout, of the RTL
 before the two hold-buffer flag mends (that of commit 68cfd94): `make signoff` in a clean clone of commit 461fac6 whose build folder was a copy of
 R16's, so that it shares R16's netlist, placement, clock trees and first route (their inputs are unchanged
-since R16) and redoes the timing ECO and every stage after it (21:03 to 23:40 on this machine). Against R16
+since R16) and redoes the timing ECO and every stage after it (2 h 37 min). Against R16
 the ECO's second electrical repair sees the nets that it times by their placement estimate at 2.5 times their
 SS wire capacitance, not 1.75. It gave **SIGNOFF FAIL**, on one check and one pending row left with nothing
 under it:
@@ -134,12 +146,15 @@ DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is still open t
 the clock-tree rows CT-1 and CT-2). R16, one clean build, met clock slew (52.2 ps) and missed data-pin slew;
 no one layout has met both, and no layout of the present RTL has been completed.
 
-Open: a completed and signed-off layout of the present RTL (R18 was stopped in its final route), and so release
-1.0; clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT (the R17 record gives
-the cause; commit 4f6f7ed, in R18's flow, splits that net otherwise, and has not yet been through a sign-off). Open, with its figure in [signoff/pending](signoff/pending): the core and fab
-trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay
+Open: a completed and signed-off layout of the present RTL (R19 has not finished; R18 was stopped in its final
+route), and so release 1.0; clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT
+(the R17 record gives the cause; commit 4f6f7ed, in R18's and R19's flow, splits that net otherwise, and has
+not yet been through a sign-off). Open, with its figure in [signoff/pending](signoff/pending): the core and
+fab trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay
 (421.9 ps in R17, 421.3 ps in R16, 472.5 ps in R15, at SS), against 80 and 350 ps; R18's timing ECO left them
-at 151.6 and 480.5 ps at SS on its estimate, its late end behind clock gates on the west side of the core. In R16 and R17 the
+at 151.6 and 480.5 ps at SS on its estimate, its late end behind clock gates on the west side of the core.
+R19's tree stage, with the far-sink buffers of commit a8712b3, reads 94.4 and 445.9 ps there on its
+placement estimate (R18's: 127.1 and 472.2 ps); no routed figure of it exists yet. In R16 and R17 the
 extraction after the final route read the trees within 1.6 ps of the timing ECO's balance; what is left comes
 from the tree stage, which estimates clock wires on M5 while the router lays the trunks on M6 and M7 (the R16
 record traces it).
