@@ -83,13 +83,40 @@ Stages
   5_2_cts_func       567 s
   5_3_cts_shift      351 s
   6_1_grt           1180 s   no overflow; setup -116.7 ps on 261 endpoints at SS before repair, +0.3 ps after
-  6_2_route          --      running when this record was written: 43,732 violations after the 0th
-                             iteration (41 min), the 1st iteration at 40% after 20 min
+  6_2_route         8893 s   0 violations after the 4th optimization iteration
+  6_3_eco_func       --      running when this record was written
+
+First route and timing ECO
+--------------------------
+
+The first route's extraction read setup -90.5 ps on 615 endpoints at SS and hold -37.3 ps on 743 endpoints
+at FF (R18: -178.4 ps on 348, and -46.8 ps on 1,270). The timing ECO's clock balance (reports/eco/
+clock_balance.txt) read the core and fab trees on that extraction and took one of the three fab root balance
+buffers off:
+
+::
+
+  extraction: 23623 sinks, first 330.0, last 466.0, skew 136.0 ps at SS
+  fab_clk: 3 root balance buffers, delays 27.8 26.0 30.6 ps; 1 removed
+  predicted after the shift and 1 pads (pads not counted): first 330.0, last 435.4, skew 105.4 ps
+
+=====================================  ==============  ==============  ==============
+Core and fab sinks at SS               R19             R18             R16 and R17
+=====================================  ==============  ==============  ==============
+After the tree stage: last, skew       445.9, 94.4     469.7, 126.0    433.6, 101.2
+First route's extraction: last, skew   466.0, 136.0    480.5, 156.9    471.0, 173.6
+After the ECO's balance: last, skew    435.4, 105.4    480.5, 151.6    414.7, 117.8
+=====================================  ==============  ==============  ==============
+
+R19's figure after the balance is the ECO's prediction on the first route's extraction, not an extraction of
+the final route. R18's record gives 469.7 and 126.0 ps after its tree stage, while the tree stage of
+d4e6ef0 on this machine read 472.2 and 127.1 ps (the first table); the difference was not traced. R19's
+figure after the balance is below the 127.0 ps and 444.3 ps listed before the RTL mends (R13c) and still over the
+targets of 80 and 350 ps.
 
 Not run
 -------
 
-The first route had not ended when this work landed, so R19 has no extraction of its routed clock trees, no
-timing ECO, final route, GDS, views or sign-off, and the tree-stage figures above are the stage's own
-placement estimate. The stage stamps let ``make signoff`` in a clone of a later commit that changes no stage
-input go on from the last finished stage with the same build folder.
+The timing ECO had not ended when this work landed, so R19 has no final route, GDS, views or sign-off, and
+no routed figure of its clock trees after the ECO. The stage stamps let ``make signoff`` in a clone of a
+later commit that changes no stage input go on from the last finished stage with the same build folder.
