@@ -84,7 +84,8 @@ Stages
   5_3_cts_shift      351 s
   6_1_grt           1180 s   no overflow; setup -116.7 ps on 261 endpoints at SS before repair, +0.3 ps after
   6_2_route         8893 s   0 violations after the 4th optimization iteration
-  6_3_eco_func       --      running when this record was written
+  6_3_eco_func      2519 s   15,946 cells added, 30,711 nets touched; 3,188 buffers in front of hold endpoints
+  6_4_eco_shift      --      running when this record was written
 
 First route and timing ECO
 --------------------------
@@ -99,17 +100,18 @@ buffers off:
   extraction: 23623 sinks, first 330.0, last 466.0, skew 136.0 ps at SS
   fab_clk: 3 root balance buffers, delays 27.8 26.0 30.6 ps; 1 removed
   predicted after the shift and 1 pads (pads not counted): first 330.0, last 435.4, skew 105.4 ps
+  after the balance: first 339.4, last 439.0, skew 99.5 ps at SS
 
 =====================================  ==============  ==============  ==============
 Core and fab sinks at SS               R19             R18             R16 and R17
 =====================================  ==============  ==============  ==============
 After the tree stage: last, skew       445.9, 94.4     469.7, 126.0    433.6, 101.2
 First route's extraction: last, skew   466.0, 136.0    480.5, 156.9    471.0, 173.6
-After the ECO's balance: last, skew    435.4, 105.4    480.5, 151.6    414.7, 117.8
+After the ECO's balance: last, skew    439.0, 99.5     480.5, 151.6    414.7, 117.8
 =====================================  ==============  ==============  ==============
 
-R19's figure after the balance is the ECO's prediction on the first route's extraction, not an extraction of
-the final route. R18's record gives 469.7 and 126.0 ps after its tree stage, while the tree stage of
+R19's figure after the balance is the ECO's own reading, with the nets that the balance changed on their
+placement estimate, not an extraction of the final route. R18's record gives 469.7 and 126.0 ps after its tree stage, while the tree stage of
 d4e6ef0 on this machine read 472.2 and 127.1 ps (the first table); the difference was not traced. R19's
 figure after the balance is below the 127.0 ps and 444.3 ps listed before the RTL mends (R13c) and still over the
 targets of 80 and 350 ps.
@@ -117,6 +119,8 @@ targets of 80 and 350 ps.
 Not run
 -------
 
-The timing ECO had not ended when this work landed, so R19 has no final route, GDS, views or sign-off, and
-no routed figure of its clock trees after the ECO. The stage stamps let ``make signoff`` in a clone of a
+The func session's setup repair met setup at SS with sizing and flavour swaps, and its closing view (the
+extraction with the nets that the session made or changed on their placement estimate) read setup and hold
+met at SS and FF. The shift session was running when this work landed, so R19 has no final route, GDS,
+views or sign-off, and no extraction of its clock trees after the ECO. The stage stamps let ``make signoff`` in a clone of a
 later commit that changes no stage input go on from the last finished stage with the same build folder.

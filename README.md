@@ -32,8 +32,8 @@ fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1
 
 No layout of the present RTL has been completed. Run R19 ([runs/r19_far_sinks.rst](runs/r19_far_sinks.rst)),
 `make signoff` from an empty build with the tree stage of commit a8712b3, had finished its first detailed route
-(0 violations) and was in its timing ECO when this work landed, and has no final route, hand-off or sign-off
-yet. On this
+(0 violations) and the func session of its timing ECO (setup and hold met at SS and FF on the ECO's closing
+view) and was in the shift session when this work landed. It has no final route, hand-off or sign-off yet. On this
 machine the flow runs 1.3 to 2 times slower than on the one that made R18, so a whole run takes about nine
 hours. Run R17, of commit 461fac6, is the latest completed layout; it is of the RTL before the two
 hold-buffer flag mends.
@@ -155,8 +155,8 @@ fab trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 p
 (421.9 ps in R17, 421.3 ps in R16, 472.5 ps in R15, at SS), against 80 and 350 ps; R18's timing ECO left them
 at 151.6 and 480.5 ps at SS on its estimate, its late end behind clock gates on the west side of the core.
 R19's tree stage, with the far-sink buffers of commit a8712b3, read 94.4 and 445.9 ps there on its
-placement estimate (R18's: 127.1 and 472.2 ps), its first route's extraction 136.0 and 466.0 ps, and its
-timing ECO's balance predicts 105.4 and 435.4 ps on that extraction (R18: 151.6 and 480.5 ps); no figure of
+placement estimate (R18's: 127.1 and 472.2 ps), its first route's extraction 136.0 and 466.0 ps, and after
+its timing ECO's balance 99.5 and 439.0 ps on the ECO's own estimate (R18: 151.6 and 480.5 ps); no figure of
 a final route of it exists yet. In R16 and R17 the
 extraction after the final route read the trees within 1.6 ps of the timing ECO's balance; what is left comes
 from the tree stage, which estimates clock wires on M5 while the router lays the trunks on M6 and M7 (the R16
