@@ -506,11 +506,11 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
    * - `R19 <r19_far_sinks.rst>`_
      - commit a8712b3 (far-sink buffers in the tree stage), clean clone, empty build; stages 1_synth to 4_report at d4e6ef0, whose inputs to them are the same
-     - timing ECO, shift session (running when the work landed)
+     - final route (started when the work landed)
      - 113,473 placed
-     - -18.5 / 0.0 placed; +0.3 at global route after repair; -90.5 first route; met at the func ECO's close (estimate)
+     - -18.5 / 0.0 placed; +0.3 at global route after repair; -90.5 first route; met at the ECO's close (estimate)
      - -0.160 placed
-     - -37.3 at FF, first route; met at the func ECO's close (estimate)
+     - -37.3 at FF, first route; met at the ECO's close (estimate)
      - 0
      - 0 (first route)
      - --

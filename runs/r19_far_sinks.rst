@@ -85,7 +85,8 @@ Stages
   6_1_grt           1180 s   no overflow; setup -116.7 ps on 261 endpoints at SS before repair, +0.3 ps after
   6_2_route         8893 s   0 violations after the 4th optimization iteration
   6_3_eco_func      2519 s   15,946 cells added, 30,711 nets touched; 3,188 buffers in front of hold endpoints
-  6_4_eco_shift      --      running when this record was written
+  6_4_eco_shift      618 s   1,406 cells added, 2,758 nets touched
+  6_5_route_final    --      started at 04:17, running when this record was written
 
 First route and timing ECO
 --------------------------
@@ -121,6 +122,7 @@ Not run
 
 The func session's setup repair met setup at SS with sizing and flavour swaps, and its closing view (the
 extraction with the nets that the session made or changed on their placement estimate) read setup and hold
-met at SS and FF. The shift session was running when this work landed, so R19 has no final route, GDS,
-views or sign-off, and no extraction of its clock trees after the ECO. The stage stamps let ``make signoff`` in a clone of a
+met at SS and FF. The shift session read hold -42.2 ps on 29 endpoints at FF before its repair and met setup and hold
+at SS and FF at its close. The final route had just started when this work landed, so R19 has no final
+route, GDS, views or sign-off, and no extraction of its clock trees after the ECO. The stage stamps let ``make signoff`` in a clone of a
 later commit that changes no stage input go on from the last finished stage with the same build folder.

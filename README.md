@@ -32,8 +32,8 @@ fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1
 
 No layout of the present RTL has been completed. Run R19 ([runs/r19_far_sinks.rst](runs/r19_far_sinks.rst)),
 `make signoff` from an empty build with the tree stage of commit a8712b3, had finished its first detailed route
-(0 violations) and the func session of its timing ECO (setup and hold met at SS and FF on the ECO's closing
-view) and was in the shift session when this work landed. It has no final route, hand-off or sign-off yet. On this
+(0 violations) and both sessions of its timing ECO (setup and hold met at SS and FF on each closing view), and
+its final route had just started when this work landed. It has no final route, hand-off or sign-off yet. On this
 machine the flow runs 1.3 to 2 times slower than on the one that made R18, so a whole run takes about nine
 hours. Run R17, of commit 461fac6, is the latest completed layout; it is of the RTL before the two
 hold-buffer flag mends.
