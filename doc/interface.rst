@@ -717,15 +717,15 @@ may leave after later ``EV_CRC_ERROR`` events of the direction.
      - Bits 47:40 = frames. Bit 11 = CRC mismatch, bit 10 = code error inside the frame, bit 9 = EOF
        before the CRC word, bit 8 = frame ended by an SOF with no EOF, bits 3:0 = frame number. Bit
        11 is judged on the words received when bits 8 and 9 are 0; with bit 8 or 9 set its value
-       carries no meaning. The parser numbers the frames of its direction from 1 after the core
-       reset, modulo 16.
+       carries no meaning. Other bits 0. The parser numbers the frames of its direction from 1 after
+       the core reset, modulo 16.
    * - EV_FRAME_CUT
      - 0, 1
-     - Bits 47:40 = frames, bits 3:0 = frame number
+     - Bits 47:40 = frames, bits 3:0 = frame number, other bits 0
    * - EV_CODE_ERROR
      - 0, 1
      - Bits 47:40 = pairs, bits 5:2 = number of the frame last started, bits 1:0 = the words with
-       the error (bit 0 for word 0)
+       the error (bit 0 for word 0), other bits 0
    * - EV_RULE_ACTION, EV_UNTRACKED, EV_CLEAR_PASS, EV_HOLD_REFUSED, EV_ABTS_DROP
      - 2, 3
      - Bits 47:45 = action of the winning slot, bits 44:41 = its index, bit 40 = a slot matched

@@ -815,6 +815,19 @@ package fcj_ref_model_pkg;
       end
     endfunction
 
+    // The bits of a parser's event data that the interface's Event data table names, by code: the count in
+    // 47:40 and, for EV_CRC_ERROR, bits 11:8 and the frame number in 3:0; for EV_FRAME_CUT, the frame number;
+    // for EV_CODE_ERROR, the frame number in 5:2 and the words in 1:0. A code that the parsers do not raise
+    // names every bit, so that the policy check alone judges it.
+    function bit [47:0] parser_data_fields(bit [7:0] code);
+      case (code)
+        EV_CRC_ERROR:  return {8'hFF, 28'd0, 4'hF, 4'd0, 4'hF};
+        EV_FRAME_CUT:  return {8'hFF, 36'd0, 4'hF};
+        EV_CODE_ERROR: return {8'hFF, 34'd0, 6'h3F};
+        default:       return '1;
+      endcase
+    endfunction
+
     function void take_event(bit [63:0] beats[$]);
       bit [7:0] code;
       int source;
@@ -839,6 +852,10 @@ package fcj_ref_model_pkg;
       end
       timestamp_seen[source] = 1;
       last_timestamp[source] = beats[0][31:0];
+      // a parser's event data holds only the fields that the interface names for its code, other bits 0
+      if (source < 2 && (beats[1][47:0] & ~parser_data_fields(code)) != 0)
+        fail($sformatf("event %02h from source %0d, data %012h: bits outside the code's fields set", code, source,
+                       beats[1][47:0]));
       if (code == EV_CRC_ERROR && source < 2) begin
         crc_error_occurrences[source] += beats[1][47:40];
         crc_error_data[source].push_back(beats[1][47:0]);

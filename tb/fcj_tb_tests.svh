@@ -2523,8 +2523,14 @@
     foreach (model.crc_error_data[DIR_AB][i]) begin
       data = model.crc_error_data[DIR_AB][i];
       note($sformatf("parser pair ends: EV_CRC_ERROR of direction AB, data %012h", data));
-      if (data[9] && data[3:0] == 4'd2)
+      if (data[9] && data[3:0] == 4'd2) begin
         second_seen = 1;
+        // frame 2 ended at its EOF before the CRC word: bit 9 alone of bits 10:8, bit 11 without meaning,
+        // every bit outside the named fields 0
+        if (data[39:12] != 0 || data[10:8] != 3'b010 || data[7:4] != 0)
+          fail($sformatf("parser pair ends: the EV_CRC_ERROR of frame 2 has data %012h, expected %s",
+                         data, "bits 39:12 0, bits 10:8 = 010, bits 7:4 0"));
+      end
     end
     if (reported != 3)
       fail($sformatf("parser pair ends: EV_CRC_ERROR of direction AB counts %0d frames, expected 3", reported));
