@@ -11,9 +11,9 @@ all: place
 include flow/flow.mk
 -include flow/backend.mk
 
-# function checks: lock, design description, testbench, coverage and mutants
+# function checks: lock, design description, testbench, coverage, mutants and the planted faults
 test:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_J) --out build/signoff/test
 
 # continuous integration: function checks, the flow through global placement with its checks, early sign-off
 ci: test flow-ci flow-tests early

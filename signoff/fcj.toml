@@ -105,3 +105,8 @@ input_ns = [0.0, 4.0]
 name = ["scan_out*", "txa_*", "txb_*", "cfg_tready", "evt_t*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# faults of this project, each planted in a copy and caught by the bench
+[[fault]]
+patch = "tests/cases/faults/parser_event_detail.patch"
+fails = "bench"
