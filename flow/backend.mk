@@ -71,14 +71,17 @@ $(FLOW_BUILD)/.final.md5: $(FLOW_BUILD)/6_4_eco.odb FORCE
 $(FLOW_BUILD)/6_5_route.odb: $(FLOW_BUILD)/.final.md5
 	$(call run_stage,6_5_route_final,env ROUTE_PASS=final $(BACKEND_OPENROAD) flow/route.tcl)
 
-# slew ECO on the final route: pins near the slew limit get a faster flavour of their driver, with no new wire
+# slew and setup ECO on the final route: pins near the slew limit get a faster flavour of their driver, with no
+# new wire, and what that leaves is repaired by buffers and sizes on nets routed again
 $(FLOW_BUILD)/.final_eco.md5: $(FLOW_BUILD)/6_5_route.odb FORCE
-	$(call input_stamp,$(FLOW_BUILD)/6_5_route.odb flow/final_eco.tcl $(BACKEND_COMMON))
+	$(call input_stamp,$(FLOW_BUILD)/6_5_route.odb flow/final_eco.tcl flow/final_repair.tcl $(BACKEND_COMMON))
 
-# the swaps are chosen on the extraction and made on the routed database read afresh (flow/final_eco.tcl)
+# the swaps are chosen on the extraction and made on the routed database read afresh, and the repair works on
+# the swapped database (flow/final_eco.tcl, flow/final_repair.tcl)
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/.final_eco.md5
 	$(call run_stage,6_6_final_eco,env FINAL_ECO_STEP=choose $(BACKEND_OPENROAD) flow/final_eco.tcl)
 	$(call run_stage,6_7_final_apply,env FINAL_ECO_STEP=apply $(BACKEND_OPENROAD) flow/final_eco.tcl)
+	$(call run_stage,6_8_final_repair,env FINAL_ECO_STEP=repair $(BACKEND_OPENROAD) flow/final_eco.tcl)
 
 # GDS with the platform's layer map, cells kept as instances
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

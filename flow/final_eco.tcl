@@ -11,15 +11,20 @@
 # The session reads the functional mode: the shift mode times the same data paths on the same clock tree
 # below the clock muxes, and sign-off and the hand-off hold reports judge both modes afterwards.
 #
-# Two sessions (FINAL_ECO_STEP): 'choose' extracts, times and chooses the swaps, and writes them to
-# reports/final_eco/swaps.txt without writing a database; 'apply' reads the routed database afresh, makes the
-# swaps and writes 6_final.odb and .def. A database written after extract_parasitics carries wires that the
-# extractor has reordered: on run R9's final route, the database that the one-session stage wrote had
-# thousands of corner-spacing faults on M2 to M7 in sign-off's routing check and 40 wires missing from its
-# GDS, where the routed database read and written with the same swaps and no extraction had none (run R9).
+# Three sessions (FINAL_ECO_STEP): 'choose' extracts, times and chooses the swaps, and writes them to
+# reports/final_eco/swaps.txt, and what the swaps leave to reports/final_eco/leftovers.txt, without writing a
+# database; 'apply' reads the routed database afresh, makes the swaps and writes 6_6_swapped.odb; 'repair'
+# mends what the swaps leave on that database by buffers and sizes, routes the nets that it changes, and
+# writes 6_final.odb and .def. A database written after extract_parasitics carries wires that the extractor
+# has reordered: on run R9's final route, the database that the one-session stage wrote had thousands of
+# corner-spacing faults on M2 to M7 in sign-off's routing check and 40 wires missing from its GDS, where the
+# routed database read and written with the same swaps and no extraction had none (run R9).
+#
+# A flavour swap cannot mend a pin whose slew its wire sets, nor a path whose cells are all of SL flavour
+# already; the 'repair' session (flow/final_repair.tcl) mends such leftovers.
 set final_step [expr {[info exists ::env(FINAL_ECO_STEP)] ? $::env(FINAL_ECO_STEP) : "choose"}]
-if {$final_step ni {choose apply}} {
-  error "FINAL_ECO_STEP is '$final_step', not choose or apply"
+if {$final_step ni {choose apply repair}} {
+  error "FINAL_ECO_STEP is '$final_step', not choose, apply or repair"
 }
 set session_corners {ss ff}
 if {$final_step eq "apply"} {
@@ -55,8 +60,7 @@ if {$final_step eq "apply"} {
   }
   close $input
   puts "final ECO: $applied swaps applied from $swap_file"
-  write_def $build_dir/6_final.def
-  write_db $build_dir/6_final.odb
+  write_db $build_dir/6_6_swapped.odb
   exit
 }
 
@@ -67,6 +71,13 @@ set final_slew_share 0.90
 set final_hold_margin_ps 20
 # The cell libraries' max_transition on every input pin, which sign-off's electrical check reads
 set final_slew_limit_ps 320.0
+# Setup slack at SS under which an endpoint's path gets faster flavours (below, with its reason)
+set final_setup_margin_ps 10
+
+if {$final_step eq "repair"} {
+  source flow/final_repair.tcl
+  exit
+}
 
 read_db $build_dir/6_5_route.odb
 set block [ord::get_db_block]
@@ -180,7 +191,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # way-2 banks, where the ECO's closing report had them met. Each cell on the data path of an endpoint under the
 # margin gets the next faster flavour, as above, with the same hold guard at FF on each of its pins. The
 # clock network ahead of the startpoint is left as it is.
-set final_setup_margin_ps 10
 
 # The data path of each endpoint under the setup margin at SS: {slack endpoint {output pins after the start}}
 proc setup_rows {} {
@@ -265,7 +275,16 @@ set rows [setup_rows]
 puts $report [format "after the setup swaps: %d endpoints under the margin%s" [llength $rows] \
   [expr {[llength $rows] ? [format ", worst %.1f ps at %s" [lindex $rows 0 0] [lindex $rows 0 1]] : ""}]]
 
+# What the swaps leave, for the repair session: signal pins above the share and endpoints under the margin
+set leftovers [open $final_dir/leftovers.txt w]
+foreach row [setup_rows] {
+  puts $leftovers [list setup [lindex $row 1] [format %.1f [lindex $row 0]]]
+}
 set rows [slow_pins]
+foreach row $rows {
+  puts $leftovers [list slew [lindex $row 1] [format %.1f [lindex $row 0]]]
+}
+close $leftovers
 puts $report "after the swaps: [llength $rows] pins above the share"
 foreach row $rows {
   lassign $row slew pin_name driver
