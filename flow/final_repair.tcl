@@ -29,8 +29,9 @@ set repair_slew_margin [env_or FINAL_REPAIR_SLEW_MARGIN [expr {round(100 * (1.0 
 set repair_setup_margin_ps [env_or FINAL_REPAIR_SETUP_MARGIN_PS $final_setup_margin_ps]
 # Hold slack at SS and FF that the repair keeps; sign-off also reads TT, which lies between the two
 set repair_hold_margin_ps [env_or FINAL_REPAIR_HOLD_MARGIN_PS 5]
-# Setup slack that the hold repair keeps
-set repair_hold_setup_margin_ps 0
+# Setup slack that the hold repair keeps: the setup repair's margin (with 0, a scratch run on run R21's global
+# route took setup at SS from +0.2 to -15.3 ps in the hold repair)
+set repair_hold_setup_margin_ps $repair_setup_margin_ps
 
 read_db $repair_input
 set block [ord::get_db_block]
@@ -54,6 +55,7 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 set report [open $final_dir/repair.txt w]
+fconfigure $report -buffering line
 puts $report "Repair on the final route: the swaps leave $leftover_slew pins above the slew share and $leftover_setup\
   endpoints under the setup margin, $failing of them over the slew limit or under zero"
 # The repair runs only where the swaps leave a miss: a pin over the limit or an endpoint under zero. It then
@@ -175,16 +177,19 @@ detailed_placement -max_displacement {100 100}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# the changes, the first 100 of each kind listed
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} {
-    incr added
-    puts $report "  added [$inst getName] ([[$inst getMaster] getName])"
+    if {[incr added] <= 100} {
+      puts $report "  added [$inst getName] ([[$inst getMaster] getName])"
+    }
   } elseif {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    puts $report "  [$inst getName]: [lindex [dict get $before_insts $name] 0] -> [[$inst getMaster] getName]"
+    if {[incr resized] <= 100} {
+      puts $report "  [$inst getName]: [lindex [dict get $before_insts $name] 0] -> [[$inst getMaster] getName]"
+    }
   }
 }
 file delete -force $final_dir/congestion.rpt
