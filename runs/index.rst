@@ -524,3 +524,24 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - 0
      - 0 (first route)
      - --
+   * - `R21 <r21_repair_base.rst>`_
+     - commit 5334d09 (stage inputs as R19's and R20's), clean clone, empty build, another machine than R20's
+     - timing ECO (func and shift); stopped by hand in the final route
+     - 113,473 placed
+     - -90.4 first route; met at the ECO's close (estimate)
+     - --
+     - -37.3 at FF, first route
+     - 0
+     - 0 (first route)
+     - --
+   * - `E10 <e10_final_repair.rst>`_
+     - flow/final_repair.tcl of commit d9e61ea on R21's first route, scratch margins
+     - repair, incremental global route, detailed route of 393 nets with the other wires kept (0th iteration)
+     - 137 added, 36 resized
+     - -39.8 after the repair (the scratch margin was -40)
+     - --
+     - -29.9 at FF after the repair (the scratch margin was -30)
+     - 0
+     - 2,263 at 70% of the 0th iteration (E2: 1,975,718 at 30%)
+     - --
+

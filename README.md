@@ -30,14 +30,34 @@ has a bench test that fails on the RTL before it and passes after it:
 The shift-mode Liberty models are now written with scan_en free (d0ae341), and scripts/check_models.tcl
 fails a model that lacks an arc on a scan, link or stream port (run [M1](runs/m1_shift_models.rst)).
 
-No layout of the present RTL has been completed. Run R20 ([runs/r20_rebuild.rst](runs/r20_rebuild.rst)),
-`make signoff` of commit dc52f61 from an empty build, finished its first detailed route (0 violations) and both
-sessions of its timing ECO (setup and hold met at SS and FF on each closing view), with R19's figures at every
-stage compared, and its final route had just started when this work landed. It has no final route, hand-off
-or sign-off. Run R19 ([runs/r19_far_sinks.rst](runs/r19_far_sinks.rst)) had reached the same stage; its build
-folder was lost with its machine. On this machine a whole run takes nine to ten hours, more than
-one working session. Run R17, of commit 461fac6, is the latest completed layout; it is of the RTL before the two
-hold-buffer flag mends.
+No layout of the present RTL has been completed on this machine. A `make signoff` of commit 5334d09 from a
+clean checkout, run on two machines other than this one, gave **SIGNOFF FAIL** with the same figures on both,
+on two items that signoff/pending did not then cover (that run's reports are not in runs/):
+
+- electrical: data-pin slew over the 320 ps limit on 4 pins in func mode at SS, TT and FF, worst
+  `_111194_/A1` at 332.4 ps at SS and 334.1 ps at FF, `place17132/A` at 331.5 ps at SS, and three more
+  electrical items that were not named;
+- slack: setup -5.1 ps at SS on 1 of 54,033 endpoints, `u_context.write_here[1]` to
+  `u_context.record_unexpected[1]`.
+
+Both stand in signoff/pending as misses with these figures. On this machine's placement of the same commit
+(run R21) the four slew pins are the far loads of one net, `_061274_`: an INVx5 at x = 200 um drives loads at
+x = 99 to 109 um, 114 um of half perimeter, so the wire sets the slew, which is why it hardly changes from SS
+to FF, and the final-route ECO of that commit, which could only give a driver or a path cell a faster flavour,
+could not mend it. Commit ad3178e adds a third session to that ECO (flow/final_repair.tcl): when the swaps
+leave a pin over the slew limit or an endpoint under zero, it repairs them by buffers and sizes on the swapped
+database, with the final route's extraction, and routes only the nets that it changed. No final route has been through it yet. Run E10
+([runs/e10_final_repair.rst](runs/e10_final_repair.rst)) ran it on R21's first route with scratch margins:
+137 cells added and 36 resized, 393 nets to route again, and the detailed router, with every other wire
+kept, counted 2,263 violations at 70% of its first pass (E2, whose database had been extracted and written
+in one session: 1,975,718 at 30%); it had not finished when this work landed.
+
+Run R21 ([runs/r21_repair_base.rst](runs/r21_repair_base.rst)), `make signoff` of commit 5334d09 in a clean
+clone with an empty build, ran to the end of its timing ECO and was stopped in its final route to give
+E10 the memory; it did not repeat R20 exactly (first route setup -90.4 ps on 616 endpoints against -90.5 ps
+on 615), having run on another machine. On this machine a whole run takes nine to ten hours, more than one
+working session, so no run here has yet reached a final route of the present RTL. Run R17, of commit 461fac6,
+is the latest layout completed here; it is of the RTL before the two hold-buffer flag mends.
 
 Commit a8712b3 mends the late end of the core and fab trees at the tree stage. The tree builder left nets of
 its upper levels that reach 100 to 190 um from their driver, and the registers behind the far leaves of
@@ -96,6 +116,8 @@ the nets that the ECO changed: the router counted 4.6 million violations in its 
 the final route lays every wire anew.
 
 runs/signoff.csv holds R17's figures. Still open: a signed-off layout of the present RTL, and so release 1.0;
+data-pin slew (4 pins at up to 334.1 ps) and setup at SS (-5.1 ps) of commit 5334d09's run on two other
+machines (rows fcj:electrical:slew/* and fcj:slack:setup/func/SS of signoff/pending);
 clock slew on R17 (row fcj:clocks of signoff/pending); the core and fab clock trees' skew and insertion delay (own check, row check_clock_tree). The
 picture above is R17's.
 
@@ -148,8 +170,9 @@ DR-1 to DR-12 and SR-1 to SR-6 (doc/design_review.rst marks what is still open t
 the clock-tree rows CT-1 and CT-2). R16, one clean build, met clock slew (52.2 ps) and missed data-pin slew;
 no one layout has met both, and no layout of the present RTL has been completed.
 
-Open: a completed and signed-off layout of the present RTL (R19 and R20 have not finished; R18 was stopped in its final
-route), and so release 1.0; clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT
+Open: a completed and signed-off layout of the present RTL (R19, R20 and R21 have not finished here; R18 was stopped
+in its final route; commit 5334d09's run on two other machines failed on data-pin slew and setup at SS, above),
+and so release 1.0; clock slew on R17, 3 pins of one split clock leaf net 1.2 ps over the limit at TT
 (the R17 record gives the cause; commit 4f6f7ed, in the flow of R18 to R20, splits that net otherwise, and has
 not yet been through a sign-off). Open, with its figure in [signoff/pending](signoff/pending): the core and
 fab trees' skew (118.5 ps in R17, 119.5 ps in R16, 167.4 ps in R15, best 112.5 ps in R8) and insertion delay
@@ -168,9 +191,10 @@ designed H-tree for core_clk and fab_clk (H1, later than the builder's tree), an
 driver to its domain's mean (C1, L1 to L3, ran away). What limits it is the core tree's depth, 9 to 10 buffer
 stages after a mux output already at 94 ps (75 um of port wire from the clock channel); on R6's trees the core
 register tree alone spans 105 ps of skew (C2). Timing was met with this tree at every corner in R10, R13c, R16 and R17; the setup misses of R11 and R15 lay on
-data paths. A timing ECO on the final route that changes wires while keeping the
-others is not an option with this router (run E2: two million violations), which is why the final-route
-ECO swaps flavours only. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
+data paths. Every earlier attempt to route a changed netlist with the other wires kept (R1, E1, E2, E8) started from a
+database written after extract_parasitics in the same session, which drops the router's patches; the
+final-route ECO's repair session (flow/final_repair.tcl) works on a database that no extraction has touched,
+and run E10 is its first test (not finished). Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
 the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
 ECO); and two runs of commit d9714a3 at eight threads on two machines parted at the global route (53 against
 52 split scan nets) and the first route (setup -111.3 against -123.5 ps), so a run's figures repeat only on
@@ -195,7 +219,12 @@ lost hold on a lone frame is not told apart by the reference model. hold_block_f
 in the first round from each of 20 seeds on the editor of 4f207a1, but it depends on the order of row turns, so
 a change to the editor can move the case out of reach while the test still passes; after a merged frame the
 stream check stays one frame out of step, so every later frame of that direction counts as an error.
-parser_pair_ends sends an SOF and an EOF in one pair, not an SOF in both lanes. check_models has run on a
+parser_pair_ends sends an SOF and an EOF in one pair, not an SOF in both lanes. The reference model fails a
+parser event whose data sets a bit outside the fields that the interface names for its code, and
+parser_pair_ends checks the whole data of its second frame's EV_CRC_ERROR; the fault that sets bit 12 of that
+data (tests/cases/faults/parser_event_detail.patch) is planted by sign-off's faults check, which `make test`
+runs, and the bench fails on it (`signoff run --only faults`: pass, commit 630ddc7). The bench checks the
+unnamed data bits of the parsers' events only; those of the other sources are not checked. check_models has run on a
 placed database only (run M1), not yet on a routed hand-off.
 
 Mutants: `signoff run --only mutants` on commit b8750a1 caught 29 of 30 in the draw over all modules and 18 of
@@ -215,7 +244,7 @@ only with four events queued, and the accepted lookups of both directions raise 
 
 | Target | Limit | Measured | Run, commit | Met |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup met | met: setup +10.3 ps at SS, +193.1 at TT, +286.2 at FF (signoff slack); R16: +21.4 ps at SS | R17, 461fac6 | yes |
+| Core clock at SS | 1.0 GHz, setup met | present RTL: -5.1 ps at SS on 1 endpoint (signoff slack, commit 5334d09 on two other machines); RTL before the flag mends: +10.3 ps at SS, +193.1 at TT, +286.2 at FF (R17; R16: +21.4 ps at SS) | 5334d09 elsewhere; R17, 461fac6 | no (present RTL) |
 | Placed timing, every clock | core_clk WNS no worse than -50 ps; each clock within 5% of its period | core_clk -1.6 ps on 5 endpoints, every other clock met (global-route parasitics) | R4, ae7372a | yes |
 | fab_clk, rxa_clk, rxb_clk, tx_clk at SS | setup met | met (signoff slack) | R17, 461fac6 | yes |
 | Hold, both modes, SS, TT, FF | met | met in both modes at SS, TT and FF, worst +13.7 ps at FF (signoff slack; own check_hold) | R17, 461fac6 | yes |
@@ -227,7 +256,7 @@ only with four events queued, and the accepted lookups of both directions raise 
 | Clock skew per domain, core and fab together | 80 ps | core and fab 118.5 ps at SS (R16 119.5 ps; best 112.5 ps, R8); rxa 20, rxb 10, tx 40 (extracted) | R17, 461fac6 | no; rx and tx yes |
 | Insertion delay per domain | 350 ps | core and fab 421.9 ps at SS (R16 421.3 ps); rx and tx at most 213 (extracted); missed by three attempts | R17, 461fac6 | no; rx and tx yes |
 | Clock slew | 60 ps at TT | 61.2 ps at TT on 3 pins of clknet_leaf_23_clk_fab_regs (signoff clocks); R16: at most 52.2 ps | R17, 461fac6 | no |
-| Data-pin slew | 320 ps (the cell libraries' max_transition) | at most 310.7 ps at SS (signoff electrical); R16: 13 pins over, 362.2 ps | R17, 461fac6 | yes |
+| Data-pin slew | 320 ps (the cell libraries' max_transition) | present RTL: 4 pins over, 332.4 ps at SS, 334.1 ps at FF (signoff electrical, commit 5334d09 on two other machines); RTL before the flag mends: at most 310.7 ps at SS (R17; R16: 13 pins over, 362.2 ps) | 5334d09 elsewhere; R17, 461fac6 | no (present RTL) |
 | SLVT share of cells | 28% | 1.48% | R17, 461fac6 | yes |
 | Static IR drop per rail | 3% | 1.62% (11.4 mV) on VDD, 1.44% on VSS | R17, 461fac6 | yes |
 | Line rate, both directions, minimum frames | 100% | 100% (`FIGURE line_rate_pct 100`) | bench `test=workload` | yes |
@@ -248,10 +277,10 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, scan stitching, the test of the ECO's parasitics helper (tests/spef_merge/run.sh) and `signoff run --early` on the stitched database | about 20 min (24 min on 7 cores, commit 3457645) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with its constraint and floorplan checks, scan stitching, the test of the ECO's parasitics helper (tests/spef_merge/run.sh) and `signoff run --early` on the stitched database | about 20 min (24 min on 7 cores, commit 3457645) |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage from its own checkpoint in build/fcj | about 20 min |
 | `make model` | The Murphi models of the exchange protocol and the context pipeline | about 3 min |
-| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh), GDS and views, then `signoff run --record` and the project's own checks side by side | about 9 to 10 h on this machine, on which no run has yet completed (R20: 4 h 46 min of stages to the end of the timing ECO; the rest estimated from R17's times at R20's ratio of 1.8 to 2.5 to R16's and R17's); about 4 h 10 min to 5 h 15 min on the machine of R15 to R18 (run R15: 4 h 05 min of stages to the final database and GDS, views 15 min, sign-off 48 min beside the own checks; run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
+| `make signoff` | Every stage from a clean checkout: placement, clock trees, global route with setup repair, a first detailed route, the timing ECO on its extracted parasitics (func, then shift) inside the first route's guides, a final detailed route inside those guides with fill, the slew and setup ECO (flow/final_eco.tcl: one session chooses, on the final route's extraction, a faster flavour of the same footprint for the drivers of pins above 90% of the slew limit at SS and for the cells on the data paths of endpoints under +10 ps of setup at SS, each kept only where hold at FF stays above 20 ps; a second session makes the swaps on the routed database read afresh; a third, flow/final_repair.tcl, repairs what the swaps leave by buffers and sizes and routes only the nets that it changes, or passes the swapped database on when nothing is left), GDS and views, then `signoff run --record` and the project's own checks side by side | about 9 to 10 h on this machine, on which no run has yet completed (R20: 4 h 46 min of stages to the end of the timing ECO; the rest estimated from R17's times at R20's ratio of 1.8 to 2.5 to R16's and R17's); about 4 h 10 min to 5 h 15 min on the machine of R15 to R18 (run R15: 4 h 05 min of stages to the final database and GDS, views 15 min, sign-off 48 min beside the own checks; run R11, on a slower machine: 3 h 56 min of stages to the final database, GDS and views 15 min, then sign-off 60 min beside `--release`; run R10: 2 h 55 min, 10 min and 39 min; run R9: 3 h 04 min, 10 min and 43 min; run R8, sharing the machine with CI and a scratch route: 3 h 51 min, 16 min and 54 min) |
 | `make handoff` | What chip integration receives, from the final database, in build/fcj/handoff: GDS, abstract LEF, a Liberty model per mode at SS, TT and FF, the netlist without fill and decap, each mode's SDC, SPEF per corner, a hold report per corner and mode (scripts/hold_report.tcl) and manifest.txt, and fails when a model lacks an arc on a scan, link or stream port (scripts/check_models.tcl); builds `views` and `gds` first | about 10 min after views |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
