@@ -1,5 +1,5 @@
-E10: the final repair session on run R21's first route (not finished)
-======================================================================
+E10: the final repair session on run R21's first route
+=======================================================
 
 A scratch run of flow/final_repair.tcl (commit d9e61ea), not part of any ``make signoff``, on run R21's
 first route (``6_2_route.odb``, which no session has extracted and then written) with R21's timing ECO's
@@ -37,11 +37,15 @@ The detailed router then routed the 393 nets with every other wire kept:
       Completing 50% with 2234 violations.    elapsed 00:12:03, 28.3 GB
       Completing 70% with 2263 violations.
 
-against E2's 1,975,718 at 30%. The run was still in its 0th optimization iteration when this work landed,
-and it ends with the landing. So E10 shows that the router takes a kept-wire database of this kind without
-the flood of violations of the earlier attempts, and that its first pass sweeps the whole die (about 24
-minutes here); it does not show that the route ends with 0 violations, how long the later iterations take,
-or what the repaired slews and slacks read on an extraction of the result. The one pin that the slew repair
-left over 320 ps was not traced.
+      Completing 100% with 0 violations.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 06:07:41, elapsed time = 00:55:58, peak = 30642.09 (MB)
+  detailed route violations: 0
+
+against E2's 1,975,718 at 30%. The 0th optimization iteration ended with 0 violations; the session filled,
+wrote 6_final.odb and .def and ended with exit status 0 after 1 h 18 min (4,703 s). So the router takes a
+kept-wire database of this kind: 393 nets routed among the kept wires with no violation, in one pass over
+the whole die. Not read: the repaired slews and slacks on an extraction of the result, and sign-off's routing
+and DRC checks on it. The one pin that the slew repair left over 320 ps was not traced.
 
 Not run: the choose and apply sessions on this database; a final route; sign-off.

@@ -536,12 +536,12 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
      - --
    * - `E10 <e10_final_repair.rst>`_
      - flow/final_repair.tcl of commit d9e61ea on R21's first route, scratch margins
-     - repair, incremental global route, detailed route of 393 nets with the other wires kept (0th iteration)
+     - repair, incremental global route, detailed route of 393 nets with the other wires kept, fill
      - 137 added, 36 resized
      - -39.8 after the repair (the scratch margin was -40)
      - --
      - -29.9 at FF after the repair (the scratch margin was -30)
      - 0
-     - 2,263 at 70% of the 0th iteration (E2: 1,975,718 at 30%)
+     - 0 after the 0th iteration (E2: 1,975,718 at 30%)
      - --
 

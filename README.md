@@ -49,8 +49,8 @@ leave a pin over the slew limit or an endpoint under zero, it repairs them by bu
 database, with the final route's extraction, and routes only the nets that it changed. No final route has been through it yet. Run E10
 ([runs/e10_final_repair.rst](runs/e10_final_repair.rst)) ran it on R21's first route with scratch margins:
 137 cells added and 36 resized, 393 nets to route again, and the detailed router, with every other wire
-kept, counted 2,263 violations at 70% of its first pass (E2, whose database had been extracted and written
-in one session: 1,975,718 at 30%); it had not finished when this work landed.
+kept, ended its first pass with 0 violations (E2, whose database had been extracted and written in one session:
+1,975,718 at 30%), in 56 minutes, 1 h 18 min for the whole session.
 
 Run R21 ([runs/r21_repair_base.rst](runs/r21_repair_base.rst)), `make signoff` of commit 5334d09 in a clean
 clone with an empty build, ran to the end of its timing ECO and was stopped in its final route to give
@@ -194,7 +194,7 @@ register tree alone spans 105 ps of skew (C2). Timing was met with this tree at 
 data paths. Every earlier attempt to route a changed netlist with the other wires kept (R1, E1, E2, E8) started from a
 database written after extract_parasitics in the same session, which drops the router's patches; the
 final-route ECO's repair session (flow/final_repair.tcl) works on a database that no extraction has touched,
-and run E10 is its first test (not finished). Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
+and run E10 routed 393 changed nets among the kept wires with 0 violations. Weaknesses stay listed: the scan-tree split leaves a net whose loads stand apart to
 the ECO's electrical repair, which sizes by the estimate (R10: 317.2 ps on the first route, 247.0 ps after the
 ECO); and two runs of commit d9714a3 at eight threads on two machines parted at the global route (53 against
 52 split scan nets) and the first route (setup -111.3 against -123.5 ps), so a run's figures repeat only on
