@@ -98,8 +98,9 @@ proc worst_slacks {} {
   }
   return [join $values ", "]
 }
-proc slow_pin_count {threshold_ps} {
-  set count 0
+# Signal input pins whose slew at SS is above a threshold, worst first: {slew pin driver}
+proc slow_pins_over {threshold_ps} {
+  set rows {}
   foreach inst [$::block getInsts] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -109,11 +110,15 @@ proc slow_pin_count {threshold_ps} {
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $threshold_ps} {
-        incr count
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        lappend rows [list $slew [get_full_name $pin] [expr {$driver eq "" ? "port" : [get_full_name [lindex $driver 0]]}]]
       }
     }
   }
-  return $count
+  return [lsort -decreasing -real -index 0 $rows]
+}
+proc slow_pin_count {threshold_ps} {
+  return [llength [slow_pins_over $threshold_ps]]
 }
 set share_ps [expr {$final_slew_limit_ps * (1.0 - $repair_slew_margin / 100.0)}]
 puts $report [format "before: %s; %d signal pins above %.1f ps" [worst_slacks] [slow_pin_count $share_ps] $share_ps]
@@ -157,6 +162,11 @@ set_dont_use $repair_dont_use
 repair_design -slew_margin $repair_slew_margin -cap_margin 0
 puts $report [format "after the slew repair: %s; %d signal pins above %.1f ps" [worst_slacks] \
   [slow_pin_count $share_ps] $share_ps]
+# the pins that the slew repair leaves over the limit, by name, the first 20
+foreach row [lrange [slow_pins_over $final_slew_limit_ps] 0 19] {
+  lassign $row slew pin_name driver
+  puts $report [format "  over the limit after the slew repair: %s %.1f ps, driven by %s" $pin_name $slew $driver]
+}
 repair_timing -setup -setup_margin $repair_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal
 puts $report "after the setup repair: [worst_slacks]"
