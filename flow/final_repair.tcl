@@ -69,6 +69,10 @@ if {!$failing} {
   return
 }
 
+# Fill goes before the parasitics are read: an instance removed after them leaves the estimator with nets
+# marked changed, on which repair_design stops (EST-0104, inconsistent parasitics state)
+remove_fillers
+
 # the choose session's extraction, with a placement estimate underneath for the nets that the repairs make
 source $platform_dir/setRC.tcl
 set_wire_rc -corner ss -signal -layer M2
@@ -156,7 +160,6 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-remove_fillers
 set_dont_use $repair_dont_use
 
 repair_design -slew_margin $repair_slew_margin -cap_margin 0
