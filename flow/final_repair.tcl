@@ -170,11 +170,39 @@ foreach row [lrange [slow_pins_over $final_slew_limit_ps] 0 19] {
   lassign $row slew pin_name driver
   puts $report [format "  over the limit after the slew repair: %s %.1f ps, driven by %s" $pin_name $slew $driver]
 }
-repair_timing -setup -setup_margin $repair_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal
+# The resizer rebuffers a net along its global route. The routed database keeps the guides of the route, and
+# where a net's guides do not reach all its pins the resizer stops with RSZ-0074 ("Failed to build tree from
+# global routes"). Such a net is set dont_touch, so that it keeps its wire, and the repair runs again, at most
+# ten times; the flags are cleared afterwards.
+set untouchable {}
+proc repair_with_guides {command} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    if {$attempt > 10 || $message ne "RSZ-0074" ||
+        ![regexp {Failed to build tree from global routes for pin '.*' and net '([^']+)' at grid} $output -> net_name]} {
+      error "repair: $message"
+    }
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || $net_name in $::untouchable} {
+      error "repair: RSZ-0074 on net '$net_name', which cannot be set dont_touch"
+    }
+    puts $::report "  RSZ-0074 on net $net_name: set dont_touch, repair again"
+    lappend ::untouchable $net_name
+    $net setDoNotTouch 1
+  }
+}
+repair_with_guides [list repair_timing -setup -setup_margin $repair_setup_margin_ps -repair_tns 100 \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal]
 puts $report "after the setup repair: [worst_slacks]"
-repair_timing -hold -hold_margin $repair_hold_margin_ps -setup_margin $repair_hold_setup_margin_ps
+repair_with_guides [list repair_timing -hold -hold_margin $repair_hold_margin_ps \
+  -setup_margin $repair_hold_setup_margin_ps]
 puts $report "after the hold repair: [worst_slacks]"
+foreach net_name $untouchable {
+  [$block findNet $net_name] setDoNotTouch 0
+}
 
 # Legalize: only the cells that are new, or whose master differs, may move
 set held {}
