@@ -274,15 +274,27 @@ foreach net [$block getNets] {
 puts $report "$added cells added, $resized resized, [llength $rerouted] nets to route again"
 
 # Detailed route of the nets without wires. A pin that the router finds without an access point (DRT-1231)
-# lies on a net that kept its wire: that net loses its wire too, and the route runs again, up to three times.
+# lies on a net that kept its wire: that net loses its wire too, and the route runs again, up to four times.
+# The error that the router raises carries its code alone, so the message is read from the router's output.
 proc route_details {} {
-  detailed_route -output_drc $::final_dir/repair_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::final_dir/repair_drc.rpt -droute_end_iter 64 -verbose 1} \
+    message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error "Pin $pin_name does not have access point (DRT-1231)"
+    }
+    error $message
+  }
 }
 for {set attempt 1} {1} {incr attempt} {
   if {![catch route_details message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     error "detailed route of the repair: $message"
   }
+  # the router names the pin with escaped brackets
+  set pin_name [string map {\\ {}} $pin_name]
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
   set inst [$block findInst $inst_name]
   set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $term_name] getNet]}]
