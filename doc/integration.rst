@@ -9,14 +9,13 @@ signal. This guide gives what you need to place the block, connect it and time i
 ports, packet formats and registers are specified in *External interface*, and the design in
 *Thionville-FCJ specification*.
 
-Release 1.0 is not cut yet. Run R11, one ``make signoff`` in a clean checkout of commit d9714a3,
-passed every sign-off check but setup at SS, which four endpoints inside the context engine miss
-by up to 14.5 ps; the next clean run carries the fix (a setup round in the final-route ECO,
-which took that setup to +21.9 ps on R11's final route in a scratch run, E7). The
-core and fab clock trees also miss the project's skew and insertion-delay targets, which the
-sign-off command does not judge. The items that concern you are listed under `Open items`_.
-Figures in this guide name the run that produced them; the pin pitch and the abstract's shapes are
-quoted from run R3 and were not measured again on R11.
+Release 1.0 is not cut yet, and no layout of the present RTL has passed sign-off; the README gives the
+state of each target. The figures in this guide come from run R11, one ``make signoff`` in a clean checkout
+of commit d9714a3, of the RTL before the mends listed in *Verification: mends and limits*, and from earlier
+runs where a row says so; the pin pitch and the abstract's shapes are quoted from run R3. None of them has
+been measured again on the present RTL. R11 passed every sign-off check but setup at SS. The core and fab
+clock trees also miss the project's skew and insertion-delay targets, which the sign-off command does not
+judge. The items that concern you are listed under `Open items`_.
 
 
 Outline and keep-out
