@@ -293,8 +293,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     error "detailed route of the repair: $message"
   }
-  # the router names the pin with escaped brackets
-  set pin_name [string map {\\ {}} $pin_name]
+  # the router names the pin as the database names its instance, escaped brackets included
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
   set inst [$block findInst $inst_name]
   set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $term_name] getNet]}]
