@@ -128,3 +128,7 @@ Limits of the flow
   flow/views.tcl, and the flow's tree stage and ECO): with scan_en held at 1, OpenSTA passes no clock edge
   through the clock gates and would leave the gated registers untimed. scripts/check_models.tcl fails a
   model that lacks an arc on a scan, link or stream port (run M1).
+- The final-route ECO's repair session (flow/final_repair.tcl) has not yet completed inside ``make
+  signoff``. Run E10 ran it on a first route; run R22 stopped it four times on faults of the script, each
+  mended. Its two retry loops, for RSZ-0074 and DRT-1231, were tried against faked tool errors and, for
+  DRT-1231, against R22's database and log, but have not yet carried a repair to its end.

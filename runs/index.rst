@@ -547,8 +547,8 @@ runs use ideal clocks with OCV and uncertainty in. A dash means the run did not 
 
    * - `R22 <r22_final_repair.rst>`_
      - R21's build (commit 5334d09, to the timing ECO) with commits 86d30e9 to 2e5fce2, whose changes to the stage inputs are in flow/final_repair.tcl alone
-     - final route; final-route ECO (choose and apply); its repair session stopped three times, mended each time, fourth try running at the commit of this row
-     - 113,473 placed; 2 added and 11 resized by the repair (third try)
+     - final route; final-route ECO (choose and apply); its repair session stopped four times, each mended (the last in 57c79d6, not yet run)
+     - 113,473 placed; 2 added and 11 resized by the repair (third and fourth tries)
      - -64.9 on the final route's extraction; -26.9 after the swaps; +10.2 after the repair on its view (not routed)
      - --
      - +14.0 at FF on the repair's view

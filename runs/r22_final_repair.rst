@@ -5,8 +5,9 @@ R22 is ``make signoff`` in a clone of the project whose ``build/`` is R21's buil
 stage to ``6_4_eco.odb``), with the back end at 8 threads on cores 7 to 14. No input of the stages up to the
 timing ECO changes from 5334d09 to the commits of R22, and make, which redoes a stage when the content of its
 inputs changes, began at 6_5_route_final. R22 started at 03:45 at commit 86d30e9. The repair session then
-stopped three times, and R22 went on after each stop at the commit that mends it: 94dd671, ecd544b and 2e5fce2.
-These commits change flow/final_repair.tcl alone (and 2e5fce2 also signoff/pending). Since the stamp of the
+stopped four times. R22 went on after each of the first three stops at the commit that mends it (94dd671,
+ecd544b and 2e5fce2), and commit 57c79d6 mends the fourth. These commits change flow/final_repair.tcl alone
+(and 3a55723, within them, signoff/pending). Since the stamp of the
 final-route ECO covers that script, each resume ran the ECO's three sessions again from the final route.
 
 Stages
@@ -18,7 +19,8 @@ Stages
                                1st, 148 after the 4th); 1,232,679 um of wire, 1,549,705 vias
   6_6_final_eco        452 s   choose, on the final route's extraction (below)
   6_7_final_apply       14 s   299 cells swapped
-  6_8_final_repair             three stops, below; the fourth try was running when this record was written
+  6_8_final_repair             four stops, below; the ECO's choose session (8 min) and apply session ran
+                               again before each try
 
 The final route and the flavour swaps
 -------------------------------------
@@ -56,12 +58,21 @@ The repair session
   20 minutes (peak 30.9 GB) with DRT-1231 on ``u_events.g_hold[10].record_q[67]/SE``, a pin on a net that kept
   its wire. The retry meant for that case did not run: the Tcl error of a tool message carries only the
   code, and the retry looked for the pin name in it. Commit 2e5fce2 reads the pin from the router's output.
-- Fourth try (2e5fce2): started at 07:59.
+- Fourth try (2e5fce2): the same repairs (the session repeats exactly), and the same DRT-1231 on
+  ``u_events.g_hold[10].record_q[67]/SE`` after the route's first pass (22 min). The retry found no
+  instance: the database names it ``u_events.g_hold\[10\].record_q\[67\]$_DFF_P_``, with the escaped
+  brackets that the router prints, and the retry had removed the backslashes. Commit 57c79d6 keeps them; one
+  OpenROAD session then parsed that router line from the stage's log and, on R22's swapped database, found
+  the flop and its scan-enable net ``net21246`` (60 pins, driven by ``load_slew21249``), which keeps its wire.
+  Before legalization the nearest resized cell, ``place17009``, lay 1.0 um beside and 4.9 um below the flop,
+  and ``_110971_`` and ``rebuffer29773`` about 4 um beside and 7 to 8 um below it. R22 was not resumed at
+  57c79d6: one more try needs an hour or more to reach its GDS, which the working session's time did not
+  leave.
 
 Not run
 -------
 
-R22 has no final database, GDS, views, hand-off or sign-off yet. The build folder holds the final route
+R22 has no final database, GDS, views, hand-off or sign-off. The build folder holds the final route
 (``6_5_route.odb``) and every database before it. ``make signoff`` in a clone of a later commit, with its
 ``build/`` linked to that folder, goes on from the final-route ECO as long as those inputs keep their content.
 

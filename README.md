@@ -32,11 +32,12 @@ other layers are hidden.*
   its extraction no signal pin was over 320 ps at SS (worst 297.0 ps), and setup at SS read -64.9 ps, worst at
   `u_context.record_unexpected[1]`. The flavour swaps left -26.9 ps on 2 endpoints, and the repair session
   (flow/final_repair.tcl) took that to +10.2 ps on its own view, with 2 buffers and 11 resized cells. The
-  repair's route of the 26 changed nets then stopped with DRT-1231 (a pin without an access point), and
-  the retry meant for that case did not run. Commit 2e5fce2 mends the retry. The repair session had stopped
-  twice before (EST-0104 with fill in the database, mended in 94dd671; RSZ-0074 on a net whose guides miss
-  its pins, ecd544b). R22 was resumed at 2e5fce2 and had not reached its GDS or sign-off when this commit
-  was made; no sign-off has judged R22.
+  repair's route of the 26 changed nets then stopped with DRT-1231 (a pin without an access point, on a
+  net that kept its wire). The repair session stopped four times in all, each time on a fault of its own
+  script: EST-0104 with fill in the database (mended in 94dd671), RSZ-0074 on a net whose guides miss its
+  pins (ecd544b), and twice a DRT-1231 retry that did not run (2e5fce2, 57c79d6). R22 has no final
+  database, GDS or sign-off; its build folder holds the final route, from which `make signoff` of this
+  commit goes on while that folder lasts.
 
 Open:
 - a signed-off layout of the present RTL, and so release 1.0;
